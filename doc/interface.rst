@@ -1,0 +1,599 @@
+Fluting-SVR interface
+=====================
+
+Fluting-SVR is seen from outside through four groups of top-level ports: the
+load stream, the result stream, the AXI4-Lite register port and the clock,
+reset and test pins. This document gives everything that a user or a
+testbench can observe at those ports, and the ports of the slice partition,
+which the top level drives. Rows, beats and cycles are counted from 0.
+
+Top-level ports (``svr_top``)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz (889 ps)
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 562.5 MHz, rising edges on every second ``clk`` edge
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - core reset, active low, asserted asynchronously
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - reg_clk
+     - register reset, active low, asserted asynchronously
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 24
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 24
+     -
+     - scan chain outputs
+   * - ``ld_valid``
+     - in
+     - 1
+     - clk
+     - load beat valid
+   * - ``ld_ready``
+     - out
+     - 1
+     - clk
+     - load beat accepted at this edge if ``ld_valid`` is also 1
+   * - ``ld_data``
+     - in
+     - 512
+     - clk
+     - load beat, eight 64-bit lanes
+   * - ``ld_last``
+     - in
+     - 1
+     - clk
+     - last beat of a batch
+   * - ``ld_rows``
+     - in
+     - 11
+     - clk
+     - rows in the batch, read on the first beat only
+   * - ``res_valid``
+     - out
+     - 1
+     - clk
+     - result beat valid
+   * - ``res_ready``
+     - in
+     - 1
+     - clk
+     - result beat accepted at this edge if ``res_valid`` is also 1
+   * - ``res_data``
+     - out
+     - 128
+     - clk
+     - result beat, eight 16-bit slots
+   * - ``res_last``
+     - out
+     - 1
+     - clk
+     - last beat of a batch
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - reg_clk
+     - write address
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - reg_clk
+     - write address handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - reg_clk
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - reg_clk
+     - byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - reg_clk
+     - write data handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - reg_clk
+     - write response, always OKAY (0)
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - reg_clk
+     - write response handshake
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - reg_clk
+     - read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - reg_clk
+     - read address handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - reg_clk
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - reg_clk
+     - read response, always OKAY (0)
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - reg_clk
+     - read data handshake
+
+The load stream enters at the west edge, the result stream leaves at the east
+edge, the AXI4-Lite port is on the north edge and the clock, reset and scan
+pins are on the south edge.
+
+Scan chains 0 to 7 of the top-level ports run through chain 0 to 7 of
+slices 0, 1, 2 and 3 in that order, and chains 8 to 15 through chains 0 to 7
+of slices 4, 5, 6 and 7. Chains 16 to 21 hold the top level's core flops and
+chains 22 and 23 its register-clock flops.
+
+Load stream
+-----------
+
+The load stream is a valid/ready stream. A beat is transferred at a rising
+``clk`` edge where ``ld_valid`` and ``ld_ready`` are both 1. Once ``ld_valid``
+is 1 the sender holds the beat until it is transferred.
+
+A batch holds ``R`` rows of four 32-bit columns, where ``R`` is
+``min(ld_rows, 1024)`` taken from the first beat. It is sent as
+``2 * ceil(R / 8)`` beats (one beat when ``R`` is 0), with ``ld_last`` on the
+last. Beat ``n`` of a batch carries, in 64-bit lane ``b``
+(``ld_data[64*b+63 : 64*b]``), row ``8 * (n >> 1) + b``. Bits 31 to 0 of the
+lane hold column ``2 * (n & 1)`` and bits 63 to 32 hold column
+``2 * (n & 1) + 1``. Lanes that carry a row at or above ``R`` are ignored.
+For example, a batch of 13 rows is four beats. Beat 2 carries columns 0 and
+1 of rows 8 to 15, and rows 13 to 15 are ignored.
+
+A batch of another beat count is a protocol error. The batch still ends at
+``ld_last``, and rows that were not sent take undefined values.
+
+``ld_ready`` comes from a flop. It is 0 while either reset is being applied
+and until the program has been copied into every slice after a core reset.
+Within a batch it stays 1. Before the first beat of a batch it is 1 only when
+the slice that the batch goes to is idle and holds the current program.
+
+Batch ``k`` after a core reset goes to slice ``k mod 8``. The stream waits
+while that slice is busy, even if another slice is idle.
+
+Result stream
+-------------
+
+The result stream is a valid/ready stream with the same transfer rule. A
+result beat has eight 16-bit slots, slot ``s`` in ``res_data[16*s+15 : 16*s]``.
+A valid slot reads ``{1'b1, 2'b00, slice[2:0], row[9:0]}``, an empty slot is
+``16'h0000``.
+
+Each batch gives ``max(1, ceil(S / 8))`` beats, where ``S`` is the number of
+surviving rows. Surviving rows fill the slots in row order from slot 0 of the
+first beat, so only the last beat can have empty slots. ``res_last`` is 1 on
+the last beat of each batch. A batch without survivors gives one beat with
+eight empty slots and ``res_last`` = 1. Batches leave in the order in which
+they were loaded.
+
+``res_valid``, ``res_data`` and ``res_last`` come straight from flops.
+``res_ready`` may change late in the cycle (the projection engine decides it
+from its own FIFO fill), and a beat that is not accepted stays on the port.
+
+Predicates
+----------
+
+A program holds up to eight predicates, numbered 0 to 7 by their register
+slot. An enabled predicate ``p`` passes a row when its column value ``v``
+meets ``low(p) <= v <= high(p)``, compared as unsigned or as two's complement
+numbers by the predicate's signed bit. A predicate with ``low > high`` passes
+no row. A row survives a batch when every enabled predicate passes it, so the
+rows that leave do not depend on the order in which the predicates run. A
+program with no enabled predicate passes every row.
+
+Predicates run one pass each, on the survivors of the pass before, in the
+current order. The order starts as the enabled predicates by rising index,
+and the reorder unit changes it (see below). The order only changes the
+per-predicate counts and the time a batch takes.
+
+Register map
+------------
+
+Registers are 32 bits wide at byte addresses (``s_axil_awaddr`` and
+``s_axil_araddr`` bits 1 and 0 are ignored). Reserved bits read 0 and are
+ignored on writes. Addresses not listed read 0 and ignore writes. Every
+response is OKAY. Byte strobes apply to every writable register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53565241
+     - ASCII ``SVRA`` (stepping A)
+   * - 0x004
+     - ``COMMIT``
+     - WO
+     - 0
+     - write with bit 0 set to commit the program; reads 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] commit pending
+   * - 0x00C
+     - ``ORDER``
+     - RO
+     - 0
+     - [3k+2:3k] predicate that runs k-th (k = 0 to 7), [27:24] number of
+       enabled predicates; fields at and above the count read 0
+   * - 0x010
+     - ``BATCHES``
+     - RO
+     - 0
+     - batches completed since the core reset, wrapping at 2^32
+   * - 0x014
+     - ``SORTS``
+     - RO
+     - 0
+     - [15:0] sorts applied since the core reset, wrapping
+   * - 0x018
+     - ``CONFIG``
+     - RO
+     - see fields
+     - [3:0] lanes per slice, [7:4] slices (8), [11:8] predicates (8)
+   * - 0x100 + 16p
+     - ``PRED_CTRL[p]``
+     - RW
+     - 0
+     - [0] enable, [1] signed, [3:2] column
+   * - 0x104 + 16p
+     - ``PRED_LOW[p]``
+     - RW
+     - 0
+     - lower bound, inclusive
+   * - 0x108 + 16p
+     - ``PRED_HIGH[p]``
+     - RW
+     - 0
+     - upper bound, inclusive
+   * - 0x10C + 16p
+     - ``PRED_COST[p]``
+     - RW
+     - 0
+     - [15:0] cost of one evaluation, any unit
+   * - 0x200 to 0x21C
+     - ``CODE[i][j]``
+     - reserved
+     - 0
+     - held for the IN-list codes of stepping B (list i at 0x200 + 16i,
+       code j at + 4j); reads 0 and ignores writes in stepping A
+
+``PRED_*`` registers are the shadow program. Writing them changes nothing in
+the running design until a commit. Reads return the shadow values.
+
+``ORDER``, ``BATCHES`` and ``SORTS`` are core-clock state and are read as
+they stand at the ``reg_clk`` edge that accepts the read address.
+
+Commit
+------
+
+A write to ``COMMIT`` with bit 0 set copies the whole shadow program into the
+committed program at the ``reg_clk`` edge that accepts the write. The write
+response is held until the core has taken the committed program, which it
+does at the first ``clk`` edge when no table copy is running (24 ``clk``
+cycles at most). While a commit is pending, ``STATUS[0]`` reads 1 and no
+further write is accepted (``s_axil_awready`` and ``s_axil_wready`` stay 0).
+Reads go on.
+
+When the core takes a commit, in one ``clk`` cycle:
+
+- the active program becomes the committed program;
+- the order becomes the enabled predicates by rising index;
+- a running sort is abandoned and its result discarded;
+- the reorder window restarts with zero counts;
+- every slice is marked as holding a stale table and as reporting stale
+  counts.
+
+Every batch whose first beat is accepted after the write response of a commit
+runs the committed program. A batch whose first beat was accepted before the
+core took the commit runs the program that its slice held. A batch accepted
+between the two may run either.
+
+Table copy
+----------
+
+The program distributor writes the active program, in the current order, into
+every slice that is idle and marked stale, all such slices at once. A copy
+takes 24 ``clk`` cycles and clears the marks of the slices that it wrote. A
+slice being copied takes no first beat. A commit or a new order is applied
+only between copies, so a slice never holds a mix of two programs or two
+orders.
+
+Reorder
+-------
+
+The reorder unit adds up, by predicate index, the rows evaluated and the rows
+passed that each slice reports for each batch. A batch counts when its last
+result beat has left the slice, and only if the slice was not marked as
+reporting stale counts. That mark is cleared when the slice's table is next
+written.
+
+When 16 batches have been counted since the window started, the unit takes a
+snapshot of the counts, the costs of the active program and the current
+order, restarts the window with zero counts and starts a sort. The sort
+orders the enabled predicates by
+
+- class: predicates that evaluated rows and rejected some come first, then
+  those that evaluated rows and rejected none, then those that evaluated no
+  rows;
+- within the first class, by rising ``cost * evaluated / (evaluated - passed)``,
+  compared by cross-multiplication without rounding;
+- ties, and every predicate of the second and third class, in the order of
+  the snapshot.
+
+The result is always a permutation of the enabled predicates. It is applied
+as the new order when the sort ends (about 110 ``clk`` cycles after it
+starts), or at the first edge after that when no table copy runs, and every
+slice is then marked as holding a stale table. A window that fills while a
+sort runs starts no sort and its counts are discarded.
+
+For example, with predicate 0 at cost 1 rejecting 50% of its rows and
+predicate 1 at cost 1 rejecting 90%, the keys are 2 and 1.11, so the first
+sort gives the order 1, 0. Predicate 0 then sees only a tenth of the rows but
+still rejects half of them, so its key stays 2 and the order stays.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and sampled by two flops of
+its own clock domain, for assertion and release alike, so that every flop of
+a domain enters and leaves reset on the same edge. The core reset then passes
+a registered reset tree into the slices. The top level's core logic takes its
+reset from the last stage of that tree, on the same edge as the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+     - what it leaves
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - slices, load distributor, result merge, active program, order,
+       reorder counts, ``BATCHES``, ``SORTS``
+     - shadow and committed program, AXI4-Lite port
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - shadow and committed program, AXI4-Lite port, a pending commit
+     - everything on ``clk``, including the active program
+
+A core reset alone drops every batch in flight and every result beat not yet
+accepted. After it ends, the core takes the committed program as if it had
+been committed, copies it into all eight slices, and only then raises
+``ld_ready``. ``res_valid`` is 0 from the core reset's assertion at the top
+level until a new batch gives results.
+
+A register reset alone leaves the core running its active program. A commit
+that is pending when it starts is either taken by the core at the same edge
+or lost. The core never takes a program that is partly cleared, because the
+committed program and the commit request leave their flops on the same
+``reg_clk`` edge. After both resets together the program is empty, so every
+row passes.
+
+No port accepts a transfer while the logic behind it is in reset:
+``ld_ready`` is 0 through a core reset, and ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` are 0 through a register reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AXI read and write of one address accepted at the same ``reg_clk`` edge
+     - the read returns the value before the write
+   * - write address and write data arriving in different cycles
+     - the write takes effect at the edge that accepts the later of the two
+   * - commit taken by the core, a slice's batch boundary and a new order at one ``clk`` edge
+     - the commit wins: the sort result is discarded, the order becomes the
+       committed program's own, and the slice is marked stale
+   * - first beat of a batch and a commit taken at one edge
+     - the batch runs the slice's old table, and its counts are not counted
+   * - new order and a table copy running
+     - the order waits for the end of the copy, then marks every slice stale
+   * - window filling while a sort runs
+     - no sort is started, and the window's counts are discarded
+   * - ``PRED_*`` write while a commit is pending
+     - the write waits until the commit has been taken
+   * - core reset during a table copy
+     - the copy is dropped, and every slice is copied again after the reset
+   * - register reset during a pending commit
+     - the commit is taken whole or not at all
+   * - register reset during an AXI transfer
+     - the transfer is dropped without a response
+
+Slice partition ports (``svr_slice``)
+-------------------------------------
+
+Every slice input is registered inside the slice, and every slice output
+comes from a flop. All pins are on the edge that faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's reset tree, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains
+   * - ``ld_valid``
+     - in
+     - 1
+     - a beat on the load bus
+   * - ``ld_sel``
+     - in
+     - 1
+     - the beat on the load bus is for this slice
+   * - ``ld_data``
+     - in
+     - 512
+     - load bus data, as at the top-level port
+   * - ``ld_last``
+     - in
+     - 1
+     - last beat of the batch
+   * - ``ld_rows``
+     - in
+     - 11
+     - row count, read on the first beat
+   * - ``res_valid``
+     - out
+     - 1
+     - result beat, one cycle per beat
+   * - ``res_ready``
+     - in
+     - 1
+     - permission to send, see below
+   * - ``res_data``
+     - out
+     - 128
+     - result beat, slots ``{valid, 5'b0, row[9:0]}``
+   * - ``res_last``
+     - out
+     - 1
+     - last beat of the batch
+   * - ``pt_we``
+     - in
+     - 1
+     - predicate table write
+   * - ``pt_addr``
+     - in
+     - 6
+     - predicate table word
+   * - ``pt_wdata``
+     - in
+     - 32
+     - predicate table data
+   * - ``st_valid``
+     - out
+     - 1
+     - one pass report, a one-cycle pulse
+   * - ``st_index``
+     - out
+     - 3
+     - program index of the pass's predicate
+   * - ``st_evaluated``
+     - out
+     - 11
+     - rows that the pass evaluated
+   * - ``st_passed``
+     - out
+     - 11
+     - rows that the pass passed
+   * - ``st_done``
+     - out
+     - 1
+     - the batch's last result beat has been sent, a one-cycle pulse
+
+A slice takes a load beat when ``ld_valid`` and ``ld_sel`` are both 1. The
+first beat after the slice was idle starts a batch. The top level sends a
+batch only to an idle slice and sends each of its beats once.
+
+The result port uses permission instead of a handshake: a beat may appear on
+``res_valid`` in cycle ``t + 2`` only if ``res_ready`` was 1 in cycle ``t``,
+and the top level takes every beat that appears. ``res_valid`` is high for
+exactly one cycle per beat. The slot format leaves bits 12 to 10 at 0, and
+the result merge puts the slice number there.
+
+Each valid table entry gives exactly one pass report per batch, even when it
+evaluates no rows. Reports of one slice are at least 9 cycles apart.
+``st_done`` follows the last report of the batch and the last result beat.
+
+Predicate table
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pt_addr``
+     - word
+     - fields
+   * - ``{0, e[2:0], 2'd0}``
+     - entry ``e`` control
+     - [0] valid, [1] signed, [3:2] column, [6:4] program index
+   * - ``{0, e[2:0], 2'd1}``
+     - entry ``e`` low bound
+     - 32 bits
+   * - ``{0, e[2:0], 2'd2}``
+     - entry ``e`` high bound
+     - 32 bits
+   * - ``{0, e[2:0], 2'd3}``
+     - reserved
+     - ignored
+   * - ``{1, x, i, j[1:0]}``
+     - IN-list code words
+     - held for stepping B, ignored in stepping A
+
+A batch runs entries 0 to 7 that are valid, in entry order. The table is
+written only while the slice is idle, and a slice resets its table to all
+entries invalid.
