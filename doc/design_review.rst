@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and a second set of cases was worked through it later. Each row is a case that
+was shown to break the plan as first written, the change made for it and the
+test or run that covers it. A cell that reads "open" names what still has to
+run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A macro clock that arrives late makes hold worse by the same amount.
+       At FF a flop gives 28 to 45 ps of clock-to-output against 55 ps of
+       derated macro hold plus 8 ps of uncertainty, so a clock 40 ps late
+       needs two or more hold cells on each of 1,120 macro inputs of a slice.
+     - high
+     - The macros' clock pins are fed about 30 to 40 ps early on a branch of
+       their own. Stages V0, A and W carry only wire and absorb it. V1 and R
+       gain it.
+     - open: slice clock tree with macro latency and hold cell count
+   * - DR-2
+     - A pointer-selected mux between the result flops and ``res_data`` costs
+       70 to 200 ps of the 284 ps left after the 578 ps output delay and the
+       27 ps uncertainty.
+     - medium
+     - ``res_valid``, ``res_data`` and ``res_last`` come straight from flops.
+       ``res_ready`` reaches only their clock-gate enable and the valid flops.
+       Port registers are held within 30 ps of the mean clock arrival.
+     - bench run ``stall``; open: top timing after the clock tree
+   * - DR-3
+     - Two AXI writes move a predicate from [0, 99] to [1000, 1099]. A slice
+       that reaches a batch boundary between them runs with low = 1000 and
+       high = 99 and returns no rows, which neither program gives.
+     - high
+     - Shadow program and a commit register. The distributor copies only a
+       committed program, whole, at each slice's next boundary. A commit
+       restarts the reorder window.
+     - bench run ``commit``
+   * - DR-4
+     - After a re-sort, batches still in flight run the old order, so counts
+       summed by table position go to the wrong predicates. With P rejecting
+       50% and Q 90% the order flips at every fold.
+     - medium
+     - Each table entry carries its program index and the slices report
+       counts by program index.
+     - bench run ``reorder``
+   * - DR-5
+     - The top level left reset before the slices behind a registered reset
+       tree, so a beat accepted in the first cycle after reset was lost. A
+       core reset alone also cleared every slice's table while the register
+       file kept the program.
+     - medium
+     - The top level's core logic leaves reset from the last tree stage, on
+       the slices' edge. After a core reset the program is copied into every
+       slice before ``ld_ready`` rises.
+     - bench runs ``core_reset`` and ``both_resets``
+   * - DR-6
+     - A predicate that evaluated no rows has every cross-product 0 and ties
+       with all, and costs read over several cycles can change during a sort.
+     - medium
+     - The key is defined for no rows evaluated and for none rejected, ties
+       keep the current order, and each sort works on a snapshot.
+     - bench run ``reorder`` and the model's unit tests
+   * - DR-7
+     - ``LANES`` set from the synthesized cell count lands 5 to 10% high once
+       hold, clock and repair buffers are placed.
+     - medium
+     - Cells are counted at the first synthesis and at the first placement
+       with the clock tree and hold repair, and ``LANES`` is set from the
+       placed count.
+     - runs table, first placement of slice and top
+   * - DR-8
+     - A bound of 140 cycles on a 1,024-row pass let a window that loses three
+       cycles pass, and no figure reported the 256-cycle load.
+     - medium
+     - ``turnaround_cycles`` from a 1-row batch, ``pass_cycles`` as the
+       1,024-row growth less the 1-row growth plus one, ``load_cycles`` from
+       the sustained run.
+     - bench run ``workload`` (figures checked against the locked goals)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The old program enables predicates 0 and 1. A sort starts after the
+       16th batch, and a commit of a program that also enables predicate 2
+       arrives before it ends. If the sort is not cancelled it installs the
+       order 1, 0 and predicate 2 never runs until a later sort.
+     - high
+     - A commit abandons a running sort and discards its result, and the
+       order becomes the new program's own. Program and order reach a slice
+       together and never during a copy.
+     - bench run ``reorder`` (commit swept across the sort)
+   * - SR-2
+     - Software commits Q while every slice is idle with P and starts loading
+       at once. A table copy takes 24 cycles, in which eight 1-row batches can
+       be accepted, so the first batches could still run P.
+     - high
+     - A batch whose first beat is accepted after the commit's write response
+       runs the new program. ``ld_ready`` is held before a first beat until
+       the target slice's copy is complete.
+     - bench run ``commit`` (eight 1-row batches right after a commit)
+   * - SR-3
+     - ``reg_rst_n`` falls just before a ``reg_clk`` edge. Flops with a
+       synchronous reset behind an asynchronously cleared synchronizer can
+       capture a partial reset, and the core could see a false commit or a
+       partly cleared program.
+     - high
+     - Both resets are sampled by two plain flops of their own domain for
+       assertion as well as release, and those cycles are in the minimum
+       reset length.
+     - bench run ``reg_reset``; open: crossings check of the final netlist
+   * - SR-4
+     - All slices run P when Q is committed. Their counts would join Q's
+       window, so a predicate that rejects nothing under Q could look like it
+       rejects 45% and sort first.
+     - medium
+     - A commit marks every slice as reporting stale counts until its new
+       table is written, and a stale slice's counts and batch ends are left
+       out of the window.
+     - bench run ``commit`` (ORDER after 16 batches under Q)

@@ -1,0 +1,423 @@
+"""Transaction-level reference model of the Fluting-SVR filter cluster."""
+
+from dataclasses import dataclass
+
+MAX_ROWS = 1024
+COLUMNS = 4
+LANES_PER_BEAT = 8
+SLOTS_PER_BEAT = 8
+SLICES = 8
+PREDICATES = 8
+WINDOW = 16
+DEFAULT_LANES = 8
+
+MASK32 = 0xFFFFFFFF
+MASK_BEAT = (1 << 512) - 1
+
+# register map
+ADDR_ID = 0x000
+ADDR_COMMIT = 0x004
+ADDR_STATUS = 0x008
+ADDR_ORDER = 0x00C
+ADDR_BATCHES = 0x010
+ADDR_SORTS = 0x014
+ADDR_CONFIG = 0x018
+ADDR_PRED_BASE = 0x100
+ID_VALUE = 0x53565241
+
+# predicate register offsets
+PRED_CTRL = 0x0
+PRED_LOW = 0x4
+PRED_HIGH = 0x8
+PRED_COST = 0xC
+
+
+def pred_address(index, offset):
+    return ADDR_PRED_BASE + 16 * index + offset
+
+
+def config_value(lanes=DEFAULT_LANES):
+    return (lanes & 0xF) | (SLICES << 4) | (PREDICATES << 8)
+
+
+def to_signed(value):
+    value &= MASK32
+    return value - (1 << 32) if value & 0x80000000 else value
+
+
+# predicates and programs
+
+@dataclass(frozen=True)
+class Predicate:
+    enable: bool = False
+    signed: bool = False
+    column: int = 0
+    low: int = 0
+    high: int = 0
+    cost: int = 0
+
+    def ctrl_word(self):
+        return (int(self.enable) | (int(self.signed) << 1)
+                | ((self.column & 3) << 2))
+
+    def registers(self):
+        """PRED_CTRL, PRED_LOW, PRED_HIGH and PRED_COST as read back."""
+        return (self.ctrl_word(), self.low & MASK32, self.high & MASK32,
+                self.cost & 0xFFFF)
+
+    @classmethod
+    def from_registers(cls, ctrl, low, high, cost):
+        return cls(enable=bool(ctrl & 1), signed=bool(ctrl & 2),
+                   column=(ctrl >> 2) & 3, low=low & MASK32,
+                   high=high & MASK32, cost=cost & 0xFFFF)
+
+    def passes(self, value):
+        if self.signed:
+            return (to_signed(self.low) <= to_signed(value)
+                    <= to_signed(self.high))
+        return (self.low & MASK32) <= (value & MASK32) <= (self.high & MASK32)
+
+    def passes_row(self, row):
+        return self.passes(row[self.column & 3])
+
+
+def make_program(predicates):
+    """Pad a list of predicates to the eight program slots."""
+    program = list(predicates)
+    if len(program) > PREDICATES:
+        raise ValueError("a program holds at most eight predicates")
+    program += [Predicate()] * (PREDICATES - len(program))
+    return tuple(program)
+
+
+def enabled(program):
+    return [index for index, pred in enumerate(program) if pred.enable]
+
+
+def program_registers(program):
+    """The 32 register values of a program, four per slot."""
+    words = []
+    for pred in make_program(program):
+        words.extend(pred.registers())
+    return words
+
+
+def program_from_registers(words):
+    return tuple(Predicate.from_registers(*words[4 * p:4 * p + 4])
+                 for p in range(PREDICATES))
+
+
+def row_survives(program, row):
+    return all(pred.passes_row(row) for pred in program if pred.enable)
+
+
+def survivors(program, rows):
+    return [index for index, row in enumerate(rows)
+            if row_survives(program, row)]
+
+
+# load beats
+
+def batch_rows(ld_rows):
+    return min(ld_rows, MAX_ROWS)
+
+
+def beat_count(ld_rows):
+    rows = batch_rows(ld_rows)
+    return max(1, 2 * -(-rows // LANES_PER_BEAT))
+
+
+def rows_to_beats(rows, ld_rows=None, fill=0):
+    """Pack rows into 512-bit load beats.
+
+    Rows past ld_rows that are still in the list are packed as well, so a
+    caller can put junk into the lanes that the design must ignore. Lanes
+    past the end of the list get fill."""
+    if ld_rows is None:
+        ld_rows = len(rows)
+    count = batch_rows(ld_rows)
+    if len(rows) < count:
+        raise ValueError("fewer rows than ld_rows asks for")
+    beats = []
+    for n in range(beat_count(ld_rows)):
+        column = 2 * (n & 1)
+        beat = 0
+        for lane in range(LANES_PER_BEAT):
+            row = 8 * (n >> 1) + lane
+            if row < len(rows):
+                lane_value = ((rows[row][column] & MASK32)
+                              | ((rows[row][column + 1] & MASK32) << 32))
+            else:
+                lane_value = fill & ((1 << 64) - 1)
+            beat |= lane_value << (64 * lane)
+        beats.append(beat)
+    return beats
+
+
+def beats_to_rows(beats, ld_rows):
+    count = batch_rows(ld_rows)
+    if len(beats) != beat_count(ld_rows):
+        raise ValueError("beat count does not match ld_rows")
+    rows = [[0] * COLUMNS for _ in range(count)]
+    for n, beat in enumerate(beats):
+        column = 2 * (n & 1)
+        for lane in range(LANES_PER_BEAT):
+            row = 8 * (n >> 1) + lane
+            if row >= count:
+                continue
+            lane_value = (beat >> (64 * lane)) & ((1 << 64) - 1)
+            rows[row][column] = lane_value & MASK32
+            rows[row][column + 1] = lane_value >> 32
+    return [tuple(row) for row in rows]
+
+
+def beat_words(beat):
+    """A beat as sixteen 32-bit words, word 0 = ld_data[31:0]."""
+    return [(beat >> (32 * i)) & MASK32 for i in range(16)]
+
+
+def words_to_beat(words):
+    beat = 0
+    for i, word in enumerate(words):
+        beat |= (word & MASK32) << (32 * i)
+    return beat
+
+
+# passes
+
+def run_passes(program, rows, order):
+    """Run one pass per predicate in order on the survivors of the one
+    before. Returns the surviving row indices and, by program index, the
+    pair (evaluated, passed)."""
+    if sorted(order) != enabled(program):
+        raise ValueError("order is not a permutation of the enabled predicates")
+    current = list(range(len(rows)))
+    counts = {}
+    for index in order:
+        pred = program[index]
+        passing = [row for row in current if pred.passes_row(rows[row])]
+        counts[index] = (len(current), len(passing))
+        current = passing
+    return current, counts
+
+
+# result beats
+
+def result_slot(slice_number, row):
+    return 0x8000 | ((slice_number & 7) << 10) | (row & 0x3FF)
+
+
+def result_beats(rows_left, slice_number):
+    """Result beats of one batch as (res_data, res_last) pairs."""
+    count = max(1, -(-len(rows_left) // SLOTS_PER_BEAT))
+    beats = []
+    for n in range(count):
+        data = 0
+        chunk = rows_left[SLOTS_PER_BEAT * n:SLOTS_PER_BEAT * (n + 1)]
+        for slot, row in enumerate(chunk):
+            data |= result_slot(slice_number, row) << (16 * slot)
+        beats.append((data, n == count - 1))
+    return beats
+
+
+def decode_result_beats(beats):
+    """Slice numbers and rows of valid slots, in slot order."""
+    entries = []
+    for data, _last in beats:
+        for slot in range(SLOTS_PER_BEAT):
+            value = (data >> (16 * slot)) & 0xFFFF
+            if value & 0x8000:
+                entries.append(((value >> 10) & 7, value & 0x3FF))
+    return entries
+
+
+# reorder sort
+
+def predicate_class(evaluated, passed):
+    if evaluated == 0:
+        return 2
+    if passed == evaluated:
+        return 1
+    return 0
+
+
+def runs_before(a, b, costs, counts):
+    """True when predicate a must move ahead of predicate b."""
+    eval_a, pass_a = counts.get(a, (0, 0))
+    eval_b, pass_b = counts.get(b, (0, 0))
+    class_a = predicate_class(eval_a, pass_a)
+    class_b = predicate_class(eval_b, pass_b)
+    if class_a != class_b:
+        return class_a < class_b
+    if class_a != 0:
+        return False
+
+    # key N / D compared as N(a) * D(b) < N(b) * D(a)
+    num_a, den_a = costs[a] * eval_a, eval_a - pass_a
+    num_b, den_b = costs[b] * eval_b, eval_b - pass_b
+    return num_a * den_b < num_b * den_a
+
+
+def sort_order(program, order, counts):
+    """The order that a sort gives from a snapshot of order and counts.
+
+    A bubble sort that swaps only on a strict comparison, so ties keep the
+    snapshot order."""
+    costs = [pred.cost & 0xFFFF for pred in program]
+    result = list(order)
+    for end in range(len(result) - 1, 0, -1):
+        for i in range(end):
+            if runs_before(result[i + 1], result[i], costs, counts):
+                result[i], result[i + 1] = result[i + 1], result[i]
+    return result
+
+
+def encode_order(order):
+    value = 0
+    for k, index in enumerate(order):
+        value |= (index & 7) << (3 * k)
+    return value | ((len(order) & 0xF) << 24)
+
+
+def decode_order(value):
+    count = (value >> 24) & 0xF
+    return [(value >> (3 * k)) & 7 for k in range(count)]
+
+
+# slice predicate table
+
+def table_image(program, order):
+    """The 32 table words that a slice holds for a program and order."""
+    words = [0] * 32
+    for entry, index in enumerate(order):
+        pred = program[index]
+        words[4 * entry] = (1 | (int(pred.signed) << 1)
+                            | ((pred.column & 3) << 2) | ((index & 7) << 4))
+        words[4 * entry + 1] = pred.low & MASK32
+        words[4 * entry + 2] = pred.high & MASK32
+    return words
+
+
+# cluster
+
+@dataclass
+class BatchResult:
+    number: int
+    slice_number: int
+    rows_left: list
+    counts: dict
+    order: list
+    beats: list
+    counted: bool
+
+
+class Cluster:
+    """Programs, order, reorder window and counters of one cluster.
+
+    Timing is not modelled. A batch runs the order given by the caller or
+    else the current one, and a sort result applies from the next batch."""
+
+    def __init__(self, lanes=DEFAULT_LANES):
+        self.lanes = lanes
+        self.shadow = [0] * (4 * PREDICATES)
+        self.committed = make_program([])
+        self.core_reset()
+
+    def core_reset(self):
+        self.program = self.committed
+        self.order = enabled(self.program)
+        self.batches = 0
+        self.sorts = 0
+        self.loaded = 0
+        self._restart_window()
+
+    def register_reset(self):
+        self.shadow = [0] * (4 * PREDICATES)
+        self.committed = make_program([])
+
+    def _restart_window(self):
+        self.window_batches = 0
+        self.window_counts = {}
+
+    # program
+
+    def commit(self, program=None):
+        """Commit the shadow program, or the given one after writing it."""
+        if program is not None:
+            self.shadow = program_registers(program)
+        self.committed = program_from_registers(self.shadow)
+        self.program = self.committed
+        self.order = enabled(self.program)
+        self._restart_window()
+
+    # registers
+
+    def write(self, address, data, strobes=0xF):
+        address &= 0xFFC
+        if address == ADDR_COMMIT:
+            if data & strobes & 1:
+                self.commit()
+            return
+        offset = address - ADDR_PRED_BASE
+        if not 0 <= offset < 16 * PREDICATES:
+            return
+        mask = 0
+        for byte in range(4):
+            if strobes >> byte & 1:
+                mask |= 0xFF << (8 * byte)
+        slot = offset // 4
+        merged = (self.shadow[slot] & ~mask) | (data & mask)
+        self.shadow[slot] = merged & self._field_mask(offset % 16)
+
+    @staticmethod
+    def _field_mask(offset):
+        return {PRED_CTRL: 0xF, PRED_COST: 0xFFFF}.get(offset, MASK32)
+
+    def read(self, address):
+        address &= 0xFFC
+        if address == ADDR_ID:
+            return ID_VALUE
+        if address == ADDR_ORDER:
+            return encode_order(self.order)
+        if address == ADDR_BATCHES:
+            return self.batches & MASK32
+        if address == ADDR_SORTS:
+            return self.sorts & 0xFFFF
+        if address == ADDR_CONFIG:
+            return config_value(self.lanes)
+        offset = address - ADDR_PRED_BASE
+        if 0 <= offset < 16 * PREDICATES:
+            return self.shadow[offset // 4]
+        return 0
+
+    # batches
+
+    def run_batch(self, rows, ld_rows=None, order=None, counted=True):
+        """Run one batch in load order. An uncounted batch (a slice that
+        reports stale counts) leaves the window alone."""
+        if ld_rows is None:
+            ld_rows = len(rows)
+        rows = list(rows[:batch_rows(ld_rows)])
+        used = list(self.order if order is None else order)
+        rows_left, counts = run_passes(self.program, rows, used)
+        slice_number = self.loaded % SLICES
+        result = BatchResult(self.loaded, slice_number, rows_left, counts,
+                             used, result_beats(rows_left, slice_number),
+                             counted)
+        self.loaded += 1
+        self.batches += 1
+        if counted:
+            self.count(counts)
+        return result
+
+    def count(self, counts):
+        for index, (evaluated, passed) in counts.items():
+            old_evaluated, old_passed = self.window_counts.get(index, (0, 0))
+            self.window_counts[index] = (old_evaluated + evaluated,
+                                         old_passed + passed)
+        self.window_batches += 1
+        if self.window_batches == WINDOW:
+            snapshot = dict(self.window_counts)
+            self._restart_window()
+            self.order = sort_order(self.program, self.order, snapshot)
+            self.sorts += 1

@@ -1,0 +1,503 @@
+"""Unit tests of the reference model and the case files."""
+
+import os
+import sys
+import unittest
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases  # noqa: E402
+import svr_model as svr  # noqa: E402
+from svr_model import Predicate  # noqa: E402
+
+
+def counting_rows(count, base=0):
+    """Rows whose columns are easy to recognise in a beat."""
+    return [tuple(((base + row) << 8) | (column << 4) | 0xA
+                  for column in range(4)) for row in range(count)]
+
+
+def passing_rows(program, rows):
+    return [i for i, row in enumerate(rows)
+            if all(p.passes_row(row) for p in program if p.enable)]
+
+
+class LoadBeats(unittest.TestCase):
+
+    def test_round_trip(self):
+        rng = gen_cases.SplitMix64(1)
+        for count in (0, 1, 7, 8, 9, 13, 16, 100, 1023, 1024):
+            rows = rng.random_rows(count)
+            beats = svr.rows_to_beats(rows)
+            self.assertEqual(len(beats), max(1, 2 * -(-count // 8)))
+            self.assertEqual(svr.beats_to_rows(beats, count), rows)
+            words = [w for beat in beats for w in svr.beat_words(beat)]
+            rebuilt = [svr.words_to_beat(words[16 * n:16 * n + 16])
+                       for n in range(len(beats))]
+            self.assertEqual(rebuilt, beats)
+
+    def test_row_limit(self):
+        rows = gen_cases.SplitMix64(2).random_rows(1024)
+        self.assertEqual(svr.batch_rows(2047), 1024)
+        self.assertEqual(svr.beat_count(2047), 256)
+        self.assertEqual(svr.beat_count(0), 1)
+        beats = svr.rows_to_beats(rows, 2047)
+        self.assertEqual(svr.beats_to_rows(beats, 2047), rows)
+
+    def test_13_row_layout(self):
+        rows = counting_rows(16)
+        beats = svr.rows_to_beats(rows, 13)
+        self.assertEqual(len(beats), 4)
+
+        # beat n, lane b: row 8(n >> 1) + b, columns 2(n & 1) and up
+        for n, beat in enumerate(beats):
+            for lane in range(8):
+                row = 8 * (n >> 1) + lane
+                lane_value = (beat >> (64 * lane)) & (2**64 - 1)
+                self.assertEqual(lane_value & 0xFFFFFFFF,
+                                 rows[row][2 * (n & 1)])
+                self.assertEqual(lane_value >> 32,
+                                 rows[row][2 * (n & 1) + 1])
+
+        # rows 13 to 15 are ignored
+        decoded = svr.beats_to_rows(beats, 13)
+        self.assertEqual(decoded, rows[:13])
+        self.assertEqual(svr.rows_to_beats(rows[:13], 13)[2] >> (64 * 5),
+                         0)
+
+
+class Bounds(unittest.TestCase):
+
+    def test_unsigned(self):
+        pred = Predicate(True, False, 0, 0x10, 0x80000000)
+        self.assertFalse(pred.passes(0x0F))
+        self.assertTrue(pred.passes(0x10))
+        self.assertTrue(pred.passes(0x7FFFFFFF))
+        self.assertTrue(pred.passes(0x80000000))
+        self.assertFalse(pred.passes(0x80000001))
+        self.assertFalse(pred.passes(0xFFFFFFFF))
+
+    def test_signed(self):
+        pred = Predicate(True, True, 0, 0xFFFFFFF0, 0x10)
+        self.assertTrue(pred.passes(0xFFFFFFF0))
+        self.assertTrue(pred.passes(0xFFFFFFFF))
+        self.assertTrue(pred.passes(0))
+        self.assertTrue(pred.passes(0x10))
+        self.assertFalse(pred.passes(0x11))
+        self.assertFalse(pred.passes(0xFFFFFFEF))
+        self.assertFalse(pred.passes(0x80000000))
+        self.assertFalse(pred.passes(0x7FFFFFFF))
+
+    def test_extremes(self):
+        values = (0, 1, 0x7FFFFFFF, 0x80000000, 0xFFFFFFFF)
+        full_signed = Predicate(True, True, 0, 0x80000000, 0x7FFFFFFF)
+        full_unsigned = Predicate(True, False, 0, 0, 0xFFFFFFFF)
+        for value in values:
+            self.assertTrue(full_signed.passes(value))
+            self.assertTrue(full_unsigned.passes(value))
+
+        # the same bounds unsigned are low above high
+        swapped = Predicate(True, False, 0, 0x80000000, 0x7FFFFFFF)
+        for value in values:
+            self.assertFalse(swapped.passes(value))
+
+        negative = Predicate(True, True, 0, 0x80000000, 0x80000000)
+        self.assertTrue(negative.passes(0x80000000))
+        self.assertFalse(negative.passes(0x7FFFFFFF))
+        self.assertFalse(negative.passes(0x80000001))
+
+        top = Predicate(True, True, 0, 0x7FFFFFFF, 0x7FFFFFFF)
+        self.assertTrue(top.passes(0x7FFFFFFF))
+        self.assertFalse(top.passes(0x80000000))
+
+    def test_low_above_high(self):
+        rows = gen_cases.SplitMix64(3).random_rows(200)
+        for signed in (False, True):
+            pred = Predicate(True, signed, 1, 6, 5)
+            program = svr.make_program([pred])
+            self.assertEqual(svr.survivors(program, rows), [])
+            self.assertFalse(pred.passes(5))
+            self.assertFalse(pred.passes(6))
+
+    def test_column_select(self):
+        row = (1, 2, 3, 4)
+        for column in range(4):
+            pred = Predicate(True, False, column, column + 1, column + 1)
+            self.assertTrue(pred.passes_row(row))
+            other = Predicate(True, False, column, column + 2, column + 2)
+            self.assertFalse(other.passes_row(row))
+
+    def test_empty_program_passes_all(self):
+        rows = gen_cases.SplitMix64(4).random_rows(100)
+        junk = Predicate(False, True, 2, 5, 4, 9)
+        program = svr.make_program([junk, junk, Predicate(), junk])
+        self.assertEqual(svr.enabled(program), [])
+        rows_left, counts = svr.run_passes(program, rows, [])
+        self.assertEqual(rows_left, list(range(100)))
+        self.assertEqual(counts, {})
+        cluster = svr.Cluster()
+        cluster.commit(program)
+        self.assertEqual(cluster.read(svr.ADDR_ORDER), 0)
+        self.assertEqual(cluster.run_batch(rows).rows_left, list(range(100)))
+
+
+class Passes(unittest.TestCase):
+
+    def setUp(self):
+        self.program = svr.make_program([
+            Predicate(True, False, 0, 0, 0x7FFFFFFF, 1),
+            Predicate(),
+            Predicate(True, True, 3, 0xC0000000, 0x3FFFFFFF, 2),
+            Predicate(True, False, 1, 0x40000000, 0xFFFFFFFF, 3),
+        ])
+        self.rows = gen_cases.SplitMix64(5).random_rows(500)
+
+    def test_order_changes_counts_only(self):
+        expected = passing_rows(self.program, self.rows)
+        for order in ([0, 2, 3], [3, 2, 0], [2, 0, 3]):
+            rows_left, counts = svr.run_passes(self.program, self.rows,
+                                               order)
+            self.assertEqual(rows_left, expected)
+            self.assertEqual(sorted(counts), [0, 2, 3])
+            self.assertEqual(counts[order[0]][0], 500)
+            for first, second in zip(order, order[1:]):
+                self.assertEqual(counts[second][0], counts[first][1])
+            self.assertEqual(counts[order[-1]][1], len(expected))
+
+    def test_counts_by_index(self):
+        _, counts = svr.run_passes(self.program, self.rows, [3, 0, 2])
+        high = sum(1 for row in self.rows if row[1] >= 0x40000000)
+        self.assertEqual(counts[3], (500, high))
+        self.assertEqual(counts[0][0], high)
+
+    def test_order_must_be_permutation(self):
+        with self.assertRaises(ValueError):
+            svr.run_passes(self.program, self.rows, [0, 2])
+        with self.assertRaises(ValueError):
+            svr.run_passes(self.program, self.rows, [0, 1, 2, 3])
+
+
+class Results(unittest.TestCase):
+
+    def test_13_row_batch(self):
+        program = svr.make_program([Predicate(True, False, 2, 0, 0x7FFFFFFF)])
+        rows = [(0, 0, 0x80000000 if row in (3, 7) else row, 0)
+                for row in range(13)]
+        cluster = svr.Cluster()
+        cluster.commit(program)
+        for _ in range(5):
+            cluster.run_batch(counting_rows(1))
+        result = cluster.run_batch(rows)
+        self.assertEqual(result.slice_number, 5)
+        expected = [0, 1, 2, 4, 5, 6, 8, 9, 10, 11, 12]
+        self.assertEqual(result.rows_left, expected)
+        self.assertEqual(len(result.beats), 2)
+        self.assertEqual([last for _, last in result.beats], [False, True])
+
+        first, second = result.beats[0][0], result.beats[1][0]
+        self.assertEqual(first & 0xFFFF, 0x8000 | (5 << 10) | 0)
+        self.assertEqual((first >> 16 * 7) & 0xFFFF, 0x8000 | (5 << 10) | 9)
+        self.assertEqual(second & 0xFFFF, 0x8000 | (5 << 10) | 10)
+        self.assertEqual(second >> 16 * 3, 0)
+        self.assertEqual(svr.decode_result_beats(result.beats),
+                         [(5, row) for row in expected])
+
+    def test_no_survivor_beat(self):
+        self.assertEqual(svr.result_beats([], 3), [(0, True)])
+
+    def test_beat_counts(self):
+        for count in (1, 7, 8, 9, 16, 17, 1024):
+            beats = svr.result_beats(list(range(count)), 0)
+            self.assertEqual(len(beats), -(-count // 8))
+            self.assertEqual(sum(last for _, last in beats), 1)
+            self.assertTrue(beats[-1][1])
+
+    def test_slice_follows_batch_number(self):
+        cluster = svr.Cluster()
+        slices = [cluster.run_batch(counting_rows(1)).slice_number
+                  for _ in range(19)]
+        self.assertEqual(slices, [k % 8 for k in range(19)])
+        cluster.core_reset()
+        self.assertEqual(cluster.run_batch(counting_rows(1)).slice_number, 0)
+        self.assertEqual(cluster.read(svr.ADDR_BATCHES), 1)
+
+
+def sort(counts, costs, order):
+    program = svr.make_program(
+        [Predicate(True, False, 0, 0, 0, costs.get(i, 0))
+         if i in order else Predicate() for i in range(8)])
+    return svr.sort_order(program, order, counts)
+
+
+def reference_sort(counts, costs, order):
+    def key(index):
+        evaluated, passed = counts.get(index, (0, 0))
+        if evaluated == 0:
+            return (2, 0)
+        if evaluated == passed:
+            return (1, 0)
+        return (0, Fraction(costs[index] * evaluated, evaluated - passed))
+    return sorted(order, key=key)
+
+
+class Reorder(unittest.TestCase):
+
+    def test_interface_example(self):
+        # predicate 0 rejects 1 in 2, predicate 1 rejects 9 in 10
+        program = [Predicate(True, False, 0, 0, 0, cost=1),
+                   Predicate(True, False, 1, 0, 0, cost=1)]
+        rows = [(row % 2, row // 2 % 10, 0, 0) for row in range(40)]
+        cluster = svr.Cluster()
+        cluster.commit(program)
+        self.assertEqual(cluster.read(svr.ADDR_ORDER), 0x02000008)
+
+        for _ in range(15):
+            self.assertEqual(cluster.run_batch(rows).order, [0, 1])
+        self.assertEqual(cluster.order, [0, 1])
+        cluster.run_batch(rows)
+        self.assertEqual(cluster.order, [1, 0])
+        self.assertEqual(cluster.read(svr.ADDR_SORTS), 1)
+
+        for _ in range(48):
+            result = cluster.run_batch(rows)
+            self.assertEqual(result.order, [1, 0])
+            self.assertEqual(result.counts, {1: (40, 4), 0: (4, 2)})
+        self.assertEqual(cluster.order, [1, 0])
+        self.assertEqual(cluster.read(svr.ADDR_ORDER), 0x02000001)
+        self.assertEqual(cluster.read(svr.ADDR_SORTS), 4)
+
+    def test_evaluated_none_sorts_last(self):
+        counts = {0: (0, 0), 1: (100, 100), 2: (100, 1), 3: (0, 0)}
+        costs = {0: 1, 1: 1, 2: 60000, 3: 1}
+        self.assertEqual(sort(counts, costs, [0, 1, 2, 3]), [2, 1, 0, 3])
+        self.assertEqual(sort(counts, costs, [3, 0, 2, 1]), [2, 1, 3, 0])
+
+    def test_rejected_none_after_rejected_some(self):
+        counts = {0: (100, 100), 1: (50, 49), 2: (100, 100)}
+        costs = {0: 0, 1: 65535, 2: 1}
+        self.assertEqual(sort(counts, costs, [0, 1, 2]), [1, 0, 2])
+        self.assertEqual(sort(counts, costs, [2, 0, 1]), [1, 2, 0])
+
+    def test_ties_keep_order(self):
+        # keys 4, 4, 4 and 2
+        counts = {1: (100, 50), 4: (100, 0), 5: (30, 15), 6: (100, 0)}
+        costs = {1: 2, 4: 4, 5: 2, 6: 2}
+        self.assertEqual(sort(counts, costs, [1, 4, 5, 6]), [6, 1, 4, 5])
+        self.assertEqual(sort(counts, costs, [5, 4, 6, 1]), [6, 5, 4, 1])
+        self.assertEqual(sort(counts, costs, [4, 1, 5, 6]), [6, 4, 1, 5])
+
+    def test_fractional_keys(self):
+        # 5/2 against 2 and 5/3 against 3/2 tie when rounded down
+        counts = {0: (100, 60), 1: (100, 50)}
+        costs = {0: 1, 1: 1}
+        self.assertEqual(sort(counts, costs, [0, 1]), [1, 0])
+        counts = {0: (5, 2), 1: (3, 1)}
+        self.assertEqual(sort(counts, costs, [0, 1]), [1, 0])
+
+    def test_zero_cost_first(self):
+        counts = {0: (100, 90), 1: (100, 99)}
+        self.assertEqual(sort(counts, {0: 1, 1: 0}, [0, 1]), [1, 0])
+
+    def test_always_permutation(self):
+        rng = gen_cases.SplitMix64(6)
+        for _ in range(2000):
+            size = rng.between(0, 8)
+            indices = list(range(8))
+            rng.shuffle(indices)
+            order = indices[:size]
+            counts, costs = {}, {}
+            for index in order:
+                evaluated = rng.between(0, 3) * rng.between(0, 16384) // 3
+                passed = evaluated - min(evaluated, rng.below(4)
+                                         * rng.between(0, evaluated) // 3)
+                counts[index] = (evaluated, passed)
+                costs[index] = rng.between(0, 3) * rng.between(0, 65535) // 3
+            result = sort(counts, costs, order)
+            self.assertEqual(sorted(result), sorted(order))
+            self.assertEqual(result, reference_sort(counts, costs, order))
+
+    def test_commit_restarts_window(self):
+        program = [Predicate(True, False, 0, 0, 0, cost=1),
+                   Predicate(True, False, 1, 0, 0, cost=1)]
+        rows = [(row % 2, row // 2 % 10, 0, 0) for row in range(40)]
+        cluster = svr.Cluster()
+        cluster.commit(program)
+        for _ in range(15):
+            cluster.run_batch(rows)
+        cluster.commit(program)
+        for _ in range(15):
+            cluster.run_batch(rows)
+        self.assertEqual(cluster.order, [0, 1])
+        cluster.run_batch(rows)
+        self.assertEqual(cluster.order, [1, 0])
+        cluster.commit()
+        self.assertEqual(cluster.order, [0, 1])
+
+    def test_uncounted_batches(self):
+        program = [Predicate(True, False, 0, 0, 0, cost=1),
+                   Predicate(True, False, 1, 0, 0, cost=1)]
+        rows = [(row % 2, row // 2 % 10, 0, 0) for row in range(40)]
+        cluster = svr.Cluster()
+        cluster.commit(program)
+        for _ in range(20):
+            cluster.run_batch(rows, counted=False)
+        self.assertEqual(cluster.order, [0, 1])
+
+        # a batch may run an older order than the current one
+        result = cluster.run_batch(rows, order=[1, 0])
+        self.assertEqual(result.counts, {1: (40, 4), 0: (4, 2)})
+
+
+class Registers(unittest.TestCase):
+
+    def test_order_encoding(self):
+        self.assertEqual(svr.encode_order([]), 0)
+        self.assertEqual(svr.encode_order([1, 0]), 0x02000001)
+        self.assertEqual(svr.encode_order(list(range(8))),
+                         0x08000000 | 0o76543210)
+        value = svr.encode_order([7, 2, 5])
+        self.assertEqual(value, 0x03000000 | 7 | 2 << 3 | 5 << 6)
+        self.assertEqual(value & 0x00FFFE00, 0)
+        self.assertEqual(svr.decode_order(value), [7, 2, 5])
+
+    def test_fixed_values(self):
+        cluster = svr.Cluster()
+        self.assertEqual(cluster.read(svr.ADDR_ID), 0x53565241)
+        self.assertEqual(cluster.read(svr.ADDR_CONFIG), 0x888)
+        self.assertEqual(svr.Cluster(lanes=6).read(svr.ADDR_CONFIG), 0x886)
+        self.assertEqual(cluster.read(svr.ADDR_COMMIT), 0)
+        self.assertEqual(cluster.read(0x200), 0)
+        self.assertEqual(cluster.read(0x0FC), 0)
+
+    def test_predicate_registers(self):
+        cluster = svr.Cluster()
+        cluster.write(svr.pred_address(3, svr.PRED_CTRL), 0xFFFFFFFF)
+        cluster.write(svr.pred_address(3, svr.PRED_COST), 0x12345678)
+        cluster.write(svr.pred_address(3, svr.PRED_LOW), 0xAABBCCDD)
+        cluster.write(svr.pred_address(3, svr.PRED_LOW), 0x11223344, 0b0101)
+        cluster.write(svr.pred_address(3, svr.PRED_HIGH) | 3, 0x80000000)
+        self.assertEqual(cluster.read(0x130), 0xF)
+        self.assertEqual(cluster.read(0x13C), 0x5678)
+        self.assertEqual(cluster.read(0x134), 0xAA22CC44)
+        self.assertEqual(cluster.read(0x138), 0x80000000)
+
+        # nothing runs until the commit
+        self.assertEqual(cluster.read(svr.ADDR_ORDER), 0)
+        cluster.write(svr.ADDR_COMMIT, 0)
+        self.assertEqual(cluster.read(svr.ADDR_ORDER), 0)
+        cluster.write(svr.ADDR_COMMIT, 1)
+        self.assertEqual(cluster.read(svr.ADDR_ORDER), 0x01000003)
+        pred = cluster.program[3]
+        self.assertEqual((pred.enable, pred.signed, pred.column),
+                         (True, True, 3))
+
+    def test_ctrl_fields(self):
+        pred = Predicate(True, True, 2, 0, 0, 0)
+        self.assertEqual(pred.ctrl_word(), 0b1011)
+        self.assertEqual(Predicate.from_registers(0b0110, 0, 0, 0),
+                         Predicate(False, True, 1, 0, 0, 0))
+
+    def test_table_image(self):
+        program = svr.make_program([
+            Predicate(True, False, 1, 10, 20),
+            Predicate(),
+            Predicate(True, True, 3, 0xFFFFFFFF, 5),
+        ])
+        words = svr.table_image(program, [2, 0])
+        self.assertEqual(words[0:4], [0b1111 | 2 << 4, 0xFFFFFFFF, 5, 0])
+        self.assertEqual(words[4:8], [0b0101, 10, 20, 0])
+        self.assertEqual(words[8:], [0] * 24)
+
+
+def parse_case(text):
+    words = [int(line, 16) for line in text.splitlines()
+             if line and not line.startswith("//")]
+    records = []
+    position = 1
+    while True:
+        kind, argument = words[position] >> 24, words[position] & 0xFFFFFF
+        position += 1
+        if kind == 0x01:
+            size = 32
+        elif kind == 0x02:
+            rows = min(argument, 1024)
+            size = 16 * max(1, 2 * -(-rows // 8))
+        elif kind == 0x03:
+            size = argument
+        elif kind == 0x04:
+            size = 1
+        else:
+            size = 0
+        records.append((kind, argument, words[position:position + size]))
+        position += size
+        if kind == 0xFF:
+            break
+    return words, records, position
+
+
+class CaseFiles(unittest.TestCase):
+    """Replays every case file with a decoder of its own."""
+
+    ORDERS = {
+        "workload.hex": [0x03000150, 0x0300002A],
+        "reorder.hex": [0x02000008, 0x02000001, 0x04000688, 0x0400060A,
+                        0x030001A1, 0x030001A1, 0, 0],
+    }
+
+    def test_cases(self):
+        for name, build in gen_cases.BUILDERS.items():
+            with self.subTest(name=name):
+                text = build().text()
+                self.assertLess(len(text), 2_000_000)
+                self.assertTrue(text.startswith(
+                    "// Generated by python3 model/gen_cases.py"))
+                words, records, used = parse_case(text)
+                self.assertEqual(words[0], 0x53564331)
+                self.assertEqual(used, len(words))
+                self.check_records(records)
+                orders = [data[0] for kind, _, data in records if kind == 4]
+                if name in self.ORDERS:
+                    self.assertEqual(orders, self.ORDERS[name])
+
+    def check_records(self, records):
+        program = None
+        expected = None
+        for kind, argument, data in records:
+            self.assertIn(kind, (0x01, 0x02, 0x03, 0x04, 0x05, 0xFF))
+            if kind == 0x01:
+                self.assertEqual(argument, 8)
+                program = data
+            elif kind == 0x02:
+                self.assertIsNone(expected)
+                expected = self.filter(program, data, min(argument, 1024))
+            elif kind == 0x03:
+                self.assertEqual(data, expected)
+                self.assertEqual(argument, len(expected))
+                expected = None
+
+    @staticmethod
+    def filter(program, data, rows):
+        left = []
+        for row in range(rows):
+            beat = 2 * (row // 8)
+            lane = row % 8
+            columns = [data[16 * (beat + half) + 2 * lane + part]
+                       for half in (0, 1) for part in (0, 1)]
+            keep = True
+            for p in range(8):
+                ctrl, low, high = program[4 * p:4 * p + 3]
+                if not ctrl & 1:
+                    continue
+                value = columns[(ctrl >> 2) & 3]
+                if ctrl & 2:
+                    value, low, high = (x - (x >> 31 << 32)
+                                        for x in (value, low, high))
+                keep = keep and low <= value <= high
+            if keep:
+                left.append(row)
+        return left
+
+
+if __name__ == "__main__":
+    unittest.main()
