@@ -1,0 +1,83 @@
+# Fluting-SVR implementation flow
+
+include tools/tools.mk
+
+SLICE_BUILD ?= build/slice
+export SLICE_BUILD
+
+SLICE_RTL ?= rtl/svr_pkg.sv $(sort $(wildcard rtl/svr_slice*.sv)) rtl/svr_clock_gate.sv \
+  rtl/svr_reset_sync.sv rtl/svr_bank_ram.sv rtl/svr_vector_ram.sv
+
+SLICE_STAGES := floorplan tapcell pdn scan_swap global_place scan_stitch detail_place
+
+.PHONY: synth-slice $(addsuffix -slice,$(subst _,-,$(SLICE_STAGES))) place-slice report-slice check-slice ci-flow clean-slice
+
+# Stage keys
+# A stage runs again when the content of its inputs, or the key of the stage
+# before it, has changed. Dates are no guide because the checkout is laid
+# anew while build/ is kept.
+# $(call run_stage,NAME,INPUT_FILES,PREVIOUS,OUTPUT,COMMAND)
+define run_stage
+	@mkdir -p $(SLICE_BUILD)/logs
+	@key=$$( { cat $(2) $(if $(3),$(SLICE_BUILD)/$(3).key); echo '$(TOOL_VERSIONS)'; } | sha256sum | cut -d' ' -f1); \
+	if [ -f $(4) ] && [ "$$key" = "$$(cat $(SLICE_BUILD)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(SLICE_BUILD)/$(1).key; \
+	  echo "$(1): running, log in $(SLICE_BUILD)/logs/$(1).log"; \
+	  start=$$(date +%s); \
+	  if $(5) > $(SLICE_BUILD)/logs/$(1).log 2>&1; then \
+	    echo $$key > $(SLICE_BUILD)/$(1).key; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -n 20 $(SLICE_BUILD)/logs/$(1).log; echo "$(1): failed"; exit 1; \
+	  fi; \
+	fi
+endef
+
+LAYOUT_INPUTS = tools/tools.mk flow/slice/setup.tcl constraints/slice_func.sdc
+
+# synthesis
+synth-slice:
+	$(call run_stage,synth,tools/synth.tcl tools/tools.mk constraints/slice_func.sdc $(SLICE_RTL),,$(SLICE_BUILD)/synth/svr_slice.v,\
+	  $(SYNTHESIZE) slice $(SLICE_BUILD)/synth $(SLICE_RTL))
+
+# layout stages, each on the one before
+floorplan-slice: synth-slice
+	$(call run_stage,floorplan,$(LAYOUT_INPUTS) flow/slice/floorplan.tcl,synth,$(SLICE_BUILD)/floorplan.odb,$(LAYOUT) flow/slice/floorplan.tcl)
+
+tapcell-slice: floorplan-slice
+	$(call run_stage,tapcell,$(LAYOUT_INPUTS) flow/slice/tapcell.tcl,floorplan,$(SLICE_BUILD)/tapcell.odb,$(LAYOUT) flow/slice/tapcell.tcl)
+
+pdn-slice: tapcell-slice
+	$(call run_stage,pdn,$(LAYOUT_INPUTS) flow/slice/pdn.tcl,tapcell,$(SLICE_BUILD)/pdn.odb,$(LAYOUT) flow/slice/pdn.tcl)
+
+scan-swap-slice: pdn-slice
+	$(call run_stage,scan_swap,$(LAYOUT_INPUTS) flow/slice/scan_swap.tcl,pdn,$(SLICE_BUILD)/scan_swap.odb,$(LAYOUT) flow/slice/scan_swap.tcl)
+
+global-place-slice: scan-swap-slice
+	$(call run_stage,global_place,$(LAYOUT_INPUTS) flow/slice/global_place.tcl,scan_swap,$(SLICE_BUILD)/global_place.odb,$(LAYOUT) flow/slice/global_place.tcl)
+
+scan-stitch-slice: global-place-slice
+	$(call run_stage,scan_stitch,$(LAYOUT_INPUTS) flow/slice/scan_stitch.tcl,global_place,$(SLICE_BUILD)/scan_stitch.odb,$(LAYOUT) flow/slice/scan_stitch.tcl)
+
+detail-place-slice: scan-stitch-slice
+	$(call run_stage,detail_place,$(LAYOUT_INPUTS) flow/slice/detail_place.tcl,scan_stitch,$(SLICE_BUILD)/detail_place.odb,$(LAYOUT) flow/slice/detail_place.tcl)
+
+report-slice: detail-place-slice
+	$(call run_stage,report,$(LAYOUT_INPUTS) flow/slice/report.tcl,detail_place,$(SLICE_BUILD)/reports/detail_place.summary.rpt,$(LAYOUT) flow/slice/report.tcl)
+	@cat $(SLICE_BUILD)/reports/detail_place.summary.rpt
+
+place-slice: report-slice
+	@CHECK_STAGE=detail_place $(LAYOUT) flow/slice/check.tcl > $(SLICE_BUILD)/logs/check_detail_place.log 2>&1 \
+	  || { tail -n 30 $(SLICE_BUILD)/logs/check_detail_place.log; exit 1; }
+	@tail -n 1 $(SLICE_BUILD)/logs/check_detail_place.log
+
+# CI: synthesis to the stitched global placement, then the gate
+ci-flow: scan-stitch-slice
+	@CHECK_STAGE=scan_stitch $(LAYOUT) flow/slice/check.tcl > $(SLICE_BUILD)/logs/check_scan_stitch.log 2>&1 \
+	  || { tail -n 30 $(SLICE_BUILD)/logs/check_scan_stitch.log; exit 1; }
+	@tail -n 1 $(SLICE_BUILD)/logs/check_scan_stitch.log
+
+clean-slice:
+	rm -rf $(SLICE_BUILD)

@@ -1,0 +1,70 @@
+# Slice abstract for the top level: LEF and one timing view per session
+#
+# Run once per corner (ABSTRACT_CORNER = SS or FF). With several corners
+# loaded, every view gets the slow clock-to-output and hides hold at the top.
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(SLICE_BUILD)
+set corner [expr {[info exists ::env(ABSTRACT_CORNER)] ? $::env(ABSTRACT_CORNER) : "SS"}]
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "detail_place"}]
+set out $build/abstract
+file mkdir $out
+set_thread_count 4
+
+# libraries of the corner
+set nldm $platform/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty {*}[glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+  }
+}
+read_liberty $nldm/fakeram_256x64.lib
+read_liberty $nldm/fakeram7_64x256.lib
+
+read_db $build/$stage.odb
+
+# constraints without the port drivers
+# write_timing_model adds the delay of the clock port's driving cell to every
+# arc (about 25 ps), so we drop set_driving_cell and let the top's own cells
+# drive the pins.
+set source [open constraints/slice_func.sdc]
+set lines {}
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} { lappend lines $line }
+}
+close $source
+set sdc $out/slice_func_$corner.sdc
+set file [open $sdc w]
+puts $file [join $lines \n]
+close $file
+read_sdc $sdc
+
+# parasitics
+# A routed database is extracted. Before the clock tree the clocks stay ideal
+# and the wires are estimated from placement.
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# timing view
+write_timing_model -library_name svr_slice_$corner -cell_name svr_slice $out/svr_slice_$corner.lib
+report_checks -path_delay min_max -format end -group_path_count 5 > $out/svr_slice_$corner.rpt
+
+# physical view
+# Every layer that the slice uses (M1 to M6) is blocked over the whole
+# outline, so the top routes over it on M7 only. The pins stay open.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/svr_slice.lef
+}

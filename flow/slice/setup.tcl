@@ -1,0 +1,27 @@
+# Libraries, parasitics and limits shared by every slice stage
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(SLICE_BUILD)
+set_thread_count 8
+
+# SS corner, LVT first
+foreach vt {LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+
+proc read_stage {name} {
+  read_db $::build/$name.odb
+  read_sdc constraints/slice_func.sdc
+  source $::platform/setRC.tcl
+  set_routing_layers -signal M2-M6 -clock M2-M6
+}
+
+proc write_stage {name} {
+  write_db $::build/$name.odb
+}
+
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICGx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
