@@ -291,3 +291,62 @@ Every flop but the synchronizers is replaced by a mux-D scan flop (``SDFH``,
 which gives only QN, so the chains invert). Each slice has eight chains,
 stitched by location after the first global placement. The top level has six
 chains on ``clk`` and two on ``reg_clk``, and chains never mix clocks.
+
+Floorplan
+---------
+
+Slice
+^^^^^
+
+The slice's macros take 8 x 16.72 x 42.0 + 2 x 33.25 x 46.8 = 8,730 um2.
+We plan 24,000 cells at about 0.14 um2 each, about 3,300 um2, and start at
+44% utilization. Utilization here is the standard-cell area, without taps,
+fill and decap, over the core less the macro footprints, on the placed design
+before the clock tree. That gives a core of 8,730 + 3,300 / 0.44 = 16,230
+um2, about 105 um along the spine and 158 um deep (1.5:1). Stepping B adds
+about 8% of slice logic and must fit the same outline at 48%.
+
+The far half of the slice holds the eight banks in two rows of four. The
+banks stand in facing pairs, one mirrored (MY) and one not (R0), so that the
+pins of a pair, all on the macros' left edges on M4, share one vertical
+channel. The crossbar and the lanes sit between the two pairs, at the centre
+of the array, where every bank's read data is within about 45 um. The near
+half holds the two vector macros, facing each other across the issue unit and
+the compactor, and the load and result port registers line the pin edge. Every
+pin is on the bottom edge, which faces the spine in both rows because the
+south row is mirrored about the x axis.
+
+The lane region is kept below full density, because stepping B adds its
+IN-list compare there without any change of outline.
+
+Top
+^^^
+
+Four slices side by side take 4 x 105 + 3 x 12 = 456 um, and two rows with a
+spine of 50 um take 2 x 158 + 50 = 366 um, so the die is about 480 x 390 um.
+The spine runs west to east between the rows. The load distributor sits at
+its west end, the result merge at its east end, and the register file and the
+reorder unit at its centre. The AXI4-Lite wires come down the centre channel
+from the north edge, and clock, reset and scan come up the south centre
+channel. The top routes signals on M1 to M7, with M7 over the slices.
+
+Port budgets of the slice
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every slice port is registered inside the slice next to its pin, so the
+slice needs little of the cycle. The top level needs most of it, because a
+load bus stage drives up to about 230 um of spine and channel to reach the
+farthest slice pin. Of the 889 ps less 27 ps of uncertainty we give the top
+550 ps as the slice's input and output delay, and leave the slice 312 ps from
+pin to port register and from port flop to pin. In shift mode the budget is
+4 ns, as at the top.
+
+Power
+-----
+
+Slices use M1 and M2 rails, M5 and M6 straps and M4 to M5 connections over
+the macros, with their supply pins on M6 and nothing above it. The top adds an
+M8 and M9 mesh over the die, joined to the slices' M6 pins through M7, and is
+fed at points on M9 at a 50 um bump pitch. The static drop limit of 3% is
+split as 1% in the slice and 2% at the top, since the two add. The macros draw
+1.5 mW (``fakeram_256x64``) and 2.5 mW (``fakeram7_64x256``) each.

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Runs every continuous-integration check, one after another, and prints the tally
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+check() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 30 "$log" | sed 's/^/   | /'
+  fi
+}
+
+for step in "$@"; do
+  case $step in
+    model) check model python3 -m unittest discover -s model ;;
+    cases) check cases make check-cases ;;
+    bench-slice) check bench-slice signoff run signoff/slice.toml --only lock,design,bench --out build/ci/signoff-slice ;;
+    bench-top) check bench-top signoff run signoff/top.toml --only lock,design,bench --out build/ci/signoff-top ;;
+    mutants-top) check mutants-top signoff run signoff/top.toml --only mutants --out build/ci/signoff-mutants ;;
+    flow) check flow make ci-flow ;;
+    equivalence) check equivalence make ci-equivalence ;;
+    early-slice) check early-slice make ci-early-slice ;;
+    early-top) check early-top make ci-early-top ;;
+    floorplan) check floorplan make check-floorplan ;;
+    *) echo "unknown step $step"; failed=$((failed + 1)) ;;
+  esac
+done
+
+echo
+if ((failed)); then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+((failed == 0))

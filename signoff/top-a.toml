@@ -1,0 +1,11 @@
+# Stepping A of the top level
+[files]
+synth = "build/top/synth/svr_top.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[macro]]
+name = "svr_slice"
+lef = "build/slice/abstract/svr_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/abstract/svr_slice_ss.lib", fast = "build/slice/abstract/svr_slice_ff.lib" }
