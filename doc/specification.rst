@@ -148,11 +148,13 @@ is written with its empty slots invalid.
 
 A pass over 1,024 rows without bank conflicts issues for 128 cycles with
 eight lanes (171 with six). The pass turnaround, from the vector read of one
-pass to the last compacted write, is the nine stages, so a batch of one row
-takes nine cycles more for each further predicate. The next pass reads its
+pass to the last compacted write, is ten cycles: the nine stages and one
+cycle for the end marker, which leaves the window in the cycle after the last
+row. A batch of one row therefore takes ten cycles more for each further
+predicate. The next pass reads its
 first vector word in the cycle after the previous pass's last write. A pass
 over no rows still sends its end marker down the pipeline, so it takes the
-same nine cycles and its report comes at the same place.
+same ten cycles and its report comes at the same place.
 
 Bank conflicts cost issue cycles. When every survivor lies in one bank the
 window issues one row per cycle.
@@ -163,8 +165,8 @@ Load writer and result drain
 The load writer registers the load bus at the slice port. Beat ``n`` of the
 batch is written at address ``n`` of all eight banks. For each ``n`` below
 ``ceil(R / 16)`` the identity word ``n`` (rows ``16n`` to ``16n + 15``, valid
-where the row is below ``R``) is written at address ``n`` of vector macro 0
-in the same cycle. The first pass starts in the cycle after the last beat has
+where the row is below ``R``) is registered at vector macro 0 in the same
+cycle and written at address ``n`` in the next. The first pass starts in the cycle after the last beat has
 been written.
 
 The result drain reads the final vector one word at a time, keeps up to two
