@@ -15,8 +15,8 @@ read_sdc constraints/slice_func.sdc
 # array over the vector memories. Both are whole sites and rows.
 set site_width 0.054
 set row_height 0.27
-set die_width [expr {1950 * $site_width}]
-set die_height [expr {586 * $row_height}]
+set die_width [expr {1860 * $site_width}]
+set die_height [expr {556 * $row_height}]
 set margin [expr {2 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
