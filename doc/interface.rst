@@ -355,10 +355,12 @@ Reorder
 -------
 
 The reorder unit adds up, by predicate index, the rows evaluated and the rows
-passed that each slice reports for each batch. A batch counts when its last
-result beat has left the slice, and only if the slice was not marked as
-reporting stale counts. That mark is cleared when the slice's table is next
-written.
+passed that each slice reports for each pass. Reports are added as they
+arrive, and a batch counts toward the 16 when its last result beat has left
+the slice, so the passes of a batch in flight when the window restarts can
+fall into either window. Reports and batch ends of a slice that is marked as
+reporting stale counts are left out. That mark is cleared when the slice's
+table is next written.
 
 When 16 batches have been counted since the window started, the unit takes a
 snapshot of the counts, the costs of the active program and the current
