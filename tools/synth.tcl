@@ -14,6 +14,11 @@ foreach vt {LVT SLVT} {
   }
 }
 read_liberty $nldm/fakeram_256x64.lib $nldm/fakeram7_64x256.lib
+
+# The top takes each slice as a black box, timed by its SS view.
+if {$level eq "top"} {
+  read_liberty $env(SLICE_ABSTRACT)/svr_slice_ss.lib
+}
 read_lef $env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
