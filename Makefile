@@ -8,6 +8,8 @@ export SLICE_BUILD
 SLICE_RTL ?= rtl/svr_pkg.sv $(sort $(wildcard rtl/svr_slice*.sv)) rtl/svr_clock_gate.sv \
   rtl/svr_reset_sync.sv rtl/svr_bank_ram.sv rtl/svr_vector_ram.sv
 
+include flow/top/rules.mk
+
 SLICE_STAGES := floorplan tapcell pdn scan_swap global_place scan_stitch detail_place
 
 .PHONY: synth-slice $(addsuffix -slice,$(subst _,-,$(SLICE_STAGES))) place-slice report-slice check-slice ci-flow clean-slice
@@ -81,3 +83,40 @@ ci-flow: scan-stitch-slice
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)
+
+# CI checks
+
+include tools/equivalence.mk
+
+CI_BUILD ?= build/ci
+SLICE_CI_STAGE := scan_stitch
+
+.PHONY: views-slice ci-equivalence ci-early-slice ci-early-top check-floorplan check-floorplan-selftest check-cases ci
+
+# DEF and netlist of the last CI stage, which the flow keeps only as .odb
+views-slice: scan-stitch-slice
+	$(call run_stage,views,scripts/stage_views.tcl,$(SLICE_CI_STAGE),$(SLICE_BUILD)/$(SLICE_CI_STAGE).v,\
+	  VIEW_STAGE=$(SLICE_CI_STAGE) $(LAYOUT) scripts/stage_views.tcl)
+
+ci-equivalence: views-slice
+	$(PROVE_SLICE) $(SLICE_BUILD)/$(SLICE_CI_STAGE).v $(SLICE_STAGES_DIR) $(CI_BUILD)/equivalence $(SLICE_RTL)
+
+ci-early-slice: views-slice
+	signoff run signoff/slice.toml --early $(SLICE_BUILD)/$(SLICE_CI_STAGE).def --out $(CI_BUILD)/early-slice
+
+ci-early-top: synth-top
+	signoff run signoff/top.toml --early $(TOP_BUILD)/synth/svr_top.v --out $(CI_BUILD)/early-top
+
+check-floorplan: views-slice
+	python3 scripts/check_floorplan.py $(SLICE_BUILD)/$(SLICE_CI_STAGE).def
+
+check-floorplan-selftest: views-slice
+	python3 tests/check_floorplan/run_cases.py $(SLICE_BUILD)/$(SLICE_CI_STAGE).def $(CI_BUILD)/floorplan-selftest
+
+check-cases:
+	rm -rf $(CI_BUILD)/cases
+	python3 model/gen_cases.py --out $(CI_BUILD)/cases --quiet
+	diff -r tests/cases $(CI_BUILD)/cases
+
+ci:
+	scripts/ci.sh model cases bench-slice bench-top flow equivalence early-slice early-top floorplan

@@ -5,7 +5,7 @@ create_clock -name clk -period 889 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# mode
+# Functional mode holds the scan shift enable low.
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation

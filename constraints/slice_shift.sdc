@@ -5,7 +5,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# mode
+# Shift mode holds the scan shift enable high.
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation

@@ -9,7 +9,7 @@ create_clock -name reg_clk -period 1778 -waveform {0 889} [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# mode
+# Functional mode holds the scan shift enable low.
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
@@ -48,11 +48,12 @@ set_output_delay {*}$register_clock -max 890 [get_ports -filter "direction == ou
 set_output_delay {*}$register_clock -min 0 [get_ports -filter "direction == output" s_axil_*]
 
 # scan pins
-# The chains are idle in this mode, but their pins are still timed against
-# clk like the load stream.
-set_input_delay {*}$core_clock -max 400 [get_ports scan_in*]
+# The chains carry no data in this mode, and the pins sit in the south centre
+# channel up to 400 um from the far slices, so they get the whole cycle
+# rather than a share of it. Shift mode holds them to 4 ns.
+set_input_delay {*}$core_clock -max 0 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_clock -max 0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # resets

@@ -6,7 +6,7 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# mode
+# Shift mode holds the scan shift enable high.
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation

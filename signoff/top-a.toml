@@ -8,4 +8,4 @@ gds = "build/top/final.gds"
 name = "svr_slice"
 lef = "build/slice/abstract/svr_slice.lef"
 gds = "build/slice/final.gds"
-lib = { slow = "build/slice/abstract/svr_slice_ss.lib", fast = "build/slice/abstract/svr_slice_ff.lib" }
+lib = { slow = "build/slice/abstract/svr_slice_ss.lib", typical = "build/slice/abstract/svr_slice_tt.lib", fast = "build/slice/abstract/svr_slice_ff.lib" }

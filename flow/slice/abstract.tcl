@@ -1,12 +1,13 @@
 # Slice abstract for the top level: LEF and one timing view per session
 #
-# Run once per corner (ABSTRACT_CORNER = SS or FF). With several corners
+# Run once per corner (ABSTRACT_CORNER = SS, FF or TT). With several corners
 # loaded, every view gets the slow clock-to-output and hides hold at the top.
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(SLICE_BUILD)
 set corner [expr {[info exists ::env(ABSTRACT_CORNER)] ? $::env(ABSTRACT_CORNER) : "SS"}]
 set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "detail_place"}]
+set view [string tolower $corner]
 set out $build/abstract
 file mkdir $out
 set_thread_count 4
@@ -33,7 +34,7 @@ foreach line [split [read $source] \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} { lappend lines $line }
 }
 close $source
-set sdc $out/slice_func_$corner.sdc
+set sdc $out/slice_func_$view.sdc
 set file [open $sdc w]
 puts $file [join $lines \n]
 close $file
@@ -59,8 +60,8 @@ if {$routed} {
 }
 
 # timing view
-write_timing_model -library_name svr_slice_$corner -cell_name svr_slice $out/svr_slice_$corner.lib
-report_checks -path_delay min_max -format end -group_path_count 5 > $out/svr_slice_$corner.rpt
+write_timing_model -library_name svr_slice_$view -cell_name svr_slice $out/svr_slice_$view.lib
+report_checks -path_delay min_max -format end -group_path_count 5 > $out/svr_slice_$view.rpt
 
 # physical view
 # Every layer that the slice uses (M1 to M6) is blocked over the whole

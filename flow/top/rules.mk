@@ -1,0 +1,95 @@
+# Slice abstract and top-level flow, included by the Makefile after tools/tools.mk
+
+TOP_BUILD ?= build/top
+SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
+export TOP_BUILD SLICE_ABSTRACT
+
+# The abstract is written from the placed slice until the routed one exists.
+SLICE_ABSTRACT_STAGE ?= detail_place
+SLICE_ABSTRACT_FROM ?= $(subst _,-,$(SLICE_ABSTRACT_STAGE))-slice
+export ABSTRACT_STAGE = $(SLICE_ABSTRACT_STAGE)
+
+TOP_RTL ?= rtl/svr_pkg.sv $(sort $(wildcard rtl/svr_top*.sv)) rtl/svr_clock_gate.sv rtl/svr_reset_sync.sv
+
+.PHONY: abstract-slice synth-top floorplan-top tapcell-top pdn-top scan-swap-top global-place-top \
+  scan-stitch-top detail-place-top report-top place-top clean-top
+
+# Keyed stage in any folder
+# As in the slice flow, a stage runs again when the content of its inputs or
+# the key of a stage it reads has changed.
+# $(call keyed_stage,FOLDER,NAME,INPUT_FILES,KEY_FILES,OUTPUT,COMMAND)
+define keyed_stage
+	@mkdir -p $(1)/logs
+	@key=$$( { cat $(3) $(4); echo '$(TOOL_VERSIONS)'; } | sha256sum | cut -d' ' -f1); \
+	if [ -f $(5) ] && [ "$$key" = "$$(cat $(1)/$(2).key 2>/dev/null)" ]; then \
+	  echo "$(notdir $(1)) $(2): up to date"; \
+	else \
+	  rm -f $(1)/$(2).key; \
+	  echo "$(notdir $(1)) $(2): running, log in $(1)/logs/$(2).log"; \
+	  start=$$(date +%s); \
+	  if $(6) > $(1)/logs/$(2).log 2>&1; then \
+	    echo $$key > $(1)/$(2).key; \
+	    echo "$(notdir $(1)) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -n 20 $(1)/logs/$(2).log; echo "$(notdir $(1)) $(2): failed"; exit 1; \
+	  fi; \
+	fi
+endef
+
+# slice abstract
+# One session for each corner, the LEF with the slow one.
+ABSTRACT_INPUTS = tools/tools.mk flow/slice/abstract.tcl constraints/slice_func.sdc
+
+abstract-slice: $(SLICE_ABSTRACT_FROM)
+	$(call keyed_stage,$(SLICE_ABSTRACT),ss,$(ABSTRACT_INPUTS),$(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).key,$(SLICE_ABSTRACT)/svr_slice_ss.lib,\
+	  ABSTRACT_CORNER=SS $(LAYOUT) flow/slice/abstract.tcl)
+	$(call keyed_stage,$(SLICE_ABSTRACT),ff,$(ABSTRACT_INPUTS),$(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).key,$(SLICE_ABSTRACT)/svr_slice_ff.lib,\
+	  ABSTRACT_CORNER=FF $(LAYOUT) flow/slice/abstract.tcl)
+	$(call keyed_stage,$(SLICE_ABSTRACT),tt,$(ABSTRACT_INPUTS),$(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).key,$(SLICE_ABSTRACT)/svr_slice_tt.lib,\
+	  ABSTRACT_CORNER=TT $(LAYOUT) flow/slice/abstract.tcl)
+
+# synthesis, with the slices as black boxes timed by their SS view
+synth-top: abstract-slice
+	$(call keyed_stage,$(TOP_BUILD),synth,tools/synth.tcl tools/tools.mk constraints/top_func.sdc $(TOP_RTL),$(SLICE_ABSTRACT)/ss.key,$(TOP_BUILD)/synth/svr_top.v,\
+	  $(SYNTHESIZE) top $(TOP_BUILD)/synth $(TOP_RTL))
+
+# layout stages, each on the one before
+TOP_LAYOUT_INPUTS = tools/tools.mk flow/top/setup.tcl constraints/top_func.sdc
+
+floorplan-top: synth-top
+	$(call keyed_stage,$(TOP_BUILD),floorplan,$(TOP_LAYOUT_INPUTS) flow/top/floorplan.tcl,$(TOP_BUILD)/synth.key,$(TOP_BUILD)/floorplan.odb,\
+	  $(LAYOUT) flow/top/floorplan.tcl)
+
+tapcell-top: floorplan-top
+	$(call keyed_stage,$(TOP_BUILD),tapcell,$(TOP_LAYOUT_INPUTS) flow/top/tapcell.tcl,$(TOP_BUILD)/floorplan.key,$(TOP_BUILD)/tapcell.odb,\
+	  $(LAYOUT) flow/top/tapcell.tcl)
+
+pdn-top: tapcell-top
+	$(call keyed_stage,$(TOP_BUILD),pdn,$(TOP_LAYOUT_INPUTS) flow/top/pdn.tcl,$(TOP_BUILD)/tapcell.key,$(TOP_BUILD)/pdn.odb,\
+	  $(LAYOUT) flow/top/pdn.tcl)
+
+scan-swap-top: pdn-top
+	$(call keyed_stage,$(TOP_BUILD),scan_swap,$(TOP_LAYOUT_INPUTS) flow/top/scan_swap.tcl,$(TOP_BUILD)/pdn.key,$(TOP_BUILD)/scan_swap.odb,\
+	  $(LAYOUT) flow/top/scan_swap.tcl)
+
+global-place-top: scan-swap-top
+	$(call keyed_stage,$(TOP_BUILD),global_place,$(TOP_LAYOUT_INPUTS) flow/top/global_place.tcl,$(TOP_BUILD)/scan_swap.key,$(TOP_BUILD)/global_place.odb,\
+	  $(LAYOUT) flow/top/global_place.tcl)
+
+scan-stitch-top: global-place-top
+	$(call keyed_stage,$(TOP_BUILD),scan_stitch,$(TOP_LAYOUT_INPUTS) flow/top/scan_stitch.tcl,$(TOP_BUILD)/global_place.key,$(TOP_BUILD)/scan_stitch.odb,\
+	  $(LAYOUT) flow/top/scan_stitch.tcl)
+
+detail-place-top: scan-stitch-top
+	$(call keyed_stage,$(TOP_BUILD),detail_place,$(TOP_LAYOUT_INPUTS) flow/top/detail_place.tcl,$(TOP_BUILD)/scan_stitch.key,$(TOP_BUILD)/detail_place.odb,\
+	  $(LAYOUT) flow/top/detail_place.tcl)
+
+report-top: detail-place-top
+	$(call keyed_stage,$(TOP_BUILD),report,$(TOP_LAYOUT_INPUTS) flow/top/report.tcl,$(TOP_BUILD)/detail_place.key,$(TOP_BUILD)/reports/detail_place.summary.rpt,\
+	  $(LAYOUT) flow/top/report.tcl)
+	@cat $(TOP_BUILD)/reports/detail_place.summary.rpt
+
+place-top: report-top
+
+clean-top:
+	rm -rf $(TOP_BUILD) $(SLICE_ABSTRACT)

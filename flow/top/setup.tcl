@@ -1,0 +1,32 @@
+# Libraries, slice views, parasitics and limits shared by every top stage
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(TOP_BUILD)
+set abstract $::env(SLICE_ABSTRACT)
+set_thread_count 4
+
+# SS corner, LVT first
+foreach vt {LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+read_liberty $abstract/svr_slice_ss.lib
+
+proc read_stage {name} {
+  read_db $::build/$name.odb
+  read_sdc constraints/top_func.sdc
+  source $::platform/setRC.tcl
+  # The platform leaves M8 and M9 without resistance, which stops the power
+  # grid analysis. The values are those of the extraction rules.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
+
+proc write_stage {name} {
+  file mkdir $::build/reports
+  write_db $::build/$name.odb
+}
+
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICGx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
