@@ -48,12 +48,12 @@ set_output_delay {*}$register_clock -max 890 [get_ports -filter "direction == ou
 set_output_delay {*}$register_clock -min 0 [get_ports -filter "direction == output" s_axil_*]
 
 # scan pins
-# The chains carry no data in this mode, and the pins sit in the south centre
-# channel up to 400 um from the far slices, so they get the whole cycle
-# rather than a share of it. Shift mode holds them to 4 ns.
-set_input_delay {*}$core_clock -max 0 [get_ports scan_in*]
+# The chip holds the scan pins still in this mode, so they get only 100 ps of
+# outside delay. The pins sit in the south centre channel up to 400 um from
+# the far slices, and a share like the load stream's does not fit.
+set_input_delay {*}$core_clock -max 100 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_clock -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # resets

@@ -29,8 +29,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
-# Ports that no interface budget names (clocks, resets, scan) in functional
-# mode: the scan pins carry no data there and the resets have their own bound.
+# Scan pins in functional mode: the chip holds them still, so a small
+# outside delay is budgeted.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Clock and reset pins in functional mode: the resets have their own bound.
 [[timing.port]]
 name = "*"
 modes = ["func"]
