@@ -61,7 +61,7 @@ global-place-slice: scan-swap-slice
 	$(call run_stage,global_place,$(LAYOUT_INPUTS) flow/slice/global_place.tcl,scan_swap,$(SLICE_BUILD)/global_place.odb,$(LAYOUT) flow/slice/global_place.tcl)
 
 scan-stitch-slice: global-place-slice
-	$(call run_stage,scan_stitch,$(LAYOUT_INPUTS) flow/slice/scan_stitch.tcl,global_place,$(SLICE_BUILD)/scan_stitch.odb,$(LAYOUT) flow/slice/scan_stitch.tcl)
+	$(call run_stage,scan_stitch,$(LAYOUT_INPUTS) flow/slice/scan_stitch.tcl flow/scan_outputs.tcl,global_place,$(SLICE_BUILD)/scan_stitch.odb,$(LAYOUT) flow/slice/scan_stitch.tcl)
 
 detail-place-slice: scan-stitch-slice
 	$(call run_stage,detail_place,$(LAYOUT_INPUTS) flow/slice/detail_place.tcl,scan_stitch,$(SLICE_BUILD)/detail_place.odb,$(LAYOUT) flow/slice/detail_place.tcl)

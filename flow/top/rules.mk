@@ -77,7 +77,7 @@ global-place-top: scan-swap-top
 	  $(LAYOUT) flow/top/global_place.tcl)
 
 scan-stitch-top: global-place-top
-	$(call keyed_stage,$(TOP_BUILD),scan_stitch,$(TOP_LAYOUT_INPUTS) flow/top/scan_stitch.tcl,$(TOP_BUILD)/global_place.key,$(TOP_BUILD)/scan_stitch.odb,\
+	$(call keyed_stage,$(TOP_BUILD),scan_stitch,$(TOP_LAYOUT_INPUTS) flow/top/scan_stitch.tcl flow/scan_outputs.tcl,$(TOP_BUILD)/global_place.key,$(TOP_BUILD)/scan_stitch.odb,\
 	  $(LAYOUT) flow/top/scan_stitch.tcl)
 
 detail-place-top: scan-stitch-top

@@ -1,5 +1,6 @@
 # Top scan chains 16 to 23, stitched by location after global placement
 source flow/top/setup.tcl
+source flow/scan_outputs.tcl
 read_stage global_place
 
 set block [ord::get_db_block]
@@ -121,11 +122,7 @@ foreach {first chains} $plan {
     set old [$scan_out getNet]
     $scan_out disconnect
     if {$old ne "NULL"} {
-      foreach iterm [$old getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
-      }
-      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+      remove_constant_driver $old
     }
     $scan_out connect $net
     puts "scan_stitch: chain $chain holds [llength $members] flops"
