@@ -120,3 +120,14 @@ check-cases:
 
 ci:
 	scripts/ci.sh model cases bench-slice bench-top flow equivalence early-slice early-top floorplan
+
+# pictures for the documents, drawn from the placed or routed DEF
+KIT_LEF = $(PLATFORM_DIR)/lef
+PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_64x256.lef
+PICTURE_STAGE ?= detail_place
+
+.PHONY: pictures
+pictures:
+	LEFS="$(PICTURE_LEFS)" DEF=$(SLICE_BUILD)/$(PICTURE_STAGE).def IMAGE=doc/images/slice.png WIDTH=500 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1
