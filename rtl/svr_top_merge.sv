@@ -215,6 +215,16 @@ module svr_top_merge (
     end
   end
 
+  // The last flag sits with the valid flops and takes 0 when nothing pops, so
+  // res_last is never unknown while the FIFO's unwritten words pass its head.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_last_q <= 1'b0;
+    end else if (first_free) begin
+      first_last_q <= second_valid_q ? second_last_q : (pop && fifo_head[128]);
+    end
+  end
+
   // res_ready reaches only this enable and the two valid flops.
   svr_clock_gate u_first_gate (
     .clk        (clk),
@@ -233,10 +243,8 @@ module svr_top_merge (
   always_ff @(posedge first_clk) begin
     if (second_valid_q) begin
       first_data_q <= second_data_q;
-      first_last_q <= second_last_q;
     end else begin
       first_data_q <= fifo_head[127:0];
-      first_last_q <= fifo_head[128];
     end
   end
 
