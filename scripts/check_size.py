@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+"""Utilization, cell mix, SLVT share and clock arrivals of each level and of the cluster."""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CORNERS = ("SS", "FF")
+SIGNOFF_NAMES = {"slice": "slice-a", "top": "top-a"}
+SLICES = 8
+
+# targets of the specification, and the bounds that fail
+UTILIZATION_TARGET = {"slice": 44.0}
+CELL_TARGET = {"slice": 24000, "top": 14000, "cluster": 206000}
+SLVT_BOUND = 25.0
+PORT_SKEW_BOUND = 30.0
+INTERFACES = {
+    "slice": "load {ld_*} result {res_*} table {pt_*} report {st_*}",
+    "top": "load {ld_*} result {res_*} register {s_axil_*}",
+}
+
+PLACED = ("logic", "repair", "hold", "clock_tree", "flop", "clock_gate")
+PHYSICAL = ("tap", "fill", "decap")
+LABELS = {"logic": "logic", "repair": "buffers (repair)", "hold": "hold buffers", "clock_tree": "clock tree",
+          "flop": "flops", "clock_gate": "clock gates"}
+
+
+class CannotRun(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.items = 0
+
+    def item(self, ok, name, figure, bound):
+        self.items += 1
+        self.failed += not ok
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {figure} (bound: {bound})")
+
+    @staticmethod
+    def figure(name, figure, target=None):
+        print(f"NOTE  {name}: {figure}" + (f" (target: {target})" if target else ""))
+
+
+def session(args, level, environment, name):
+    out = os.path.join(args.work, f"{level}_{name}.txt")
+    log_path = os.path.join(args.work, f"{level}_{name}.log")
+    if os.path.exists(out):
+        os.remove(out)
+    environment = dict(os.environ, SIZE_LEVEL=level, SIZE_OUT=out, SIZE_THREADS=args.threads, **environment)
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(shlex.split(args.layout) + ["scripts/size_mix.tcl"], stdout=log,
+                                    stderr=subprocess.STDOUT, env=environment, cwd=REPO, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            raise CannotRun(f"the {level} {name} session did not end in {args.timeout} s, see {log_path}")
+        except OSError as error:
+            raise CannotRun(f"cannot start the layout tool: {error}")
+    if result.returncode != 0 or not os.path.exists(out):
+        tail = " | ".join(open(log_path).read().strip().splitlines()[-3:])
+        raise CannotRun(f"the {level} {name} session failed (exit {result.returncode}): {tail}")
+    return open(out).read().splitlines()
+
+
+def read_cells(lines, path):
+    core, kinds = None, {}
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["CORE"] and len(words) == 2:
+            core = float(words[1])
+        elif words[:1] == ["KIND"] and len(words) == 5:
+            kinds[words[1]] = {"count": int(words[2]), "area": float(words[3]), "slvt": int(words[4])}
+        else:
+            raise CannotRun(f"{path}: cannot read {line!r}")
+    if core is None or not set(PLACED + PHYSICAL + ("macro",)) <= set(kinds):
+        raise CannotRun(f"{path}: the core or a cell kind is missing")
+    return core, kinds
+
+
+def spef_for(args, level, corner, database):
+    signoff = os.path.join(args.build, "signoff", SIGNOFF_NAMES[level], "parasitics", f"{corner}.spef")
+    if os.path.exists(signoff) and os.path.getmtime(signoff) >= os.path.getmtime(database):
+        return signoff
+    finish = os.path.join(args.build, level, "final.spef")
+    if os.path.exists(finish) and os.path.getmtime(finish) >= os.path.getmtime(database):
+        return finish
+    return None
+
+
+def check_level(report, args, level, stage):
+    build = os.path.join(args.build, level)
+    placed = os.path.join(build, "detail_place.odb")
+    database = os.path.join(build, f"{stage}.odb")
+    for path in (placed, database):
+        if not os.path.exists(path):
+            raise CannotRun(f"{path} does not exist")
+    print(f"{level}: cells as placed from {database}, utilization from {placed}")
+
+    # utilization, on the placed design before the clock tree
+    core, kinds = read_cells(session(args, level, {"SIZE_TASK": "cells", "SIZE_DATABASE": placed}, "placed"), placed)
+    cell_area = sum(kinds[kind]["area"] for kind in PLACED)
+    free = core - kinds["macro"]["area"]
+    utilization = 100 * cell_area / free
+    target = UTILIZATION_TARGET.get(level)
+    distance = f", {utilization - target:+.1f} points from the target" if target else ""
+    report.figure(f"{level} utilization", f"{utilization:.1f}% ({cell_area:,.1f} um2 of cells over "
+                  f"{free:,.1f} um2 of core outside the macros){distance}", f"{target:.0f}%" if target else None)
+
+    # cells as placed
+    if stage != "detail_place":
+        core, kinds = read_cells(session(args, level, {"SIZE_TASK": "cells", "SIZE_DATABASE": database}, "cells"),
+                                 database)
+    cells = sum(kinds[kind]["count"] for kind in PLACED)
+    split = ", ".join(f"{LABELS[kind]} {kinds[kind]['count']:,}" for kind in PLACED)
+    target = CELL_TARGET[level]
+    report.figure(f"{level} cells", f"{cells:,} ({split}; {kinds['tap']['count']:,} taps excluded), "
+                  f"{cells - target:+,} ({100 * (cells - target) / target:+.1f}%) from the target", f"{target:,}")
+    slvt = sum(kinds[kind]["slvt"] for kind in PLACED)
+    share = 100 * slvt / cells if cells else 100.0
+    report.item(cells > 0 and share <= SLVT_BOUND, f"{level} SLVT share", f"{share:.1f}% ({slvt:,} of {cells:,} cells)",
+                f"at most {SLVT_BOUND:.0f}%")
+
+    # clock arrivals
+    if stage != "final":
+        report.figure(f"{level} clocks", f"not measured, {stage} has no extracted clock tree")
+        if level == "top":
+            report.item(False, "top port register skew", f"not measured in {stage}",
+                        f"at most {PORT_SKEW_BOUND:.0f} ps at each corner")
+        return cells, slvt
+    for corner in CORNERS:
+        spef = spef_for(args, level, corner, database)
+        if spef is None:
+            raise CannotRun(f"no extracted SPEF of {level} as new as {database}")
+        lines = session(args, level, {"SIZE_TASK": "clocks", "SIZE_DATABASE": database, "SIZE_CORNER": corner,
+                                      "SIZE_SPEF": spef, "SIZE_INTERFACES": INTERFACES[level]}, f"clocks_{corner}")
+        latency, skew, ports = {}, {}, []
+        for line in lines:
+            words = line.split()
+            if words[0] == "LATENCY" and len(words) == 6:
+                latency.setdefault(words[1], {})[words[2]] = (int(words[3]), float(words[4]), float(words[5]))
+            elif words[0] == "SKEW" and len(words) == 4:
+                skew.setdefault(words[1], {})[words[2]] = float(words[3])
+            elif words[0] == "PORTS" and len(words) == 6:
+                ports.append((words[1], words[2], int(words[3]), float(words[4]), float(words[5])))
+            else:
+                raise CannotRun(f"{level} clocks at {corner}: cannot read {line!r}")
+        if not latency:
+            raise CannotRun(f"{level} clocks at {corner}: no register has a clock arrival")
+        for clock, groups in sorted(latency.items()):
+            parts = [f"insertion {low:.1f} to {high:.1f} ps at {count:,} {kind}"
+                     for kind, (count, low, high) in sorted(groups.items())]
+            skews = skew.get(clock, {})
+            parts += [f"{check} skew {value:.1f} ps" for check, value in sorted(skews.items())]
+            report.figure(f"{level} clock {clock} {corner}", ", ".join(parts))
+        for interface, clock, count, low, high in ports:
+            figure = f"{high - low:.1f} ps over {count:,} flops ({low:.1f} to {high:.1f} ps)"
+            if level == "top":
+                report.item(count > 0 and high - low <= PORT_SKEW_BOUND,
+                            f"top port register skew {interface} {clock} {corner}", figure,
+                            f"at most {PORT_SKEW_BOUND:.0f} ps")
+            else:
+                report.figure(f"{level} port registers {interface} {clock} {corner}", figure)
+        if level == "top" and {interface for interface, *_ in ports} != {"load", "result", "register"}:
+            report.item(False, f"top port register skew {corner}", "an interface has no port register", "all three")
+    return cells, slvt
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--slice-stage", default="final")
+    parser.add_argument("--top-stage", default="final")
+    parser.add_argument("--build", default=os.path.join(REPO, "build"))
+    parser.add_argument("--work", required=True, help="scratch folder")
+    parser.add_argument("--layout", required=True, help="layout tool command line, script added")
+    parser.add_argument("--threads", default="4")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
+    args = parser.parse_args()
+    args.work = os.path.abspath(args.work)
+    args.build = os.path.abspath(args.build)
+
+    report = Report()
+    try:
+        os.makedirs(args.work, exist_ok=True)
+        slice_cells, slice_slvt = check_level(report, args, "slice", args.slice_stage)
+        top_cells, top_slvt = check_level(report, args, "top", args.top_stage)
+        cells = SLICES * slice_cells + top_cells
+        slvt = SLICES * slice_slvt + top_slvt
+        target = CELL_TARGET["cluster"]
+        report.figure("cluster cells", f"{cells:,} ({SLICES} x {slice_cells:,} + {top_cells:,}), "
+                      f"{cells - target:+,} ({100 * (cells - target) / target:+.1f}%) from the target", f"{target:,}")
+        share = 100 * slvt / cells
+        report.item(share <= SLVT_BOUND, "cluster SLVT share", f"{share:.1f}% ({slvt:,} of {cells:,} cells)",
+                    f"at most {SLVT_BOUND:.0f}%")
+    except CannotRun as error:
+        print(f"ERROR {error}")
+        print(f"FAIL  check_size: could not run, {report.items} items checked before")
+        return 1
+    print(f"{'PASS' if not report.failed else 'FAIL'}  check_size: {report.items - report.failed} passed, "
+          f"{report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,39 @@
+# Project checks beside the sign-off command, included by the Makefile after tools/tools.mk
+
+CHECKS_BUILD ?= build/own_checks
+CHECK_SLICE_STAGE ?= final
+CHECK_TOP_STAGE ?= final
+CHECK_THREADS ?= 4
+CHECK_OPTIONS = --slice-stage $(CHECK_SLICE_STAGE) --top-stage $(CHECK_TOP_STAGE) --layout '$(LAYOUT)'
+OWN_CHECKS = scan-slice scan-top xprop flat-timing size
+
+.PHONY: $(addprefix check-,$(OWN_CHECKS)) own-checks own-checks-selftest
+
+check-scan-slice:
+	python3 scripts/check_scan.py --level slice $(CHECK_OPTIONS) --simulate '$(SIMULATE)' --work $(CHECKS_BUILD)/scan-slice
+
+check-scan-top:
+	python3 scripts/check_scan.py --level top $(CHECK_OPTIONS) --simulate '$(SIMULATE)' --work $(CHECKS_BUILD)/scan-top
+
+check-xprop:
+	python3 scripts/check_xprop.py --simulate '$(SIMULATE)' --work $(CHECKS_BUILD)/xprop
+
+check-flat-timing:
+	python3 scripts/check_flat_timing.py $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/flat-timing
+
+check-size:
+	python3 scripts/check_size.py $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/size
+
+# Every check runs, and the target fails if any of them did.
+own-checks:
+	@failed=; for check in $(OWN_CHECKS); do \
+	  echo "== check-$$check"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed check-$$check"; \
+	  echo "== check-$$check: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  own-checks:$$failed"; exit 1; fi; \
+	echo "PASS  own-checks: $(words $(OWN_CHECKS)) checks"
+
+own-checks-selftest:
+	python3 tests/own_checks/run_cases.py $(CHECK_OPTIONS) --simulate '$(SIMULATE)' --threads $(CHECK_THREADS) \
+	  --work $(CHECKS_BUILD)/selftest
