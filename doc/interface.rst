@@ -188,10 +188,19 @@ For example, a batch of 13 rows is four beats. Beat 2 carries columns 0 and
 A batch of another beat count is a protocol error. The batch still ends at
 ``ld_last``, and rows that were not sent take undefined values.
 
-``ld_ready`` comes from a flop. It is 0 while either reset is being applied
-and until the program has been copied into every slice after a core reset.
-Within a batch it stays 1. Before the first beat of a batch it is 1 only when
-the slice that the batch goes to is idle and holds the current program.
+``ld_ready`` comes from a flop. Within a batch it stays 1. Before the first
+beat of a batch it is 1 only when the slice that the batch goes to is idle and
+holds the current program. The resets take it to 0 as they reach the load
+distributor:
+
+- a core reset at the fifth ``clk`` edge after ``rst_n`` falls, until the
+  program has been copied into every slice after the reset ends;
+- a register reset at the first ``clk`` edge after its synchronizer has
+  passed it (the second ``reg_clk`` edge after ``reg_rst_n`` falls), until
+  the synchronizer passes the release, even within a batch.
+
+A beat accepted in the four cycles before a core reset reaches the load
+distributor belongs to a batch that the reset drops.
 
 Batch ``k`` after a core reset goes to slice ``k mod 8``. The stream waits
 while that slice is busy, even if another slice is idle.
@@ -426,8 +435,9 @@ committed program and the commit request leave their flops on the same
 row passes.
 
 No port accepts a transfer while the logic behind it is in reset:
-``ld_ready`` is 0 through a core reset, and ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` are 0 through a register reset.
+``ld_ready`` falls one edge before the core logic enters reset (see Load
+stream), and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are
+0 from the edge at which the register reset leaves its synchronizer.
 
 Where requests meet
 -------------------
