@@ -75,6 +75,32 @@ place-slice: report-slice
 	  || { tail -n 30 $(SLICE_BUILD)/logs/check_detail_place.log; exit 1; }
 	@tail -n 1 $(SLICE_BUILD)/logs/check_detail_place.log
 
+# clock tree to GDS
+PYTHON_EXE ?= python3
+SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SLICE_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: cts-slice route-slice finish-slice gds-slice final-slice
+
+cts-slice: detail-place-slice
+	$(call run_stage,cts,$(LAYOUT_INPUTS) flow/slice/cts.tcl,detail_place,$(SLICE_BUILD)/cts.odb,$(LAYOUT) flow/slice/cts.tcl)
+
+route-slice: cts-slice
+	$(call run_stage,route,$(LAYOUT_INPUTS) flow/slice/route.tcl,cts,$(SLICE_BUILD)/route.odb,$(LAYOUT) flow/slice/route.tcl)
+
+finish-slice: route-slice
+	$(call run_stage,finish,$(LAYOUT_INPUTS) flow/slice/finish.tcl,route,$(SLICE_BUILD)/final.def,$(LAYOUT) flow/slice/finish.tcl)
+
+gds-slice: finish-slice
+	$(call run_stage,gds,scripts/merge_gds.py,finish,$(SLICE_BUILD)/final.gds,\
+	  $(PYTHON_EXE) scripts/merge_gds.py --def $(SLICE_BUILD)/final.def --out $(SLICE_BUILD)/final.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEFS) --gds $(SLICE_GDS))
+
+final-slice: gds-slice
+	@cat $(SLICE_BUILD)/reports/final.summary.rpt
+
 # CI: synthesis to the stitched global placement, then the gate
 ci-flow: scan-stitch-slice
 	@CHECK_STAGE=scan_stitch $(LAYOUT) flow/slice/check.tcl > $(SLICE_BUILD)/logs/check_scan_stitch.log 2>&1 \
@@ -87,6 +113,7 @@ clean-slice:
 # CI checks
 
 include tools/equivalence.mk
+include scripts/checks.mk
 
 CI_BUILD ?= build/ci
 SLICE_CI_STAGE := scan_stitch

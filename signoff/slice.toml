@@ -43,3 +43,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# Bits 14 to 10 of every result slot are 0 in the slice's slot format; the
+# result merge fills bits 12 to 10 with the slice number.
+[[allow]]
+what = "constant_output"
+names = ["res_data[10]", "res_data[11]", "res_data[12]", "res_data[13]", "res_data[14]", "res_data[26]", "res_data[27]", "res_data[28]", "res_data[29]", "res_data[30]", "res_data[42]", "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[74]", "res_data[75]", "res_data[76]", "res_data[77]", "res_data[78]", "res_data[90]", "res_data[91]", "res_data[92]", "res_data[93]", "res_data[94]", "res_data[106]", "res_data[107]", "res_data[108]", "res_data[109]", "res_data[110]", "res_data[122]", "res_data[123]", "res_data[124]", "res_data[125]", "res_data[126]"]
+reason = "slot bits 14 to 10 are zero in the slice's slot format"
