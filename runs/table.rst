@@ -3,8 +3,10 @@ Runs
 
 One row for each run of the flow that decided something. WNS, TNS and hold
 are at SS with 5% OCV and 27 ps of setup uncertainty (8 ps for hold), with
-ideal clocks before the clock tree. Cells are placed standard cells without
-taps, fill and decap. Area is the standard-cell area without taps.
+ideal clocks before the clock tree. From the clock tree on, WNS is sign-off's
+setup slack at SS and hold its hold slack at FF, on extracted wires. Cells are placed standard cells without
+taps, fill and decap. Area is the standard-cell area without taps. From the
+clock tree on, utilization includes the clock and hold cells.
 Utilization follows the specification's definition. A dash means the stage
 did not produce the figure.
 
@@ -47,3 +49,51 @@ did not produce the figure.
      - 2,710.6
      - 44.6%
      - Slice outline at first placement
+   * - c1
+     - slice
+     - sign-off (whole)
+     - +60.9
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 22,271
+     - 3,014.3
+     - 49.6%
+     - Slice clock tree and routing
+   * - c2
+     - slice
+     - sign-off (whole)
+     - +44.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 22,525
+     - 3,023.6
+     - 49.7%
+     - Slice clock tree and routing
+   * - c3
+     - slice
+     - sign-off (whole)
+     - +45.2
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 22,194
+     - 3,000.4
+     - 49.4%
+     - Slice clock tree and routing
+   * - c4
+     - slice
+     - sign-off (layout, timing)
+     - +59.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 22,018
+     - 2,999.9
+     - 49.4%
+     - Slice clock tree and routing
