@@ -193,14 +193,15 @@ beat of a batch it is 1 only when the slice that the batch goes to is idle and
 holds the current program. The resets take it to 0 as they reach the load
 distributor:
 
-- a core reset at the fifth ``clk`` edge after ``rst_n`` falls, until the
+- a core reset at the third ``clk`` edge after ``rst_n`` falls (its
+  synchronizer's output), before a reset of minimum length ends, until the
   program has been copied into every slice after the reset ends;
 - a register reset at the first ``clk`` edge after its synchronizer has
   passed it (the second ``reg_clk`` edge after ``reg_rst_n`` falls), until
   the synchronizer passes the release, even within a batch.
 
-A beat accepted in the four cycles before a core reset reaches the load
-distributor belongs to a batch that the reset drops.
+A beat accepted in the two cycles after ``rst_n`` falls belongs to a batch
+that the reset drops.
 
 Batch ``k`` after a core reset goes to slice ``k mod 8``. The stream waits
 while that slice is busy, even if another slice is idle.
@@ -385,8 +386,8 @@ orders the enabled predicates by
   the snapshot.
 
 The result is always a permutation of the enabled predicates. It is applied
-as the new order when the sort ends (about 110 ``clk`` cycles after it
-starts), or at the first edge after that when no table copy runs, and every
+as the new order when the sort ends (a few cycles for two predicates and
+about 110 ``clk`` cycles for eight), or at the first edge after that when no table copy runs, and every
 slice is then marked as holding a stale table. A window that fills while a
 sort runs starts no sort and its counts are discarded.
 
@@ -435,7 +436,7 @@ committed program and the commit request leave their flops on the same
 row passes.
 
 No port accepts a transfer while the logic behind it is in reset:
-``ld_ready`` falls one edge before the core logic enters reset (see Load
+``ld_ready`` falls two edges before the core logic enters reset (see Load
 stream), and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are
 0 from the edge at which the register reset leaves its synchronizer.
 

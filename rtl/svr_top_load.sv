@@ -53,8 +53,8 @@ module svr_top_load (
   assign ready_next = reg_reset_n && tables_ready
                       && (in_batch_next || (batch_end ? slice_ok[target_after] : slice_ok[target_q]));
 
-  // ld_ready is reset one stage early, so it is already low at the edge where
-  // the rest of the core enters reset.
+  // ld_ready is reset three stages early, so it is already low before the rest
+  // of the core enters reset.
   always_ff @(posedge clk) begin
     if (!reset_early_n) begin
       ready_q <= 1'b0;

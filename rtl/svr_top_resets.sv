@@ -40,8 +40,11 @@ module svr_top_resets (
   end
 
   // The slices register their rst_n once more, so they leave reset with stage 3.
+  // ld_ready takes the synchronizer's output, so it is low before a reset of
+  // minimum length has ended and no beat offered at the release is taken by
+  // logic that is about to enter reset.
   assign slice_reset_n = slice_stage2_q;
-  assign core_reset_early_n = core_stage2_q;
+  assign core_reset_early_n = core_sync_n;
 
   assign load_reset_n = core_stage3_q[0];
   assign merge_reset_n = core_stage3_q[1];
