@@ -37,6 +37,7 @@ for step in "$@"; do
     early-slice) check early-slice make ci-early-slice ;;
     early-top) check early-top make ci-early-top ;;
     floorplan) check floorplan make check-floorplan ;;
+    floorplan-selftest) check floorplan-selftest make check-floorplan-selftest ;;
     *) echo "unknown step $step"; failed=$((failed + 1)) ;;
   esac
 done
