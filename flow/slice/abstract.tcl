@@ -55,6 +55,8 @@ foreach net [$block getNets] {
 if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/svr_slice_$view.spef
+  read_spef $out/svr_slice_$view.spef
 } else {
   estimate_parasitics -placement
 }
@@ -62,6 +64,42 @@ if {$routed} {
 # timing view
 write_timing_model -library_name svr_slice_$view -cell_name svr_slice $out/svr_slice_$view.lib
 report_checks -path_delay min_max -format end -group_path_count 5 > $out/svr_slice_$view.rpt
+
+# clock tree delay
+# max_clock_tree_path is the latest register's clock arrival, and the top's
+# tree builder feeds the slices early by it. Both clock tree tables are moved
+# so that an edge without slew reaches the registers at their mean arrival,
+# which puts the slices' registers on the top's mean.
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+}
+set mean [expr {$sum / $count}]
+set file [open $out/svr_slice_$view.lib]
+set text [read $file]
+close $file
+set at [string first "timing_type : max_clock_tree_path;" $text]
+regexp -start $at {values\("([^"]+)"\)} $text -> values
+set shift [expr {$mean - [lindex [split $values ,] 0]}]
+set lines {}
+set tables 0
+foreach line [split $text \n] {
+  if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} { set tables 2 }
+  if {$tables && [regexp {^(\s*values\(")([^"]+)("\);)} $line -> head values tail]} {
+    set line "$head[join [lmap value [split $values ,] { format %.2f [expr {$value + $shift}] }] ,]$tail"
+    incr tables -1
+  }
+  lappend lines $line
+}
+set file [open $out/svr_slice_$view.lib w]
+puts -nonewline $file [join $lines \n]
+close $file
+puts [format "abstract: mean register clock arrival %.1f ps, clock tree tables moved by %+.1f ps" $mean $shift]
 
 # physical view
 # Every layer that the slice uses (M1 to M6) is blocked over the whole

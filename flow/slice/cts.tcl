@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 # register tree
 # A skew bound keeps the tree from spending skew on timing, which would move
 # the port registers off the mean arrival.
-clock_tree_synthesis -max_skew 10
+build_clock_tree 10
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,4 +1,5 @@
 # Libraries, parasitics and limits shared by every slice stage
+source tools/layout_hooks.tcl
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(SLICE_BUILD)

@@ -15,14 +15,19 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.216 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.256 -pitch 5.4 -offset 1.35 -snap_to_grid
 
 # mesh
-# M9 straps alternate every 25 um, so each net has one every 50 um under
-# its column of bumps, centred on the die.
+# Each net's bumps stand in columns 50 um apart, and the nets alternate every
+# 25 um. M9 is thin and may be at most 2 um wide, so each bump column gets
+# three 1.6 um straps side by side under its 16 um pad, which cut the static
+# drop that a single strap gave (3.6%). M8 straps repeat every 12.5 um.
 set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / 1000.0}]
 set bump_pitch 50.0
 set m9_offset [expr {fmod($die_width / 2 - $bump_pitch / 2, $bump_pitch) - 0.8}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 5.0
+foreach shift {-5.5 0.0 5.5} {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch \
+    -offset [expr {$m9_offset + $shift}]
+}
 
 # Vias above M6 need a wider cut pitch than pdngen's default, or V6 spacing
 # and the V8 arrays break the deck's rules.

@@ -1,18 +1,22 @@
 # Slice abstract and top-level flow, included by the Makefile after tools/tools.mk
 
 TOP_BUILD ?= build/top
-SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
+SLICE_ABSTRACT ?= $(SLICE_BUILD)/abstract
 export TOP_BUILD SLICE_ABSTRACT
 
-# The abstract is written from the placed slice until the routed one exists.
-SLICE_ABSTRACT_STAGE ?= detail_place
+# The abstract is written from the routed slice. Its timing views then carry
+# the slice's own clock tree as max_clock_tree_path, which the top's tree
+# allows for. SLICE_ABSTRACT_STAGE=detail_place starts the top from the
+# placed slice instead, with ideal clocks inside it.
+SLICE_ABSTRACT_STAGE ?= final
 SLICE_ABSTRACT_FROM ?= $(subst _,-,$(SLICE_ABSTRACT_STAGE))-slice
+SLICE_ABSTRACT_KEY = $(SLICE_BUILD)/$(if $(filter final,$(SLICE_ABSTRACT_STAGE)),finish,$(SLICE_ABSTRACT_STAGE)).key
 export ABSTRACT_STAGE = $(SLICE_ABSTRACT_STAGE)
 
 TOP_RTL ?= rtl/svr_pkg.sv $(sort $(wildcard rtl/svr_top*.sv)) rtl/svr_clock_gate.sv rtl/svr_reset_sync.sv
 
 .PHONY: abstract-slice synth-top floorplan-top tapcell-top pdn-top scan-swap-top global-place-top \
-  scan-stitch-top detail-place-top report-top place-top clean-top
+  scan-stitch-top detail-place-top report-top place-top cts-top route-top finish-top gds-top final-top clean-top
 
 # Keyed stage in any folder
 # As in the slice flow, a stage runs again when the content of its inputs or
@@ -38,14 +42,14 @@ endef
 
 # slice abstract
 # One session for each corner, the LEF with the slow one.
-ABSTRACT_INPUTS = tools/tools.mk flow/slice/abstract.tcl constraints/slice_func.sdc
+ABSTRACT_INPUTS = tools/tools.mk tools/layout_hooks.tcl flow/slice/abstract.tcl constraints/slice_func.sdc
 
 abstract-slice: $(SLICE_ABSTRACT_FROM)
-	$(call keyed_stage,$(SLICE_ABSTRACT),ss,$(ABSTRACT_INPUTS),$(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).key,$(SLICE_ABSTRACT)/svr_slice_ss.lib,\
+	$(call keyed_stage,$(SLICE_ABSTRACT),ss,$(ABSTRACT_INPUTS),$(SLICE_ABSTRACT_KEY),$(SLICE_ABSTRACT)/svr_slice_ss.lib,\
 	  ABSTRACT_CORNER=SS $(LAYOUT) flow/slice/abstract.tcl)
-	$(call keyed_stage,$(SLICE_ABSTRACT),ff,$(ABSTRACT_INPUTS),$(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).key,$(SLICE_ABSTRACT)/svr_slice_ff.lib,\
+	$(call keyed_stage,$(SLICE_ABSTRACT),ff,$(ABSTRACT_INPUTS),$(SLICE_ABSTRACT_KEY),$(SLICE_ABSTRACT)/svr_slice_ff.lib,\
 	  ABSTRACT_CORNER=FF $(LAYOUT) flow/slice/abstract.tcl)
-	$(call keyed_stage,$(SLICE_ABSTRACT),tt,$(ABSTRACT_INPUTS),$(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).key,$(SLICE_ABSTRACT)/svr_slice_tt.lib,\
+	$(call keyed_stage,$(SLICE_ABSTRACT),tt,$(ABSTRACT_INPUTS),$(SLICE_ABSTRACT_KEY),$(SLICE_ABSTRACT)/svr_slice_tt.lib,\
 	  ABSTRACT_CORNER=TT $(LAYOUT) flow/slice/abstract.tcl)
 
 # synthesis, with the slices as black boxes timed by their SS view
@@ -54,7 +58,7 @@ synth-top: abstract-slice
 	  $(SYNTHESIZE) top $(TOP_BUILD)/synth $(TOP_RTL))
 
 # layout stages, each on the one before
-TOP_LAYOUT_INPUTS = tools/tools.mk flow/top/setup.tcl constraints/top_func.sdc
+TOP_LAYOUT_INPUTS = tools/tools.mk tools/layout_hooks.tcl flow/top/setup.tcl constraints/top_func.sdc
 
 floorplan-top: synth-top
 	$(call keyed_stage,$(TOP_BUILD),floorplan,$(TOP_LAYOUT_INPUTS) flow/top/floorplan.tcl,$(TOP_BUILD)/synth.key,$(TOP_BUILD)/floorplan.odb,\
@@ -90,6 +94,50 @@ report-top: detail-place-top
 	@cat $(TOP_BUILD)/reports/detail_place.summary.rpt
 
 place-top: report-top
+
+# clock trees to GDS
+# From the trees on, both corners' views of the slice are read.
+TOP_TIMED_INPUTS = $(TOP_LAYOUT_INPUTS) $(SLICE_ABSTRACT)/svr_slice_ff.lib
+
+cts-top: place-top
+	$(call keyed_stage,$(TOP_BUILD),cts,$(TOP_TIMED_INPUTS) flow/top/cts.tcl,$(TOP_BUILD)/detail_place.key,$(TOP_BUILD)/cts.odb,\
+	  $(LAYOUT) flow/top/cts.tcl)
+
+route-top: cts-top
+	$(call keyed_stage,$(TOP_BUILD),route,$(TOP_TIMED_INPUTS) flow/top/route.tcl,$(TOP_BUILD)/cts.key,$(TOP_BUILD)/route.odb,\
+	  $(LAYOUT) flow/top/route.tcl)
+
+finish-top: route-top
+	$(call keyed_stage,$(TOP_BUILD),finish,$(TOP_TIMED_INPUTS) flow/top/finish.tcl,$(TOP_BUILD)/route.key,$(TOP_BUILD)/final.def,\
+	  $(LAYOUT) flow/top/finish.tcl)
+
+# GDS of the top with each slice's own layout in place of its abstract.
+# The memories inside the slices have no layout in the kit and stay empty.
+PYTHON_EXE ?= python3
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SLICE_ABSTRACT)/svr_slice.lef
+TOP_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds-top: finish-top gds-slice
+	$(call keyed_stage,$(TOP_BUILD),gds,scripts/merge_top_gds.py,$(TOP_BUILD)/finish.key $(SLICE_BUILD)/gds.key,$(TOP_BUILD)/final.gds,\
+	  $(PYTHON_EXE) scripts/merge_top_gds.py --def $(TOP_BUILD)/final.def --out $(TOP_BUILD)/final.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) \
+	  --block svr_slice $(SLICE_BUILD)/final.gds --allow-empty 'fakeram')
+
+final-top: gds-top
+	@cat $(TOP_BUILD)/reports/final.summary.rpt
+
+# Feed points for sign-off's drop analysis, one on each M9 strap under each
+# bump, as the report stage finds them in the layout. The file is committed,
+# so that the configuration reads the same points as the layout it judges.
+TOP_POWER_SOURCES ?= signoff/top-a.power.toml
+
+.PHONY: power-sources-top
+power-sources-top: report-top
+	@{ echo "# Generated by 'make power-sources-top' from $(TOP_BUILD)/reports/power_sources.toml, which"; \
+	  echo "# flow/top/report.tcl writes from the M9 straps of the placed top. Do not edit."; \
+	  echo "[power]"; cat $(TOP_BUILD)/reports/power_sources.toml; } > $(TOP_POWER_SOURCES)
+	@echo "wrote $(TOP_POWER_SOURCES)"
 
 clean-top:
 	rm -rf $(TOP_BUILD) $(SLICE_ABSTRACT)

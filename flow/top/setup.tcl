@@ -1,4 +1,5 @@
 # Libraries, slice views, parasitics and limits shared by every top stage
+source tools/layout_hooks.tcl
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(TOP_BUILD)
