@@ -158,3 +158,13 @@ PICTURE_STAGE ?= detail_place
 pictures:
 	LEFS="$(PICTURE_LEFS)" DEF=$(SLICE_BUILD)/$(PICTURE_STAGE).def IMAGE=doc/images/slice.png WIDTH=500 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1
+
+# whole sign-off of both levels from the RTL, then the project's own checks;
+# every part runs, and the target fails if any of them failed
+.PHONY: signoff
+signoff: final-slice final-top
+	@status=0; \
+	signoff run signoff/slice.toml --out build/signoff/slice-a || status=1; \
+	signoff run signoff/top.toml --out build/signoff/top-a || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -97,3 +97,87 @@ did not produce the figure.
      - 2,999.9
      - 49.4%
      - Slice clock tree and routing
+   * - t1
+     - top
+     - detailed placement
+     - +24.0
+     - 0
+     - +7.7 (SS)
+     - -
+     - -
+     - 26,963
+     - 4,190.6
+     - 8.2%
+     - Top clock trees and routing
+   * - t1
+     - top
+     - sign-off (whole)
+     - +35.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 31,912
+     - 4,503.5
+     - 8.8%
+     - Top clock trees and routing
+   * - t2
+     - top
+     - route (trial)
+     - +32.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 29,684
+     - 4,337.5
+     - 8.5%
+     - Top clock trees and routing
+   * - t4
+     - top
+     - route (trial)
+     - +33.6
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 27,387
+     - 4,334.7
+     - 8.5%
+     - Top clock trees and routing
+   * - t7
+     - top
+     - sign-off (whole)
+     - +43.9
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 29,061
+     - 4,487.7
+     - 8.8%
+     - Top clock trees and routing
+   * - t9
+     - top
+     - sign-off (timing)
+     - +42.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 29,266
+     - 4,602.8
+     - 9.0%
+     - Top clock trees and routing
+   * - tA
+     - top
+     - route (trial)
+     - +13.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 30,400
+     - 4,739.7
+     - 9.3%
+     - Top clock trees and routing

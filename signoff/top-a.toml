@@ -1,4 +1,5 @@
 # Stepping A of the top level
+include = ["signoff/top-a.power.toml"]
 [files]
 synth = "build/top/synth/svr_top.v"
 def = "build/top/final.def"
