@@ -328,7 +328,10 @@ Top
 ^^^
 
 Four slices side by side take 4 x 105 + 3 x 12 = 456 um, and two rows with a
-spine of 50 um take 2 x 158 + 50 = 366 um, so the die is about 480 x 390 um.
+spine of 50 um take 2 x 158 + 50 = 366 um, so the die is about 480 x 390 um
+on the planning outline. The floorplan script derives the die from the
+slice's outline, and with the frozen slice below it is 461.4 x 374.2 um:
+channels of 11.9 um, a spine of 50.0 um and a 12 um strip round the slices.
 The spine runs west to east between the rows. The load distributor sits at
 its west end, the result merge at its east end, and the register file and the
 reorder unit at its centre. The AXI4-Lite wires come down the centre channel
@@ -355,3 +358,31 @@ M8 and M9 mesh over the die, joined to the slices' M6 pins through M7, and is
 fed at points on M9 at a 50 um bump pitch. The static drop limit of 3% is
 split as 1% in the slice and 2% at the top, since the two add. The macros draw
 1.5 mW (``fakeram_256x64``) and 2.5 mW (``fakeram7_64x256``) each.
+
+RTL freeze
+----------
+
+The RTL of stepping A is frozen, and with it the outlines below, taken from
+A's placement at 44.6% slice utilization (the first placement of the full RTL
+gave 36.0% on the planning outline, so the slice was cut to fit). Stepping B
+must fit these outlines, with the same pins in the same places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - core area (um2)
+   * - slice
+     - 100.44 x 150.12
+     - 15,078.1
+     - 99.36 x 149.04, inset 0.54
+     - 14,808.6
+   * - top
+     - 461.376 x 374.220
+     - 172,656.1
+     - 460.296 x 373.140, inset 0.54
+     - 171,754.8
+
