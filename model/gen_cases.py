@@ -332,10 +332,81 @@ def build_reorder():
     return case
 
 
+# reorder counts
+
+def split_rows(rng, groups):
+    """Rows from (count, column 0, column 3) groups, each column value drawn
+    from its (low, high) range, shuffled into one batch."""
+    rows = []
+    for count, range0, range3 in groups:
+        for _ in range(count):
+            rows.append((rng.between(*range0), rng.word(), rng.word(),
+                         rng.between(*range3)))
+    rng.shuffle(rows)
+    return rows
+
+
+def grid_rows(rng):
+    """64 rows, one for each point of a 4 x 4 x 4 grid. The grid point sits in
+    the top two bits of columns 0, 1 and 3, so predicates on those columns pass
+    independent fractions of the rows and give the same key in any order."""
+    rows = []
+    for point in range(64):
+        coordinates = (point & 3, (point >> 2) & 3, point >> 4)
+        column0, column1, column3 = (
+            (value << 30) | (rng.word() & 0x3FFFFFFF) for value in coordinates)
+        rows.append((column0, column1, rng.word(), column3))
+    rng.shuffle(rows)
+    return rows
+
+
+def build_counts():
+    rng = SplitMix64(0x5356_0004)
+    case = CaseFile("Reorder counts: exact evaluated counts and report indices.",
+                    rng)
+
+    # Slot 2 rejects 6 of 102 rows at cost 1 (key 17) and slot 0 rejects 17
+    # at cost 4 (key 24), independently, so slot 2 moves ahead from either
+    # order. The keys hang on the exact counts: if the first pass were booked
+    # with 98 rows evaluated, the order would settle on 0, 2 instead.
+    low = (0x00000000, 0x7FFFFFFF)
+    high = (0x80000000, 0xFFFFFFFF)
+    case.program([
+        unsigned_range(3, 0x00000000, 0x7FFFFFFF, cost=4),
+        JUNK,
+        unsigned_range(0, 0x00000000, 0x7FFFFFFF, cost=1),
+    ])
+    case.expect_order()
+    for _ in range(48):
+        case.batch(split_rows(rng, [(80, low, low), (16, low, high),
+                                    (5, high, low), (1, high, high)]))
+    case.drain()
+    case.expect_order()
+
+    # Slot 0 passes every row at cost 1, so it must end last. The others pass
+    # 3/4, 1/2 and 1/4 of the grid at cost 1000 and sort to 3, 2, 1. Even one
+    # report of another predicate booked to slot 0 would show it rejecting
+    # rows, with a key far below 1000, and move it first.
+    case.program([
+        unsigned_range(2, 0x00000000, 0xFFFFFFFF, cost=1),
+        unsigned_range(0, 0x00000000, 0xBFFFFFFF, cost=1000),
+        unsigned_range(1, 0x00000000, 0x7FFFFFFF, cost=1000),
+        unsigned_range(3, 0x00000000, 0x3FFFFFFF, cost=1000),
+    ])
+    case.expect_order()
+    for _ in range(48):
+        case.batch(grid_rows(rng))
+    case.drain()
+    case.expect_order()
+    case.end()
+    return case
+
+
 BUILDERS = {
     "workload.hex": build_workload,
     "rows.hex": build_rows,
     "reorder.hex": build_reorder,
+    "counts.hex": build_counts,
 }
 
 

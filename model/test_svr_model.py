@@ -443,6 +443,7 @@ class CaseFiles(unittest.TestCase):
         "workload.hex": [0x03000150, 0x0300002A],
         "reorder.hex": [0x02000008, 0x02000001, 0x04000688, 0x0400060A,
                         0x030001A1, 0x030001A1, 0, 0],
+        "counts.hex": [0x02000010, 0x02000002, 0x04000688, 0x04000053],
     }
 
     def test_cases(self):
