@@ -158,6 +158,8 @@ PICTURE_STAGE ?= detail_place
 pictures:
 	LEFS="$(PICTURE_LEFS)" DEF=$(SLICE_BUILD)/$(PICTURE_STAGE).def IMAGE=doc/images/slice.png WIDTH=500 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1
+	LEFS="$(PICTURE_LEFS) $(SLICE_ABSTRACT)/svr_slice.lef" DEF=$(TOP_BUILD)/$(PICTURE_STAGE).def IMAGE=doc/images/top.png WIDTH=500 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 # whole sign-off of both levels from the RTL, then the project's own checks;
 # every part runs, and the target fails if any of them failed
