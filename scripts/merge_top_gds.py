@@ -148,7 +148,10 @@ def main():
     if empty:
         raise SystemExit(f"merge_top_gds: cells without a layout: {', '.join(empty[:10])}")
 
-    layout.write(args.out)
+    # no timestamps, so that the same layout always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"merge_top_gds: {len(replaced)} cells from the libraries, {copied} pin shapes copied to datatype 0, "
           f"top cell {top.name}")
     return 0

@@ -1,21 +1,8 @@
 # Global route, repair on its wires, antennas and detailed route
 source flow/slice/setup.tcl
 
-# fast corner
-foreach vt {LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
-  }
-}
-set slow_libraries {}
-set fast_libraries {}
-foreach library [sta::get_libs *] {
-  set name [$library name]
-  if {![string match *_FF_* $name]} { lappend slow_libraries $name }
-  if {![string match *_SS_* $name]} { lappend fast_libraries $name }
-}
-define_scene ss -liberty $slow_libraries
-define_scene ff -liberty $fast_libraries
+# slow and fast corners
+add_fast_corner
 
 set ::clock_tree_built 1
 read_stage cts

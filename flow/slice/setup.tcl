@@ -26,3 +26,23 @@ proc write_stage {name} {
 }
 
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICGx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# fast corner beside the slow one
+# Hold is repaired and judged at FF. The slow libraries stay first, so they
+# keep supplying pins and functions.
+proc add_fast_corner {} {
+  foreach vt {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty {*}[glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
+    }
+  }
+  set slow_libraries {}
+  set fast_libraries {}
+  foreach library [sta::get_libs *] {
+    set name [$library name]
+    if {![string match *_FF_* $name]} { lappend slow_libraries $name }
+    if {![string match *_SS_* $name]} { lappend fast_libraries $name }
+  }
+  define_scene ss -liberty $slow_libraries
+  define_scene ff -liberty $fast_libraries
+}

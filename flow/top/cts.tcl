@@ -1,37 +1,8 @@
 # Clock trees for clk and reg_clk, their balance, and timing repair after the trees
 source flow/top/setup.tcl
 
-# fast corner
-# Hold is repaired and judged at FF. The slow libraries stay first, so they
-# keep supplying pins and functions.
-foreach vt {LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
-  }
-}
-read_liberty $abstract/svr_slice_ff.lib
-set slow_libraries {}
-set fast_libraries {}
-foreach library [sta::get_libs *] {
-  set name [$library name]
-  if {![string match *_FF_* $name] && $name ne "svr_slice_ff"} { lappend slow_libraries $name }
-  if {![string match *_SS_* $name] && $name ne "svr_slice_ss"} { lappend fast_libraries $name }
-}
-
-# modes
-# Shift mode times the reset pins for hold, which functional mode leaves
-# out, so both modes are repaired together.
-proc read_modes {} {
-  read_sdc -mode func constraints/top_func.sdc
-  read_sdc -mode shift constraints/top_shift.sdc
-}
-
-proc define_scenes {} {
-  define_scene ss -mode func -liberty $::slow_libraries
-  define_scene ff -mode func -liberty $::fast_libraries
-  define_scene shift_ss -mode shift -liberty $::slow_libraries
-  define_scene shift_ff -mode shift -liberty $::fast_libraries
-}
+# slow and fast corners, both modes
+add_fast_corner
 
 read_stage detail_place
 read_modes

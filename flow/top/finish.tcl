@@ -1,33 +1,8 @@
 # Fill, final database, DEF and netlist, and timing on extracted wires
 source flow/top/setup.tcl
 
-# fast corner
-foreach vt {LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
-  }
-}
-read_liberty $abstract/svr_slice_ff.lib
-set slow_libraries {}
-set fast_libraries {}
-foreach library [sta::get_libs *] {
-  set name [$library name]
-  if {![string match *_FF_* $name] && $name ne "svr_slice_ff"} { lappend slow_libraries $name }
-  if {![string match *_SS_* $name] && $name ne "svr_slice_ss"} { lappend fast_libraries $name }
-}
-
-# modes
-proc read_modes {} {
-  read_sdc -mode func constraints/top_func.sdc
-  read_sdc -mode shift constraints/top_shift.sdc
-}
-
-proc define_scenes {} {
-  define_scene ss -mode func -liberty $::slow_libraries
-  define_scene ff -mode func -liberty $::fast_libraries
-  define_scene shift_ss -mode shift -liberty $::slow_libraries
-  define_scene shift_ff -mode shift -liberty $::fast_libraries
-}
+# slow and fast corners, both modes
+add_fast_corner
 
 set ::clock_tree_built 1
 read_stage route
