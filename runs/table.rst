@@ -181,3 +181,27 @@ did not produce the figure.
      - 4,739.7
      - 9.3%
      - Top clock trees and routing
+   * - tB
+     - top
+     - sign-off (whole)
+     - +28.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 31,085
+     - 4,735.3
+     - 9.3%
+     - Top static drop
+   * - tC
+     - top
+     - sign-off (power, drop; trial)
+     - +22.9 (flow)
+     - 0
+     - +5.1 (flow)
+     - 0
+     - 0
+     - 31,037
+     - -
+     - 9.2%
+     - Top static drop
