@@ -4,8 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 and a second set of cases was worked through it later. Each row is a case that
 was shown to break the plan as first written, the change made for it and the
-test or run that covers it. A cell that reads "open" names what still has to
-run.
+test or run that covers it.
 
 First review
 ------------
@@ -28,7 +27,8 @@ First review
      - The macros' clock pins are fed about 30 to 40 ps early on a branch of
        their own. Stages V0, A and W carry only wire and absorb it. V1 and R
        gain it.
-     - open: slice clock tree with macro latency and hold cell count
+     - slice runs c1 to c4: memories 44.5 ps ahead at FF, hold into them
+       +22.0 ps, 3,058 hold cells in the slice
    * - DR-2
      - A pointer-selected mux between the result flops and ``res_data`` costs
        70 to 200 ps of the 284 ps left after the 578 ps output delay and the
@@ -37,7 +37,8 @@ First review
      - ``res_valid``, ``res_data`` and ``res_last`` come straight from flops.
        ``res_ready`` reaches only their clock-gate enable and the valid flops.
        Port registers are held within 30 ps of the mean clock arrival.
-     - bench run ``stall``; open: top timing after the clock tree
+     - bench run ``stall``; top run tB: port registers within 13.4 ps of
+       the mean arrival, slack and clocks checks pass
    * - DR-3
      - Two AXI writes move a predicate from [0, 99] to [1000, 1099]. A slice
        that reaches a batch boundary between them runs with low = 1000 and
@@ -79,7 +80,8 @@ First review
      - Cells are counted at the first synthesis and at the first placement
        with the clock tree and hold repair, and ``LANES`` is set from the
        placed count.
-     - runs table, first placement of slice and top
+     - the lane-count record in the runs: 209,464 cells with eight lanes
+       against about 201,000 with seven
    * - DR-8
      - A bound of 140 cycles on a 1,024-row pass let a window that loses three
        cycles pass, and no figure reported the 256-cycle load.
@@ -129,7 +131,7 @@ Second review
      - Both resets are sampled by two plain flops of their own domain for
        assertion as well as release, and those cycles are in the minimum
        reset length.
-     - bench run ``reg_reset``; open: crossings check of the final netlist
+     - bench run ``reg_reset``; sign-off's crossings check on both levels
    * - SR-4
      - All slices run P when Q is committed. Their counts would join Q's
        window, so a predicate that rejects nothing under Q could look like it
