@@ -318,7 +318,8 @@ response is OKAY. Byte strobes apply to every writable register.
      - reserved
      - 0
      - held for the IN-list codes of stepping B (list i at 0x200 + 16i,
-       code j at + 4j); reads 0 and ignores writes in stepping A
+       code j at + 4j); reads 0 and ignores writes in stepping A (see
+       Stepping B)
 
 ``PRED_*`` registers are the shadow program. Writing them changes nothing in
 the running design until a commit. Reads return the shadow values.
@@ -605,8 +606,200 @@ Predicate table
      - ignored
    * - ``{1, x, i, j[1:0]}``
      - IN-list code words
-     - held for stepping B, ignored in stepping A
+     - held for stepping B, ignored in stepping A (see Stepping B)
 
 A batch runs entries 0 to 7 that are valid, in entry order. The table is
 written only while the slice is idle, and a slice resets its table to all
 entries invalid.
+
+Stepping B
+----------
+
+Stepping B adds IN-list predicates. It keeps every top-level port and every
+slice port of stepping A, and whatever this section does not name behaves as
+described above. How B is built is in the specification (*Fluting-SVR
+specification*, Stepping B).
+
+IN-list predicates
+^^^^^^^^^^^^^^^^^^
+
+An enabled predicate ``p`` with ``PRED_CTRL[p][4]`` = 1 is an IN-list
+predicate. It passes a row when the row's value in its column equals one of
+the four codes of list ``i = PRED_CTRL[p][5]``, ``CODE[i][0]`` to
+``CODE[i][3]``, compared as 32-bit words. Its signed bit, ``PRED_LOW[p]`` and
+``PRED_HIGH[p]`` are ignored, and read back as written. Codes may repeat, so a
+list of fewer than four values repeats one of them, and a row that equals
+several codes passes once.
+
+An IN-list predicate is one of the eight predicates of the program like any
+other. It runs one pass, its counts are kept under its index, its cost is
+``PRED_COST[p]``, and the reorder unit sorts it by the same key. A row
+survives when every enabled predicate passes it, whatever their kinds.
+
+The program has two code lists, so two IN-list predicates can have codes of
+their own. The number of IN-list predicates is not limited. A third or later
+IN-list predicate uses the list that its ``PRED_CTRL[5]`` names, together
+with the predicates that already use it, and still runs as a predicate of its
+own. The query planner emits at most two, one on each list.
+
+For example, predicate 2 passes the rows whose column 1 is 7 or 9 with
+``PRED_CTRL[2]`` = 0x15 (enable, column 1, IN-list, list 0) and ``CODE[0][0]``
+to ``CODE[0][3]`` = 7, 9, 9, 9.
+
+Registers in stepping B
+^^^^^^^^^^^^^^^^^^^^^^^
+
+These rows replace their namesakes in the register map. All other registers
+are as in stepping A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53565242
+     - ASCII ``SVRB`` (stepping B)
+   * - 0x018
+     - ``CONFIG``
+     - RO
+     - see fields
+     - [3:0] lanes per slice, [7:4] slices (8), [11:8] predicates (8),
+       [15:12] code lists (2)
+   * - 0x100 + 16p
+     - ``PRED_CTRL[p]``
+     - RW
+     - 0
+     - [0] enable, [1] signed, [3:2] column, [4] IN-list, [5] list
+   * - 0x200 + 16i + 4j
+     - ``CODE[i][j]``
+     - RW
+     - 0
+     - code ``j`` (0 to 3) of list ``i`` (0, 1), 32 bits
+
+``CODE`` words belong to the shadow program, like the ``PRED_*`` registers. A
+write changes nothing until a commit, a commit copies them into the committed
+program at the same ``reg_clk`` edge as the predicates, and a write while a
+commit is pending waits until the commit has been taken. Byte strobes apply.
+A register reset clears them with the rest of the shadow and committed
+program, and after a core reset the core takes them again with the committed
+program.
+
+A program written for stepping A is one that writes 0 to the bits and words
+that A reserves, as every program read back from A does. On B it gives the
+same result beats as on A, and its ``ORDER``, ``BATCHES`` and ``SORTS``
+follow the same rules. The differences that software can see are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - stepping A
+     - stepping B
+   * - write ``PRED_CTRL[p]`` bits [5:4]
+     - ignored, read 0
+     - stored and read back; bit 4 makes ``p`` an IN-list predicate
+   * - write ``CODE[i][j]``
+     - ignored, reads 0
+     - stored in the shadow program and read back
+   * - read ``ID``
+     - 0x53565241
+     - 0x53565242
+   * - read ``CONFIG[15:12]``
+     - 0
+     - 2
+   * - commit taken by the core
+     - within 24 ``clk`` cycles
+     - within 32 ``clk`` cycles
+   * - table copy
+     - 24 ``clk`` cycles
+     - 32 ``clk`` cycles
+
+A program that uses IN-list predicates runs on A as if each of them were a
+range predicate on its ``PRED_LOW`` and ``PRED_HIGH``, so its results differ.
+Software must read ``ID`` or ``CONFIG[15:12]`` before it enables an IN-list
+predicate.
+
+Table copy in stepping B
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A copy writes 32 words, one per ``clk`` cycle, in the order below, and takes
+32 ``clk`` cycles. Every copy writes all 32, also for a program without
+IN-list predicates and also after a new order, when the codes have not
+changed. All other rules of the table copy are those of stepping A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy cycle
+     - ``pt_addr``
+     - word written
+   * - ``3e + w`` (``e`` = 0 to 7, ``w`` = 0 to 2)
+     - ``{0, e[2:0], w[1:0]}``
+     - word ``w`` of entry ``e``, as in stepping A, with the fields below
+   * - ``24 + 4i + j`` (``i`` = 0, 1, ``j`` = 0 to 3)
+     - ``{1, 2'b00, i, j[1:0]}`` (0x20 to 0x27)
+     - ``CODE[i][j]`` of the active program
+
+A slice being copied takes no first beat, so a slice that waits for a copy
+takes its next first beat 8 cycles later than in stepping A.
+
+Predicate table in stepping B
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pt_addr``
+     - word
+     - fields
+   * - ``{0, e[2:0], 2'd0}``
+     - entry ``e`` control
+     - [0] valid, [1] signed, [3:2] column, [6:4] program index,
+       [7] IN-list, [8] list
+   * - ``{0, e[2:0], 2'd1}``
+     - entry ``e`` low bound
+     - 32 bits
+   * - ``{0, e[2:0], 2'd2}``
+     - entry ``e`` high bound
+     - 32 bits
+   * - ``{0, e[2:0], 2'd3}``
+     - reserved
+     - ignored
+   * - ``{1, x[1:0], i, j[1:0]}``
+     - code ``j`` of list ``i``
+     - 32 bits; ``x`` is ignored and written as 0
+
+A valid entry with bit 7 set passes a row when the row passes the entry's
+range compare and its value equals one of the four code words of the list
+that bit 8 names. For an IN-list predicate the program distributor writes the
+entry with signed = 0, low bound 0x00000000 and high bound 0xFFFFFFFF, so the
+range compare passes every row. The code words are written only while the
+slice is idle, like the entries, and the slice's reset leaves them as they
+are. No batch can use them before a copy has written all eight, because a
+slice takes no first beat until its copy has ended.
+
+Where requests meet in stepping B
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cases of stepping A hold, with these added for the code words (copy
+cycles 24 to 31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - core reset while a copy writes code words
+     - the copy is dropped, and every slice is copied again, all 32 words,
+       before ``ld_ready`` rises
+   * - register reset while a copy writes code words
+     - the copy completes from the active program, the shadow and committed
+       codes clear, and a pending commit is taken whole or not at all
+   * - ``CODE`` write while a commit is pending
+     - the write waits until the commit has been taken

@@ -309,7 +309,8 @@ We plan 24,000 cells at about 0.14 um2 each, about 3,300 um2, and start at
 fill and decap, over the core less the macro footprints, on the placed design
 before the clock tree. That gives a core of 8,730 + 3,300 / 0.44 = 16,230
 um2, about 105 um along the spine and 158 um deep (1.5:1). Stepping B adds
-about 8% of slice logic and must fit the same outline at 48%.
+about 8% of slice logic and must fit the same outline at 48% (see Stepping B,
+Area).
 
 The far half of the slice holds the eight banks in two rows of four. The
 banks stand in facing pairs, one mirrored (MY) and one not (R0), so that the
@@ -322,7 +323,7 @@ pin is on the bottom edge, which faces the spine in both rows because the
 south row is mirrored about the x axis.
 
 The lane region is kept below full density, because stepping B adds its
-IN-list compare there without any change of outline.
+IN-list compare there without any change of outline (see Stepping B, Lanes).
 
 Top
 ^^^
@@ -365,7 +366,8 @@ RTL freeze
 The RTL of stepping A is frozen, and with it the outlines below, taken from
 A's placement at 44.6% slice utilization (the first placement of the full RTL
 gave 36.0% on the planning outline, so the slice was cut to fit). Stepping B
-must fit these outlines, with the same pins in the same places.
+must fit these outlines, with the same pins in the same places (see
+Stepping B).
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +388,327 @@ must fit these outlines, with the same pins in the same places.
      - 460.296 x 373.140, inset 0.54
      - 171,754.8
 
+
+Stepping B
+----------
+
+Stepping B adds IN-list predicates, which match a column against one of two
+lists of four 32-bit dictionary codes. The rules seen from outside are in the
+interface document (*Fluting-SVR interface*, Stepping B). B is an RTL patch
+in ``eco/`` that make applies to a copy of A's RTL. It changes ``svr_pkg``,
+``svr_top_regs``, ``svr_top_program``, ``svr_top``, ``svr_slice_sequencer``,
+``svr_slice_lane`` and ``svr_slice``, and no port of ``svr_top`` or
+``svr_slice``. Both levels are implemented again inside A's frozen outlines,
+with A's pins and macro placement. None of B has been built or simulated yet,
+so every figure given for B below is an estimate.
+
+Top-level changes
+^^^^^^^^^^^^^^^^^
+
+The register file widens ``PRED_CTRL`` to six bits and adds the eight
+``CODE`` words to the shadow and the committed program. The program
+distributor keeps a third copy of them in the active program. That makes 24
+code words and 48 control bits more at the top, all moved by A's commit
+handshake, so the clock crossing keeps its structure. The read mux gains the
+eight ``CODE`` words, and ``ID`` and ``CONFIG`` take their B values.
+
+The distributor's copy counter gets a second phase. After entry 7's high
+bound it writes the eight code words at ``pt_addr`` 0x20 to 0x27, and the
+copy ends with ``CODE[1][3]``. The stale marks still clear as the last write
+enters the ``pt_*`` flops, so the end of a copy and everything that waits for
+it move 8 cycles later. For an IN-list entry the distributor writes the
+signed bit as 0 and the full unsigned range as bounds, so the slice needs no
+bypass around its range compare.
+
+A copy holds back only the first beats of the slices that it writes. Copies
+follow a commit, a core reset or a new order, and a new order comes at most
+once per 16 batches. Each copy that the load stream has to wait for costs it
+8 cycles more than in A. The figures ``turnaround_cycles``, ``pass_cycles``
+and ``load_cycles`` do not include a copy.
+
+Lanes
+^^^^^
+
+The sequencer holds the eight code words as part of its table, with no
+reset, and two more bits in each entry. At each pass boundary it registers the
+chosen entry's IN-list and list bits together with its bounds. A row of 128
+two-input muxes, steered by the registered list bit, gives the pass's four
+codes, which then stay still for the whole pass. Each lane compares its
+32-bit value with the four codes in stage C, beside the range compare, and
+ORs the four matches. Its pass flop then takes
+``valid & in_range & (~in_list | match)``.
+
+The codes are compared with the raw value, because the sign flip of the range
+compare does not change equality. The pipeline keeps its nine stages, so a
+pass still turns around in ten cycles and a pass over 1,024 rows still issues
+for 128 cycles.
+
+On run c4's routed database, stage C has 90.5 ps of setup slack at SS, 30 ps
+more than the slice's worst path (+59.8 ps at sign-off), which runs from a
+lane pass flop through the compactor in stage P. The range compare is 20
+gates deep, and the code match is much shorter. What B costs the range
+compare is one more input at the pass flop's last gate (about 25 ps) and four
+more loads on every bit of the lane value register (about 20 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path into a lane pass flop, SS
+     - A, run c4
+     - B, estimate
+   * - range compare from the bound registers (worst, lane 2)
+     - +90.5 ps
+     - about +65 ps
+   * - range compare from the lane value register
+     - +98.4 ps
+     - about +55 ps
+   * - code match from the lane value register
+     - none
+     - about +400 ps
+   * - code match from the list bit through the select muxes
+     - none
+     - about +250 ps
+
+The match path from the value register is the register (about 100 ps), an
+XNOR (40 ps), a 32-input AND in three levels (130 ps), the OR of four
+(40 ps), the last gate (35 ps) and about 30 ps of wire. That is 375 ps of the
+790 ps available, where the range compare from the same register takes
+694 ps. The path from the list bit adds a buffer tree to the 128 muxes, the
+mux and the wire to the lanes, about 160 ps. Stage C
+therefore keeps about +55 ps, close to stage P. Should the value register's
+extra loads cost more, a buffer on the match branch of each value bit takes
+them off the range compare.
+
+The lanes and the crossbar sit in the gap between the bank pairs, and some
+lane value registers sit in the channel of the west pair (banks 0, 1, 4 and
+5). On c4's database the regions are filled as follows (cell area, with clock
+and hold cells, over the region's area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - area (um2)
+     - cells (um2)
+     - fill
+   * - gap between the bank pairs (lanes, crossbar)
+     - 917
+     - 436
+     - 47.6%
+   * - channel of the west pair
+     - 913
+     - 297
+     - 32.5%
+   * - channel of the east pair (table, bound registers)
+     - 909
+     - 440
+     - 48.4%
+   * - between the vector macros (issue, compactor)
+     - 1,538
+     - 950
+     - 61.8%
+
+B places the 128 XNORs and the AND trees of each lane (about 170 um2 for the
+eight lanes) beside that lane's value register, in the gap. The code words and
+their select muxes (about 110 um2) go into the west pair's channel, the
+emptiest part of the array, next to the lanes. The gap and the west channel
+together go from 40% to about 56%. B adds nothing between the vector macros,
+the densest region. One of c4's six global-route edges over capacity lies in
+the gap, so B's layout runs report the fill of these regions and their
+overflow edges beside c4's.
+
+Counters, cost and reorder
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Nothing changes here. A slice reports an IN-list pass by program index like
+any other, and the reorder unit and the sort see only indices, counts and
+costs. The IN-list and list bits travel in the entry's control word, so a new
+order moves them with their entry. The codes belong to the lists and stay
+where they are.
+
+A programs and more than two IN-list predicates
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An A program has every IN-list bit at 0, so every entry is a range entry, its
+match term is 1 and each lane's pass bit is the one that A computes. The
+result beats are the same bit for bit, and ``ORDER``, ``BATCHES`` and
+``SORTS`` follow A's rules. Only ``ID``, ``CONFIG[15:12]`` and the copy
+length differ.
+
+The hardware does not count IN-list predicates. Each entry names its own
+list, so three or more IN-list predicates run as the interface defines them,
+sharing the two lists, and no logic is spent on a limit.
+
+Commit, reorder and resets
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The codes move with the program along A's path. They go from the shadow to
+the committed program at the commit's ``reg_clk`` edge, from there to the
+active program when the core takes the commit, and into every stale slice in
+the next copy, after the entries. The core takes a commit and applies a new
+order only between copies, and a slice takes no batch before its copy has
+ended, so a slice never runs the codes of one program with the entries of
+another. A new order rewrites the codes with the values they already have.
+
+A reset that arrives while a copy writes the code words (copy cycles 24 to
+31) acts as follows when it comes alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - during the copy
+     - slices afterwards
+   * - ``rst_n``
+     - ``pt_we`` falls with the reset, so the copy stops. Every slice resets
+       its entries to invalid and keeps whatever code words the copy reached.
+       After the reset the core takes the committed program and copies all 32
+       words into every slice before ``ld_ready`` rises.
+     - the committed program, codes included
+   * - ``reg_rst_n``
+     - The copy reads only the active program on ``clk`` and completes. The
+       shadow and committed programs clear, codes included, and a pending
+       commit is taken whole or not at all.
+     - the active program, codes included
+
+Area
+^^^^
+
+The frozen slice core has 14,808.6 - 8,730.1 = 6,078.5 um2 outside the
+macros. A's placement on it (run s2) filled 44.6% with 2,710 um2 of standard
+cells. The planned 8% more logic gives 2,927 um2 and 48.2%, the 48% of the
+floorplan. A count of B's own cells gives more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - area (um2)
+   * - code words, 8 x 32 scan flops with their write enables
+     - 264
+     - 95
+   * - IN-list and list bits of the entries and of the pass
+     - 24
+     - 7
+   * - list select, 128 two-input muxes
+     - 128
+     - 17
+   * - equality, 8 lanes x 4 codes x 32 XNOR
+     - 1,024
+     - 134
+   * - AND trees and OR of four, 8 lanes
+     - 368
+     - 32
+   * - buffers on the code and value nets
+     - 200
+     - 15
+   * - table write decode
+     - 10
+     - 1
+   * - total
+     - about 2,020
+     - about 300
+
+That is 11% of A's standard-cell area at placement, not 8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A, measured
+     - B at the planned 8%
+     - B, own count
+   * - standard cells at placement
+     - 2,710 um2 (s2)
+     - 2,927 um2
+     - 3,012 um2
+   * - utilization at placement
+     - 44.6%
+     - 48.2%
+     - 49.5%
+   * - with clock tree and hold repair
+     - 2,999.9 um2, 49.4% (c4)
+     - 3,225 um2, 53.0%
+     - 3,311 um2, 54.5%
+   * - slice cells as placed
+     - 22,018 (c4)
+     - about 23,600
+     - about 24,200
+   * - cluster cells as placed
+     - 207,229 (8 x 22,018 + 31,085)
+     - about 221,500
+     - about 226,300
+
+Clock and hold cells grow with the 274 new flops in A's proportion, about
+160 cells. The top gains 816 flops with their write, read and copy logic,
+about 1,700 cells with hold repair on its 31,085. The slice stays under its
+planned 26,000 cells, and the cluster lands within 2% of the 222,000 planned.
+At 49.5% the slice is 1.5 points over the planned 48%, all of it in the bank
+array, which c4 left at 43% over the gap and both channels.
+
+Verification of B
+^^^^^^^^^^^^^^^^^
+
+B is verified by A's testbench, extended, and by the reference model, which
+gains IN-list predicates, the code lists, B's register fields and the 40-word
+table image. The bench's copy length becomes 32 cycles. These runs are added
+to A's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``inlist``
+     - programs with zero, one and two IN-list predicates, on one list and
+       on both; for each code, rows equal to it and one off on each side,
+       wrapping at 0x00000000 and 0xFFFFFFFF; codes 0x7FFFFFFF and 0x80000000
+       with the signed bit set and clear; one value repeated in all four
+       words; a batch in which each of the four codes matches; bounds that
+       would reject every row; three to eight IN-list predicates sharing the
+       lists; batches of 0, 1, 13 and 1,024 rows and every survivor in one
+       bank
+   * - ``inlist_reorder``
+     - IN-list and range predicates mixed, with costs and rejection rates
+       that sort the IN-list predicates first, last and between range
+       predicates, then re-sorted when the rates change; ``ORDER`` and the
+       results after every window against the model
+   * - ``inlist_commit``
+     - ``CODE`` words and ``PRED_CTRL[5:4]`` rewritten word by word while
+       1-row and 8-row batches stream, with the commit swept across batch
+       boundaries and across each cycle of a copy; every batch must match the
+       old or the new program whole
+   * - ``inlist_reset``
+     - ``rst_n`` alone and ``reg_rst_n`` alone at their minimum length,
+       starting at each of copy cycles 24 to 31 after a commit and after a
+       new order, then batches with two IN-list predicates against the
+       committed program (after ``rst_n``) or the active one (after
+       ``reg_rst_n``)
+   * - A's runs on B
+     - ``workload``, ``stall``, ``rows``, ``commit``, ``reorder``,
+       ``core_reset``, ``reg_reset``, ``both_resets``, ``phase`` and
+       ``random`` (seeds 1 and 2) with A's programs and cases, which must
+       give A's result beats, with the register checks expecting B's ``ID``,
+       ``CONFIG`` and ``PRED_CTRL`` fields
+   * - ``workload_inlist``
+     - a sustained workload with two IN-list predicates among four at full
+       load rate, meeting the bounds of ``lanes``, ``turnaround_cycles``,
+       ``pass_cycles`` and ``load_cycles``, then the figure below
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - bound
+   * - ``inlist_pass_cycles``
+     - ``pass_cycles``, measured with an IN-list predicate as the second
+       predicate: column 1 of every row holds its row number mod 4, and the
+       IN-list predicate on column 1 has the codes 0, 1, 2 and 3, so that
+       every row passes
+     - equal to ``pass_cycles``, and ``inlist_pass_cycles * lanes`` at most
+       1,031
+
+B's sign-off can hold ``inlist_pass_cycles`` as its goal figure, 128 with
+eight lanes, as A's top holds ``pass_cycles``.
