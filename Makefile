@@ -114,6 +114,7 @@ clean-slice:
 
 include tools/equivalence.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 CI_BUILD ?= build/ci
 SLICE_CI_STAGE := scan_stitch

@@ -1,0 +1,321 @@
+Fluting-SVR integration
+=======================
+
+Fluting-SVR goes into the chip as one hard block, ``svr_top``, with a die of
+461.376 x 374.220 um. It holds the top-level logic along a central spine and
+eight placed copies of the hardened slice ``svr_slice`` (100.44 x 150.12 um),
+four in each row. The block runs on two clocks, two active-low resets and a
+scan shift enable, and it is fed from the chip's bump array through an M8 and
+M9 mesh of its own. Its ports and every rule that can be observed at them are
+in *Fluting-SVR interface*. Here we give what the chip has to provide around
+them and which views it receives.
+
+The slice is signed off (its whole sign-off run, slice-a, ends in SIGNOFF
+PASS). The top level is routed to GDS and passes every sign-off check but the
+static drop and the run record (run tB), so the cluster as a whole is not
+signed off.
+
+Placement and pins
+------------------
+
+The load stream enters at the west edge and the result stream leaves at the
+east edge. The AXI4-Lite port is on the north edge, with its wires down the
+centre channel. Clock, reset and scan pins are in the middle of the south
+edge. The top routes its signals on M1 to M7, with M7 over the slices, and
+its supply mesh on M8 and M9.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - insertion at SS (run tB)
+     - insertion at FF (run tB)
+   * - ``clk``
+     - 0.889 ns (1.125 GHz)
+     - 10 ns
+     - 420.4 to 438.8 ps at 4,901 top flops
+     - 250.9 to 267.6 ps
+   * - ``reg_clk``
+     - 1.778 ns (562.5 MHz)
+     - 10 ns
+     - 441.1 to 450.4 ps at 1,434 top flops
+     - 269.6 to 275.6 ps
+
+``reg_clk`` is divided from ``clk`` by the chip's clock generator. Its rising
+edges fall on every second rising edge of ``clk``, and it is high for the
+first ``clk`` period of its cycle. The constraints create both clocks at
+their pins on one time origin, without source latency, and time every path
+between them as a synchronous path of one ``clk`` period with no exception.
+The generator must therefore deliver the two clocks with their rising edges
+aligned at the pins.
+
+Both clocks carry 27 ps of setup and 8 ps of hold uncertainty, which is all
+the jitter and pin skew that the block was closed with. The insertion delays
+in the table are those of the project's own checks on run tB's databases.
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin, so the chip's registers on the other side of the ports
+must be clocked at that mean arrival.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time
+     - pin path in functional mode
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - at most 889 ps to the first synchronizer flop, no hold check
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ``reg_clk`` cycles
+     - at most 1,778 ps to the first synchronizer flop, no hold check
+
+Both resets may be asserted asynchronously and independently. Each is
+sampled by a two-flop synchronizer of its own domain for assertion and
+release alike. The core reset then passes a registered reset tree of three
+stages into the slices, so it acts from its pin on the fifth ``clk`` edge at
+the latest. ``ld_ready`` is low from the third edge, before a reset of
+minimum length can end, and after the reset it rises only once the program
+has been copied into every slice. What each reset clears is listed in
+*Fluting-SVR interface*, Resets. In shift mode the two reset pins are timed
+like the other inputs of their clock.
+
+Port budgets
+------------
+
+The top's constraints give the outside world the following share of each
+cycle, as maximum input and output delays in functional mode. Minimum delays
+are 0 on every port. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and every
+output sees 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay
+     - note
+   * - ``ld_valid``, ``ld_data``, ``ld_last``, ``ld_rows``, ``ld_ready``
+     - ``clk``
+     - 400 ps of 889 ps
+     -
+   * - ``res_valid``, ``res_data``, ``res_last``, ``res_ready``
+     - ``clk``
+     - 578 ps of 889 ps
+     - ``res_ready`` may arrive late, since it reaches only a clock-gate
+       enable and two valid flops
+   * - ``s_axil_*``
+     - ``reg_clk``
+     - 890 ps of 1,778 ps
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 100 ps
+     - the chip holds the scan pins still in functional mode
+   * - every port in shift mode
+     - ``reg_clk`` for ``reg_rst_n`` and ``s_axil_*``, else ``clk``
+     - 4,000 ps of 10,000 ps
+     - pins are driven and strobed at 40% of the shift cycle
+
+The constraints refer each delay to the register clock pin nearest the mean
+arrival at every corner (``at_mean_arrival``, from the sign-off command's SDC
+helper). ``scan_en`` is held constant by case analysis in both modes, so its
+own switching is not timed.
+
+Inside the block, the top level keeps 550 ps of each ``clk`` cycle as the
+slice's input and output delay and leaves the slice 312 ps after the 27 ps of
+uncertainty. In shift mode the slice's budget is 4 ns, as at the top. These
+budgets need nothing from the chip.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The slices carry M1 and
+M2 rails and M5 and M6 straps, with their supply pins on M6 and nothing above.
+The top adds an M8 and M9 mesh over the whole die and joins it to the slices'
+M6 pins through M7 straps. In run tB the mesh has three 1.6 um M9 straps
+under each bump column, M8 straps every 12.5 um and M7 straps every 10.8 um.
+
+The chip must feed the block at points on M9 under its bump array, with one
+bump column per net every 50 um and the ``VDD`` and ``VSS`` columns
+alternating. Sign-off's drop analysis feeds each net at these points, which
+``make power-sources-top`` takes from the M9 straps of the placed top, so the
+chip's bumps must stand over those straps.
+
+The static drop limit is 3% of the supply on each rail, split as 1% in the
+slice and 2% at the top, because the two add. The drop is counted from the
+feed points, and whatever the package and bumps lose comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the drop
+     - result
+     - power
+   * - slice
+     - 1%
+     - 0.427% on ``VDD`` (run c4), passed in slice-a
+     - 55.09 mW (slice-a)
+   * - top
+     - 2%
+     - 2.41% on ``VDD`` and 2.61% on ``VSS`` (run tB), open
+     - 463.07 mW with the eight slices (run tB)
+   * - cluster
+     - 3%
+     - not met while the top is open
+     -
+
+The top's worst points lie inside the north slices, where their M6 supply
+pins are reached only from the M7 straps that cross them. Trial tC, with
+half the M7 pitch, reached 2.32% and 2.16%, still over the limit. The
+macros are budgeted at 1.5 mW for each ``fakeram_256x64`` and 2.5 mW for
+each ``fakeram7_64x256``.
+
+Scan
+----
+
+Every flop except those of the reset synchronizers is a mux-D scan flop
+``SDFH``. Chains are stitched by location after the first global
+placement, and no chain mixes ``clk`` and ``reg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ports
+     - clock
+     - scan flops (run tB)
+   * - slice
+     - 8
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 4,082 in each slice
+   * - top, chains 0 to 7
+     - 8
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - chains 0 to 7 of slices 0, 1, 2 and 3, in that order
+   * - top, chains 8 to 15
+     - 8
+     - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - ``clk``
+     - chains 0 to 7 of slices 4, 5, 6 and 7, in that order
+   * - top, chains 16 to 21
+     - 6
+     - ``scan_in[21:16]``, ``scan_out[21:16]``
+     - ``clk``
+     - the top level's core flops
+   * - top, chains 22 and 23
+     - 2
+     - ``scan_in[23:22]``, ``scan_out[23:22]``
+     - ``reg_clk``
+     - the top level's ``reg_clk`` flops
+
+The top level holds 6,331 scan flops of its own. ``SDFH`` has only a QN
+output, and each flop's QN drives the next flop's scan input, so every flop
+inverts. A chain therefore returns its input inverted once for each flop and
+once for each inverter in its links, and the test patterns must follow each
+chain's parity. ``make check-scan-slice`` and ``make check-scan-top`` shift a
+pattern through every chain of the final netlists and print each chain's
+length and polarity. On run tB's databases they passed on every chain of both
+levels.
+
+In shift mode ``scan_en`` is 1 and both clocks run at their shift period in
+phase. The clock gates take ``scan_en`` as their test enable, so every gated
+register shifts. There is no capture-at-speed mode. In functional mode
+``scan_en`` must be 0. The project's flat timing check of the whole cluster
+on run tB's databases gave +5,341.0 ps of setup slack at SS and +3.7 ps of
+hold slack at FF in shift mode, and +29.8 ps of setup at SS and +3.7 ps of
+hold at FF in functional mode.
+
+Estimates
+---------
+
+The kit's memory macros (``fakeram_256x64`` and ``fakeram7_64x256``) have
+typical views only, and the kit has no layout for them. Every figure that
+involves their timing or power is therefore an estimate:
+
+- the macros' 218 ps read and 50 ps setup and hold, timed with a 10% derate
+  instead of the 5% on other cells
+- every slack on a path into or out of a memory, including the memory paths
+  in the slice's timing views of the hand-off
+- the memories' clock lead of 44.5 ps and the worst hold into them, +22.0 ps,
+  at FF (run c4)
+- the power of the slice (55.09 mW, slice-a) and of the cluster (463.07 mW,
+  run tB), which rests on the stated macro powers
+- every static drop above (runs c4, tB and tC), since it follows that power
+
+Hand-off views
+--------------
+
+``make handoff-a`` writes the views of stepping A into ``build/handoff/a``,
+from the slice and top builds in ``build/slice`` and ``build/top``.
+``make handoff-b`` does the same for stepping B, from ``build/b/slice`` and
+``build/b/top``, into ``build/handoff/b``. Both first run the final stages of
+both levels and the slice's abstract, so make builds whatever is missing or
+out of date. The target fails if any input is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``svr_slice.gds``, ``svr_top.gds``
+     - layout of each level, the top with each slice's own layout in place
+       and the memories empty
+   * - ``svr_slice.lef``
+     - slice abstract, with M1 to M6 blocked over the outline
+   * - ``svr_slice_ss.lib``, ``svr_slice_tt.lib``, ``svr_slice_ff.lib``
+     - slice timing views, written from its extracted wires
+   * - ``svr_slice.v``, ``svr_top.v``
+     - final netlists
+   * - ``svr_slice_{ss,tt,ff}.spef``, ``svr_top_{ss,tt,ff}.spef``
+     - parasitics of each level at each corner
+   * - ``svr_slice_func.sdc``, ``svr_slice_shift.sdc``, ``svr_top_func.sdc``,
+       ``svr_top_shift.sdc``
+     - constraints of each level in each mode
+   * - ``MANIFEST.txt``
+     - every file with its size, SHA-256 and contents
+
+The SPEF files are extracted afresh from each level's final DEF, with the
+kit's rules and via resistances, in the way sign-off extracts for its timing.
+They are not the flow's own ``final.spef``, which the router's extractor
+writes and sign-off does not time. The kit ships one rules file, so the three
+corners of a level share one extraction. The top's SPEF holds the top's nets
+only, so flat timing reads each slice's SPEF under its instance (``u_slice0``
+to ``u_slice7``), as the project's flat timing check does.
+
+The set of stepping A has been written from the layouts that slice-a and run
+tB judged, and its SPEF files equal the extraction of those two sign-off runs
+apart from the date line. Stepping B has not been built.
+
+The SDC files are the committed constraints that sign-off reads. They source
+the sign-off command's SDC helper for ``at_mean_arrival``, and a timer needs
+it to read them. The set holds no abstract or timing view of ``svr_top``
+itself.
+
+Stepping A and B
+----------------
+
+Stepping B adds IN-list predicates. It keeps A's frozen outlines of both
+levels and every pin in its place, so the chip's floorplan, pins and bumps
+stay as they are, and B's hand-off holds the same files as A's. Stepping A
+reserves the register words that B uses (``CODE[i][j]`` at 0x200 to 0x21C,
+which read 0 and ignore writes on A), and ``ID`` reads ``SVRA``
+(0x53565241) on A. A program written for A gives the same result beats on B,
+and only ``ID``, ``CONFIG[15:12]`` and the length of a table copy differ. B
+is therefore chosen when programs need IN-list predicates, and its hand-off
+comes from ``make handoff-b``. What B changes and what it is expected to cost
+are in *Fluting-SVR specification*, Stepping B.
