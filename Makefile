@@ -85,7 +85,7 @@ SLICE_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 .PHONY: cts-slice route-slice finish-slice gds-slice final-slice
 
 cts-slice: detail-place-slice
-	$(call run_stage,cts,$(LAYOUT_INPUTS) flow/slice/cts.tcl,detail_place,$(SLICE_BUILD)/cts.odb,$(LAYOUT) flow/slice/cts.tcl)
+	$(call run_stage,cts,$(LAYOUT_INPUTS) flow/slice/cts.tcl flow/slice/scan_order.tcl,detail_place,$(SLICE_BUILD)/cts.odb,$(LAYOUT) flow/slice/cts.tcl)
 
 route-slice: cts-slice
 	$(call run_stage,route,$(LAYOUT_INPUTS) flow/slice/route.tcl,cts,$(SLICE_BUILD)/route.odb,$(LAYOUT) flow/slice/route.tcl)

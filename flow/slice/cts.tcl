@@ -81,6 +81,14 @@ proc pin_place {iterm} {
   list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
 
+# scan order by clock leaf
+# Hold on a scan link costs delay cells only where its two flops hang on
+# different leaf buffers. We stitch the chains again now that the leaves
+# are known, with their ports and lengths kept, so that every chain keeps
+# its inversion.
+source flow/slice/scan_order.tcl
+estimate_parasitics -placement
+
 # memory branch
 # The tree builder needed five levels and 115 ps at FF to reach the
 # memories from the port. Built by hand, the branch has a trunk at the
