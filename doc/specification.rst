@@ -350,6 +350,18 @@ farthest slice pin. Of the 889 ps less 27 ps of uncertainty we give the top
 pin to port register and from port flop to pin. In shift mode the budget is
 4 ns, as at the top.
 
+The slice's own tree clocks its registers 10 to 25 ps after the top's mean
+arrival at FF. The top therefore clocks every register that launches into a
+slice input (the load bus, the table port, the result ready and the reset
+tree) no earlier than the registers of the slices it feeds, with delay
+buffers on those registers' clocks. A slice input then changes at least one
+clock-to-output after the slice's edge, which is about 25 ps for the fastest
+scan flop at FF, and the slice's budget takes 20 ps of it as its minimum input
+delay. Without it every input port register of the slice needed about 20 ps
+of delay cells at FF (1,033 cells a slice). The top's timing with the slice's
+timing views, and flat timing across both levels, check that the top keeps
+this promise. The scan inputs keep a minimum of 0 in shift mode.
+
 Power
 -----
 

@@ -21,11 +21,13 @@ sdc = ["constraints/slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/slice_shift.sdc"]
 
-# Derived port budget: the top level keeps 550 ps of the cycle for the spine
+# Derived port budget: the top level keeps 550 ps of the cycle for the spine,
+# and its launch registers change an input no sooner than 20 ps after the
+# slice's own edge
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.020, 0.550]
 output_ns = [0.0, 0.550]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

@@ -116,6 +116,20 @@ proc sta_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc slice_tree_delay {scene slew} {
+  set text [exec cat $::abstract/svr_slice_$scene.lib]
+  set at [string first "max_clock_tree_path" $text]
+  regexp -start $at {values\("([^"]+)"\)} $text -> values
+  set slews {0 5 10 20 40 80 160 320}
+  set values [split $values ,]
+  for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}
+  set x0 [lindex $slews [expr {$index - 1}]]
+  set x1 [lindex $slews $index]
+  set y0 [lindex $values [expr {$index - 1}]]
+  set y1 [lindex $values $index]
+  expr {$y0 + ($y1 - $y0) * (min($slew, $x1) - $x0) / double($x1 - $x0)}
+}
+
 # reg_clk against clk
 # The paths between the two clocks are timed as synchronous, but the builder
 # balances each tree alone, and reg_clk's smaller tree comes about 100 ps
@@ -155,6 +169,67 @@ foreach inst [$block getInsts] {
   if {[string match reg_clk_delay_* [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
 }
 
+# launch clocks of the slice inputs
+# The slices' own trees clock their registers 10 to 25 ps after our mean at
+# FF. The registers that launch into a slice input get delay buffers on their
+# clock until they are no earlier than the latest slice they feed, so every
+# slice input changes at least one clock-to-output after the slice's own
+# edge. The slice's budget counts on that as its minimum input delay and
+# carries no hold cells for it. The scan inputs are left out, because shift
+# mode times them at 100 MHz.
+proc slice_register_arrival {inst scene} {
+  set pin [get_pins $inst/clk]
+  expr {[arrival $pin clk $scene] + [slice_tree_delay $scene [get_property $pin slew_max]]}
+}
+
+set slice_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $name ne "clk" && ![string match scan_* $name]} { lappend slice_inputs [sta_pin $iterm] }
+  }
+}
+set launch_targets [dict create]
+foreach pin $slice_inputs {
+  set slice [get_full_name [get_cells -of_objects $pin]]
+  set target [slice_register_arrival $slice ff]
+  foreach start [get_fanin -to $pin -startpoints_only] {
+    if {[get_property $start is_port]} continue
+    set cell [get_full_name [get_cells -of_objects $start]]
+    if {![dict exists $launch_targets $cell] || [dict get $launch_targets $cell] < $target} {
+      dict set launch_targets $cell $target
+    }
+  }
+}
+puts "cts: [dict size $launch_targets] registers launch into slice inputs"
+
+set launch_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+  set late {}
+  dict for {cell target} $launch_targets {
+    set clock_pin [get_pins -of_objects [get_cells $cell] -filter "is_register_clock == 1"]
+    if {[arrival $clock_pin clk ff] < $target - 3.0} {
+      dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+  }
+  if {![dict size $late]} break
+  dict for {net pins} $late {
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+    set place [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pins \
+      -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
+      -buffer_name launch_delay_$launch_buffers -net_name launch_delay_$launch_buffers
+    incr launch_buffers
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $launch_buffers delay buffers on the launch clocks of the slice inputs"
+foreach inst [$block getInsts] {
+  if {[string match launch_delay_* [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+}
+
+
 # Port budgets follow the tree as it now stands.
 read_modes
 estimate_parasitics -placement
@@ -187,19 +262,6 @@ foreach pin [get_fanin -to $data_outputs -startpoints_only] {
   if {[get_property $cell is_sequential] && ![get_property $cell is_macro]} { dict set port_cells [get_full_name $cell] out }
 }
 
-proc slice_tree_delay {scene slew} {
-  set text [exec cat $::abstract/svr_slice_$scene.lib]
-  set at [string first "max_clock_tree_path" $text]
-  regexp -start $at {values\("([^"]+)"\)} $text -> values
-  set slews {0 5 10 20 40 80 160 320}
-  set values [split $values ,]
-  for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}
-  set x0 [lindex $slews [expr {$index - 1}]]
-  set x1 [lindex $slews $index]
-  set y0 [lindex $values [expr {$index - 1}]]
-  set y1 [lindex $values $index]
-  expr {$y0 + ($y1 - $y0) * (min($slew, $x1) - $x0) / double($x1 - $x0)}
-}
 
 set report [open $build/reports/cts.clock.rpt w]
 foreach scene {ss ff} {
