@@ -27,9 +27,11 @@ set data_inputs [get_ports {rst_n scan_in* ld_* res_ready pt_*}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 550 $data_inputs
-# The top clocks every register that launches into a slice input no earlier
-# than the slice's registers at FF, so an input changes at least one
-# clock-to-output (about 25 ps at FF) after our own edge. We count 20 ps.
-set_input_delay {*}$outside -min 20 $data_inputs
+# The top clocks every register that launches into a slice input at least
+# 20 ps after the slice's registers at FF, so an input changes no sooner than
+# that plus one clock-to-output (about 25 ps at FF) after our own edge. We
+# count 40 ps. The scan inputs get no such promise.
+set_input_delay {*}$outside -min 40 $data_inputs
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 550 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

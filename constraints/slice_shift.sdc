@@ -27,6 +27,9 @@ set data_inputs [get_ports {rst_n scan_in* ld_* res_ready pt_*}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+# The launch registers of the top keep their promise of the functional mode,
+# since the clock tree is the same.
+set_input_delay {*}$outside -min 40 $data_inputs
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -353,14 +353,18 @@ pin to port register and from port flop to pin. In shift mode the budget is
 The slice's own tree clocks its registers 10 to 25 ps after the top's mean
 arrival at FF. The top therefore clocks every register that launches into a
 slice input (the load bus, the table port, the result ready and the reset
-tree) no earlier than the registers of the slices it feeds, with delay
-buffers on those registers' clocks. A slice input then changes at least one
-clock-to-output after the slice's edge, which is about 25 ps for the fastest
-scan flop at FF, and the slice's budget takes 20 ps of it as its minimum input
-delay. Without it every input port register of the slice needed about 20 ps
-of delay cells at FF (1,033 cells a slice). The top's timing with the slice's
-timing views, and flat timing across both levels, check that the top keeps
-this promise. The scan inputs keep a minimum of 0 in shift mode.
+tree) at least 20 ps after the registers of the slices it feeds, with delay
+buffers on those registers' clocks. A slice input then changes no sooner than
+20 ps plus one clock-to-output after the slice's edge, which is about 45 ps
+with the fastest scan flop at FF, and the slice's budget takes 40 ps of it as
+its minimum input delay in both modes, because the clock tree is the same in
+shift mode. The slice's input port registers sit behind clock gates and are
+clocked up to 23 ps after its mean arrival, so with a minimum of 0 each of
+them needed 20 to 40 ps of delay cells at FF (1,033 cells a slice). Where the
+top's own wires fall short of the promise, its hold repair pads the load bus
+once before it fans out to the slices, not once in each slice. The scan inputs keep
+a minimum of 0. The top's timing with the slice's timing views, and flat
+timing across both levels, check that the top keeps this promise.
 
 Power
 -----

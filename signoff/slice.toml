@@ -22,12 +22,12 @@ name = "shift"
 sdc = ["constraints/slice_shift.sdc"]
 
 # Derived port budget: the top level keeps 550 ps of the cycle for the spine,
-# and its launch registers change an input no sooner than 20 ps after the
-# slice's own edge
+# and its launch registers change an input no sooner than 40 ps after the
+# slice's own edge, in either mode
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.020, 0.550]
+input_ns = [0.040, 0.550]
 output_ns = [0.0, 0.550]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -35,8 +35,17 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.040, 4.0]
 output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# The scan inputs come from other chains and carry no such promise.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

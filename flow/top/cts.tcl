@@ -172,10 +172,10 @@ foreach inst [$block getInsts] {
 # launch clocks of the slice inputs
 # The slices' own trees clock their registers 10 to 25 ps after our mean at
 # FF. The registers that launch into a slice input get delay buffers on their
-# clock until they are no earlier than the latest slice they feed, so every
-# slice input changes at least one clock-to-output after the slice's own
-# edge. The slice's budget counts on that as its minimum input delay and
-# carries no hold cells for it. The scan inputs are left out, because shift
+# clock until they are at least 20 ps later than the latest slice they feed,
+# so every slice input changes no sooner than that plus one clock-to-output
+# after the slice's own edge. The slice's budget counts on 40 ps as its
+# minimum input delay and carries no hold cells for it. The scan inputs are left out, because shift
 # mode times them at 100 MHz.
 proc slice_register_arrival {inst scene} {
   set pin [get_pins $inst/clk]
@@ -193,7 +193,7 @@ foreach inst [$block getInsts] {
 set launch_targets [dict create]
 foreach pin $slice_inputs {
   set slice [get_full_name [get_cells -of_objects $pin]]
-  set target [slice_register_arrival $slice ff]
+  set target [expr {[slice_register_arrival $slice ff] + 20.0}]
   foreach start [get_fanin -to $pin -startpoints_only] {
     if {[get_property $start is_port]} continue
     set cell [get_full_name [get_cells -of_objects $start]]
