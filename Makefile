@@ -5,8 +5,9 @@ include tools/tools.mk
 SLICE_BUILD ?= build/slice
 export SLICE_BUILD
 
-SLICE_RTL ?= rtl/svr_pkg.sv $(sort $(wildcard rtl/svr_slice*.sv)) rtl/svr_clock_gate.sv \
-  rtl/svr_reset_sync.sv rtl/svr_bank_ram.sv rtl/svr_vector_ram.sv
+RTL_DIR ?= rtl
+SLICE_RTL ?= $(RTL_DIR)/svr_pkg.sv $(sort $(wildcard $(RTL_DIR)/svr_slice*.sv)) $(RTL_DIR)/svr_clock_gate.sv \
+  $(RTL_DIR)/svr_reset_sync.sv $(RTL_DIR)/svr_bank_ram.sv $(RTL_DIR)/svr_vector_ram.sv
 
 include flow/top/rules.mk
 
@@ -115,6 +116,7 @@ clean-slice:
 include tools/equivalence.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 CI_BUILD ?= build/ci
 SLICE_CI_STAGE := scan_stitch

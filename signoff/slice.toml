@@ -1,7 +1,7 @@
 # Slice partition, either stepping (-D stepping=b)
 include = ["signoff/slice.limits.toml", "signoff/slice-$stepping.toml"]
 name = "slice-$stepping"
-design = "designs/slice.json"
+design = "designs/slice-$stepping.json"
 
 [vars]
 stepping = "a"

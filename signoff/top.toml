@@ -1,7 +1,7 @@
 # Top level, either stepping (-D stepping=b)
 include = ["signoff/top.limits.toml", "signoff/top-$stepping.toml"]
 name = "top-$stepping"
-design = "designs/top.json"
+design = "designs/top-$stepping.json"
 related_clocks = [["clk", "reg_clk"]]
 patience = 4
 

@@ -13,7 +13,7 @@ SLICE_ABSTRACT_FROM ?= $(subst _,-,$(SLICE_ABSTRACT_STAGE))-slice
 SLICE_ABSTRACT_KEY = $(SLICE_BUILD)/$(if $(filter final,$(SLICE_ABSTRACT_STAGE)),finish,$(SLICE_ABSTRACT_STAGE)).key
 export ABSTRACT_STAGE = $(SLICE_ABSTRACT_STAGE)
 
-TOP_RTL ?= rtl/svr_pkg.sv $(sort $(wildcard rtl/svr_top*.sv)) rtl/svr_clock_gate.sv rtl/svr_reset_sync.sv
+TOP_RTL ?= $(RTL_DIR)/svr_pkg.sv $(sort $(wildcard $(RTL_DIR)/svr_top*.sv)) $(RTL_DIR)/svr_clock_gate.sv $(RTL_DIR)/svr_reset_sync.sv
 
 .PHONY: abstract-slice synth-top floorplan-top tapcell-top pdn-top scan-swap-top global-place-top \
   scan-stitch-top detail-place-top report-top place-top cts-top route-top finish-top gds-top final-top clean-top
