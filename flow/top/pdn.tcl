@@ -17,13 +17,36 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.256 -pitch 5.4 -offs
 # mesh
 # Each net's bumps stand in columns 50 um apart, and the nets alternate every
 # 25 um. M9 is thin and may be at most 2 um wide, so each bump column gets
-# three 1.6 um straps side by side under its 16 um pad, which cut the static
-# drop that a single strap gave (3.6%). M8 straps repeat every 12.5 um.
-set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / 1000.0}]
+# three 1.6 um straps side by side under its 16 um pad.
+#
+# The drop analysis draws a slice's current at the middle of each of its M6
+# supply pins, and 0.288 um of M6 drops about 4 mV per um at 2.8 mA, so the
+# M6 between the nearest via and that point took most of the drop (run tB).
+# One VDD and one VSS M7 strap therefore straddle the middle of every slice,
+# 1 um wide to carry the slice's current along it, with nine more pairs at
+# the same pitch across each slice and the spine. M8 straps repeat every
+# 6.25 um, so that the M7 straps are fed often.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set bump_pitch 50.0
 set m9_offset [expr {fmod($die_width / 2 - $bump_pitch / 2, $bump_pitch) - 0.8}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 5.0
+
+set middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set middles [lsort -real -unique $middles]
+set m7_width 1.0
+set m7_spacing 0.36
+set m7_pitch [expr {([lindex $middles 1] - [lindex $middles 0]) / 10}]
+set m7_offset [expr {fmod([lindex $middles 0] - ($m7_width + $m7_spacing) / 2 - $core_x, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 5.0
 foreach shift {-5.5 0.0 5.5} {
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch \
     -offset [expr {$m9_offset + $shift}]
