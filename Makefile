@@ -149,7 +149,7 @@ check-cases:
 	diff -r tests/cases $(CI_BUILD)/cases
 
 ci:
-	scripts/ci.sh model cases bench-slice bench-top mutants-top flow equivalence early-slice early-top floorplan floorplan-selftest
+	scripts/ci.sh model cases bench-slice bench-top coverage-slice coverage-top mutants-top mutants-slice flow equivalence early-slice early-top floorplan floorplan-selftest
 
 # pictures for the documents, drawn from the placed or routed DEF
 KIT_LEF = $(PLATFORM_DIR)/lef

@@ -31,6 +31,7 @@
       "+test=reg_reset",
       "+test=both_resets",
       "+test=phase",
+      "+test=copy",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

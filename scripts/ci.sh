@@ -31,7 +31,10 @@ for step in "$@"; do
     cases) check cases make check-cases ;;
     bench-slice) check bench-slice signoff run signoff/slice.toml --only lock,design,bench --out build/ci/signoff-slice ;;
     bench-top) check bench-top signoff run signoff/top.toml --only lock,design,bench --out build/ci/signoff-top ;;
+    coverage-slice) check coverage-slice signoff run signoff/slice.toml --only coverage --out build/ci/signoff-coverage-slice ;;
+    coverage-top) check coverage-top signoff run signoff/top.toml --only coverage --out build/ci/signoff-coverage-top ;;
     mutants-top) check mutants-top signoff run signoff/top.toml --only mutants --out build/ci/signoff-mutants ;;
+    mutants-slice) check mutants-slice signoff run signoff/slice.toml --only mutants --out build/ci/signoff-mutants-slice ;;
     flow) check flow make ci-flow ;;
     equivalence) check equivalence make ci-equivalence ;;
     early-slice) check early-slice make ci-early-slice ;;
