@@ -141,3 +141,82 @@ Second review
        table is written, and a stale slice's counts and batch ends are left
        out of the window.
      - bench run ``commit`` (ORDER after 16 batches under Q)
+
+Review of stepping B
+--------------------
+
+This table holds the cases worked through the plan of stepping B before its
+RTL was written that were shown to break it. Four other cases held and needed
+no change:
+
+- With the code match, stage C keeps about +55 ps at SS, and the match path
+  from the value register about +400 ps.
+- The copy grows to 32 cycles. The commit bound and the bench's copy length
+  follow it, and ``turnaround_cycles``, ``pass_cycles`` and ``load_cycles``
+  include no copy.
+- A commit or a new order is applied only between copies, so a slice never
+  runs the codes of one program with the entries of another.
+- A lone ``rst_n`` or ``reg_rst_n`` during copy cycles 24 to 31 leaves every
+  slice with the committed or the active program, codes included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BR-1
+     - All of B's compare and AND-tree logic (about 170 um2) goes into the gap
+       between the bank pairs and takes it from 47.6% to about 67.7%, above
+       the 61.8% between the vector macros that the plan calls the densest
+       region. One of c4's route edges over capacity is already in the gap,
+       and the 128 selected code nets run about 84 um down its 10.9 um width
+       to reach all eight lanes, taking about 24% of its vertical M3 and M5
+       tracks. The plan also puts every lane's compare beside its value
+       register in the gap, while some of those registers sit in the west
+       pair's channel.
+     - medium
+     - The match logic is split. The lanes whose value registers sit in the
+       west channel, four of the eight, compare there and send one match bit
+       each to their pass flop, a path with about +400 ps of slack. The gap
+       goes to about 56.8% and the west channel to about 53.9%. The placer
+       decides the final places, and the contradictory sentence is corrected.
+     - B's placement run record with the fill of each region, the
+       global-route overflow of B's slice there, and B's slack at sign-off
+   * - BR-2
+     - The frozen slice has 6,078.5 um2 outside the macros, so 48% allows
+       2,917.7 um2 of cells and leaves 207.7 um2 for B. The plan's own count
+       is about 300 um2 (49.5%), and even the planned 8% gives 48.2%,
+       because A's outline was frozen at 44.6% and not at 44.0%.
+     - medium
+     - The target stays 48% at placement, and the estimate of 48.2% to
+       49.5% is stated as a risk, as is the cluster's estimate of about
+       226,000 cells against 222,000. A miss at placement is entered as a
+       pending sign-off item with its figure and cause and reported in
+       *Fluting-SVR integration*, Stepping A and B. The planned figure is
+       not changed.
+     - the project's size check on B's placed slice (utilization) and on
+       B's cluster (cells)
+   * - BR-3
+     - The register map says that reserved bits read 0 and are ignored on
+       writes, but never requires software to write them as 0. A driver
+       for A that writes ``PRED_CTRL`` = 0x31 gets a range predicate on A and
+       an IN-list predicate on list 1 on B.
+     - low
+     - Software must write reserved bits as 0, in both steppings. B's
+       compatibility table states that an A program with a reserved bit
+       written as 1 is not compatible. This changes the documents only, not
+       the RTL.
+     - A's runs on B, which must give A's result beats
+   * - BR-4
+     - An empty IN-list cannot be expressed. A list always holds four codes,
+       a shorter list repeats codes, and the bounds of an IN-list entry are
+       forced to the full range.
+     - low
+     - An empty list is programmed as a range predicate with low > high
+       (``PRED_CTRL[4]`` = 0), which passes no row, and the case is added to
+       the ``inlist`` run.
+     - bench run ``inlist``

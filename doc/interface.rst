@@ -246,7 +246,8 @@ Register map
 
 Registers are 32 bits wide at byte addresses (``s_axil_awaddr`` and
 ``s_axil_araddr`` bits 1 and 0 are ignored). Reserved bits read 0 and are
-ignored on writes. Addresses not listed read 0 and ignore writes. Every
+ignored on writes. Software must write them as 0, because a later stepping
+can give them a meaning. Addresses not listed read 0 and ignore writes. Every
 response is OKAY. Byte strobes apply to every writable register.
 
 .. list-table::
@@ -361,6 +362,15 @@ takes 24 ``clk`` cycles and clears the marks of the slices that it wrote. A
 slice being copied takes no first beat. A commit or a new order is applied
 only between copies, so a slice never holds a mix of two programs or two
 orders.
+
+A copy never starts at the edge where a commit is taken or a new order is
+applied. It starts at the next edge, or one edge later when ``ld_ready`` was
+offering a first beat to a slice that the mark has just made stale, and it
+takes every slice that is idle at that point. A slice that goes idle while a
+copy runs is written by the next copy, which starts at the edge after the
+running one ends. So when a commit or a new order marks the idle slice that
+the next batch goes to, ``ld_ready`` is 0 for at most 26 cycles, unless
+another commit or order marks that slice again.
 
 Reorder
 -------
@@ -646,6 +656,10 @@ For example, predicate 2 passes the rows whose column 1 is 7 or 9 with
 ``PRED_CTRL[2]`` = 0x15 (enable, column 1, IN-list, list 0) and ``CODE[0][0]``
 to ``CODE[0][3]`` = 7, 9, 9, 9.
 
+A list cannot be empty. A predicate on an empty list is programmed as a range
+predicate with ``PRED_LOW[p]`` > ``PRED_HIGH[p]`` and ``PRED_CTRL[p][4]`` = 0,
+which passes no row.
+
 Registers in stepping B
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -690,10 +704,10 @@ A register reset clears them with the rest of the shadow and committed
 program, and after a core reset the core takes them again with the committed
 program.
 
-A program written for stepping A is one that writes 0 to the bits and words
-that A reserves, as every program read back from A does. On B it gives the
-same result beats as on A, and its ``ORDER``, ``BATCHES`` and ``SORTS``
-follow the same rules. The differences that software can see are these:
+A program written for stepping A writes every reserved bit as 0, as the
+register map requires. On B it gives the same result beats as on A, and its
+``ORDER``, ``BATCHES`` and ``SORTS`` follow the same rules. The differences
+that software can see are these:
 
 .. list-table::
    :header-rows: 1
@@ -719,6 +733,10 @@ follow the same rules. The differences that software can see are these:
    * - table copy
      - 24 ``clk`` cycles
      - 32 ``clk`` cycles
+   * - an A program that writes a reserved bit as 1
+     - runs as if the bit were 0
+     - not compatible, because ``PRED_CTRL[p]`` bits [5:4] take effect
+       (0x31 makes an IN-list predicate on list 1)
 
 A program that uses IN-list predicates runs on A as if each of them were a
 range predicate on its ``PRED_LOW`` and ``PRED_HIGH``, so its results differ.
