@@ -42,8 +42,9 @@ stalled, the AXI4-Lite rules and unknown control outputs.
    * - ``reorder``
      - the reorder cases of ``reorder.hex`` and ``counts.hex`` (rejection
        rates, a predicate that evaluates nothing, one that rejects nothing,
-       ties, keys close enough to show a miscounted row), and commits swept
-       across a running sort
+       ties, keys close enough to show a miscounted row), five predicates
+       with the same one third in both orders, and commits swept across a
+       running sort
    * - ``core_reset``
      - ``rst_n`` alone at its minimum length in mid-load, mid-pass, mid-drain
        and during an AXI transfer, and a 1-row batch offered in the first
@@ -58,6 +59,12 @@ stalled, the AXI4-Lite rules and unknown control outputs.
    * - ``phase``
      - AXI writes, reads and commits started at each ``clk`` phase of
        ``reg_clk``
+   * - ``copy``
+     - a commit and two new orders over waves of one-row batches, with a
+       batch held between its two beats so that its stale slice goes idle at
+       each cycle around the second order; each time a mark makes the idle
+       slice next in turn stale, ``ld_ready`` must be back within 26 cycles
+       (*Fluting-SVR interface*, Table copy)
    * - ``random``, seeds 1 and 2
      - random programs, batch sizes, load gaps, ``res_ready`` patterns and
        commits
@@ -91,26 +98,55 @@ slices' distances along the spine differ by a cycle or two.
 Mutants
 -------
 
-The sign-off command draws its mutants from the RTL. At the top level the
-bench catches 26 of the 30 drawn over all modules and passes the control-logic
-draw. Four survive:
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic. The slice's mutants are drawn from the slice's RTL and run with the
+same bench through the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - run
+   * - top
+     - 28 of 30
+     - 20 of 20
+     - the mutant check of the top (signoff run --only mutants)
+   * - slice
+     - 29 of 30
+     - 18 of 20
+     - the mutant check of the slice (signoff run --only mutants)
+
+The five-predicate case of the ``reorder`` run catches slice 7 reporting its
+third table entry's program index with bit 0 cleared, and the ``copy`` run
+catches a table copy allowed to start on the edge where a new order is
+applied. Two mutants survive at the top:
 
 - A clamp of ``ld_rows`` with bit 9 of its compare input forced to 1
   (``svr_slice_loader``). It gives the same result for every input, so no
   test can show it.
-- Slice 7 reporting its third table entry's program index with bit 0 cleared
-  (``svr_slice_sequencer``). The reorder cases move the predicates so that the
-  misbooked counts swing the order back every other window. A case with five
-  predicates that keeps the same predicate third under both orders would show
-  it; it has not been written.
-- A table copy allowed to start on the edge where a new order is applied
-  (``svr_top_program``). The copy reads the new order, so no slice gets a mix
-  of two orders, but slices that go idle on that edge wait for a second copy.
-  The bench does not check that every idle, stale slice is copied at once,
-  which is a weakness of the bench.
 - The reset value of a fetch flag in slice 3's issue unit inverted
   (``svr_slice_issue``). The phantom fetch clears three edges after the reset,
   long before the table copy lets a batch in, so no test can show it.
+
+Three survive at the slice:
+
+- The arriving word always counted among the words that the vector reader
+  holds (``svr_slice_issue``). The reader then runs one word less ahead of the
+  window, and some passes over vectors with bank conflicts take a few cycles
+  longer, with the same results. In the ``rows`` run with this mutant applied
+  by hand, a pass over 59 words takes 130 cycles instead of 127. The interface
+  gives no time for a pass with bank conflicts, so the bench has no bound to
+  hold it to. This one is open.
+- The reset value of the sequencer's report flag inverted
+  (``svr_slice_sequencer``). The slice sends one pass report right after the
+  core reset, while every slice is still marked as reporting stale counts, so
+  the reorder unit drops it and no test can show it.
+- The select of table entry 7 stuck at 1 (``svr_slice_sequencer``), so that
+  every table write also lands in entry 7. A copy always writes the eight
+  entries in order, entry 7 last, so entry 7 ends with its own words and no
+  test can show it.
 
 Project checks
 --------------
