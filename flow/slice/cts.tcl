@@ -19,21 +19,15 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # port buffers
-# Sign-off wants a buffer between a switching port and any logic. Every
-# output gets one. Inputs get one only where they reach more than
-# registers, because a buffer in front of a lone D pin only stands in the
-# way of the hold cells that the port registers need.
+# Sign-off wants a buffer between a switching port and any logic, a flop's
+# D pin included, so every port but the clock and the scan enable gets one.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 buffer_ports -outputs
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk scan_en}} continue
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
-  }
-  if {!$logic} continue
+  if {![llength [$net getITerms]]} continue
   lassign [$bterm getFirstPinLocation] found x y
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets [$net getName]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \

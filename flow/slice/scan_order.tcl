@@ -20,15 +20,35 @@ proc output_net {inst} {
   return NULL
 }
 
+# Port buffers and repair can put buffers between a scan port and its chain.
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc past_buffers {net} {
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} break
+    set next [output_net [[lindex $loads 0] getInst]]
+    if {$next eq "NULL"} break
+    set net $next
+  }
+  return $net
+}
+
+proc reaches {net target} {
+  expr {[past_buffers $net] eq $target}
+}
+
 # chains as stitched
-# Since buffer_ports the last flop reaches scan_out through a port buffer,
-# whose input moves with the tail of the chain.
+# The last flop reaches scan_out through the port buffer and any repair
+# buffers, whose first input moves with the tail of the chain.
 set flops {}
 set lengths {}
 set heads {}
 set tails {}
 for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
-  set net [$port getNet]
+  set net [past_buffers [$port getNet]]
   lappend heads $net
   set length 0
   while {[set pin [scan_load $net]] ne ""} {
@@ -45,7 +65,9 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
     set tail $scan_out
   } else {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [output_net [$iterm getInst]] eq [$scan_out getNet]} { set tail $iterm }
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] && [reaches [output_net [$iterm getInst]] [$scan_out getNet]]} {
+        set tail $iterm
+      }
     }
   }
   if {$tail eq ""} { error "scan_order: chain $chain does not end at scan_out\[$chain\]" }
