@@ -104,6 +104,14 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
+# scan order by clock leaf
+# Hold on a scan link costs delay cells mostly where its two flops hang on
+# different leaves. We stitch chains 16 to 23 again now that the leaves are
+# known, each within its clock and with its ports and length kept, so that
+# every chain keeps its inversion.
+source flow/top/scan_order.tcl
+estimate_parasitics -placement
+
 proc arrival {pin clock scene} {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -175,8 +183,9 @@ foreach inst [$block getInsts] {
 # clock until they are at least 20 ps later than the latest slice they feed,
 # so every slice input changes no sooner than that plus one clock-to-output
 # after the slice's own edge. The slice's budget counts on 40 ps as its
-# minimum input delay and carries no hold cells for it. The scan inputs are left out, because shift
-# mode times them at 100 MHz.
+# minimum input delay and carries no hold cells for it. The top's timing
+# against the slice's views holds us to it. The scan inputs are left out,
+# because they carry no such promise.
 proc slice_register_arrival {inst scene} {
   set pin [get_pins $inst/clk]
   expr {[arrival $pin clk $scene] + [slice_tree_delay $scene [get_property $pin slew_max]]}
@@ -190,6 +199,13 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal] && $name ne "clk" && ![string match scan_* $name]} { lappend slice_inputs [sta_pin $iterm] }
   }
 }
+# Registers that take an input port stay at the mean, as their budgets ask.
+# What they launch into a slice gets its delay on the top's bus, once for all
+# eight slices, from the hold repair.
+set port_registers [dict create]
+foreach pin [get_fanout -from [get_ports {ld_* res_ready s_axil_*} -filter "direction == input"] -endpoints_only] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
 set launch_targets [dict create]
 foreach pin $slice_inputs {
   set slice [get_full_name [get_cells -of_objects $pin]]
@@ -197,6 +213,7 @@ foreach pin $slice_inputs {
   foreach start [get_fanin -to $pin -startpoints_only] {
     if {[get_property $start is_port]} continue
     set cell [get_full_name [get_cells -of_objects $start]]
+    if {[dict exists $port_registers $cell]} continue
     if {![dict exists $launch_targets $cell] || [dict get $launch_targets $cell] < $target} {
       dict set launch_targets $cell $target
     }

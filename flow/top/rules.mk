@@ -100,7 +100,7 @@ place-top: report-top
 TOP_TIMED_INPUTS = $(TOP_LAYOUT_INPUTS) $(SLICE_ABSTRACT)/svr_slice_ff.lib
 
 cts-top: place-top
-	$(call keyed_stage,$(TOP_BUILD),cts,$(TOP_TIMED_INPUTS) flow/top/cts.tcl,$(TOP_BUILD)/detail_place.key,$(TOP_BUILD)/cts.odb,\
+	$(call keyed_stage,$(TOP_BUILD),cts,$(TOP_TIMED_INPUTS) flow/top/cts.tcl flow/top/scan_order.tcl,$(TOP_BUILD)/detail_place.key,$(TOP_BUILD)/cts.odb,\
 	  $(LAYOUT) flow/top/cts.tcl)
 
 route-top: cts-top
