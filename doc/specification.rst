@@ -24,20 +24,71 @@ Levels
    * - slice
      - ``svr_slice``
      - 8, ``u_slice0`` to ``u_slice7``
-     - 24,000 (26,000 with B)
+     - 22,000 (26,000 with B)
      - 8 ``fakeram_256x64``, 2 ``fakeram7_64x256``
    * - top
      - ``svr_top``
      - 1
-     - 14,000
+     - 30,000
      - the eight slices
 
 The slice is a hardened partition with one abstract. Copies 0 to 3 are placed
 R0 in the north row and copies 4 to 7 MX in the south row, so that every
 slice has its pins on the spine.
 
-The whole cluster holds 8 x 24,000 + 14,000 = 206,000 cells (222,000 with
-B), counted as placed with the clock tree and hold repair.
+The whole cluster holds 8 x 22,000 + 30,000 = 206,000 cells (222,000 with
+B), counted as placed with the clock tree and hold repair and without taps.
+The first plan gave the slice 24,000 cells and the top 14,000. Run tB, on the
+slice of run c4, measured 22,018 cells in the slice and 31,085 in the top, and
+the plan now takes that split, rounded to keep the cluster at 206,000. With B
+the slice is planned at 26,000 cells and the top at 30,000. These level figures
+give 8 x 26,000 + 30,000 = 238,000, so B's cluster target of 222,000 leaves
+about 24,000 cells for each slice beside a top of 30,000.
+
+The top's cells in run tB fall into these kinds (final summary report of the
+top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um2)
+   * - flops
+     - 6,335
+     - 2,308.9
+   * - clock gates
+     - 398
+     - 104.5
+   * - clock tree
+     - 758
+     - 135.7
+   * - hold buffers
+     - 3,509
+     - 298.2
+   * - port buffers
+     - 781
+     - 68.2
+   * - logic
+     - 19,304
+     - 1,819.9
+   * - total
+     - 31,085
+     - 4,735.3
+
+The logic includes 7,971 cells from the timing and electrical repair, nearly
+all of them buffers, and 7,504 of those stand in the spine between the slice
+rows, on the slice buses. With the port buffers they make up the 8,752 cells
+that the project's size check counts as repair buffers, which leaves 11,333
+cells of logic proper.
+
+The sign-off limits of each level lock a ``cells`` figure, 52,000 for the
+slice and 28,000 for the top. These are ceilings at twice the estimates they
+were set from (26,000 for the slice with B, 14,000 for the top), and the
+sign-off size check judges the synthesized netlist's logic cells, buffers and
+ties aside, at 1.5 times them (78,000 and 42,000). The cluster is held to its
+target by the project's size check (see the verification document, Project
+checks).
 
 Function
 --------
@@ -304,13 +355,15 @@ Slice
 ^^^^^
 
 The slice's macros take 8 x 16.72 x 42.0 + 2 x 33.25 x 46.8 = 8,730 um2.
-We plan 24,000 cells at about 0.14 um2 each, about 3,300 um2, and start at
-44% utilization. Utilization here is the standard-cell area, without taps,
-fill and decap, over the core less the macro footprints, on the placed design
-before the clock tree. That gives a core of 8,730 + 3,300 / 0.44 = 16,230
-um2, about 105 um along the spine and 158 um deep (1.5:1). Stepping B adds
-about 8% of slice logic and must fit the same outline at 48% (see Stepping B,
-Area).
+The outline was sized for the first plan of 24,000 cells (see Levels) at
+about 0.14 um2 each, about 3,300 um2, and 44% utilization. Utilization here
+is the standard-cell area, without taps, fill and decap, over the core less
+the macro footprints, on the placed design before the clock tree. That gives
+a core of 8,730 + 3,300 / 0.44 = 16,230 um2, about 105 um along the spine and
+158 um deep (1.5:1). Stepping B must fit A's frozen outline (see RTL
+freeze). Its target there is 48% at placement. The planned 8% of added logic
+would give 48.2% on that outline and a count of B's own cells gives 49.5%, so
+the target is a risk (see Stepping B, Area).
 
 The far half of the slice holds the eight banks in two rows of four. The
 banks stand in facing pairs, one mirrored (MY) and one not (R0), so that the
@@ -322,8 +375,9 @@ the compactor, and the load and result port registers line the pin edge. Every
 pin is on the bottom edge, which faces the spine in both rows because the
 south row is mirrored about the x axis.
 
-The lane region is kept below full density, because stepping B adds its
-IN-list compare there without any change of outline (see Stepping B, Lanes).
+The lane region and the channel of the west pair are kept below full
+density, because stepping B adds its IN-list compare there without any change
+of outline (see Stepping B, Lanes).
 
 Top
 ^^^
@@ -450,8 +504,8 @@ reset, and two more bits in each entry. At each pass boundary it registers the
 chosen entry's IN-list and list bits together with its bounds. A row of 128
 two-input muxes, steered by the registered list bit, gives the pass's four
 codes, which then stay still for the whole pass. Each lane compares its
-32-bit value with the four codes in stage C, beside the range compare, and
-ORs the four matches. Its pass flop then takes
+32-bit value with the four codes in stage C, in parallel with the range
+compare, and ORs the four matches. Its pass flop then takes
 ``valid & in_range & (~in_list | match)``.
 
 The codes are compared with the raw value, because the sign flip of the range
@@ -498,40 +552,57 @@ them off the range compare.
 The lanes and the crossbar sit in the gap between the bank pairs, and some
 lane value registers sit in the channel of the west pair (banks 0, 1, 4 and
 5). On c4's database the regions are filled as follows (cell area, with clock
-and hold cells, over the region's area):
+and hold cells, over the region's area), and B's estimate is given beside it:
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - area (um2)
-     - cells (um2)
-     - fill
+     - cells, c4 (um2)
+     - fill, c4
+     - cells, B (um2)
+     - fill, B
    * - gap between the bank pairs (lanes, crossbar)
      - 917
      - 436
      - 47.6%
+     - about 521
+     - about 56.8%
    * - channel of the west pair
      - 913
      - 297
      - 32.5%
+     - about 492
+     - about 53.9%
    * - channel of the east pair (table, bound registers)
      - 909
      - 440
      - 48.4%
+     - about 447
+     - about 49.2%
    * - between the vector macros (issue, compactor)
      - 1,538
      - 950
      - 61.8%
+     - 950
+     - 61.8%
 
-B places the 128 XNORs and the AND trees of each lane (about 170 um2 for the
-eight lanes) beside that lane's value register, in the gap. The code words and
-their select muxes (about 110 um2) go into the west pair's channel, the
-emptiest part of the array, next to the lanes. The gap and the west channel
-together go from 40% to about 56%. B adds nothing between the vector macros,
-the densest region. One of c4's six global-route edges over capacity lies in
-the gap, so B's layout runs report the fill of these regions and their
-overflow edges beside c4's.
+B splits the match logic between the gap and the west channel. The lanes
+whose value registers sit in the west channel, four of the eight in the
+estimate, keep their XNORs, AND trees and OR of four there, beside the value
+register. Each of them sends one match bit across to its pass flop in the
+gap, on a path with about +400 ps of slack. The other lanes compare beside
+their value registers in the gap. The code words and their select muxes
+(about 110 um2) also go into the west channel, the emptiest part of the array,
+next to the lanes. Of the 170 um2 of match logic, about 85 um2 then goes into
+the gap and 85 um2 into the west channel. B adds nothing between the vector
+macros, which stay the densest region.
+
+The placer decides the final places. One of c4's six global-route edges over
+capacity lies in the gap, and the 128 code nets still run down the gap to the
+lanes there, so B's placement run record reports the fill of each region and
+the global-route overflow of B's slice in it, beside c4's.
 
 Counters, cost and reorder
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -545,7 +616,8 @@ where they are.
 A programs and more than two IN-list predicates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-An A program has every IN-list bit at 0, so every entry is a range entry, its
+An A program writes its reserved bits as 0 (*Fluting-SVR interface*,
+Register map), so every IN-list bit is 0, every entry is a range entry, its
 match term is 1 and each lane's pass bit is the one that A computes. The
 result beats are the same bit for bit, and ``ORDER``, ``BATCHES`` and
 ``SORTS`` follow A's rules. Only ``ID``, ``CONFIG[15:12]`` and the copy
@@ -592,8 +664,10 @@ Area
 
 The frozen slice core has 14,808.6 - 8,730.1 = 6,078.5 um2 outside the
 macros. A's placement on it (run s2) filled 44.6% with 2,710 um2 of standard
-cells. The planned 8% more logic gives 2,927 um2 and 48.2%, the 48% of the
-floorplan. A count of B's own cells gives more:
+cells. B's target is the planned 48% at placement, which allows 2,917.7 um2
+of cells and leaves 207.7 um2 for B. The planned 8% more logic gives
+2,927 um2 and 48.2%, already over the target, because A's outline was frozen
+at 44.6% and not at 44.0%. A count of B's own cells gives more:
 
 .. list-table::
    :header-rows: 1
@@ -659,9 +733,18 @@ That is 11% of A's standard-cell area at placement, not 8%.
 Clock and hold cells grow with the 274 new flops in A's proportion, about
 160 cells. The top gains 816 flops with their write, read and copy logic,
 about 1,700 cells with hold repair on its 31,085. The slice stays under its
-planned 26,000 cells, and the cluster lands within 2% of the 222,000 planned.
-At 49.5% the slice is 1.5 points over the planned 48%, all of it in the bank
-array, which c4 left at 43% over the gap and both channels.
+planned 26,000 cells.
+
+The slice's utilization and the cluster's cell count are risks. At 48.2% to
+49.5% the slice is 0.2 to 1.5 points over its target, all of it in the bank
+array, which c4 left at 43% over the gap and both channels. The cluster's
+estimate of about 226,000 cells is 2% over the 222,000 planned. The targets
+stay 48% at placement for the slice and 222,000 cells for the cluster, and
+the project's size check holds B's placed slice and B's cluster to them. If
+B's placement misses 48%, the miss is entered in the pending sign-off items
+(``signoff/pending``) with its figure and cause and reported in
+*Fluting-SVR integration*, Stepping A and B, and the planned figure is not
+changed.
 
 Verification of B
 ^^^^^^^^^^^^^^^^^
@@ -682,9 +765,10 @@ to A's:
        wrapping at 0x00000000 and 0xFFFFFFFF; codes 0x7FFFFFFF and 0x80000000
        with the signed bit set and clear; one value repeated in all four
        words; a batch in which each of the four codes matches; bounds that
-       would reject every row; three to eight IN-list predicates sharing the
-       lists; batches of 0, 1, 13 and 1,024 rows and every survivor in one
-       bank
+       would reject every row; an empty list, written as a range predicate
+       with low > high (``PRED_CTRL[4]`` = 0); three to eight IN-list
+       predicates sharing the lists; batches of 0, 1, 13 and 1,024 rows and
+       every survivor in one bank
    * - ``inlist_reorder``
      - IN-list and range predicates mixed, with costs and rejection rates
        that sort the IN-list predicates first, last and between range

@@ -10,12 +10,17 @@ import sys
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = ("SS", "FF")
-SIGNOFF_NAMES = {"slice": "slice-a", "top": "top-a"}
 SLICES = 8
 
-# targets of the specification, and the bounds that fail
-UTILIZATION_TARGET = {"slice": 44.0}
-CELL_TARGET = {"slice": 24000, "top": 14000, "cluster": 206000}
+# folders, plan and bounds of each stepping
+STEPPINGS = {
+    "a": {"folders": {"slice": "slice", "top": "top"}, "signoff": {"slice": "slice-a", "top": "top-a"},
+          "cells": {"slice": 22000, "top": 30000}, "cluster_target": 206000,
+          "utilization_target": 44.0, "utilization_bound": None},
+    "b": {"folders": {"slice": "b/slice", "top": "b/top"}, "signoff": {"slice": "slice-b", "top": "top-b"},
+          "cells": {"slice": 26000, "top": 30000}, "cluster_target": 222000,
+          "utilization_target": None, "utilization_bound": 48.0},
+}
 SLVT_BOUND = 25.0
 PORT_SKEW_BOUND = 30.0
 INTERFACES = {
@@ -44,8 +49,8 @@ class Report:
         print(f"{'PASS' if ok else 'FAIL'}  {name}: {figure} (bound: {bound})")
 
     @staticmethod
-    def figure(name, figure, target=None):
-        print(f"NOTE  {name}: {figure}" + (f" (target: {target})" if target else ""))
+    def figure(name, figure, target=None, label="target"):
+        print(f"NOTE  {name}: {figure}" + (f" ({label}: {target})" if target else ""))
 
 
 def session(args, level, environment, name):
@@ -53,7 +58,8 @@ def session(args, level, environment, name):
     log_path = os.path.join(args.work, f"{level}_{name}.log")
     if os.path.exists(out):
         os.remove(out)
-    environment = dict(os.environ, SIZE_LEVEL=level, SIZE_OUT=out, SIZE_THREADS=args.threads, **environment)
+    environment = dict(os.environ, SIZE_LEVEL=level, SIZE_OUT=out, SIZE_THREADS=args.threads,
+                       SLICE_ABSTRACT=args.slice_abstract, **environment)
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(shlex.split(args.layout) + ["scripts/size_mix.tcl"], stdout=log,
@@ -84,33 +90,40 @@ def read_cells(lines, path):
 
 
 def spef_for(args, level, corner, database):
-    signoff = os.path.join(args.build, "signoff", SIGNOFF_NAMES[level], "parasitics", f"{corner}.spef")
+    signoff = os.path.join(args.build, "signoff", args.plan["signoff"][level], "parasitics", f"{corner}.spef")
     if os.path.exists(signoff) and os.path.getmtime(signoff) >= os.path.getmtime(database):
         return signoff
-    finish = os.path.join(args.build, level, "final.spef")
+    finish = os.path.join(args.build, args.plan["folders"][level], "final.spef")
     if os.path.exists(finish) and os.path.getmtime(finish) >= os.path.getmtime(database):
         return finish
     return None
 
 
 def check_level(report, args, level, stage):
-    build = os.path.join(args.build, level)
+    build = os.path.join(args.build, args.plan["folders"][level])
     placed = os.path.join(build, "detail_place.odb")
     database = os.path.join(build, f"{stage}.odb")
     for path in (placed, database):
         if not os.path.exists(path):
-            raise CannotRun(f"{path} does not exist")
-    print(f"{level}: cells as placed from {database}, utilization from {placed}")
+            raise CannotRun(f"cannot run without the {level} of stepping {args.stepping}, {path} does not exist")
+    print(f"{level}, stepping {args.stepping}: cells as placed from {database}, utilization from {placed}")
 
     # utilization, on the placed design before the clock tree
     core, kinds = read_cells(session(args, level, {"SIZE_TASK": "cells", "SIZE_DATABASE": placed}, "placed"), placed)
     cell_area = sum(kinds[kind]["area"] for kind in PLACED)
     free = core - kinds["macro"]["area"]
     utilization = 100 * cell_area / free
-    target = UTILIZATION_TARGET.get(level)
-    distance = f", {utilization - target:+.1f} points from the target" if target else ""
-    report.figure(f"{level} utilization", f"{utilization:.1f}% ({cell_area:,.1f} um2 of cells over "
-                  f"{free:,.1f} um2 of core outside the macros){distance}", f"{target:.0f}%" if target else None)
+    figure = f"{utilization:.1f}% ({cell_area:,.1f} um2 of cells over {free:,.1f} um2 of core outside the macros)"
+    target = args.plan["utilization_target"] if level == "slice" else None
+    bound = args.plan["utilization_bound"] if level == "slice" else None
+    if bound:
+        report.item(round(utilization, 1) <= bound, f"{level} utilization", f"{figure}, "
+                    f"{utilization - bound:+.1f} points from the bound", f"at most {bound:.1f}% at placement")
+    elif target:
+        report.figure(f"{level} utilization", f"{figure}, {utilization - target:+.1f} points from the target",
+                      f"{target:.0f}%")
+    else:
+        report.figure(f"{level} utilization", figure)
 
     # cells as placed
     if stage != "detail_place":
@@ -118,9 +131,9 @@ def check_level(report, args, level, stage):
                                  database)
     cells = sum(kinds[kind]["count"] for kind in PLACED)
     split = ", ".join(f"{LABELS[kind]} {kinds[kind]['count']:,}" for kind in PLACED)
-    target = CELL_TARGET[level]
+    target = args.plan["cells"][level]
     report.figure(f"{level} cells", f"{cells:,} ({split}; {kinds['tap']['count']:,} taps excluded), "
-                  f"{cells - target:+,} ({100 * (cells - target) / target:+.1f}%) from the target", f"{target:,}")
+                  f"{cells - target:+,} ({100 * (cells - target) / target:+.1f}%) from the plan", f"{target:,}", "plan")
     slvt = sum(kinds[kind]["slvt"] for kind in PLACED)
     share = 100 * slvt / cells if cells else 100.0
     report.item(cells > 0 and share <= SLVT_BOUND, f"{level} SLVT share", f"{share:.1f}% ({slvt:,} of {cells:,} cells)",
@@ -133,6 +146,10 @@ def check_level(report, args, level, stage):
             report.item(False, "top port register skew", f"not measured in {stage}",
                         f"at most {PORT_SKEW_BOUND:.0f} ps at each corner")
         return cells, slvt
+    for corner in CORNERS if level == "top" else ():
+        view = os.path.join(args.slice_abstract, f"svr_slice_{corner.lower()}.lib")
+        if not os.path.exists(view):
+            raise CannotRun(f"{view} does not exist, the top's clocks need the slice's timing views")
     for corner in CORNERS:
         spef = spef_for(args, level, corner, database)
         if spef is None:
@@ -173,6 +190,7 @@ def check_level(report, args, level, stage):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--stepping", choices=sorted(STEPPINGS), default="a")
     parser.add_argument("--slice-stage", default="final")
     parser.add_argument("--top-stage", default="final")
     parser.add_argument("--build", default=os.path.join(REPO, "build"))
@@ -180,9 +198,13 @@ def main():
     parser.add_argument("--layout", required=True, help="layout tool command line, script added")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
+    parser.add_argument("--cluster-target", type=int, help="cells, in place of the stepping's own")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     args.build = os.path.abspath(args.build)
+    args.plan = STEPPINGS[args.stepping]
+    # Make exports A's SLICE_ABSTRACT, so each stepping names its own slice views here.
+    args.slice_abstract = os.path.join(args.build, args.plan["folders"]["slice"], "abstract")
 
     report = Report()
     try:
@@ -191,9 +213,10 @@ def main():
         top_cells, top_slvt = check_level(report, args, "top", args.top_stage)
         cells = SLICES * slice_cells + top_cells
         slvt = SLICES * slice_slvt + top_slvt
-        target = CELL_TARGET["cluster"]
-        report.figure("cluster cells", f"{cells:,} ({SLICES} x {slice_cells:,} + {top_cells:,}), "
-                      f"{cells - target:+,} ({100 * (cells - target) / target:+.1f}%) from the target", f"{target:,}")
+        target = args.cluster_target or args.plan["cluster_target"]
+        report.item(cells <= target, "cluster cells", f"{cells:,} ({SLICES} x {slice_cells:,} + {top_cells:,}), "
+                    f"{cells - target:+,} ({100 * (cells - target) / target:+.1f}%) from the target",
+                    f"at most {target:,}")
         share = 100 * slvt / cells
         report.item(share <= SLVT_BOUND, "cluster SLVT share", f"{share:.1f}% ({slvt:,} of {cells:,} cells)",
                     f"at most {SLVT_BOUND:.0f}%")

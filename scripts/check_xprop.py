@@ -19,7 +19,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--simulate", required=True, help="simulator command line, files and top added")
     parser.add_argument("--work", required=True, help="scratch folder")
-    parser.add_argument("--design", default=os.path.join(REPO, "designs", "top.json"))
+    parser.add_argument("--design", default=os.path.join(REPO, "designs", "top-a.json"))
     parser.add_argument("--bench", default=os.path.join(REPO, "tests", "xprop", "xprop_tb.sv"))
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
                         help="simulate COPY in place of the RTL file SOURCE")

@@ -6,8 +6,10 @@ CHECK_TOP_STAGE ?= final
 CHECK_THREADS ?= 4
 CHECK_OPTIONS = --slice-stage $(CHECK_SLICE_STAGE) --top-stage $(CHECK_TOP_STAGE) --layout '$(LAYOUT)'
 OWN_CHECKS = scan-slice scan-top xprop flat-timing size
+OWN_CHECKS_B = size
 
-.PHONY: $(addprefix check-,$(OWN_CHECKS)) own-checks own-checks-selftest
+.PHONY: $(addprefix check-,$(OWN_CHECKS)) $(addprefix check-,$(addsuffix -b,$(OWN_CHECKS_B))) own-checks own-checks-b \
+  own-checks-selftest
 
 check-scan-slice:
 	python3 scripts/check_scan.py --level slice $(CHECK_OPTIONS) --simulate '$(SIMULATE)' --work $(CHECKS_BUILD)/scan-slice
@@ -22,17 +24,29 @@ check-flat-timing:
 	python3 scripts/check_flat_timing.py $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/flat-timing
 
 check-size:
-	python3 scripts/check_size.py $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/size
+	python3 scripts/check_size.py --stepping a $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/size
+
+# stepping B, from build/b
+check-size-b:
+	python3 scripts/check_size.py --stepping b $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/size-b
 
 # Every check runs, and the target fails if any of them did.
-own-checks:
-	@failed=; for check in $(OWN_CHECKS); do \
-	  echo "== check-$$check"; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed check-$$check"; \
-	  echo "== check-$$check: $$(( $$(date +%s) - start )) s"; \
+# $(call run_checks,NAME,TARGETS)
+define run_checks
+	@failed=; for check in $(2); do \
+	  echo "== $$check"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	  echo "== $$check: $$(( $$(date +%s) - start )) s"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAIL  own-checks:$$failed"; exit 1; fi; \
-	echo "PASS  own-checks: $(words $(OWN_CHECKS)) checks"
+	if [ -n "$$failed" ]; then echo "FAIL  $(1):$$failed"; exit 1; fi; \
+	echo "PASS  $(1): $(words $(2)) checks"
+endef
+
+own-checks:
+	$(call run_checks,own-checks,$(addprefix check-,$(OWN_CHECKS)))
+
+own-checks-b:
+	$(call run_checks,own-checks-b,$(addprefix check-,$(addsuffix -b,$(OWN_CHECKS_B))))
 
 own-checks-selftest:
 	python3 tests/own_checks/run_cases.py $(CHECK_OPTIONS) --simulate '$(SIMULATE)' --threads $(CHECK_THREADS) \

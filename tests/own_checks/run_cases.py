@@ -183,7 +183,7 @@ def main():
     runner.real_run("size", size + ["--work", os.path.join(work, "real_size")])
     swapped = os.path.join(cases, "build")
     os.makedirs(os.path.join(swapped, "slice"))
-    for name in ("top", "signoff"):
+    for name in ("top", "signoff", "slice/abstract"):
         os.symlink(os.path.join(build, name), os.path.join(swapped, name))
     environment = dict(os.environ, SWAP_IN=os.path.join(build, "slice", "detail_place.odb"),
                        SWAP_OUT=os.path.join(swapped, "slice", "detail_place.odb"), SWAP_SHARE="0.6")
@@ -216,6 +216,8 @@ def main():
     runner.case("size", "size, no databases", size + [
         "--build", os.path.join(cases, "nothing"), "--work", os.path.join(work, "size_nothing")],
         r"^FAIL  check_size: could not run")
+    runner.case("size", "size, cluster target of 1 cell", size + [
+        "--cluster-target", "1", "--work", os.path.join(work, "size_cluster")], r"^FAIL  cluster cells:")
 
     print(f"own-checks-selftest: {runner.shown} passed, {runner.missed} failed")
     return 1 if runner.missed else 0
