@@ -50,17 +50,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stall",
-      "+test=rows",
-      "+test=commit",
+      "+test=stall,rows",
+      "+test=commit,phase",
       "+test=reorder",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=both_resets",
-      "+test=phase",
-      "+test=copy",
+      "+test=copy,core_reset,reg_reset,both_resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=inlist,a_program",
+      "+test=inlist_reorder",
+      "+test=inlist_commit",
+      "+test=inlist_reset",
+      "+test=workload_inlist"
     ]
   },
   "spec": "doc/specification.rst",

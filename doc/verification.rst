@@ -148,6 +148,119 @@ Three survive at the slice:
   entries in order, entry 7 last, so entry 7 ends with its own words and no
   test can show it.
 
+Stepping B
+----------
+
+Stepping B is verified by the same testbench with a patch
+(``eco/b-bench.patch``) that ``make sources-b`` applies to a copy of it, and
+by the reference model with its stepping set to B. The model's default
+stepping is A, so A's case files stay as they were (``make check-cases``).
+B's case files are ``b_inlist.hex``, ``b_reorder.hex`` and ``b_workload.hex``,
+whose program records carry the eight code words after the predicate words.
+
+The patched bench expects B's ``ID`` and ``CONFIG``, keeps the ``CODE`` words
+and ``PRED_CTRL[5:4]`` in its shadow program and writes reserved bits as 0.
+It allows for the copy of 32 cycles: ``ld_ready`` must stay 0 for 32 cycles
+after a core reset ends, and the ``copy`` test expects it back within 34
+cycles of a stale mark. The scoreboard passes a row for an IN-list predicate
+when the row's value in the predicate's column equals one of the four codes
+of its list. A's tests keep A's programs, whose IN-list bits and code words
+are 0, and they must give A's result beats.
+
+Sign-off takes at most twelve runs for each design, so B's runs give ``+test``
+a list of tests, which run in turn in one simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - A's sustained workload and figures
+   * - ``stall,rows``, ``commit,phase``, ``reorder``,
+       ``copy,core_reset,reg_reset,both_resets``, ``random`` (seeds 1 and 2)
+     - A's tests, with the register checks of ``phase`` reading B's ``ID``
+       and ``CONFIG[15:12]`` = 2 and writing and reading back the ``CODE``
+       words (with byte strobes) and ``PRED_CTRL[5:4]``
+   * - ``inlist,a_program``
+     - the interface's example, codes written but not yet committed, the
+       cases of ``b_inlist.hex``, then 16 random programs of range and
+       IN-list predicates; then, after an IN-list program has run in every
+       slice, A's ``rows.hex`` and ``counts.hex`` with A's results and the
+       shadow read back with its IN-list bits and codes at 0
+   * - ``inlist_reorder``
+     - the cases of ``b_reorder.hex`` with ``ORDER`` read after every window,
+       and three programs on rows whose columns are independent, so that
+       every key is known in any order
+   * - ``inlist_commit``
+     - ``CODE`` words and ``PRED_CTRL[5:4]`` rewritten one word per commit
+       while 1-row and 8-row batches stream, the commit 0 to 39 cycles after
+       the word, then a second commit 0 to 39 cycles after the first one's
+       response, across the copy that the first started
+   * - ``inlist_reset``
+     - 64 trials of ``rst_n`` alone and ``reg_rst_n`` alone at their minimum
+       length, after a commit and after a new order, then eight batches that
+       tell each code word of the old and new program apart
+   * - ``workload_inlist``
+     - the workload of ``b_workload.hex`` (four predicates, two of them
+       IN-list) at full load rate, A's figures, then ``inlist_pass_cycles``
+
+The cases of ``b_inlist.hex`` cover zero, one and two IN-list predicates on
+one list and on both, each code with the values one below and one above it
+(wrapping at 0x00000000 and 0xFFFFFFFF), 0x7FFFFFFF and 0x80000000 with the
+signed bit set and clear, bounds that would reject every row, one value in all
+four words, batches in which each of the four codes matches, three to eight
+IN-list predicates sharing the lists, batches of 0, 1, 13 and 1,024 rows,
+every survivor in bank 5, the empty list written as a range with low above
+high, and an A program with its codes written as 0. ``b_reorder.hex`` sorts
+IN-list predicates first, last and between range predicates, and changes the
+rows twice without a commit so that the order is sorted again.
+
+The reset trials take the copy's place from a trial without a reset, in
+which ``ld_ready`` falls at the stale mark and rises when the copy ends (34
+cycles after the fall, after a commit and after a new order alike). The pin
+then falls at each of 16 cycles, which take the reset's arrival from copy
+cycle 20 to copy cycle 35. Two faults put into a copy of B's RTL by hand
+were caught by this run and not by ``inlist,a_program`` or
+``copy,core_reset,reg_reset,both_resets``: a copy after a core reset that ends
+without the code words, and code words copied from the committed program
+instead of the active one. The other runs were not tried with them.
+
+All results below are on the RTL of ``eco/b-rtl.patch`` as it stood when
+they were run. Every run passes in the sign-off bench check of ``top-b`` and
+of ``slice-b`` (``signoff run signoff/top.toml -D stepping=b --only bench``,
+and the same for the slice), 15.5 s of simulation in all at the top, and in
+the simulator. The figures of both are 8 lanes, ``turnaround_cycles`` 10,
+``pass_cycles`` 128, ``load_cycles`` 256 and ``inlist_pass_cycles`` 128, so
+``inlist_pass_cycles * lanes`` is 1,024.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check of stepping B
+     - top
+     - slice
+   * - mutants, all modules
+     - 28 of 30
+     - 29 of 30
+   * - mutants, control logic
+     - 20 of 20
+     - 18 of 20
+   * - coverage, lines
+     - 945 of 946
+     - 432 of 432
+   * - coverage, branches
+     - 392 of 393
+     - 167 of 167
+
+These come from the mutant and coverage checks of ``top-b`` and ``slice-b``
+(``--only mutants`` and ``--only coverage``). The draws include four mutants
+in B's own logic (the lane's IN-list term and code compare, the sequencer's
+list select and one entry's IN-list bit), and all four are caught. The
+survivors are A's five, listed above. The one line left uncovered at the top
+is the default arm of the sort's state machine, as in A. Gate simulation of
+B has not been run, because B has no netlist yet.
+
 Project checks
 --------------
 
@@ -161,10 +274,48 @@ that shows it failing on a bad copy:
   unknown after the resets have acted;
 - flat timing of the top with the eight slice netlists and their parasitics,
   in both modes at SS and FF;
-- utilization, SLVT share, cells by kind, clock delays and port-register
-  skew against their targets;
+- the size check, which fails when the cluster's placed cells exceed its
+  target, when the SLVT share of a level or of the cluster exceeds 25% or when
+  the clock arrivals at a top-level interface's port registers spread over
+  more than 30 ps, and reports utilization, cells by kind and clock delays
+  against the plan;
 - the floorplan and scan check of the placed slice that CI runs
   (``make check-floorplan``, with ``make check-floorplan-selftest``).
+
+``make own-checks-b`` runs the checks that apply to stepping B, built in
+``build/b``, and so far holds only the size check (``make check-size-b``).
+The size check judges each stepping against its own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A
+     - B
+     - judged as
+   * - cluster cells as placed
+     - 206,000
+     - 222,000
+     - fails above
+   * - slice utilization at placement
+     - 44%
+     - 48.0%
+     - reported for A, fails above for B
+   * - slice cells as placed
+     - 22,000
+     - 26,000
+     - reported with the distance
+   * - top cells as placed
+     - 30,000
+     - 30,000
+     - reported with the distance
+
+A run for B without B's top fails as unable to run. The check was run on the
+final databases of ``build/slice``, ``build/top`` and ``build/b/slice``. A
+passed, with 188,058 placed cells in the cluster (8 x 19,798 + 29,674). B's
+slice failed at 49.1% utilization with 23,205 cells, and B's run then stopped
+because B's top has not been built. The self-test shows the cluster item
+failing against a target of one cell.
 
 Not covered
 -----------

@@ -16,6 +16,7 @@ KIND_BATCH = 0x02
 KIND_RESULT = 0x03
 KIND_ORDER = 0x04
 KIND_DRAIN = 0x05
+KIND_PROGRAM_CODES = 0x06
 KIND_END = 0xFF
 
 COMMAND = "python3 model/gen_cases.py"
@@ -67,21 +68,33 @@ def tag(kind, argument):
 class CaseFile:
     """Records of one case file, with the model run alongside."""
 
-    def __init__(self, title, rng):
+    def __init__(self, title, rng, stepping="a"):
         self.title = title
         self.rng = rng
+        self.stepping = stepping
         self.words = [MAGIC]
-        self.cluster = svr.Cluster()
+        self.cluster = svr.Cluster(stepping=stepping)
         self.batches = 0
         self.rows = 0
         self.survivors = 0
         self.orders = []
 
-    def program(self, predicates):
+    def program(self, predicates, codes=()):
+        """Write and commit a program. Stepping B's files always carry the
+        code words too, written as 0 where the program has none."""
         program = svr.make_program(predicates)
-        self.words.append(tag(KIND_PROGRAM, svr.PREDICATES))
+        if self.stepping == "a":
+            if codes:
+                raise ValueError("stepping A has no code lists")
+            self.words.append(tag(KIND_PROGRAM, svr.PREDICATES))
+            self.words.extend(svr.program_registers(program))
+            self.cluster.commit(program)
+            return
+        codes = svr.make_codes(codes)
+        self.words.append(tag(KIND_PROGRAM_CODES, svr.PREDICATES))
         self.words.extend(svr.program_registers(program))
-        self.cluster.commit(program)
+        self.words.extend(svr.code_registers(codes))
+        self.cluster.commit(program, codes)
 
     def batch(self, rows, ld_rows=None):
         """Load rows as one batch and give its expected result.
@@ -178,18 +191,23 @@ def edge_rows(rng, count):
                   for _ in range(svr.COLUMNS)) for _ in range(count)]
 
 
+def mixed_program():
+    """Unsigned and signed ranges with an unused and a junk entry between them."""
+    return [
+        unsigned_range(0, 0x40000000, 0xBFFFFFFF),
+        svr.Predicate(),
+        JUNK,
+        signed_range(2, -0x60000000, 0x5FFFFFFF),
+    ]
+
+
 def build_rows():
     rng = SplitMix64(0x5356_0002)
     case = CaseFile("Row counts, rejected batches and one-bank survivors.",
                     rng)
 
     # mixed program
-    case.program([
-        unsigned_range(0, 0x40000000, 0xBFFFFFFF),
-        svr.Predicate(),
-        JUNK,
-        signed_range(2, -0x60000000, 0x5FFFFFFF),
-    ])
+    case.program(mixed_program())
     case.expect_order()
     for rows in (0, 1, 8, 13, 100, 1024):
         case.batch(rng.random_rows(rows))
@@ -401,12 +419,330 @@ def build_counts():
     case.end()
     return case
 
+# stepping B: IN-list predicates
+
+def inlist(column, code_list, cost=1, signed=False, low=0, high=0):
+    return svr.Predicate(True, signed, column, low & 0xFFFFFFFF,
+                         high & 0xFFFFFFFF, cost, True, code_list)
+
+
+# A disabled IN-list slot whose list holds no row value, with crossed bounds
+JUNK_INLIST = svr.Predicate(False, True, 2, 5, 4, 9, True, 1)
+
+
+def neighbours(codes):
+    """Each code and the values one below and one above it, wrapping."""
+    values = []
+    for code in codes:
+        values += [(code + step) & 0xFFFFFFFF for step in (-1, 0, 1)]
+    return values
+
+
+def column_rows(rng, choices, repeat=1):
+    """Rows whose columns take every combination of the given values, each
+    column from its own list (None for a random word), repeated and
+    shuffled."""
+    combinations = [[]]
+    for values in choices:
+        if values is None:
+            combinations = [combo + [None] for combo in combinations]
+        else:
+            combinations = [combo + [value] for combo in combinations
+                            for value in values]
+    rows = []
+    for _ in range(repeat):
+        for combo in combinations:
+            rows.append(tuple(rng.word() if value is None else value
+                              for value in combo))
+    rng.shuffle(rows)
+    return rows
+
+
+def dictionary_rows(rng, count, choices):
+    """Rows whose columns are drawn from their own lists of values, or are
+    random words where the list is None."""
+    return [tuple(rng.word() if values is None
+                  else values[rng.below(len(values))]
+                  for values in choices) for _ in range(count)]
+
+
+def build_inlist():
+    rng = SplitMix64(0x5356_0011)
+    case = CaseFile("IN-list predicates: codes, neighbours, lists and "
+                    "row counts.", rng, stepping="b")
+
+    # codes at both wrap points and on both sides of the sign change
+    list0 = (0x00000000, 0x7FFFFFFF, 0x80000000, 0x12345678)
+    list1 = (0xFFFFFFFF, 0x0000FFFF, 0xFFFF0000, 0xA5A5A5A5)
+
+    # zero IN-list predicates, with codes that some rows hold
+    case.program([
+        unsigned_range(0, 0x40000000, 0xBFFFFFFF),
+        JUNK_INLIST,
+        signed_range(2, -0x60000000, 0x5FFFFFFF),
+    ], [list0, list1])
+    case.expect_order()
+    for rows in (0, 1, 13, 100):
+        case.batch(rng.random_rows(rows))
+    case.batch(column_rows(rng, [neighbours(list0), None, neighbours(list1),
+                                 None]))
+    case.drain()
+
+    # one IN-list predicate on each list, whose bounds would reject every
+    # row and whose signed bit is set in one and clear in the other
+    for code_list, codes in ((0, list0), (1, list1)):
+        for signed in (False, True):
+            case.program([
+                JUNK,
+                inlist(1, code_list, signed=signed, low=6, high=5),
+            ], [list0, list1])
+            case.expect_order()
+            case.batch(column_rows(rng, [None, neighbours(codes), None,
+                                         None], repeat=2))
+            case.batch(column_rows(rng, [None, neighbours(list0 + list1),
+                                         None, None]))
+        case.drain()
+
+    # two IN-list predicates, one on each list, then both on list 0
+    case.program([
+        inlist(0, 0, cost=2),
+        svr.Predicate(),
+        svr.Predicate(),
+        inlist(3, 1, signed=True, low=0x80000000, high=0x7FFFFFFF),
+    ], [list0, list1])
+    case.expect_order()
+    case.batch(column_rows(rng, [neighbours(list0), None, None,
+                                 neighbours(list1)]))
+    case.batch(column_rows(rng, [list0 + list1, None, None,
+                                 list0 + list1]))
+    case.drain()
+    case.program([
+        JUNK_INLIST,
+        inlist(1, 0),
+        inlist(2, 0, signed=True),
+    ], [list0, list1])
+    case.expect_order()
+    case.batch(column_rows(rng, [None, neighbours(list0), list0 + list1,
+                                 None]))
+    case.drain()
+
+    # one value in all four words, and a list with one value repeated
+    case.program([inlist(2, 1), inlist(0, 0)],
+                 [(0xCAFEF00D, 0x00C0FFEE, 0xCAFEF00D, 0xCAFEF00D),
+                  (0x5EED5EED,) * 4])
+    case.expect_order()
+    case.batch(column_rows(rng, [
+        neighbours((0xCAFEF00D, 0x00C0FFEE)), None,
+        neighbours((0x5EED5EED,)), None]))
+    case.drain()
+
+    # Each of the four codes matches in every batch: column 1 of row r
+    # holds code r mod 4, and every sixth row holds none of them.
+    codes = (0x00000101, 0x00000202, 0x00000303, 0x00000404)
+    case.program([inlist(1, 1)], [list0, codes])
+    for rows in (13, 64, 1024):
+        data = [(rng.word(), 0x0BADC0DE if row % 6 == 5 else codes[row % 4],
+                 rng.word(), rng.word()) for row in range(rows)]
+        case.batch(data)
+    case.drain()
+    case.expect_order()
+
+    # Three, five and eight IN-list predicates sharing the two lists. Both
+    # lists hold 3 and 4, so with eight predicates a row survives when
+    # every column is 3 or 4.
+    shared = [(1, 2, 3, 4), (3, 4, 5, 6)]
+    case.program([inlist(0, 0), inlist(1, 1), svr.Predicate(),
+                  inlist(2, 0)], shared)
+    case.expect_order()
+    case.batch(dictionary_rows(rng, 200, [range(8)] * 4))
+    case.drain()
+    case.program([inlist(3, 1), unsigned_range(0, 2, 5), inlist(0, 0),
+                  inlist(1, 1), inlist(2, 1), JUNK, inlist(3, 0)], shared)
+    case.expect_order()
+    case.batch(dictionary_rows(rng, 1024, [range(7)] * 4))
+    case.drain()
+    case.program([inlist(p % 4, p // 4, cost=p + 1) for p in range(8)],
+                 shared)
+    case.expect_order()
+    for rows in (1024, 300):
+        case.batch(dictionary_rows(rng, rows, [range(2, 6)] * 4))
+    case.drain()
+
+    # batches of 0, 1, 13 and 1,024 rows under two IN-list predicates
+    words = (0x11111111, 0x22222222, 0x33333333, 0x44444444,
+             0x55555555, 0x66666666)
+    case.program([inlist(0, 0), signed_range(2, -0x40000000, 0x3FFFFFFF),
+                  inlist(3, 1)], [words[0:4], words[2:6]])
+    case.expect_order()
+    for rows in (0, 1, 13, 1024, 1):
+        case.batch(dictionary_rows(rng, rows, [words, None, None, words]))
+    case.drain()
+
+    # Every survivor in bank 5: column 1 holds the row, and the codes are
+    # rows of bank 5. Column 2 holds row[2:0], so list 1 passes all of the
+    # bank's rows.
+    case.program([inlist(1, 0)], [(5, 13, 261, 1021)])
+    for rows in (1024, 100, 13):
+        case.batch([(rng.word(), row, row & 7, rng.word())
+                    for row in range(rows)])
+    case.drain()
+    case.program([inlist(2, 1)], [list0, (5, 5, 5, 5)])
+    for rows in (1024, 13):
+        case.batch([(rng.word(), row, row & 7, rng.word())
+                    for row in range(rows)])
+    case.drain()
+    case.expect_order()
+
+    # The planner writes an empty IN-list as a range predicate with low
+    # above high, which passes no row.
+    case.program([inlist(1, 0), unsigned_range(3, 1, 0)], [list0, list1])
+    case.expect_order()
+    case.batch(column_rows(rng, [None, list0, None, (0, 1)]))
+    case.batch(rng.random_rows(13))
+    case.drain()
+    case.program([signed_range(0, 0x00000000, 0xFFFFFFFF)], [list0, list1])
+    case.expect_order()
+    case.batch(column_rows(rng, [neighbours(list0 + list1), None, None,
+                                 None]))
+    case.drain()
+
+    # A program of stepping A, codes written as 0, gives A's results
+    case.program(mixed_program())
+    case.expect_order()
+    for rows in (0, 1, 13, 1024):
+        case.batch(rng.random_rows(rows))
+    case.batch(column_rows(rng, [neighbours(list0), None,
+                                 neighbours(list1), (0,)]))
+    case.drain()
+    case.expect_order()
+    case.end()
+    return case
+
+
+def grid_values(rng, column_values):
+    """One row for each point of a grid, column c taking each of the values
+    column_values[c] (a list, or None for a random word). Every predicate
+    then passes a fixed fraction of what reaches it, whatever ran before."""
+    choices = [values if values is not None else [None]
+               for values in column_values]
+    return column_rows(rng, choices)
+
+
+def top_bits(rng, coordinates=range(4)):
+    """One value for each coordinate k, which goes in the top two bits."""
+    return [(k << 30) | (rng.word() & 0x3FFFFFFF) for k in coordinates]
+
+
+def build_inlist_reorder():
+    rng = SplitMix64(0x5356_0012)
+    case = CaseFile("Reorder with IN-list and range predicates mixed.", rng,
+                    stepping="b")
+
+    # four dictionary words on each IN-list column
+    dictionary1 = [0x1000 + k for k in range(4)]
+    dictionary3 = [0xF0000000 + k for k in range(4)]
+
+    # Keys: p0 range 3/4 at cost 1 is 4, p1 IN-list 1/4 is 4/3, p2 range
+    # 1/2 is 2, p3 IN-list 1/4 at cost 2 is 8/3. The order goes from
+    # 0, 1, 2, 3 to 1, 2, 3, 0: an IN-list predicate first and one between
+    # the range predicates.
+    case.program([
+        unsigned_range(0, 0x00000000, 0xBFFFFFFF, cost=1),
+        inlist(1, 0, cost=1),
+        unsigned_range(2, 0x80000000, 0xFFFFFFFF, cost=1),
+        inlist(3, 1, cost=2),
+    ], [(dictionary1[2],) * 4, (dictionary3[0], dictionary3[0],
+                                 dictionary3[0], dictionary3[0])])
+    case.expect_order()
+    first = [top_bits(rng), dictionary1, top_bits(rng, (0, 2)), dictionary3]
+    for _ in range(2):
+        for _ in range(svr.WINDOW):
+            case.batch(grid_values(rng, first))
+        case.drain()
+        case.expect_order()
+
+    # The rates change: column 1 now holds the code in every row, so p1
+    # rejects none and goes behind the rejecting ones, and column 0 passes
+    # a quarter (key 4/3), which moves p0 first.
+    changed = [top_bits(rng, (0, 3, 3, 3)), [dictionary1[2]] * 4,
+               top_bits(rng, (0, 2)), dictionary3]
+    for _ in range(2):
+        for _ in range(svr.WINDOW):
+            case.batch(grid_values(rng, changed))
+        case.drain()
+        case.expect_order()
+
+    # IN-list predicates last: both reject half at costs far above the
+    # range predicates' keys, and the cheaper one goes first of the two.
+    case.program([
+        inlist(3, 1, cost=900),
+        unsigned_range(0, 0x00000000, 0x7FFFFFFF, cost=3),
+        inlist(1, 0, cost=400),
+        svr.Predicate(),
+        signed_range(2, 0xC0000000, 0x3FFFFFFF, cost=5),
+    ], [(dictionary1[0], dictionary1[1], dictionary1[1], dictionary1[0]),
+        (dictionary3[3], dictionary3[2], dictionary3[3], dictionary3[3])])
+    case.expect_order()
+    last = [top_bits(rng), dictionary1, top_bits(rng, (0, 2)), dictionary3]
+    for _ in range(2):
+        for _ in range(svr.WINDOW):
+            case.batch(grid_values(rng, last))
+        case.drain()
+        case.expect_order()
+
+    # The rates change: p4 passes every row, so it goes behind the
+    # rejecting predicates, and column 3 stops matching, so p0 rejects every
+    # row (key 900) and p4 behind it evaluates none. The order becomes
+    # 1, 2, 0, 4, with both IN-list predicates between range predicates.
+    unmatched = [top_bits(rng), dictionary1, top_bits(rng, (0, 3)),
+                 [dictionary3[0]] * 4]
+    for _ in range(2):
+        for _ in range(svr.WINDOW):
+            case.batch(grid_values(rng, unmatched))
+        case.drain()
+        case.expect_order()
+    case.end()
+    return case
+
+
+def build_inlist_workload():
+    rng = SplitMix64(0x5356_0013)
+    case = CaseFile("Sustained workload, two IN-list predicates among four.",
+                    rng, stepping="b")
+
+    # columns 1 and 3 drawn from small dictionaries, half of each listed
+    dictionary1 = [rng.word() for _ in range(8)]
+    dictionary3 = [rng.word() for _ in range(6)]
+    case.program([
+        unsigned_range(0, 0x10000000, 0xDFFFFFFF, cost=3),
+        inlist(1, 0, cost=1),
+        JUNK_INLIST,
+        signed_range(2, -0x4CCCCCCC, 0x4CCCCCCC, cost=2),
+        svr.Predicate(),
+        inlist(3, 1, cost=1),
+    ], [dictionary1[0:4], dictionary3[0:3] + dictionary3[0:1]])
+    case.expect_order()
+
+    choices = [None, dictionary1, None, dictionary3]
+    for _ in range(24):
+        case.batch(dictionary_rows(rng, 1024, choices))
+    for rows in (1, 8, 13):
+        case.batch(dictionary_rows(rng, rows, choices))
+
+    case.drain()
+    case.expect_order()
+    case.end()
+    return case
+
 
 BUILDERS = {
     "workload.hex": build_workload,
     "rows.hex": build_rows,
     "reorder.hex": build_reorder,
     "counts.hex": build_counts,
+    "b_inlist.hex": build_inlist,
+    "b_reorder.hex": build_inlist_reorder,
+    "b_workload.hex": build_inlist_workload,
 }
 
 

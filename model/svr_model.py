@@ -14,6 +14,13 @@ DEFAULT_LANES = 8
 MASK32 = 0xFFFFFFFF
 MASK_BEAT = (1 << 512) - 1
 
+# steppings; B adds IN-list predicates and their two code lists
+STEPPINGS = ("a", "b")
+CODE_LISTS = 2
+CODES_PER_LIST = 4
+NO_CODES = ((0,) * CODES_PER_LIST,) * CODE_LISTS
+COPY_CYCLES = {"a": 24, "b": 32}
+
 # register map
 ADDR_ID = 0x000
 ADDR_COMMIT = 0x004
@@ -23,7 +30,10 @@ ADDR_BATCHES = 0x010
 ADDR_SORTS = 0x014
 ADDR_CONFIG = 0x018
 ADDR_PRED_BASE = 0x100
+ADDR_CODE_BASE = 0x200
 ID_VALUE = 0x53565241
+ID_VALUES = {"a": 0x53565241, "b": 0x53565242}
+CTRL_MASKS = {"a": 0xF, "b": 0x3F}
 
 # predicate register offsets
 PRED_CTRL = 0x0
@@ -36,8 +46,21 @@ def pred_address(index, offset):
     return ADDR_PRED_BASE + 16 * index + offset
 
 
-def config_value(lanes=DEFAULT_LANES):
-    return (lanes & 0xF) | (SLICES << 4) | (PREDICATES << 8)
+def code_address(code_list, code):
+    return ADDR_CODE_BASE + 16 * code_list + 4 * code
+
+
+def config_value(lanes=DEFAULT_LANES, stepping="a"):
+    value = (lanes & 0xF) | (SLICES << 4) | (PREDICATES << 8)
+    if stepping == "b":
+        value |= CODE_LISTS << 12
+    return value
+
+
+def check_stepping(stepping):
+    if stepping not in STEPPINGS:
+        raise ValueError(f"unknown stepping {stepping!r}")
+    return stepping
 
 
 def to_signed(value):
@@ -55,10 +78,13 @@ class Predicate:
     low: int = 0
     high: int = 0
     cost: int = 0
+    inlist: bool = False
+    code_list: int = 0
 
     def ctrl_word(self):
         return (int(self.enable) | (int(self.signed) << 1)
-                | ((self.column & 3) << 2))
+                | ((self.column & 3) << 2) | (int(self.inlist) << 4)
+                | ((self.code_list & 1) << 5))
 
     def registers(self):
         """PRED_CTRL, PRED_LOW, PRED_HIGH and PRED_COST as read back."""
@@ -69,16 +95,20 @@ class Predicate:
     def from_registers(cls, ctrl, low, high, cost):
         return cls(enable=bool(ctrl & 1), signed=bool(ctrl & 2),
                    column=(ctrl >> 2) & 3, low=low & MASK32,
-                   high=high & MASK32, cost=cost & 0xFFFF)
+                   high=high & MASK32, cost=cost & 0xFFFF,
+                   inlist=bool(ctrl & 0x10), code_list=(ctrl >> 5) & 1)
 
-    def passes(self, value):
+    def passes(self, value, codes=NO_CODES):
+        # an IN-list predicate ignores its signed bit and bounds
+        if self.inlist:
+            return (value & MASK32) in codes[self.code_list & 1]
         if self.signed:
             return (to_signed(self.low) <= to_signed(value)
                     <= to_signed(self.high))
         return (self.low & MASK32) <= (value & MASK32) <= (self.high & MASK32)
 
-    def passes_row(self, row):
-        return self.passes(row[self.column & 3])
+    def passes_row(self, row, codes=NO_CODES):
+        return self.passes(row[self.column & 3], codes)
 
 
 def make_program(predicates):
@@ -107,13 +137,36 @@ def program_from_registers(words):
                  for p in range(PREDICATES))
 
 
-def row_survives(program, row):
-    return all(pred.passes_row(row) for pred in program if pred.enable)
+def make_codes(lists=()):
+    """Two lists of four codes; missing lists and words are 0."""
+    lists = [tuple(code & MASK32 for code in codes) for codes in lists]
+    if len(lists) > CODE_LISTS or any(len(codes) > CODES_PER_LIST
+                                      for codes in lists):
+        raise ValueError("two lists of at most four codes")
+    lists += [()] * (CODE_LISTS - len(lists))
+    return tuple(codes + (0,) * (CODES_PER_LIST - len(codes))
+                 for codes in lists)
 
 
-def survivors(program, rows):
+def code_registers(codes):
+    """CODE[0][0] to CODE[1][3] in address order."""
+    return [code for codes_of_list in make_codes(codes)
+            for code in codes_of_list]
+
+
+def codes_from_registers(words):
+    return make_codes([tuple(words[CODES_PER_LIST * i:
+                                   CODES_PER_LIST * (i + 1)])
+                       for i in range(CODE_LISTS)])
+
+
+def row_survives(program, row, codes=NO_CODES):
+    return all(pred.passes_row(row, codes) for pred in program if pred.enable)
+
+
+def survivors(program, rows, codes=NO_CODES):
     return [index for index, row in enumerate(rows)
-            if row_survives(program, row)]
+            if row_survives(program, row, codes)]
 
 
 # load beats
@@ -185,7 +238,7 @@ def words_to_beat(words):
 
 # passes
 
-def run_passes(program, rows, order):
+def run_passes(program, rows, order, codes=NO_CODES):
     """Run one pass per predicate in order on the survivors of the one
     before. Returns the surviving row indices and, by program index, the
     pair (evaluated, passed)."""
@@ -195,7 +248,8 @@ def run_passes(program, rows, order):
     counts = {}
     for index in order:
         pred = program[index]
-        passing = [row for row in current if pred.passes_row(rows[row])]
+        passing = [row for row in current
+                   if pred.passes_row(rows[row], codes)]
         counts[index] = (len(current), len(passing))
         current = passing
     return current, counts
@@ -286,16 +340,41 @@ def decode_order(value):
 
 # slice predicate table
 
-def table_image(program, order):
-    """The 32 table words that a slice holds for a program and order."""
-    words = [0] * 32
+def table_image(program, order, codes=NO_CODES, stepping="a"):
+    """The table words that a slice holds for a program and order: 32 in
+    stepping A, and in B 40, with the code words at pt_addr 0x20 to 0x27.
+
+    B writes an IN-list entry with signed = 0 and the full unsigned range as
+    bounds, so that its range compare passes every row."""
+    check_stepping(stepping)
+    words = [0] * (32 if stepping == "a" else 40)
     for entry, index in enumerate(order):
         pred = program[index]
-        words[4 * entry] = (1 | (int(pred.signed) << 1)
-                            | ((pred.column & 3) << 2) | ((index & 7) << 4))
-        words[4 * entry + 1] = pred.low & MASK32
-        words[4 * entry + 2] = pred.high & MASK32
+        inlist = stepping == "b" and pred.inlist
+        control = (1 | ((pred.column & 3) << 2) | ((index & 7) << 4))
+        if inlist:
+            words[4 * entry] = control | (1 << 7) | ((pred.code_list & 1) << 8)
+            words[4 * entry + 1] = 0
+            words[4 * entry + 2] = MASK32
+        else:
+            words[4 * entry] = control | (int(pred.signed) << 1)
+            words[4 * entry + 1] = pred.low & MASK32
+            words[4 * entry + 2] = pred.high & MASK32
+    if stepping == "b":
+        words[32:40] = code_registers(codes)
     return words
+
+
+def table_copy(program, order, codes=NO_CODES, stepping="a"):
+    """The (pt_addr, word) pairs of a table copy, one per cycle: words 0 to 2
+    of every entry, then in B the eight code words."""
+    image = table_image(program, order, codes, stepping)
+    writes = [(4 * entry + word, image[4 * entry + word])
+              for entry in range(PREDICATES) for word in range(3)]
+    if stepping == "b":
+        writes += [(0x20 + i, image[32 + i])
+                   for i in range(CODE_LISTS * CODES_PER_LIST)]
+    return writes
 
 
 # cluster
@@ -315,16 +394,19 @@ class Cluster:
     """Programs, order, reorder window and counters of one cluster.
 
     Timing is not modelled. A batch runs the order given by the caller or
-    else the current one, and a sort result applies from the next batch."""
+    else the current one, and a sort result applies from the next batch.
+    The stepping (a or b) decides the register fields: B keeps PRED_CTRL
+    bits 5 and 4 and the eight CODE words, which A reads as 0."""
 
-    def __init__(self, lanes=DEFAULT_LANES):
+    def __init__(self, lanes=DEFAULT_LANES, stepping="a"):
         self.lanes = lanes
-        self.shadow = [0] * (4 * PREDICATES)
-        self.committed = make_program([])
+        self.stepping = check_stepping(stepping)
+        self.register_reset()
         self.core_reset()
 
     def core_reset(self):
         self.program = self.committed
+        self.codes = self.committed_codes
         self.order = enabled(self.program)
         self.batches = 0
         self.sorts = 0
@@ -333,7 +415,9 @@ class Cluster:
 
     def register_reset(self):
         self.shadow = [0] * (4 * PREDICATES)
+        self.shadow_codes = [0] * (CODE_LISTS * CODES_PER_LIST)
         self.committed = make_program([])
+        self.committed_codes = NO_CODES
 
     def _restart_window(self):
         self.window_batches = 0
@@ -341,16 +425,44 @@ class Cluster:
 
     # program
 
-    def commit(self, program=None):
-        """Commit the shadow program, or the given one after writing it."""
+    def commit(self, program=None, codes=None):
+        """Commit the shadow program, or the given one after writing it.
+
+        Writing a program of predicates alone leaves the shadow codes as
+        they are. Stepping A drops the IN-list fields and the codes, as its
+        register file does."""
         if program is not None:
-            self.shadow = program_registers(program)
+            self.shadow = [word & self._field_mask(4 * (slot % 4))
+                           for slot, word in
+                           enumerate(program_registers(program))]
+        if codes is not None and self.stepping == "b":
+            self.shadow_codes = code_registers(codes)
         self.committed = program_from_registers(self.shadow)
+        self.committed_codes = codes_from_registers(self.shadow_codes)
         self.program = self.committed
+        self.codes = self.committed_codes
         self.order = enabled(self.program)
         self._restart_window()
 
+    def table_image(self):
+        return table_image(self.program, self.order, self.codes,
+                           self.stepping)
+
     # registers
+
+    @staticmethod
+    def _byte_mask(strobes):
+        mask = 0
+        for byte in range(4):
+            if strobes >> byte & 1:
+                mask |= 0xFF << (8 * byte)
+        return mask
+
+    def _code_slot(self, address):
+        offset = address - ADDR_CODE_BASE
+        if self.stepping == "b" and 0 <= offset < 4 * len(self.shadow_codes):
+            return offset // 4
+        return None
 
     def write(self, address, data, strobes=0xF):
         address &= 0xFFC
@@ -358,25 +470,27 @@ class Cluster:
             if data & strobes & 1:
                 self.commit()
             return
+        mask = self._byte_mask(strobes)
+        slot = self._code_slot(address)
+        if slot is not None:
+            self.shadow_codes[slot] = ((self.shadow_codes[slot] & ~mask)
+                                       | (data & mask)) & MASK32
+            return
         offset = address - ADDR_PRED_BASE
         if not 0 <= offset < 16 * PREDICATES:
             return
-        mask = 0
-        for byte in range(4):
-            if strobes >> byte & 1:
-                mask |= 0xFF << (8 * byte)
         slot = offset // 4
         merged = (self.shadow[slot] & ~mask) | (data & mask)
         self.shadow[slot] = merged & self._field_mask(offset % 16)
 
-    @staticmethod
-    def _field_mask(offset):
-        return {PRED_CTRL: 0xF, PRED_COST: 0xFFFF}.get(offset, MASK32)
+    def _field_mask(self, offset):
+        return {PRED_CTRL: CTRL_MASKS[self.stepping],
+                PRED_COST: 0xFFFF}.get(offset, MASK32)
 
     def read(self, address):
         address &= 0xFFC
         if address == ADDR_ID:
-            return ID_VALUE
+            return ID_VALUES[self.stepping]
         if address == ADDR_ORDER:
             return encode_order(self.order)
         if address == ADDR_BATCHES:
@@ -384,7 +498,10 @@ class Cluster:
         if address == ADDR_SORTS:
             return self.sorts & 0xFFFF
         if address == ADDR_CONFIG:
-            return config_value(self.lanes)
+            return config_value(self.lanes, self.stepping)
+        slot = self._code_slot(address)
+        if slot is not None:
+            return self.shadow_codes[slot]
         offset = address - ADDR_PRED_BASE
         if 0 <= offset < 16 * PREDICATES:
             return self.shadow[offset // 4]
@@ -399,7 +516,7 @@ class Cluster:
             ld_rows = len(rows)
         rows = list(rows[:batch_rows(ld_rows)])
         used = list(self.order if order is None else order)
-        rows_left, counts = run_passes(self.program, rows, used)
+        rows_left, counts = run_passes(self.program, rows, used, self.codes)
         slice_number = self.loaded % SLICES
         result = BatchResult(self.loaded, slice_number, rows_left, counts,
                              used, result_beats(rows_left, slice_number),

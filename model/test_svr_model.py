@@ -410,6 +410,286 @@ class Registers(unittest.TestCase):
         self.assertEqual(words[8:], [0] * 24)
 
 
+def inlist(column, code_list, cost=1, signed=False, low=0, high=0):
+    return Predicate(True, signed, column, low, high, cost, True, code_list)
+
+
+class SteppingB(unittest.TestCase):
+
+    LIST0 = (0x00000000, 0x7FFFFFFF, 0x80000000, 0x12345678)
+    LIST1 = (0xFFFFFFFF, 0x0000FFFF, 0xFFFF0000, 0xA5A5A5A5)
+
+    def cluster(self, predicates, codes=()):
+        cluster = svr.Cluster(stepping="b")
+        cluster.commit(predicates, svr.make_codes(codes))
+        return cluster
+
+    def test_registers(self):
+        a = svr.Cluster()
+        b = svr.Cluster(stepping="b")
+        self.assertEqual(b.read(svr.ADDR_ID), 0x53565242)
+        self.assertEqual(b.read(svr.ADDR_CONFIG), 0x2888)
+        self.assertEqual(svr.Cluster(6, "b").read(svr.ADDR_CONFIG), 0x2886)
+        for cluster in (a, b):
+            cluster.write(svr.pred_address(2, svr.PRED_CTRL), 0x35)
+            cluster.write(svr.code_address(1, 2), 0xAABBCCDD)
+            cluster.write(svr.code_address(1, 2), 0x11223344, 0b1010)
+            cluster.write(svr.code_address(0, 0) | 1, 0x80000001)
+        self.assertEqual(a.read(0x120), 0x5)
+        self.assertEqual(b.read(0x120), 0x35)
+        self.assertEqual(a.read(0x218), 0)
+        self.assertEqual(b.read(0x218), 0x11BB33DD)
+        self.assertEqual(b.read(0x200), 0x80000001)
+        self.assertEqual(b.read(0x220), 0)
+        self.assertEqual(b.read(0x1FC), 0)
+
+        # codes wait for the commit, like the predicates
+        self.assertEqual(b.codes, svr.NO_CODES)
+        b.write(svr.ADDR_COMMIT, 1)
+        self.assertEqual(b.codes, ((0x80000001, 0, 0, 0),
+                                   (0, 0, 0x11BB33DD, 0)))
+        pred = b.program[2]
+        self.assertEqual((pred.enable, pred.column, pred.inlist,
+                          pred.code_list), (True, 1, True, 1))
+        a.write(svr.ADDR_COMMIT, 1)
+        self.assertFalse(a.program[2].inlist)
+
+    def test_ctrl_fields(self):
+        pred = inlist(1, 0)
+        self.assertEqual(pred.ctrl_word(), 0x15)
+        self.assertEqual(inlist(3, 1, signed=True).ctrl_word(), 0x3F)
+        self.assertEqual(Predicate.from_registers(0x15, 9, 7, 1),
+                         Predicate(True, False, 1, 9, 7, 1, True, 0))
+
+    def test_interface_example(self):
+        # PRED_CTRL[2] = 0x15 with codes 7, 9, 9, 9 passes 7 and 9
+        cluster = svr.Cluster(stepping="b")
+        cluster.write(svr.pred_address(2, svr.PRED_CTRL), 0x15)
+        for code, value in enumerate((7, 9, 9, 9)):
+            cluster.write(svr.code_address(0, code), value)
+        cluster.write(svr.ADDR_COMMIT, 1)
+        rows = [(0, value, 0, 0) for value in range(12)]
+        self.assertEqual(cluster.run_batch(rows).rows_left, [7, 9])
+
+    def test_code_and_neighbours(self):
+        codes = svr.make_codes([self.LIST0, self.LIST1])
+        for code_list, values in enumerate(codes):
+            pred = inlist(0, code_list)
+            for code in values:
+                self.assertTrue(pred.passes(code, codes))
+                for step in (-1, 1):
+                    neighbour = (code + step) & 0xFFFFFFFF
+                    self.assertEqual(pred.passes(neighbour, codes),
+                                     neighbour in values)
+
+        # the wrapping neighbours of both lists' end codes
+        self.assertFalse(inlist(0, 0).passes(0xFFFFFFFF, codes))
+        self.assertFalse(inlist(0, 0).passes(0x00000001, codes))
+        self.assertFalse(inlist(0, 1).passes(0x00000000, codes))
+        self.assertFalse(inlist(0, 1).passes(0xFFFFFFFE, codes))
+
+    def test_signed_and_bounds_ignored(self):
+        codes = svr.make_codes([self.LIST0])
+        for signed in (False, True):
+            for low, high in ((6, 5), (0, 0), (0x80000000, 0x7FFFFFFF)):
+                pred = inlist(2, 0, signed=signed, low=low, high=high)
+                self.assertTrue(pred.passes(0x7FFFFFFF, codes))
+                self.assertTrue(pred.passes(0x80000000, codes))
+                self.assertFalse(pred.passes(0x7FFFFFFE, codes))
+                self.assertFalse(pred.passes(0x80000001, codes))
+                self.assertFalse(pred.passes(6, codes))
+
+    def test_zero_one_two_inlist_predicates(self):
+        rows = [(a, b, 0, 0) for a in range(6) for b in range(6)]
+        lists = [(1, 2, 2, 2), (2, 3, 4, 5)]
+
+        # zero: the codes play no part
+        cluster = self.cluster([Predicate(True, False, 0, 0, 2)], lists)
+        self.assertEqual(cluster.run_batch(rows).rows_left,
+                         [r for r, row in enumerate(rows) if row[0] <= 2])
+
+        one = self.cluster([Predicate(), inlist(1, 1)], lists)
+        self.assertEqual(one.run_batch(rows).rows_left,
+                         [r for r, row in enumerate(rows) if row[1] >= 2])
+
+        # two, on both lists and on one
+        both = self.cluster([inlist(0, 0), inlist(1, 1)], lists)
+        self.assertEqual(both.run_batch(rows).rows_left,
+                         [r for r, row in enumerate(rows)
+                          if row[0] in (1, 2) and row[1] >= 2])
+        same = self.cluster([inlist(0, 1), inlist(1, 1)], lists)
+        self.assertEqual(same.run_batch(rows).rows_left,
+                         [r for r, row in enumerate(rows)
+                          if row[0] >= 2 and row[1] >= 2])
+
+    def test_repeated_codes_and_every_code_matching(self):
+        cluster = self.cluster([inlist(3, 0)], [(0xCAFE,) * 4])
+        rows = [(0, 0, 0, value) for value in (0xCAFD, 0xCAFE, 0xCAFF)]
+        result = cluster.run_batch(rows)
+        self.assertEqual(result.rows_left, [1])
+        self.assertEqual(result.counts, {0: (3, 1)})
+
+        codes = (0x101, 0x202, 0x303, 0x404)
+        cluster = self.cluster([inlist(1, 1)], [(), codes])
+        rows = [(0, codes[row % 4] if row % 6 != 5 else 0, 0, 0)
+                for row in range(24)]
+        left = cluster.run_batch(rows).rows_left
+        self.assertEqual(left, [row for row in range(24) if row % 6 != 5])
+        self.assertEqual({rows[row][1] for row in left}, set(codes))
+
+    def test_many_inlist_predicates_share_lists(self):
+        lists = [(1, 2, 3, 4), (3, 4, 5, 6)]
+        program = [inlist(p % 4, p // 4) for p in range(8)]
+        cluster = self.cluster(program, lists)
+        rng = gen_cases.SplitMix64(11)
+        rows = [tuple(rng.between(2, 5) for _ in range(4))
+                for _ in range(500)]
+        expected = [r for r, row in enumerate(rows)
+                    if all(value in (3, 4) for value in row)]
+        self.assertTrue(expected)
+        self.assertEqual(cluster.run_batch(rows).rows_left, expected)
+
+    def test_empty_list_as_range(self):
+        # the planner's empty IN-list is a range with low above high
+        cluster = self.cluster([inlist(0, 0),
+                                Predicate(True, False, 1, 1, 0)],
+                               [self.LIST0])
+        rows = [(code, value, 0, 0) for code in self.LIST0
+                for value in (0, 1)]
+        result = cluster.run_batch(rows)
+        self.assertEqual(result.rows_left, [])
+        self.assertEqual(result.counts, {0: (8, 8), 1: (8, 0)})
+
+    def test_mixed_reorder(self):
+        # IN-list p1 rejects 3 in 4 (key 4/3), range p0 rejects 1 in 2
+        # (key 2), so p1 goes first; then p1's column matches everywhere
+        # and it goes last
+        program = [Predicate(True, False, 0, 0, 1, cost=1), inlist(1, 0)]
+        cluster = self.cluster(program, [(7, 7, 7, 7)])
+        rows = [(a, b, 0, 0) for a in range(4) for b in (7, 8, 9, 10)]
+        for _ in range(svr.WINDOW):
+            cluster.run_batch(rows)
+        self.assertEqual(cluster.order, [1, 0])
+        self.assertEqual(cluster.read(svr.ADDR_ORDER), 0x02000001)
+        result = cluster.run_batch(rows)
+        self.assertEqual(result.counts, {1: (16, 4), 0: (4, 2)})
+
+        matching = [(a, 7, 0, 0) for a in range(4)]
+        for _ in range(svr.WINDOW - 1):
+            cluster.run_batch(matching)
+        self.assertEqual(cluster.order, [0, 1])
+        self.assertEqual(cluster.read(svr.ADDR_SORTS), 2)
+
+        # the IN-list bits move with their entry
+        image = cluster.table_image()
+        self.assertEqual(image[0], 0x01)
+        self.assertEqual(image[4:7], [0x95, 0, 0xFFFFFFFF])
+
+    def test_a_program_on_b(self):
+        for name in ("rows.hex", "reorder.hex", "counts.hex"):
+            with self.subTest(name=name):
+                seen = replay(name, "b")
+                self.assertEqual(seen, replay(name, "a"))
+                orders = [entry for entry in seen if entry[0] == "order"]
+                self.assertTrue(orders)
+                for _, order, _, _, expected in orders:
+                    self.assertEqual(order, expected)
+                batches = [entry for entry in seen if entry[0] == "batch"]
+                files = [entry for entry in seen if entry[0] == "file"]
+                self.assertEqual([entry[3] for entry in batches],
+                                 [entry[1] for entry in files])
+
+    def test_inlist_program_on_a(self):
+        # A runs an IN-list predicate as a range on its bounds
+        program = [inlist(0, 0, low=2, high=3)]
+        rows = [(value, 0, 0, 0) for value in range(6)]
+        a = svr.Cluster()
+        a.commit(program, None)
+        b = self.cluster(program, [(0, 5, 5, 5)])
+        self.assertEqual(a.run_batch(rows).rows_left, [2, 3])
+        self.assertEqual(b.run_batch(rows).rows_left, [0, 5])
+
+    def test_resets(self):
+        cluster = self.cluster([inlist(0, 1)], [(), (4, 5, 6, 7)])
+        cluster.write(svr.code_address(1, 0), 9)
+        cluster.core_reset()
+        self.assertEqual(cluster.codes[1], (4, 5, 6, 7))
+        self.assertEqual(cluster.read(svr.code_address(1, 0)), 9)
+        cluster.register_reset()
+        self.assertEqual(cluster.read(svr.code_address(1, 0)), 0)
+        self.assertEqual(cluster.codes[1], (4, 5, 6, 7))
+        cluster.core_reset()
+        self.assertEqual(cluster.codes, svr.NO_CODES)
+        self.assertEqual(cluster.order, [])
+
+    def test_table_image(self):
+        program = svr.make_program([
+            Predicate(True, True, 1, 10, 20),
+            Predicate(),
+            inlist(3, 1, signed=True, low=0xFFFFFFFF, high=5),
+            inlist(2, 0),
+        ])
+        codes = svr.make_codes([(1, 2, 3, 4), (5, 6, 7, 8)])
+        words = svr.table_image(program, [2, 0, 3], codes, "b")
+        self.assertEqual(len(words), 40)
+        self.assertEqual(words[0:4], [0x1AD, 0, 0xFFFFFFFF, 0])
+        self.assertEqual(words[4:8], [0b0111, 10, 20, 0])
+        self.assertEqual(words[8:12], [0x0B9, 0, 0xFFFFFFFF, 0])
+        self.assertEqual(words[12:32], [0] * 20)
+        self.assertEqual(words[32:40], [1, 2, 3, 4, 5, 6, 7, 8])
+
+        # stepping A's image has 32 words and no IN-list fields
+        self.assertEqual(svr.table_image(program, [0, 2], codes),
+                         [0b0111, 10, 20, 0, 0x2F, 0xFFFFFFFF, 5, 0]
+                         + [0] * 24)
+
+    def test_table_copy(self):
+        program = svr.make_program([inlist(0, 1)])
+        codes = svr.make_codes([(1, 2, 3, 4), (5, 6, 7, 8)])
+        a = svr.table_copy(program, [0])
+        b = svr.table_copy(program, [0], codes, "b")
+        self.assertEqual(len(a), svr.COPY_CYCLES["a"])
+        self.assertEqual(len(b), svr.COPY_CYCLES["b"])
+        self.assertEqual([address for address, _ in b],
+                         [4 * e + w for e in range(8) for w in range(3)]
+                         + list(range(0x20, 0x28)))
+        self.assertEqual(b[0], (0, 0x181))
+        self.assertEqual(b[24:], list(zip(range(0x20, 0x28),
+                                          range(1, 9))))
+        with self.assertRaises(ValueError):
+            svr.Cluster(stepping="c")
+
+
+def replay(name, stepping):
+    """Register reads, result beats and ORDER reads of a case file replayed
+    on a cluster of one stepping."""
+    _, records, _ = parse_case(gen_cases.BUILDERS[name]().text())
+    cluster = svr.Cluster(stepping=stepping)
+    seen = []
+    for kind, argument, data in records:
+        if kind in (0x01, 0x06):
+            for address, word in zip(range(0x100, 0x180, 4), data):
+                cluster.write(address, word)
+            for address, word in zip(range(0x200, 0x220, 4), data[32:]):
+                cluster.write(address, word)
+            cluster.write(svr.ADDR_COMMIT, 1)
+            seen.append(("registers", [cluster.read(address) for address
+                                       in range(0x100, 0x220, 4)]))
+        elif kind == 0x02:
+            beats = [svr.words_to_beat(data[16 * n:16 * n + 16])
+                     for n in range(len(data) // 16)]
+            rows = svr.beats_to_rows(beats, argument)
+            result = cluster.run_batch(rows, argument)
+            seen.append(("batch", result.beats, result.counts,
+                         result.rows_left))
+        elif kind == 0x03:
+            seen.append(("file", data))
+        elif kind == 0x04:
+            seen.append(("order", cluster.read(svr.ADDR_ORDER),
+                         cluster.read(svr.ADDR_SORTS),
+                         cluster.read(svr.ADDR_BATCHES), data[0]))
+    return seen
+
 def parse_case(text):
     words = [int(line, 16) for line in text.splitlines()
              if line and not line.startswith("//")]
@@ -420,6 +700,8 @@ def parse_case(text):
         position += 1
         if kind == 0x01:
             size = 32
+        elif kind == 0x06:
+            size = 40
         elif kind == 0x02:
             rows = min(argument, 1024)
             size = 16 * max(1, 2 * -(-rows // 8))
@@ -444,6 +726,14 @@ class CaseFiles(unittest.TestCase):
         "reorder.hex": [0x02000008, 0x02000001, 0x04000688, 0x0400060A,
                         0x030001A1, 0x030001A1, 0, 0],
         "counts.hex": [0x02000010, 0x02000002, 0x04000688, 0x04000053],
+        "b_inlist.hex": [0x02000010] + [0x01000001] * 4
+        + [0x02000018, 0x02000011, 0x02000008, 0x01000000, 0x030000C8,
+           0x06034688, 0x08FAC688, 0x03000088, 0x01000000, 0x02000008,
+           0x01000000, 0x02000018, 0x02000018],
+        "b_reorder.hex": [0x04000688, 0x040000D1, 0x040000D1, 0x040002D0,
+                          0x040002D0, 0x04000888, 0x040000A1, 0x040000A1,
+                          0x04000811, 0x04000811],
+        "b_workload.hex": [0x04000AC8, 0x040000E9],
     }
 
     def test_cases(self):
@@ -461,12 +751,18 @@ class CaseFiles(unittest.TestCase):
                 if name in self.ORDERS:
                     self.assertEqual(orders, self.ORDERS[name])
 
+                # stepping B's files, and only they, carry the code words
+                kinds = {kind for kind, _, _ in records}
+                program_kind = 0x06 if name.startswith("b_") else 0x01
+                self.assertIn(program_kind, kinds)
+                self.assertNotIn(0x07 - program_kind, kinds)
+
     def check_records(self, records):
         program = None
         expected = None
         for kind, argument, data in records:
-            self.assertIn(kind, (0x01, 0x02, 0x03, 0x04, 0x05, 0xFF))
-            if kind == 0x01:
+            self.assertIn(kind, (0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0xFF))
+            if kind in (0x01, 0x06):
                 self.assertEqual(argument, 8)
                 program = data
             elif kind == 0x02:
@@ -491,6 +787,10 @@ class CaseFiles(unittest.TestCase):
                 if not ctrl & 1:
                     continue
                 value = columns[(ctrl >> 2) & 3]
+                if len(program) == 40 and ctrl & 0x10:
+                    first = 32 + 4 * ((ctrl >> 5) & 1)
+                    keep = keep and value in program[first:first + 4]
+                    continue
                 if ctrl & 2:
                     value, low, high = (x - (x >> 31 << 32)
                                         for x in (value, low, high))
