@@ -108,10 +108,17 @@ proc clock_leaf {flop} {
 
 proc clock_window {pin} {
   with_output_to_variable text { report_arrival -scene ff -digits 3 $pin }
-  if {![regexp {\((?:reg_)?clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp {\((?:reg_)?clk \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
     error "scan_order: no rising clock arrival at [get_full_name $pin]"
   }
   list $early $late
+}
+
+# A clock gate's output shows no arrival of its own in some corners, so such
+# a cell has no window, and the next shared cell above it bounds the path.
+proc cell_window {pin} {
+  if {[catch {clock_window $pin} window]} { return {} }
+  return $window
 }
 
 proc centre {inst} {
@@ -172,7 +179,7 @@ dict for {clock numbers} $groups {
       set name [$inst getName]
       lappend path $name
       if {![dict exists $window $name]} {
-        dict set window $name [clock_window [get_pins "$name/[[$driver getMTerm] getName]"]]
+        dict set window $name [cell_window [get_pins "$name/[[$driver getMTerm] getName]"]]
       }
     }
     if {$port ne $clock} { error "scan_order: leaf $leaf of the $clock chains is clocked from '$port'" }
@@ -190,7 +197,7 @@ proc leaf_by_y {a b} { expr {[dict get $::leaf_y $a] < [dict get $::leaf_y $b] ?
 proc skew {from to} {
   set common {0.0 0.0}
   foreach name [dict get $::ancestors $from] {
-    if {$name in [dict get $::ancestors $to]} {
+    if {$name in [dict get $::ancestors $to] && [llength [dict get $::window $name]]} {
       set common [dict get $::window $name]
       break
     }
