@@ -19,7 +19,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slice-stage", default="final")
     parser.add_argument("--top-stage", default="final")
-    parser.add_argument("--build", default=os.path.join(REPO, "build"))
+    parser.add_argument("--build", default=os.path.join(REPO, "build"), help="folder of the slice and top builds")
+    parser.add_argument("--signoff", default=os.path.join(REPO, "build", "signoff"),
+                        help="folder of the sign-off runs, whose parasitics are read")
+    parser.add_argument("--stepping", choices=("a", "b"), default="a")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--layout", required=True, help="layout tool command line, script added")
     parser.add_argument("--constraints", default=os.path.join(REPO, "constraints"),
@@ -33,10 +36,12 @@ def main():
     failed = items = 0
     try:
         os.makedirs(args.work, exist_ok=True)
-        slice_netlist, slice_spefs, slice_origin = stage_views("slice", args.slice_stage, args.build, args.work,
-                                                               args.layout, args.timeout)
-        top_netlist, top_spefs, top_origin = stage_views("top", args.top_stage, args.build, args.work,
-                                                         args.layout, args.timeout)
+        views = {}
+        for level, stage in (("slice", args.slice_stage), ("top", args.top_stage)):
+            views[level] = stage_views(level, stage, args.build, args.work, args.layout, args.timeout,
+                                       signoff=os.path.join(args.signoff, f"{level}-{args.stepping}"))
+        slice_netlist, slice_spefs, slice_origin = views["slice"]
+        top_netlist, top_spefs, top_origin = views["top"]
         clocks = "ideal" if args.top_stage in BEFORE_TREE else "propagated"
         print(f"slice {args.slice_stage}: parasitics {slice_origin}")
         print(f"top {args.top_stage}: parasitics {top_origin}")

@@ -38,15 +38,51 @@ class CannotRun(Exception):
     pass
 
 
+def read_pending(path, stepping):
+    """Items of this check that the pending list holds open: rows keyed own-size-STEPPING:ITEM.
+
+    ITEM is the item's name with '_' for each space. Other rows are sign-off's."""
+    prefix = f"own-size-{stepping}:"
+    items = {}
+    if not os.path.exists(path):
+        return items
+    for line in open(path):
+        words = line.split(None, 1)
+        if words and words[0].startswith(prefix):
+            items[words[0][len(prefix):]] = words[1].strip() if len(words) > 1 else ""
+    return items
+
+
 class Report:
-    def __init__(self):
+    """An item that fails and is on the pending list is printed OPEN and fails nothing.
+    A listed item that passes, or one that is never checked, fails: its row must go."""
+
+    def __init__(self, pending=None):
         self.failed = 0
+        self.open = 0
         self.items = 0
+        self.pending = dict(pending or {})
+        self.seen = set()
 
     def item(self, ok, name, figure, bound):
         self.items += 1
+        key = name.replace(" ", "_")
+        self.seen.add(key)
+        if key in self.pending and not ok:
+            self.open += 1
+            print(f"OPEN  {name}: {figure} (bound: {bound}; pending: {self.pending[key]})")
+            return
+        if key in self.pending:
+            self.failed += 1
+            print(f"FAIL  {name}: {figure} (bound: {bound}), passes but is on the pending list: remove its row")
+            return
         self.failed += not ok
         print(f"{'PASS' if ok else 'FAIL'}  {name}: {figure} (bound: {bound})")
+
+    def unseen(self):
+        for key in sorted(set(self.pending) - self.seen):
+            self.failed += 1
+            print(f"FAIL  {key}: on the pending list but not an item of this check")
 
     @staticmethod
     def figure(name, figure, target=None, label="target"):
@@ -199,6 +235,8 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
     parser.add_argument("--cluster-target", type=int, help="cells, in place of the stepping's own")
+    parser.add_argument("--pending", default=os.path.join(REPO, "signoff", "pending"),
+                        help="pending list, whose own-size-STEPPING:ITEM rows hold items open")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     args.build = os.path.abspath(args.build)
@@ -206,7 +244,7 @@ def main():
     # Make exports A's SLICE_ABSTRACT, so each stepping names its own slice views here.
     args.slice_abstract = os.path.join(args.build, args.plan["folders"]["slice"], "abstract")
 
-    report = Report()
+    report = Report(read_pending(args.pending, args.stepping))
     try:
         os.makedirs(args.work, exist_ok=True)
         slice_cells, slice_slvt = check_level(report, args, "slice", args.slice_stage)
@@ -220,11 +258,13 @@ def main():
         share = 100 * slvt / cells
         report.item(share <= SLVT_BOUND, "cluster SLVT share", f"{share:.1f}% ({slvt:,} of {cells:,} cells)",
                     f"at most {SLVT_BOUND:.0f}%")
+        report.unseen()
     except CannotRun as error:
         print(f"ERROR {error}")
         print(f"FAIL  check_size: could not run, {report.items} items checked before")
         return 1
-    print(f"{'PASS' if not report.failed else 'FAIL'}  check_size: {report.items - report.failed} passed, "
+    verdict = "FAIL" if report.failed else "OPEN" if report.open else "PASS"
+    print(f"{verdict}  check_size: {report.items - report.failed - report.open} passed, {report.open} open, "
           f"{report.failed} failed")
     return 1 if report.failed else 0
 

@@ -6,7 +6,8 @@ CHECK_TOP_STAGE ?= final
 CHECK_THREADS ?= 4
 CHECK_OPTIONS = --slice-stage $(CHECK_SLICE_STAGE) --top-stage $(CHECK_TOP_STAGE) --layout '$(LAYOUT)'
 OWN_CHECKS = scan-slice scan-top xprop flat-timing size
-OWN_CHECKS_B = size
+OWN_CHECKS_B = scan-slice scan-top xprop flat-timing size
+B_BUILD = build/b
 
 .PHONY: $(addprefix check-,$(OWN_CHECKS)) $(addprefix check-,$(addsuffix -b,$(OWN_CHECKS_B))) own-checks own-checks-b \
   own-checks-selftest
@@ -26,7 +27,22 @@ check-flat-timing:
 check-size:
 	python3 scripts/check_size.py --stepping a $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/size
 
-# stepping B, from build/b
+# stepping B, from build/b and B's sign-off runs
+check-scan-slice-b:
+	python3 scripts/check_scan.py --level slice --build $(B_BUILD) $(CHECK_OPTIONS) --simulate '$(SIMULATE)' \
+	  --work $(CHECKS_BUILD)/scan-slice-b
+
+check-scan-top-b:
+	python3 scripts/check_scan.py --level top --build $(B_BUILD) $(CHECK_OPTIONS) --simulate '$(SIMULATE)' \
+	  --work $(CHECKS_BUILD)/scan-top-b
+
+check-xprop-b:
+	python3 scripts/check_xprop.py --design designs/top-b.json --simulate '$(SIMULATE)' --work $(CHECKS_BUILD)/xprop-b
+
+check-flat-timing-b:
+	python3 scripts/check_flat_timing.py --stepping b --build $(B_BUILD) $(CHECK_OPTIONS) --threads $(CHECK_THREADS) \
+	  --work $(CHECKS_BUILD)/flat-timing-b
+
 check-size-b:
 	python3 scripts/check_size.py --stepping b $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/size-b
 

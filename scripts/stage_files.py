@@ -6,7 +6,6 @@ import subprocess
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = ("SS", "FF")
-SIGNOFF_NAMES = {"slice": "slice-a", "top": "top-a"}
 BEFORE_TREE = {"floorplan", "tapcell", "pdn", "scan_swap", "global_place", "scan_stitch", "detail_place"}
 
 
@@ -28,9 +27,11 @@ def run(command, log_path, environment, timeout):
         raise CannotRun(f"{' '.join(command)} exited {result.returncode}: {tail}")
 
 
-def extracted_spefs(build, level, database):
-    """The sign-off run's SPEF of each corner, else the finish stage's, if as new as the database."""
-    signoff = os.path.join(build, "signoff", SIGNOFF_NAMES[level], "parasitics")
+def extracted_spefs(build, level, database, signoff):
+    """The sign-off run's SPEF of each corner, else the finish stage's, if as new as the database.
+
+    signoff is the sign-off run's folder (build/signoff/LEVEL-STEPPING)."""
+    signoff = os.path.join(signoff, "parasitics")
     spefs = {corner: os.path.join(signoff, f"{corner}.spef") for corner in CORNERS}
     if all(os.path.exists(path) and os.path.getmtime(path) >= os.path.getmtime(database) for path in spefs.values()):
         return spefs, f"extracted by the sign-off run ({signoff})"
@@ -40,10 +41,11 @@ def extracted_spefs(build, level, database):
     raise CannotRun(f"no extracted SPEF of {level} as new as {database}")
 
 
-def stage_views(level, stage, build, work, layout, timeout, parasitics=True):
+def stage_views(level, stage, build, work, layout, timeout, parasitics=True, signoff=None):
     """Returns the netlist, {corner: SPEF} and where the parasitics come from.
 
-    The final stage has its own netlist. Earlier stages are written from their
+    signoff is the folder of the level's sign-off run, by default stepping A's
+    under the build folder. The final stage has its own netlist. Earlier stages are written from their
     database, with parasitics estimated from placement."""
     if stage == "final":
         netlist = os.path.join(build, level, "final.v")
@@ -53,7 +55,9 @@ def stage_views(level, stage, build, work, layout, timeout, parasitics=True):
                 raise CannotRun(f"{path} does not exist")
         if not parasitics:
             return netlist, {}, None
-        spefs, origin = extracted_spefs(build, level, database)
+        if signoff is None:
+            signoff = os.path.join(build, "signoff", f"{level}-a")
+        spefs, origin = extracted_spefs(build, level, database, signoff)
         return netlist, spefs, origin
 
     database = os.path.join(build, level, f"{stage}.odb")

@@ -219,6 +219,18 @@ def main():
     runner.case("size", "size, cluster target of 1 cell", size + [
         "--cluster-target", "1", "--work", os.path.join(work, "size_cluster")], r"^FAIL  cluster cells:")
 
+    # pending rows of the size check: one on an item that passes, one on no item
+    listed = os.path.join(cases, "pending_passing")
+    open(listed, "w").write("own-size-a:cluster_cells  deliberate test row on an item that passes\n")
+    runner.case("size", "size, a passing item on the pending list", size + [
+        "--pending", listed, "--work", os.path.join(work, "size_pending_passing")],
+        r"^FAIL  cluster cells: .*passes but is on the pending list")
+    unknown = os.path.join(cases, "pending_unknown")
+    open(unknown, "w").write("own-size-a:no_such_item  deliberate test row on no item\n")
+    runner.case("size", "size, a pending row on no item", size + [
+        "--pending", unknown, "--work", os.path.join(work, "size_pending_unknown")],
+        r"^FAIL  no_such_item: on the pending list but not an item")
+
     print(f"own-checks-selftest: {runner.shown} passed, {runner.missed} failed")
     return 1 if runner.missed else 0
 

@@ -208,7 +208,7 @@ module xprop_tb;
     repeat (IDLE_CYCLES) @(posedge clk);
 
     register_read(12'h000, identity);
-    if (identity !== 32'h53565241) $error("ID reads %h", identity);
+    if (identity !== svr_pkg::ID_VALUE) $error("ID reads %h", identity);
     register_write(12'h100, 32'h1);
     register_write(12'h104, 32'd100);
     register_write(12'h108, 32'd600);
