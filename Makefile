@@ -121,7 +121,7 @@ include flow/eco.mk
 CI_BUILD ?= build/ci
 SLICE_CI_STAGE := scan_stitch
 
-.PHONY: views-slice ci-equivalence ci-early-slice ci-early-top check-floorplan check-floorplan-selftest check-cases ci
+.PHONY: views-slice ci-equivalence ci-early-slice ci-early-top ci-bench-slice-b ci-bench-top-b check-floorplan check-floorplan-selftest check-cases ci
 
 # DEF and netlist of the last CI stage, which the flow keeps only as .odb
 views-slice: scan-stitch-slice
@@ -143,13 +143,20 @@ check-floorplan: views-slice
 check-floorplan-selftest: views-slice
 	python3 tests/check_floorplan/run_cases.py $(SLICE_BUILD)/$(SLICE_CI_STAGE).def $(CI_BUILD)/floorplan-selftest
 
+# stepping B's bench on the patched copy
+ci-bench-slice-b:
+	signoff run signoff/slice.toml -D stepping=b --only lock,design,bench --out $(CI_BUILD)/signoff-slice-b
+
+ci-bench-top-b:
+	signoff run signoff/top.toml -D stepping=b --only lock,design,bench --out $(CI_BUILD)/signoff-top-b
+
 check-cases:
 	rm -rf $(CI_BUILD)/cases
 	python3 model/gen_cases.py --out $(CI_BUILD)/cases --quiet
 	diff -r tests/cases $(CI_BUILD)/cases
 
 ci:
-	scripts/ci.sh model cases bench-slice bench-top coverage-slice coverage-top mutants-top mutants-slice flow equivalence early-slice early-top floorplan floorplan-selftest
+	scripts/ci.sh model cases bench-slice bench-top bench-slice-b bench-top-b coverage-slice coverage-top mutants-top mutants-slice flow equivalence early-slice early-top floorplan floorplan-selftest
 
 # pictures for the documents, drawn from the placed or routed DEF
 KIT_LEF = $(PLATFORM_DIR)/lef
@@ -164,12 +171,30 @@ pictures:
 	LEFS="$(PICTURE_LEFS) $(SLICE_ABSTRACT)/svr_slice.lef" DEF=$(TOP_BUILD)/$(PICTURE_STAGE).def IMAGE=doc/images/top.png WIDTH=500 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
-# whole sign-off of both levels from the RTL, then the project's own checks;
-# every part runs, and the target fails if any of them failed
+# whole sign-off of both levels of both steppings from the RTL, then the
+# project's own checks on each; every part runs, and the target fails if any
+# of them failed. The two slices run side by side, then the tops one after
+# the other, each top beside the other stepping's own checks. Each run's
+# output goes to build/signoff/NAME.log and is printed when it ends.
+# SIGNOFF_FLAGS adds options to every run (--release, --record).
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS = build/signoff
+define signoff_job
+signoff run signoff/$(1).toml $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/$(3) > $(SIGNOFF_LOGS)/$(3).log 2>&1
+endef
 .PHONY: signoff
-signoff: final-slice final-top
-	@status=0; \
-	signoff run signoff/slice.toml --out build/signoff/slice-a || status=1; \
-	signoff run signoff/top.toml --out build/signoff/top-a || status=1; \
-	$(MAKE) own-checks || status=1; \
+signoff: final-slice final-top final-top-b
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(call signoff_job,slice,,slice-a) & a=$$!; \
+	$(call signoff_job,slice,-D stepping=b,slice-b) & b=$$!; \
+	wait $$a || status=1; wait $$b || status=1; \
+	cat $(SIGNOFF_LOGS)/slice-a.log $(SIGNOFF_LOGS)/slice-b.log; \
+	$(call signoff_job,top,,top-a) & a=$$!; \
+	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1 & b=$$!; \
+	wait $$a || status=1; wait $$b || status=1; \
+	cat $(SIGNOFF_LOGS)/top-a.log; \
+	$(call signoff_job,top,-D stepping=b,top-b) & a=$$!; \
+	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks-a.log 2>&1 & b=$$!; \
+	wait $$a || status=1; wait $$b || status=1; \
+	cat $(SIGNOFF_LOGS)/top-b.log $(SIGNOFF_LOGS)/own-checks-a.log $(SIGNOFF_LOGS)/own-checks-b.log; \
 	exit $$status
