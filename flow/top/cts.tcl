@@ -221,21 +221,43 @@ foreach pin $slice_inputs {
 }
 puts "cts: [dict size $launch_targets] registers launch into slice inputs"
 
+# Each late leaf net gets one delay buffer a round. Where every load of the
+# net is late and a buffer drives it, the delay buffer goes ahead of that
+# buffer, which still drives the registers with its own edge; a BUFx2 that
+# drove a whole leaf of 38 registers itself gave them a 118 ps edge at TT
+# (run tF, against sign-off's 60 ps). Where only some loads are late, a copy
+# of the leaf's own buffer drives them, or a BUFx2 for six or fewer. No
+# register goes later than 25 ps after the mean at SS, since these registers
+# also count as port registers at the slice pins, whose skew sign-off bounds
+# at 44 ps (tF had one at 46 ps).
+set launch_cap [expr {[mean_clock_arrival clk ss] + 25.0}]
 set launch_buffers 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set late {}
   dict for {cell target} $launch_targets {
     set clock_pin [get_pins -of_objects [get_cells $cell] -filter "is_register_clock == 1"]
-    if {[arrival $clock_pin clk ff] < $target - 3.0} {
+    if {[arrival $clock_pin clk ff] < $target - 3.0 && [arrival $clock_pin clk ss] < $launch_cap - 10.0} {
       dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
     }
   }
   if {![dict size $late]} break
   dict for {net pins} $late {
     set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
-    set place [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pins \
-      -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
+    set driver_cell [get_cells -of_objects $driver]
+    set driver_inst [$block findInst [get_full_name $driver_cell]]
+    set master [[$driver_inst getMaster] getName]
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    set place [$driver_inst getLocation]
+    set place [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
+    if {[llength $loads] == [llength $pins] && [string match BUF* $master]} {
+      set cell BUFx2_ASAP7_75t_SL
+      set pins [get_pins -of_objects $driver_cell -filter "direction == input"]
+    } elseif {[llength $pins] > 6 && [string match BUF* $master]} {
+      set cell $master
+    } else {
+      set cell BUFx2_ASAP7_75t_SL
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $place \
       -buffer_name launch_delay_$launch_buffers -net_name launch_delay_$launch_buffers
     incr launch_buffers
   }

@@ -23,9 +23,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.256 -pitch 5.4 -offs
 # supply pins, and 0.288 um of M6 drops about 4 mV per um at 2.8 mA, so the
 # M6 between the nearest via and that point took most of the drop (run tB).
 # One VDD and one VSS M7 strap therefore straddle the middle of every slice,
-# 1 um wide to carry the slice's current along it, with nine more pairs at
-# the same pitch across each slice and the spine. M8 straps repeat every
-# 6.25 um, so that the M7 straps are fed often.
+# with nine more pairs at the same pitch across each slice and the spine.
+# The straps are 0.544 um wide: the kit's deck allows M7 up to 0.64 um and
+# no even multiple of 32 nm (M7.W.2, M7.W.3), and the 1 um of an earlier
+# trial broke M7.W.2 at sign-off (run tF). M8 straps repeat every 6.25 um, so
+# that the M7 straps are fed often.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
@@ -41,7 +43,7 @@ foreach inst [$block getInsts] {
   }
 }
 set middles [lsort -real -unique $middles]
-set m7_width 1.0
+set m7_width 0.544
 set m7_spacing 0.36
 set m7_pitch [expr {([lindex $middles 1] - [lindex $middles 0]) / 10}]
 set m7_offset [expr {fmod([lindex $middles 0] - ($m7_width + $m7_spacing) / 2 - $core_x, $m7_pitch)}]
