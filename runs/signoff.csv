@@ -3,15 +3,32 @@ slice-a,bench_lanes,8
 slice-a,bench_load_cycles,256
 slice-a,bench_pass_cycles,128
 slice-a,bench_turnaround_cycles,10
-slice-a,cell_area_um2,2999.92
+slice-a,cell_area_um2,2875.57
 slice-a,core_area_um2,14808.6
 slice-a,die_area_um2,15078.1
 slice-a,excepted_endpoints,0
 slice-a,exceptions,2
-slice-a,hold_slack_ns,0.012025
+slice-a,hold_slack_ns,0.012068
 slice-a,period_ns,0.889
-slice-a,power_mw,55.0898
-slice-a,setup_slack_ns,0.059832
+slice-a,power_mw,55.8584
+slice-a,setup_slack_ns,0.0551
 slice-a,synth_cells,16491
 slice-a,timed_endpoints,19120
-slice-a,wire_length_um,230927
+slice-a,wire_length_um,231560
+slice-b,bench_inlist_pass_cycles,128
+slice-b,bench_lanes,8
+slice-b,bench_load_cycles,256
+slice-b,bench_pass_cycles,128
+slice-b,bench_turnaround_cycles,10
+slice-b,cell_area_um2,3190.37
+slice-b,core_area_um2,14808.6
+slice-b,die_area_um2,15078.1
+slice-b,excepted_endpoints,0
+slice-b,exceptions,2
+slice-b,hold_slack_ns,0.01217
+slice-b,period_ns,0.889
+slice-b,power_mw,55.9784
+slice-b,setup_slack_ns,0.026562
+slice-b,synth_cells,18469
+slice-b,timed_endpoints,20248
+slice-b,wire_length_um,257718
