@@ -174,9 +174,10 @@ pictures:
 
 # whole sign-off of both levels of both steppings from the RTL, then the
 # project's own checks on each; every part runs, and the target fails if any
-# of them failed. The two slices run side by side, then the tops one after
-# the other, each top beside the other stepping's own checks. Each run's
-# output goes to build/signoff/NAME.log and is printed when it ends.
+# of them failed. The two slices run side by side, then the two tops, whose
+# level check reads the slices' runs, then the own checks of both steppings,
+# whose flat timing reads the tops' parasitics. Each run's output goes to
+# build/signoff/NAME.log and is printed when its group ends.
 # SIGNOFF_FLAGS adds options to every run (--release, --record).
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = build/signoff
@@ -191,11 +192,11 @@ signoff: final-slice final-top final-top-b
 	wait $$a || status=1; wait $$b || status=1; \
 	cat $(SIGNOFF_LOGS)/slice-a.log $(SIGNOFF_LOGS)/slice-b.log; \
 	$(call signoff_job,top,,top-a) & a=$$!; \
+	$(call signoff_job,top,-D stepping=b,top-b) & b=$$!; \
+	wait $$a || status=1; wait $$b || status=1; \
+	cat $(SIGNOFF_LOGS)/top-a.log $(SIGNOFF_LOGS)/top-b.log; \
+	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks-a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1 & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
-	cat $(SIGNOFF_LOGS)/top-a.log; \
-	$(call signoff_job,top,-D stepping=b,top-b) & a=$$!; \
-	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks-a.log 2>&1 & b=$$!; \
-	wait $$a || status=1; wait $$b || status=1; \
-	cat $(SIGNOFF_LOGS)/top-b.log $(SIGNOFF_LOGS)/own-checks-a.log $(SIGNOFF_LOGS)/own-checks-b.log; \
+	cat $(SIGNOFF_LOGS)/own-checks-a.log $(SIGNOFF_LOGS)/own-checks-b.log; \
 	exit $$status
