@@ -96,5 +96,6 @@ handoff: final-slice abstract-slice final-top
 handoff-a:
 	$(MAKE) handoff STEPPING=a SLICE_BUILD=build/slice TOP_BUILD=build/top SLICE_ABSTRACT=build/slice/abstract
 
-handoff-b:
-	$(MAKE) handoff STEPPING=b SLICE_BUILD=build/b/slice TOP_BUILD=build/b/top SLICE_ABSTRACT=build/b/slice/abstract
+# B's sources and folders as flow/eco.mk sets them, so that B's builds stay B's
+handoff-b: sources-b
+	$(MAKE) handoff STEPPING=b $(B_FOLDERS)
