@@ -258,8 +258,10 @@ These come from the mutant and coverage checks of ``top-b`` and ``slice-b``
 in B's own logic (the lane's IN-list term and code compare, the sequencer's
 list select and one entry's IN-list bit), and all four are caught. The
 survivors are A's five, listed above. The one line left uncovered at the top
-is the default arm of the sort's state machine, as in A. Gate simulation of
-B has not been run, because B has no netlist yet.
+is the default arm of the sort's state machine, as in A. The gate
+simulation of B's slice passed in its whole sign-off run (slice-b, 24 of 24
+items, the bench on the synthesized and the final netlist); the top's is in
+top-b's whole run (``runs/table.rst``).
 
 Project checks
 --------------
@@ -310,12 +312,15 @@ The size check judges each stepping against its own figures:
      - 30,000
      - reported with the distance
 
-A run for B without B's top fails as unable to run. The check was run on the
-final databases of ``build/slice``, ``build/top`` and ``build/b/slice``. A
-passed, with 188,058 placed cells in the cluster (8 x 19,798 + 29,674). B's
-slice failed at 49.1% utilization with 23,205 cells, and B's run then stopped
-because B's top has not been built. The self-test shows the cluster item
-failing against a target of one cell.
+A run for B without B's top fails as unable to run. On the final databases
+of runs c5 and tH, A passed, with 185,998 placed cells in the cluster
+(8 x 19,798 + 27,614). On those of runs B-s1 and B-t1, B's cluster passed
+with 215,556 cells (8 x 22,880 + 32,516), and B's slice missed its
+utilization bound at 49.1%, which the pending list holds open
+(``own-size-b:slice_utilization``, see Project checks above), so the check
+ends ``OPEN``. The self-test shows the cluster item failing against a target
+of one cell, and a pending row failing when its item passes or names no
+item.
 
 Not covered
 -----------

@@ -205,3 +205,99 @@ did not produce the figure.
      - -
      - 9.2%
      - Top static drop
+   * - c5
+     - slice
+     - route (flow)
+     - +48.8
+     - 0
+     - +12.6
+     - 3
+     - 0
+     - 19,798
+     - 2,875.6
+     - 47.3%
+     - Hold at its cause
+   * - tD
+     - top
+     - drop breakdown (tB's layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 31,085
+     - -
+     - -
+     - Top grid from the drop's breakdown
+   * - tE
+     - top
+     - grid trials v1 to v5 (tB's layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 31,085
+     - -
+     - -
+     - Top grid from the drop's breakdown
+   * - tF
+     - top
+     - sign-off (whole, failed drc and clocks)
+     - +2.2 (flow)
+     - 0
+     - +5.2 (flow)
+     - -
+     - 0
+     - 29,547
+     - 4,518.7
+     - 8.8%
+     - Hold at its cause
+   * - tG
+     - top
+     - route (trial)
+     - +3.2
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 29,580
+     - 4,524.4
+     - 8.8%
+     - Hold at its cause
+   * - tH
+     - top
+     - route (flow)
+     - +37.6
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 27,614
+     - 4,446.2
+     - 8.7%
+     - Hold at its cause
+   * - B-s1
+     - slice, B
+     - sign-off (whole)
+     - +26.6
+     - 0
+     - +12.2
+     - 2
+     - 0
+     - 22,880
+     - 3,190.4
+     - 52.5%
+     - Stepping B
+   * - B-t1
+     - top, B
+     - route (flow)
+     - +2.4
+     - 0
+     - +4.1
+     - -
+     - 0
+     - 32,516
+     - 5,151.4
+     - 10.1%
+     - Stepping B
