@@ -319,8 +319,11 @@ with 215,556 cells (8 x 22,880 + 32,516), and B's slice missed its
 utilization bound at 49.1%, which the pending list holds open
 (``own-size-b:slice_utilization``, see Project checks above), so the check
 ends ``OPEN``. The self-test shows the cluster item failing against a target
-of one cell, and a pending row failing when its item passes or names no
-item.
+of one cell. Its two cases of pending rows, a row on the cluster item (which
+passes) and a row on no item, were run by hand with the same files on A's
+final databases, and the check failed on both as the cases expect; the whole
+self-test (``make own-checks-selftest``) has not been run since they were
+added.
 
 Not covered
 -----------
