@@ -10,10 +10,11 @@ M9 mesh of its own. Its ports and every rule that can be observed at them are
 in *Fluting-SVR interface*. Here we give what the chip has to provide around
 them and which views it receives.
 
-The slice is signed off (its whole sign-off run, slice-a, ends in SIGNOFF
-PASS). The top level is routed to GDS and passes every sign-off check but the
-static drop and the run record (run tB), so the cluster as a whole is not
-signed off.
+Stepping A is signed off at both levels (the whole sign-off runs slice-a and
+top-a end in SIGNOFF PASS), and the project's own checks of A pass. Of
+stepping B, the slice is signed off (slice-b) and the top is built (run B-t1)
+but not signed off, and B's flat timing misses hold at FF by 6.9 ps on one
+scan input. No release has been made (see the README's status).
 
 Placement and pins
 ------------------
@@ -33,18 +34,18 @@ Clocks
    * - clock
      - functional period
      - shift period
-     - insertion at SS (run tB)
-     - insertion at FF (run tB)
+     - insertion at SS, A (B)
+     - insertion at FF, A (B)
    * - ``clk``
      - 0.889 ns (1.125 GHz)
      - 10 ns
-     - 420.4 to 438.8 ps at 4,901 top flops
-     - 250.9 to 267.6 ps
+     - 431.7 to 480.9 ps at 4,901 top flops (456.8 to 502.0 ps at 5,174)
+     - 261.9 to 290.4 ps (295.2 to 332.1 ps)
    * - ``reg_clk``
      - 1.778 ns (562.5 MHz)
      - 10 ns
-     - 441.1 to 450.4 ps at 1,434 top flops
-     - 269.6 to 275.6 ps
+     - 455.4 to 470.6 ps at 1,434 top flops (500.2 to 514.9 ps at 1,978)
+     - 275.2 to 285.1 ps (301.5 to 315.9 ps)
 
 ``reg_clk`` is divided from ``clk`` by the chip's clock generator. Its rising
 edges fall on every second rising edge of ``clk``, and it is high for the
@@ -56,7 +57,9 @@ aligned at the pins.
 
 Both clocks carry 27 ps of setup and 8 ps of hold uncertainty, which is all
 the jitter and pin skew that the block was closed with. The insertion delays
-in the table are those of the project's own checks on run tB's databases.
+in the table are those of the project's size check (``make check-size``,
+``make check-size-b``) on the final databases of runs tH and B-t1, which the
+whole sign-off runs of both steppings judged.
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin, so the chip's registers on the other side of the ports
 must be clocked at that mean arrival.
@@ -134,8 +137,12 @@ own switching is not timed.
 
 Inside the block, the top level keeps 550 ps of each ``clk`` cycle as the
 slice's input and output delay and leaves the slice 312 ps after the 27 ps of
-uncertainty. In shift mode the slice's budget is 4 ns, as at the top. These
-budgets need nothing from the chip.
+uncertainty. In shift mode the slice's budget is 4 ns, as at the top. The
+slice also counts on a minimum input delay of 40 ps on its load, result-ready,
+table and reset inputs in both modes, and the top keeps it by clocking the
+registers that launch into the slices 20 ps after the slices' own registers
+at FF (*Fluting-SVR specification*, Port budgets of the slice). These budgets
+need nothing from the chip.
 
 Power
 -----
@@ -143,8 +150,12 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. The slices carry M1 and
 M2 rails and M5 and M6 straps, with their supply pins on M6 and nothing above.
 The top adds an M8 and M9 mesh over the whole die and joins it to the slices'
-M6 pins through M7 straps. In run tB the mesh has three 1.6 um M9 straps
-under each bump column, M8 straps every 12.5 um and M7 straps every 10.8 um.
+M6 pins through M7 straps. The mesh has three 1.6 um M9 straps under each
+bump column, 1.6 um M8 straps every 6.25 um, and M7 straps of 0.544 um in
+VDD and VSS pairs, one pair straddling the middle of each slice and nine more
+at the same pitch of 11.232 um, since the drop analysis draws a slice's
+current at the middle of each of its M6 supply pins (runs tD and tE). B has
+the same grid.
 
 The chip must feed the block at points on M9 under its bump array, with one
 bump column per net every 50 um and the ``VDD`` and ``VSS`` columns
@@ -161,33 +172,35 @@ feed points, and whatever the package and bumps lose comes on top of it.
 
    * - level
      - share of the drop
-     - result
-     - power
-   * - slice
+     - A
+     - B
+   * - slice, at its own power
      - 1%
-     - 0.427% on ``VDD`` (run c4), passed in slice-a
-     - 55.09 mW (slice-a)
-   * - top
+     - 0.30% on ``VDD``, 0.26% on ``VSS`` (slice-a, 55.86 mW)
+     - 0.29% on ``VDD``, 0.25% on ``VSS`` (slice-b, 55.98 mW)
+   * - top, with the eight slices
      - 2%
-     - 2.41% on ``VDD`` and 2.61% on ``VSS`` (run tB), open
-     - 463.07 mW with the eight slices (run tB)
-   * - cluster
+     - 1.55% on ``VDD``, 1.41% on ``VSS`` (top-a, 462.9 mW)
+     - not signed off (top-b, not signed off mW)
+   * - sum of the two, worst rail
      - 3%
-     - not met while the top is open
-     -
+     - 1.85% (``VDD``)
+     - not signed off
 
-The top's worst points lie inside the north slices, where their M6 supply
-pins are reached only from the M7 straps that cross them. Trial tC, with
-half the M7 pitch, reached 2.32% and 2.16%, still over the limit. The
-macros are budgeted at 1.5 mW for each ``fakeram_256x64`` and 2.5 mW for
-each ``fakeram7_64x256``.
+The two levels' drops add, since the slice's analysis feeds its own M6 pins
+as ideal supplies and the top's analysis draws each slice's current at the
+middle of those pins. The sums above take each level's worst rail; A's is
+within the 3% of the specification, and B's top has no signed-off drop. The macros are budgeted at 1.5 mW for
+each ``fakeram_256x64`` and 2.5 mW for each ``fakeram7_64x256``.
 
 Scan
 ----
 
 Every flop except those of the reset synchronizers is a mux-D scan flop
 ``SDFH``. Chains are stitched by location after the first global
-placement, and no chain mixes ``clk`` and ``reg_clk``.
+placement and stitched again by clock-tree leaf once the trees are built, so
+that few links join flops on different leaves. No chain mixes ``clk`` and
+``reg_clk``, and a chain's length and order of slices stay as below.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +209,7 @@ placement, and no chain mixes ``clk`` and ``reg_clk``.
      - chains
      - ports
      - clock
-     - scan flops (run tB)
+     - scan flops (A)
    * - slice
      - 8
      - ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -223,22 +236,24 @@ placement, and no chain mixes ``clk`` and ``reg_clk``.
      - ``reg_clk``
      - the top level's ``reg_clk`` flops
 
-The top level holds 6,331 scan flops of its own. ``SDFH`` has only a QN
+The top level holds 6,331 scan flops of its own in A and 7,148 in B, where
+each slice holds 4,356. ``SDFH`` has only a QN
 output, and each flop's QN drives the next flop's scan input, so every flop
 inverts. A chain therefore returns its input inverted once for each flop and
 once for each inverter in its links, and the test patterns must follow each
 chain's parity. ``make check-scan-slice`` and ``make check-scan-top`` shift a
 pattern through every chain of the final netlists and print each chain's
-length and polarity. On run tB's databases they passed on every chain of both
-levels.
+length and polarity. On the final databases of both steppings they passed on
+every chain of both levels (``make check-scan-slice-b`` and
+``make check-scan-top-b`` for B).
 
 In shift mode ``scan_en`` is 1 and both clocks run at their shift period in
 phase. The clock gates take ``scan_en`` as their test enable, so every gated
 register shifts. There is no capture-at-speed mode. In functional mode
 ``scan_en`` must be 0. The project's flat timing check of the whole cluster
-on run tB's databases gave +5,341.0 ps of setup slack at SS and +3.7 ps of
-hold slack at FF in shift mode, and +29.8 ps of setup at SS and +3.7 ps of
-hold at FF in functional mode.
+(eight slice netlists with their own parasitics under the top) gave, in A,
++5,282.2 ps of setup slack at SS and +4.6 ps of hold slack at FF in shift mode and +31.1 ps of setup at SS and +4.6 ps of hold at FF in functional mode, and in B
++5,297.4 ps and -6.9 ps and +10.2 ps and -6.9 ps (from ``scan_in[19]`` to the first flop of chain 19, not yet traced).
 
 Estimates
 ---------
@@ -251,11 +266,13 @@ involves their timing or power is therefore an estimate:
   instead of the 5% on other cells
 - every slack on a path into or out of a memory, including the memory paths
   in the slice's timing views of the hand-off
-- the memories' clock lead of 44.5 ps and the worst hold into them, +22.0 ps,
-  at FF (run c4)
-- the power of the slice (55.09 mW, slice-a) and of the cluster (463.07 mW,
-  run tB), which rests on the stated macro powers
-- every static drop above (runs c4, tB and tC), since it follows that power
+- the memories' clock lead over the mean register arrival and the worst hold
+  into them at FF: 40.9 ps and +23.5 ps in A's slice (run c5), 44.1 ps and
+  +24.3 ps in B's (run B-s1), from the flow's final report
+- the power of the slice (55.86 mW in slice-a, 55.98 mW in slice-b) and of
+  the cluster (462.9 mW in top-a, not signed off mW in top-b), which rests on the
+  stated macro powers
+- every static drop above, since it follows that power
 
 Hand-off views
 --------------
@@ -297,9 +314,9 @@ corners of a level share one extraction. The top's SPEF holds the top's nets
 only, so flat timing reads each slice's SPEF under its instance (``u_slice0``
 to ``u_slice7``), as the project's flat timing check does.
 
-The set of stepping A has been written from the layouts that slice-a and run
-tB judged, and its SPEF files equal the extraction of those two sign-off runs
-apart from the date line. Stepping B has not been built.
+Both sets were written from the final layouts of runs c5, tH, B-s1 and B-t1,
+the layouts that the whole sign-off runs slice-a, top-a and slice-b judged.
+The SPEF files were not compared with those runs' extraction this time.
 
 The SDC files are the committed constraints that sign-off reads. They source
 the sign-off command's SDC helper for ``at_mean_arrival``, and a timer needs
@@ -311,11 +328,83 @@ Stepping A and B
 
 Stepping B adds IN-list predicates. It keeps A's frozen outlines of both
 levels and every pin in its place, so the chip's floorplan, pins and bumps
-stay as they are, and B's hand-off holds the same files as A's. Stepping A
-reserves the register words that B uses (``CODE[i][j]`` at 0x200 to 0x21C,
-which read 0 and ignore writes on A), and ``ID`` reads ``SVRA``
-(0x53565241) on A. A program written for A gives the same result beats on B,
-and only ``ID``, ``CONFIG[15:12]`` and the length of a table copy differ. B
-is therefore chosen when programs need IN-list predicates, and its hand-off
-comes from ``make handoff-b``. What B changes and what it is expected to cost
-are in *Fluting-SVR specification*, Stepping B.
+stay as they are, and B's hand-off holds the same files as A's. B's layouts
+are built by A's scripts, unchanged, from B's sources, and sign-off's frozen
+check of each level compares B's outline, pins and pin order with A's final
+layout. Stepping A reserves the register words that B uses (``CODE[i][j]``
+at 0x200 to 0x21C, which read 0 and ignore writes on A), and ``ID`` reads
+``SVRA`` (0x53565241) on A and ``SVRB`` (0x53565242) on B.
+
+A program written for A gives the same result beats on B only if it writes
+every reserved bit as 0, as the register map of *Fluting-SVR interface*
+requires: on B, bits [5:4] of ``PRED_CTRL`` select an IN-list predicate and
+its list. With that, only ``ID``, ``CONFIG[15:12]`` and the length of a table
+copy (24 ``clk`` cycles on A, 32 on B, so a commit is taken within 32 cycles)
+differ. Software must read ``ID`` or ``CONFIG[15:12]`` before it enables an
+IN-list predicate, since A runs one as a range predicate. B is therefore
+chosen when programs need IN-list predicates, and its hand-off comes from
+``make handoff-b``. What B changes and what it costs are in
+*Fluting-SVR specification*, Stepping B.
+
+The two steppings side by side, each figure from the run named in its row
+(``runs/table.rst``). Timing is sign-off's at each level, with setup at SS
+and hold at FF, and the project's flat timing check for the cluster; cells
+are placed cells without taps, utilization is the specification's, at
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A
+     - B
+     - from
+   * - slice utilization at placement (target A 44%, B 48%)
+     - 44.6%
+     - 49.1%, over its target (pending)
+     - size check on runs c5 and B-s1
+   * - slice utilization, final
+     - 47.3%
+     - 52.5%
+     - flow's final report, c5 and B-s1
+   * - slice setup slack at SS / hold slack at FF
+     - +55.1 ps / +12.1 ps
+     - +26.6 ps / +12.2 ps
+     - slice-a, slice-b
+   * - top setup slack at SS / hold slack at FF
+     - +40.5 ps / +4.6 ps
+     - not signed off (flow +2.4 ps / +4.1 ps, run B-t1)
+     - top-a, top-b
+   * - flat, functional mode: setup at SS / hold at FF
+     - +31.1 ps / +4.6 ps
+     - +10.2 ps / -6.9 ps (open)
+     - flat timing check
+   * - flat, shift mode: setup at SS / hold at FF
+     - +5,282.2 ps / +4.6 ps
+     - +5,297.4 ps / -6.9 ps (open)
+     - flat timing check
+   * - SLVT share: slice / top / cluster
+     - 4.3% / 11.0% / 5.3%
+     - 6.7% / 10.3% / 7.3%
+     - size check
+   * - placed cells: slice / top / cluster
+     - 19,798 / 27,614 / 185,998
+     - 22,880 / 32,516 / 215,556
+     - size check (plan A 22,000 / 30,000 / 206,000, B 26,000 / 30,000 /
+       222,000)
+   * - hold cells: slice / top
+     - 525 / 2,186
+     - 868 / 4,261
+     - size check
+   * - power: slice / cluster (estimates)
+     - 55.86 mW / 462.9 mW
+     - 55.98 mW / not signed off mW
+     - slice-a, top-a, slice-b, top-b
+   * - static drop, worst rail: slice / top / sum
+     - 0.30% / 1.55% / 1.85% (``VDD``)
+     - 0.29% / not signed off / not signed off
+     - the same runs
+   * - outline, pins and pin order
+     - frozen at the RTL freeze
+     - equal to A's
+     - frozen check of slice-b and top-b

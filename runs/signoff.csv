@@ -32,3 +32,21 @@ slice-b,setup_slack_ns,0.026562
 slice-b,synth_cells,18469
 slice-b,timed_endpoints,20248
 slice-b,wire_length_um,257718
+top-a,bench_lanes,8
+top-a,bench_load_cycles,256
+top-a,bench_pass_cycles,128
+top-a,bench_turnaround_cycles,10
+top-a,cell_area_um2,4446.2
+top-a,core_area_um2,171755
+top-a,die_area_um2,172656
+top-a,excepted_endpoints,4
+top-a,exceptions,6
+top-a,hold_slack_ns,0.004565
+top-a,max_delays_ns,2.667
+top-a,pass_throughput,1024
+top-a,period_ns,0.889
+top-a,power_mw,462.891
+top-a,setup_slack_ns,0.04049
+top-a,synth_cells,17971
+top-a,timed_endpoints,35710
+top-a,wire_length_um,620390

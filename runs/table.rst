@@ -301,3 +301,39 @@ did not produce the figure.
      - 5,151.4
      - 10.1%
      - Stepping B
+   * - slice-a
+     - slice
+     - sign-off (whole, --record), layout of c5
+     - +55.1
+     - 0
+     - +12.1
+     - 3
+     - 0
+     - 19,798
+     - 2,875.6
+     - 47.3%
+     - Hold at its cause; signoff-slice-a.txt
+   * - top-a
+     - top
+     - sign-off (whole, --record), layout of tH
+     - +40.5
+     - 0
+     - +4.6
+     - -
+     - 0
+     - 27,614
+     - 4,446.2
+     - 8.7%
+     - Hold at its cause; signoff-top-a.txt
+   * - slice-b
+     - slice, B
+     - sign-off (whole, --record), layout of B-s1
+     - +26.6
+     - 0
+     - +12.2
+     - 2
+     - 0
+     - 22,880
+     - 3,190.4
+     - 52.5%
+     - Stepping B; signoff-slice-b.txt

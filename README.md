@@ -3,67 +3,123 @@
 Fluting-SVR is the late-filter selection-vector rebaser of a query
 accelerator: one filter cluster, built in ASAP7 for 1.125 GHz. Table batches
 of up to 1,024 rows arrive on a 512-bit load stream, eight identical slices
-run a program of up to eight range predicates over them, and the indices of
-the surviving rows leave on a 128-bit result stream. Each slice is a hardened
+run a program of up to eight predicates over them, and the indices of the
+surviving rows leave on a 128-bit result stream. Each slice is a hardened
 partition with eight 256x64 bank macros and two 64x256 vector macros. The
 program is written over AXI4-Lite, and a reorder unit re-sorts the predicates
 by cost over rejection rate every 16 batches.
 
-![placed slice](doc/images/slice.png)
+It comes in two steppings in the same outlines and pins. Stepping A runs
+range predicates. Stepping B adds IN-list predicates, each matching one
+column against four 32-bit dictionary codes, built as patches in `eco/` on a
+copy of A's sources.
 
-The placed slice (100.4 x 150.1 um): the eight banks in facing pairs at the
-top, the crossbar and lanes between the pairs, the two vector macros with the
-issue unit and compactor between them, and the port registers along the pin
-edge at the bottom.
+![top level](doc/images/top.png)
+
+The top level of stepping A (461.4 x 374.2 um): the eight slices in two rows
+of four, the spine between them with the load, result, register and program
+logic, and the M7 to M9 supply grid over the whole die.
+
+![slice](doc/images/slice.png)
+
+The slice of stepping A (100.4 x 150.1 um): the eight banks in facing pairs
+at the top, the crossbar and lanes between the pairs, the two vector macros
+with the issue unit and compactor between them, and the port registers along
+the pin edge at the bottom.
 
 ## Status
 
-Stepping A only; stepping B (IN-list predicates) is not started. The slice
-is signed off: its whole sign-off run gives SIGNOFF PASS. The top level is
-routed but not signed off, and the design as a whole is therefore not
-signed off. The open items are in `signoff/pending` with their figures.
+Stepping A is signed off at both levels: the whole sign-off runs slice-a and
+top-a end in SIGNOFF PASS, and the project's own checks of A pass. Stepping B
+is built at both levels in A's frozen outlines and pins, and slice-b ends in
+SIGNOFF PASS with its frozen check passing, but the top of B is not signed
+off. Release 1.0 is therefore not made: it needs every level of both
+steppings signed off and `signoff run --release` on each, and neither has
+been done for B's top.
 
-Figures come from the whole sign-off runs of the slice
-(`runs/signoff-slice-a.txt`) and of the top (run tB, `runs/signoff-top-a.txt`),
-from the project's own checks on the same databases (`runs/own-checks.txt`)
-and, for the bench, from the top's `workload` run. The layouts were built by
-the flow of commit 4683f48; later commits changed no stage's result (a rebuild
-gave the same DEF, netlist and views byte for byte).
+Closed: the RTL, bench and model of both steppings (B as the patches in
+`eco/`); both levels of A from RTL to GDS and their sign-off; the top's static
+drop (1.55% on VDD and 1.41% on VSS against 2%, 1.85% with the slice's own
+0.30%, after a grid redesign from the drop's breakdown, runs tD and tE); hold
+fixed at its causes (the cluster's hold cells 27,973 to 6,386, record
+c5-tF-tH); the cluster's size (185,998 placed cells against 206,000); B's
+slice sign-off and B's frozen outlines, pins and pin order (frozen check
+passes on slice-b, and on top-b in a run that was not finished); the
+hand-off views of both steppings (`make handoff-a`, `make handoff-b`); CI on
+a clean clone with an empty HOME (`ci: 16 passed, 0 failed`).
 
-| target (the specification's) | slice | top | cluster |
-|---|---|---|---|
-| clock 1.125 GHz (889 ps), setup at SS | +59.8 ps | +28.1 ps | flat: setup +29.8 ps (SS), hold +3.7 ps (FF) |
-| hold at SS and FF | +12.0 ps (FF) | +3.6 ps (FF) | |
-| cells: 24,000 / 14,000 / 206,000 as placed | 22,018 | 31,085 | 207,229 (+0.6%) |
-| starting utilization 44% (slice) | 44.6% at placement | | |
-| SLVT share at most 25% | 2.9% | 7.5% | 3.6% |
-| static IR drop: 1% slice, 2% top | 0.43% | 2.41% VDD, 2.61% VSS (open) | |
-| routing layers: M1 to M6, M1 to M7 | M2 to M6 | M2 to M7, supplies to M9 | |
-| macro area at least 8,730 um2 (slice) | 8,730.1 um2 | | |
-| lanes 6 to 8 | 8 | | |
-| pass_cycles x lanes at most 1,031 | | 128 x 8 = 1,024 | |
-| turnaround at most 12 cycles | | 10 | |
-| load of a 1,024-row batch at most 256 cycles | | 256 | |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, record (both pending) | not signed off |
+Open:
 
-Closed: the RTL of both levels (frozen, with the outlines in the
-specification's RTL freeze section), the bench and the model, the slice's
-layout and its sign-off, the top's layout to GDS with every sign-off check
-but two, and the project's own checks on both levels. Open: the top's static
-drop (2.41% and 2.61% against 2%, run tB; a denser M7 grid reached 2.32% and
-2.16% in trial tC), the top's first recorded run, which waits for the drop,
-and the top's cell count (31,085 placed against 14,000 planned, mostly repair
-and hold buffers on the spine). Four mutants survive the top's draw, two of
-them through weaknesses of the bench (`doc/verification.rst`). Stepping B has
-not been started.
+- top-b: its first whole sign-off run was stopped when the machine ran out
+  of memory with four runs side by side, and the second had not ended when
+  this was written. Its flow figures (run B-t1) are +2.4 ps of setup at SS
+  and +4.1 ps of hold at FF.
+- B's flat timing (`make check-flat-timing-b`) fails hold at FF by 6.9 ps
+  (TNS -10.8 ps) from `scan_in[19]` to the first flop of chain 19,
+  `u_program.copy_targets_q[7]`, in both modes; the top's own report of
+  B-t1 has +4.1 ps there. Not yet traced.
+- B's slice fills 49.1% of A's frozen core at placement against its 48%
+  target (`signoff/pending`, `own-size-b:slice_utilization`): B's compares
+  and code words take 275 um2 where the plan left 208 um2. The size check
+  prints it as open.
+- `signoff run --release` has been run on no level, and no single clean
+  `make signoff` has run to its end: a clean clone of commit aa2b934 built
+  every layout from an empty build folder (the same files byte for byte as
+  those signed off), but its sign-off runs stopped at once because
+  `--release` and `--record` cannot be given together. The record rows of
+  slice-a, top-a and slice-b now stand in `runs/signoff.csv`, so a release
+  run can compare with them.
+- Two mutants survive the top's draw and three the slice's
+  (`doc/verification.rst`). Four change no result for any input; one (the
+  slice's vector reader running a word less ahead) only slows passes with
+  bank conflicts, which the interface gives no time for, so the bench has no
+  bound to hold it to.
+- B's top carries 4,261 hold cells against A's 2,186, most of them on the
+  program's `reg_clk` to `clk` copy (record B-s1-B-t1).
 
+## Targets and results
+
+Figures come from the whole sign-off runs slice-a, top-a and slice-b
+(excerpts in `runs/signoff-*.txt`, rows in `runs/signoff.csv`), from the
+project's own checks on the same databases (`runs/own-checks-a.txt`,
+`runs/own-checks-b.txt`) and, for B's top, from the flow's report of run
+B-t1. The layouts were built by the flow of commit aa2b934; a clean clone of
+that commit, built into an empty build folder, gave the same netlists, DEF,
+GDS and slice views of both levels of both steppings byte for byte, and later
+commits change no stage's input. Utilization and cells are the size check's.
+Power and drops rest on the memories' typical-only views and stated powers,
+so they are estimates. Flat figures are the own flat timing check's.
+
+| target (the specification's) | slice A | top A | cluster A | slice B | top B | cluster B |
+|---|---|---|---|---|---|---|
+| clock 1.125 GHz (889 ps): setup slack at SS | +55.1 ps | +40.5 ps | flat +31.1 ps | +26.6 ps | +2.4 ps (flow, B-t1) | flat +10.2 ps |
+| hold slack at FF | +12.1 ps | +4.6 ps | flat +4.6 ps | +12.2 ps | +4.1 ps (flow, B-t1) | flat -6.9 ps (open) |
+| shift mode (10 ns), flat: setup at SS / hold at FF | | | +5,282.2 ps / +4.6 ps | | | +5,297.4 ps / -6.9 ps (open) |
+| placed cells (plan A 22,000 / 30,000 / 206,000; B 26,000 / 30,000 / 222,000) | 19,798 | 27,614 | 185,998 | 22,880 | 32,516 | 215,556 |
+| slice utilization at placement (A 44%, B at most 48%) | 44.6% | | | 49.1% (open) | | |
+| SLVT share at most 25% | 4.3% | 11.0% | 5.3% | 6.7% | 10.3% | 7.3% |
+| static drop: 1% slice, 2% top, 3% together (worst rail) | 0.30% | 1.55% | 1.85% | 0.29% | not signed off | |
+| power, estimate (typical memory views) | 55.9 mW | | 462.9 mW | 56.0 mW | | not signed off |
+| routing layers: M1 to M6 (slice), M1 to M7 (top) | M2 to M6 | M2 to M7, supplies to M9 | | M2 to M6 | M2 to M7, supplies to M9 | |
+| lanes 6 to 8 | 8 | | | 8 | | |
+| pass_cycles x lanes at most 1,031 | | 128 x 8 = 1,024 | | | 128 x 8 = 1,024 | |
+| IN-list pass_cycles x lanes at most 1,031 (B) | | | | | 128 x 8 = 1,024 | |
+| turnaround at most 12 cycles | | 10 | | | 10 | |
+| load of a 1,024-row batch at most 256 cycles | | 256 | | | 256 | |
+| outline, pins and pin order of B equal to A's | | | | frozen check PASS | frozen check PASS (unfinished run) | |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | | SIGNOFF PASS | not finished (open) | |
 
 ## Documents
 
-- `doc/specification.rst`: the design, its pipeline, clocks, resets, floorplan
-  and the derivation of the main sizes.
+- `doc/specification.rst`: the design, its pipeline, clocks, resets, floorplan,
+  the derivation of the main sizes and stepping B's plan.
 - `doc/interface.rst`: ports, register map, protocols and what happens where
-  requests meet.
+  requests meet, for both steppings.
+- `doc/integration.rst`: what chip integration needs: clocks, resets, port
+  budgets, power and drop, scan, estimates, hand-off views, and how to choose
+  A or B, with the two side by side.
+- `doc/verification.rst`: the bench, the model, mutants, coverage and the
+  project's own checks.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/table.rst`: every flow run that decided something, with its record.
 - `tools/README.rst`: the tools the flow runs on, their versions and which
@@ -72,24 +128,31 @@ not been started.
 ## Building and testing
 
 The project needs the ASAP7 kit and the flow scripts' platform (under
-`$FLOW_HOME`), OpenROAD, Verilator, KLayout's Python module, Python 3, the
-tools named in `tools/README.rst`, and the `signoff` command, which is the
-project's sign-off.
+`$FLOW_HOME`), OpenROAD, Verilator, KLayout's Python module, Python 3,
+`patch`, the tools named in `tools/README.rst`, and the `signoff` command,
+which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
 It runs the model's unit tests, regenerates the test cases and compares them,
-runs `signoff run --only lock,design,bench` on both levels and the mutant
-check on the top, takes the slice through global placement and scan
-stitching, proves that netlist equal to the RTL, runs `signoff run --early`
-on both levels, and checks the placed slice against its floorplan and scan
-targets, with that check's own self-test. The last line reads
-`ci: N passed, N failed`.
+runs `signoff run --only lock,design,bench` on both levels of both steppings,
+the coverage check on both levels and the mutant check on both levels of A,
+takes the slice through global placement and scan stitching, proves that
+netlist equal to the RTL, runs `signoff run --early` on both levels, and
+checks the placed slice against its floorplan and scan targets, with that
+check's own self-test. The last line reads `ci: N passed, N failed`.
 
-`make signoff` rebuilds both levels from the RTL to GDS and runs the sign-off
-command on each and the project's own checks (`make own-checks`: scan shift
-through every chain, unknown control outputs after reset, flat timing across
-the hierarchy, utilization, SLVT share, clock skew and cell counts). Each
-stage is redone only when the content of its inputs has changed.
+`make signoff` rebuilds both levels of both steppings from the RTL to GDS
+(A into `build/slice` and `build/top`, B into `build/b`), runs the sign-off
+command on all four (`SIGNOFF_FLAGS="--release --record"` for a release), and
+then the project's own checks of each stepping (`make own-checks`,
+`make own-checks-b`: scan shift through every chain, unknown control outputs
+after reset, flat timing across the hierarchy in both modes at SS and FF, and
+the size check: cells against the plan, utilization, SLVT share, clock
+delays and port-register skew). Each stage is redone only when the content
+of its inputs has changed. `make handoff-a` and `make handoff-b` write the
+hand-off views of each stepping into `build/handoff/a` and `build/handoff/b`
+(see `doc/integration.rst`, Hand-off views). `make pictures` draws the
+pictures above from the final layouts.
