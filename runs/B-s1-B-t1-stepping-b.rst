@@ -150,3 +150,25 @@ B's worst setup path at the top runs from ``u_regs.committed_control_q[6]``
 enabled predicates, which B's commit computes as A's does over a larger
 program. The sign-off figures of both levels are those of the whole runs of
 stepping B (``runs/table.rst``, rows slice-b and top-b).
+
+Flat timing of B
+----------------
+
+The project's flat timing check of B (``make check-flat-timing-b``, eight
+slice netlists with their parasitics under the top) misses hold at FF in
+both modes on three input ports::
+
+  FAIL  flat hold func FF: WNS -6.9 ps, TNS -10.8 ps, worst from scan_in[19] to u_program.copy_targets_q[7]$_DFFE_PP_
+
+The three ends are ``scan_in[19]`` to ``u_program.copy_targets_q[7]``
+(-6.9 ps), ``scan_in[18]`` to ``u_program.order_count_q[0]`` (-2.2 ps) and
+``res_ready`` to ``u_merge.first_last_q`` (-1.6 ps). The top's own final
+report of B-t1 gives the first +4.1 ps. Input delays count from the register
+nearest the mean clock arrival; flat timing takes that mean over the slices'
+registers too and finds it 4.2 ps earlier (280.7 ps against 284.9 ps at FF),
+and its capture clock at the chain's first flop, 336.2 ps, is at the late end
+of B's top (the size check puts B's top flops at 295.2 to 332.1 ps at FF). The flow mends hold with a margin of 5 ps, which these ends use up.
+A's flat timing passes (+4.6 ps). The cure would be a larger hold margin on
+the paths from input ports in the top's repair, which costs setup on
+``res_ready`` (B-t1's setup is +2.4 ps); it was not tried.
+

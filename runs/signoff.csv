@@ -50,3 +50,23 @@ top-a,setup_slack_ns,0.04049
 top-a,synth_cells,17971
 top-a,timed_endpoints,35710
 top-a,wire_length_um,620390
+top-b,bench_inlist_pass_cycles,128
+top-b,bench_lanes,8
+top-b,bench_load_cycles,256
+top-b,bench_pass_cycles,128
+top-b,bench_turnaround_cycles,10
+top-b,cell_area_um2,5151.36
+top-b,core_area_um2,171755
+top-b,die_area_um2,172656
+top-b,excepted_endpoints,4
+top-b,exceptions,6
+top-b,hold_slack_ns,0.005069
+top-b,inlist_pass_throughput,1024
+top-b,max_delays_ns,2.667
+top-b,pass_throughput,1024
+top-b,period_ns,0.889
+top-b,power_mw,464.927
+top-b,setup_slack_ns,0.010109
+top-b,synth_cells,20178
+top-b,timed_endpoints,39186
+top-b,wire_length_um,649296
