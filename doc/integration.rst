@@ -10,11 +10,11 @@ M9 mesh of its own. Its ports and every rule that can be observed at them are
 in *Fluting-SVR interface*. Here we give what the chip has to provide around
 them and which views it receives.
 
-Stepping A is signed off at both levels (the whole sign-off runs slice-a and
-top-a end in SIGNOFF PASS), and the project's own checks of A pass. Of
-stepping B, the slice is signed off (slice-b) and the top is built (run B-t1)
-but not signed off, and B's flat timing misses hold at FF by 6.9 ps on one
-scan input. No release has been made (see the README's status).
+Both steppings are signed off at both levels (the whole sign-off runs
+slice-a, top-a, slice-b and top-b end in SIGNOFF PASS), and B's outlines,
+pins and pin order equal A's. The project's own checks of A pass; B's flat
+timing misses hold at FF by 6.9 ps on one scan input, which the top's own
+sign-off passes (see Scan and the README's status).
 
 Placement and pins
 ------------------
@@ -181,16 +181,16 @@ feed points, and whatever the package and bumps lose comes on top of it.
    * - top, with the eight slices
      - 2%
      - 1.55% on ``VDD``, 1.41% on ``VSS`` (top-a, 462.9 mW)
-     - not signed off (top-b, not signed off mW)
+     - 1.55% on ``VDD``, 1.41% on ``VSS`` (top-b, 464.9 mW)
    * - sum of the two, worst rail
      - 3%
      - 1.85% (``VDD``)
-     - not signed off
+     - 1.84% (``VDD``)
 
 The two levels' drops add, since the slice's analysis feeds its own M6 pins
 as ideal supplies and the top's analysis draws each slice's current at the
-middle of those pins. The sums above take each level's worst rail; A's is
-within the 3% of the specification, and B's top has no signed-off drop. The macros are budgeted at 1.5 mW for
+middle of those pins. The sums above take each level's worst rail and are
+within the 3% of the specification. The macros are budgeted at 1.5 mW for
 each ``fakeram_256x64`` and 2.5 mW for each ``fakeram7_64x256``.
 
 Scan
@@ -252,8 +252,15 @@ phase. The clock gates take ``scan_en`` as their test enable, so every gated
 register shifts. There is no capture-at-speed mode. In functional mode
 ``scan_en`` must be 0. The project's flat timing check of the whole cluster
 (eight slice netlists with their own parasitics under the top) gave, in A,
-+5,282.2 ps of setup slack at SS and +4.6 ps of hold slack at FF in shift mode and +31.1 ps of setup at SS and +4.6 ps of hold at FF in functional mode, and in B
-+5,297.4 ps and -6.9 ps and +10.2 ps and -6.9 ps (from ``scan_in[19]`` to the first flop of chain 19, not yet traced).
++5,282.2 ps of setup slack at SS and +4.6 ps of hold slack at FF in shift mode
+and +31.1 ps of setup at SS and +4.6 ps of hold at FF in functional mode, and
+in B +5,297.4 ps and -6.9 ps, and +10.2 ps and -6.9 ps. B's hold miss lies on
+three input-port paths, worst from ``scan_in[19]`` to the first flop of chain
+19, which the top's own sign-off passes: flat timing takes the ports'
+reference register over the slices' registers too and finds it 4.2 ps earlier,
+and the top's repair margin of 5 ps does not cover that. The chip's scan and
+``res_ready`` drivers should therefore allow 7 ps more hold on B than the port
+budgets state, until this is mended.
 
 Estimates
 ---------
@@ -270,7 +277,7 @@ involves their timing or power is therefore an estimate:
   into them at FF: 40.9 ps and +23.5 ps in A's slice (run c5), 44.1 ps and
   +24.3 ps in B's (run B-s1), from the flow's final report
 - the power of the slice (55.86 mW in slice-a, 55.98 mW in slice-b) and of
-  the cluster (462.9 mW in top-a, not signed off mW in top-b), which rests on the
+  the cluster (462.9 mW in top-a, 464.9 mW in top-b), which rests on the
   stated macro powers
 - every static drop above, since it follows that power
 
@@ -315,7 +322,8 @@ only, so flat timing reads each slice's SPEF under its instance (``u_slice0``
 to ``u_slice7``), as the project's flat timing check does.
 
 Both sets were written from the final layouts of runs c5, tH, B-s1 and B-t1,
-the layouts that the whole sign-off runs slice-a, top-a and slice-b judged.
+the layouts that the whole sign-off runs slice-a, top-a, slice-b and top-b
+judged.
 The SPEF files were not compared with those runs' extraction this time.
 
 The SDC files are the committed constraints that sign-off reads. They source
@@ -373,7 +381,7 @@ placement.
      - slice-a, slice-b
    * - top setup slack at SS / hold slack at FF
      - +40.5 ps / +4.6 ps
-     - not signed off (flow +2.4 ps / +4.1 ps, run B-t1)
+     - +10.1 ps / +5.1 ps
      - top-a, top-b
    * - flat, functional mode: setup at SS / hold at FF
      - +31.1 ps / +4.6 ps
@@ -398,11 +406,11 @@ placement.
      - size check
    * - power: slice / cluster (estimates)
      - 55.86 mW / 462.9 mW
-     - 55.98 mW / not signed off mW
+     - 55.98 mW / 464.9 mW
      - slice-a, top-a, slice-b, top-b
    * - static drop, worst rail: slice / top / sum
      - 0.30% / 1.55% / 1.85% (``VDD``)
-     - 0.29% / not signed off / not signed off
+     - 0.29% / 1.55% / 1.84%
      - the same runs
    * - outline, pins and pin order
      - frozen at the RTL freeze

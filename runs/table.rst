@@ -337,3 +337,15 @@ did not produce the figure.
      - 3,190.4
      - 52.5%
      - Stepping B; signoff-slice-b.txt
+   * - top-b
+     - top, B
+     - sign-off (whole, --record), layout of B-t1
+     - +10.1
+     - 0
+     - +5.1
+     - -
+     - 0
+     - 32,516
+     - 5,151.4
+     - 10.1%
+     - Stepping B; signoff-top-b.txt

@@ -29,46 +29,36 @@ the pin edge at the bottom.
 
 ## Status
 
-Stepping A is signed off at both levels: the whole sign-off runs slice-a and
-top-a end in SIGNOFF PASS, and the project's own checks of A pass. Stepping B
-is built at both levels in A's frozen outlines and pins, and slice-b ends in
-SIGNOFF PASS with its frozen check passing, but the top of B is not signed
-off. Release 1.0 is therefore not made: it needs every level of both
-steppings signed off and `signoff run --release` on each, and neither has
-been done for B's top.
+Both steppings are signed off at both levels: the whole sign-off runs
+slice-a, top-a, slice-b and top-b end in SIGNOFF PASS, and B's frozen check
+passes at both levels against A's final layouts. The project's own checks of
+A pass; those of B pass but for flat timing, which misses hold at FF by
+6.9 ps on one scan input (open, below). Release 1.0 waits for
+`signoff run --release` on every level from one clean `make signoff`.
 
 Closed: the RTL, bench and model of both steppings (B as the patches in
-`eco/`); both levels of A from RTL to GDS and their sign-off; the top's static
-drop (1.55% on VDD and 1.41% on VSS against 2%, 1.85% with the slice's own
-0.30%, after a grid redesign from the drop's breakdown, runs tD and tE); hold
-fixed at its causes (the cluster's hold cells 27,973 to 6,386, record
-c5-tF-tH); the cluster's size (185,998 placed cells against 206,000); B's
-slice sign-off and B's frozen outlines, pins and pin order (frozen check
-passes on slice-b, and on top-b in a run that was not finished); the
-hand-off views of both steppings (`make handoff-a`, `make handoff-b`); CI on
-a clean clone with an empty HOME (`ci: 16 passed, 0 failed`).
+`eco/`); both levels of both steppings from RTL to GDS and their sign-off;
+the top's static drop (1.55% on VDD and 1.41% on VSS against 2%, 1.85% with
+the slice's own 0.30%, after a grid redesign from the drop's breakdown, runs
+tD and tE); hold fixed at its causes (the cluster's hold cells 27,973 to
+6,386, record c5-tF-tH); the clusters' sizes (185,998 placed cells against
+206,000 for A, 215,556 against 222,000 for B); B in A's frozen outlines, pins
+and pin order; the hand-off views of both steppings (`make handoff-a`,
+`make handoff-b`); CI on a clean clone with an empty HOME
+(`ci: 16 passed, 0 failed`).
 
 Open:
 
-- top-b: its first whole sign-off run was stopped when the machine ran out
-  of memory with four runs side by side, and the second had not ended when
-  this was written. Its flow figures (run B-t1) are +2.4 ps of setup at SS
-  and +4.1 ps of hold at FF.
-- B's flat timing (`make check-flat-timing-b`) fails hold at FF by 6.9 ps
-  (TNS -10.8 ps) from `scan_in[19]` to the first flop of chain 19,
-  `u_program.copy_targets_q[7]`, in both modes; the top's own report of
-  B-t1 has +4.1 ps there. Not yet traced.
+- B's flat timing (`make check-flat-timing-b`) misses hold at FF by 6.9 ps
+  (TNS -10.8 ps) on three input-port paths, worst from `scan_in[19]` to the
+  first flop of chain 19, in both modes; the top's own sign-off of B passes
+  them. Flat timing takes the ports' reference register over the slices too
+  and finds it 4.2 ps earlier, and the top's repair margin of 5 ps does not
+  cover that (record B-s1-B-t1). Not mended.
 - B's slice fills 49.1% of A's frozen core at placement against its 48%
   target (`signoff/pending`, `own-size-b:slice_utilization`): B's compares
   and code words take 275 um2 where the plan left 208 um2. The size check
   prints it as open.
-- `signoff run --release` has been run on no level, and no single clean
-  `make signoff` has run to its end: a clean clone of commit aa2b934 built
-  every layout from an empty build folder (the same files byte for byte as
-  those signed off), but its sign-off runs stopped at once because
-  `--release` and `--record` cannot be given together. The record rows of
-  slice-a, top-a and slice-b now stand in `runs/signoff.csv`, so a release
-  run can compare with them.
 - Two mutants survive the top's draw and three the slice's
   (`doc/verification.rst`). Four change no result for any input; one (the
   slice's vector reader running a word less ahead) only slows passes with
@@ -79,35 +69,35 @@ Open:
 
 ## Targets and results
 
-Figures come from the whole sign-off runs slice-a, top-a and slice-b
-(excerpts in `runs/signoff-*.txt`, rows in `runs/signoff.csv`), from the
-project's own checks on the same databases (`runs/own-checks-a.txt`,
-`runs/own-checks-b.txt`) and, for B's top, from the flow's report of run
-B-t1. The layouts were built by the flow of commit aa2b934; a clean clone of
-that commit, built into an empty build folder, gave the same netlists, DEF,
-GDS and slice views of both levels of both steppings byte for byte, and later
-commits change no stage's input. Utilization and cells are the size check's.
-Power and drops rest on the memories' typical-only views and stated powers,
-so they are estimates. Flat figures are the own flat timing check's.
+Figures come from the whole sign-off runs slice-a, top-a, slice-b and top-b
+with `--record` (excerpts in `runs/signoff-*.txt`, rows in
+`runs/signoff.csv`) and from the project's own checks on the same databases
+(`runs/own-checks-a.txt`, `runs/own-checks-b.txt`). The layouts were built by
+the flow of commit aa2b934; a clean clone of that commit, built into an empty
+build folder, gave the same netlists, DEF, GDS and slice views of both levels
+of both steppings byte for byte, and later commits change no stage's input.
+Utilization and cells are the size check's. Power and drops rest on the
+memories' typical-only views and stated powers, so they are estimates. Flat
+figures are the own flat timing check's.
 
 | target (the specification's) | slice A | top A | cluster A | slice B | top B | cluster B |
 |---|---|---|---|---|---|---|
-| clock 1.125 GHz (889 ps): setup slack at SS | +55.1 ps | +40.5 ps | flat +31.1 ps | +26.6 ps | +2.4 ps (flow, B-t1) | flat +10.2 ps |
-| hold slack at FF | +12.1 ps | +4.6 ps | flat +4.6 ps | +12.2 ps | +4.1 ps (flow, B-t1) | flat -6.9 ps (open) |
+| clock 1.125 GHz (889 ps): setup slack at SS | +55.1 ps | +40.5 ps | flat +31.1 ps | +26.6 ps | +10.1 ps | flat +10.2 ps |
+| hold slack at FF | +12.1 ps | +4.6 ps | flat +4.6 ps | +12.2 ps | +5.1 ps | flat -6.9 ps (open) |
 | shift mode (10 ns), flat: setup at SS / hold at FF | | | +5,282.2 ps / +4.6 ps | | | +5,297.4 ps / -6.9 ps (open) |
 | placed cells (plan A 22,000 / 30,000 / 206,000; B 26,000 / 30,000 / 222,000) | 19,798 | 27,614 | 185,998 | 22,880 | 32,516 | 215,556 |
 | slice utilization at placement (A 44%, B at most 48%) | 44.6% | | | 49.1% (open) | | |
 | SLVT share at most 25% | 4.3% | 11.0% | 5.3% | 6.7% | 10.3% | 7.3% |
-| static drop: 1% slice, 2% top, 3% together (worst rail) | 0.30% | 1.55% | 1.85% | 0.29% | not signed off | |
-| power, estimate (typical memory views) | 55.9 mW | | 462.9 mW | 56.0 mW | | not signed off |
+| static drop: 1% slice, 2% top, 3% together (worst rail) | 0.30% | 1.55% | 1.85% | 0.29% | 1.55% | 1.84% |
+| power, estimate (typical memory views) | 55.9 mW | | 462.9 mW | 56.0 mW | | 464.9 mW |
 | routing layers: M1 to M6 (slice), M1 to M7 (top) | M2 to M6 | M2 to M7, supplies to M9 | | M2 to M6 | M2 to M7, supplies to M9 | |
 | lanes 6 to 8 | 8 | | | 8 | | |
 | pass_cycles x lanes at most 1,031 | | 128 x 8 = 1,024 | | | 128 x 8 = 1,024 | |
 | IN-list pass_cycles x lanes at most 1,031 (B) | | | | | 128 x 8 = 1,024 | |
 | turnaround at most 12 cycles | | 10 | | | 10 | |
 | load of a 1,024-row batch at most 256 cycles | | 256 | | | 256 | |
-| outline, pins and pin order of B equal to A's | | | | frozen check PASS | frozen check PASS (unfinished run) | |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | | SIGNOFF PASS | not finished (open) | |
+| outline, pins and pin order of B equal to A's | | | | frozen check PASS | frozen check PASS | |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | | SIGNOFF PASS | SIGNOFF PASS | |
 
 ## Documents
 
