@@ -320,10 +320,11 @@ utilization bound at 49.1%, which the pending list holds open
 (``own-size-b:slice_utilization``, see Project checks above), so the check
 ends ``OPEN``. The self-test shows the cluster item failing against a target
 of one cell. Its two cases of pending rows, a row on the cluster item (which
-passes) and a row on no item, were run by hand with the same files on A's
-final databases, and the check failed on both as the cases expect; the whole
-self-test (``make own-checks-selftest``) has not been run since they were
-added.
+passes) and a row on no item, fail as they should. The whole self-test
+(``make own-checks-selftest``) passed 18 of 18 cases on A's databases of runs
+c5 and tH, after one fix: the scan check had stopped with a Python error on
+the truncated netlist instead of reporting that it could not run, and the
+netlist reader now turns an unreadable statement into a read error.
 
 Not covered
 -----------

@@ -81,11 +81,21 @@ def expression_bits(module, tokens):
 
 
 def read_verilog(path, skip=PHYSICAL):
-    """Returns {module name: Module} of a structural netlist."""
+    """Returns {module name: Module} of a structural netlist.
+
+    A statement that cannot be read, such as one cut off at the end of a
+    truncated file, is a ReadError."""
     try:
         text = open(path).read()
     except OSError as error:
         raise ReadError(f"cannot read {path}: {error}")
+    try:
+        return parse_verilog(path, text, skip)
+    except (IndexError, ValueError, KeyError) as error:
+        raise ReadError(f"{path}: a statement cannot be read ({type(error).__name__}: {error})")
+
+
+def parse_verilog(path, text, skip):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
     modules = {}
     module = None
