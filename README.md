@@ -32,8 +32,8 @@ the pin edge at the bottom.
 Both steppings are signed off at both levels: the whole sign-off runs
 slice-a, top-a, slice-b and top-b end in SIGNOFF PASS, and B's frozen check
 passes at both levels against A's final layouts. The project's own checks of
-A pass; those of B pass but for flat timing, which misses hold at FF by
-6.9 ps on one scan input (open, below). Release 1.0 waits for
+A pass; those of B pass but for flat timing, which misses hold at FF by up
+to 6.9 ps on three input ports (open, below). Release 1.0 waits for
 `signoff run --release` on every level from one clean `make signoff`.
 
 Closed: the RTL, bench and model of both steppings (B as the patches in
