@@ -115,3 +115,17 @@ pitch), M8 straps of 1.6 um every 6.25 um, and M9 as in tB, so the top's
 power settings stay valid. The trial figures are the project's own solve,
 not sign-off's; sign-off's figures for the built grid are in the top's whole
 run of stepping A (see ``runs/table.rst``).
+
+Result in sign-off
+------------------
+
+The whole run top-a (``runs/signoff-top-a.txt``), on run tH's layout with
+this grid and every slice drawing the 55.86 mW of slice-a, gave::
+
+  PASS  ir           2 of 2 items passed, 2889 s
+
+with 1.546% on VDD (10.8 mV at ``u_slice7``) and 1.408% on VSS (9.85 mV at
+``u_slice5``), against the trial's 1.52% and 1.39%. The slice's own drop at
+its own power is 0.303% on VDD and 0.262% on VSS (slice-a), so the two levels
+together give 1.85% on VDD and 1.67% on VSS, within the specification's 3%.
+B's top (top-b) gave 1.549% and 1.410%, and B's slice 0.285% and 0.251%.
