@@ -33,8 +33,13 @@ Both steppings are signed off at both levels: the whole sign-off runs
 slice-a, top-a, slice-b and top-b end in SIGNOFF PASS, and B's frozen check
 passes at both levels against A's final layouts. The project's own checks of
 A pass; those of B pass but for flat timing, which misses hold at FF by up
-to 6.9 ps on three input ports (open, below). Release 1.0 waits for
-`signoff run --release` on every level from one clean `make signoff`.
+to 6.9 ps on three input ports (open, below). This is release 1.0:
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 1b327ed
+with an empty build folder rebuilt both steppings (byte for byte the
+layouts below) and gave SIGNOFF PASS with `--release` on slice-a, top-a,
+slice-b and top-b (`runs/release-1.0.txt`). The target itself exits 1,
+because B's flat timing fails (-6.3 ps there, on the release run's
+parasitics).
 
 Closed: the RTL, bench and model of both steppings (B as the patches in
 `eco/`); both levels of both steppings from RTL to GDS and their sign-off;
