@@ -29,21 +29,32 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 
+# Minimum input delay
+# The budget is 0 ps. The layout flow sets input_hold_margin (ps) in its
+# repair stages, so that the paths from the inputs are repaired to that much
+# more than the rest: flat timing of the cluster counts the budgets from a
+# mean clock arrival taken over the slices' registers as well, which lies
+# about 4 ps earlier at FF, and the scan chains begin on registers whose
+# clock is delayed for the slice inputs. Sign-off and the project's checks
+# read this file without the variable.
+if {![info exists ::input_hold_margin]} { set ::input_hold_margin 0 }
+set input_min [expr {-$::input_hold_margin}]
+
 # load stream
 set_input_delay {*}$core_clock -max 400 [get_ports {ld_valid ld_data* ld_last ld_rows*}]
-set_input_delay {*}$core_clock -min 0 [get_ports {ld_valid ld_data* ld_last ld_rows*}]
+set_input_delay {*}$core_clock -min $input_min [get_ports {ld_valid ld_data* ld_last ld_rows*}]
 set_output_delay {*}$core_clock -max 400 [get_ports ld_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports ld_ready]
 
 # result stream
 set_input_delay {*}$core_clock -max 578 [get_ports res_ready]
-set_input_delay {*}$core_clock -min 0 [get_ports res_ready]
+set_input_delay {*}$core_clock -min $input_min [get_ports res_ready]
 set_output_delay {*}$core_clock -max 578 [get_ports {res_valid res_data* res_last}]
 set_output_delay {*}$core_clock -min 0 [get_ports {res_valid res_data* res_last}]
 
 # register port
 set_input_delay {*}$register_clock -max 890 [get_ports -filter "direction == input" s_axil_*]
-set_input_delay {*}$register_clock -min 0 [get_ports -filter "direction == input" s_axil_*]
+set_input_delay {*}$register_clock -min $input_min [get_ports -filter "direction == input" s_axil_*]
 set_output_delay {*}$register_clock -max 890 [get_ports -filter "direction == output" s_axil_*]
 set_output_delay {*}$register_clock -min 0 [get_ports -filter "direction == output" s_axil_*]
 
@@ -52,7 +63,7 @@ set_output_delay {*}$register_clock -min 0 [get_ports -filter "direction == outp
 # outside delay. The pins sit in the south centre channel up to 400 um from
 # the far slices, and a share like the load stream's does not fit.
 set_input_delay {*}$core_clock -max 100 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min $input_min [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 

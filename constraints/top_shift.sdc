@@ -27,16 +27,21 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
+
+# The layout flow's hold margin of the inputs, as in functional mode; 0 ps
+# without it.
+if {![info exists ::input_hold_margin]} { set ::input_hold_margin 0 }
+set input_min [expr {-$::input_hold_margin}]
 set core_inputs [get_ports {rst_n scan_in* ld_valid ld_data* ld_last ld_rows* res_ready}]
 set core_outputs [get_ports {scan_out* ld_ready res_valid res_data* res_last}]
 set register_inputs [get_ports {reg_rst_n s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set register_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
 
 set_input_delay {*}$core_clock -max 4000 $core_inputs
-set_input_delay {*}$core_clock -min 0 $core_inputs
+set_input_delay {*}$core_clock -min $input_min $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 set_input_delay {*}$register_clock -max 4000 $register_inputs
-set_input_delay {*}$register_clock -min 0 $register_inputs
+set_input_delay {*}$register_clock -min $input_min $register_inputs
 set_output_delay {*}$register_clock -max 4000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs

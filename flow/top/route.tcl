@@ -1,6 +1,11 @@
 # Global route, repair on its wires, antennas and detailed route
 source flow/top/setup.tcl
 
+# Paths from the inputs are repaired to 10 ps more hold slack than the rest
+# (constraints/top_func.sdc, "Minimum input delay"). Flat timing of B missed
+# hold by 6.9 ps on such paths where the top's own report gave +4.1 ps.
+set ::input_hold_margin 10
+
 # slow and fast corners, both modes
 add_fast_corner
 
