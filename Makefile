@@ -38,7 +38,7 @@ define run_stage
 	fi
 endef
 
-LAYOUT_INPUTS = tools/tools.mk tools/layout_hooks.tcl flow/slice/setup.tcl constraints/slice_func.sdc
+LAYOUT_INPUTS = tools/tools.mk tools/layout_hooks.tcl flow/slice/setup.tcl constraints/slice_func.sdc constraints/slice_shift.sdc
 
 # synthesis
 synth-slice:

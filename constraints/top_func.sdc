@@ -48,7 +48,10 @@ set_output_delay {*}$core_clock -min 0 [get_ports ld_ready]
 
 # result stream
 set_input_delay {*}$core_clock -max 578 [get_ports res_ready]
-set_input_delay {*}$core_clock -min $input_min [get_ports res_ready]
+# res_ready reaches its flops through the same gates for setup and hold, so
+# each picosecond of hold margin there costs about two of setup at SS; it
+# takes half the margin. Flat timing missed it by 1.6 ps without any.
+set_input_delay {*}$core_clock -min [expr {$input_min / 2.0}] [get_ports res_ready]
 set_output_delay {*}$core_clock -max 578 [get_ports {res_valid res_data* res_last}]
 set_output_delay {*}$core_clock -min 0 [get_ports {res_valid res_data* res_last}]
 

@@ -38,7 +38,10 @@ set register_inputs [get_ports {reg_rst_n s_axil_awaddr* s_axil_awvalid s_axil_w
 set register_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
 
 set_input_delay {*}$core_clock -max 4000 $core_inputs
-set_input_delay {*}$core_clock -min $input_min $core_inputs
+set_input_delay {*}$core_clock -min $input_min [get_ports {rst_n scan_in* ld_valid ld_data* ld_last ld_rows*}]
+# res_ready takes half the margin, as in functional mode, since its hold
+# cells also delay its functional setup paths.
+set_input_delay {*}$core_clock -min [expr {$input_min / 2.0}] [get_ports res_ready]
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 set_input_delay {*}$register_clock -max 4000 $register_inputs

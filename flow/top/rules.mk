@@ -58,7 +58,7 @@ synth-top: abstract-slice
 	  $(SYNTHESIZE) top $(TOP_BUILD)/synth $(TOP_RTL))
 
 # layout stages, each on the one before
-TOP_LAYOUT_INPUTS = tools/tools.mk tools/layout_hooks.tcl flow/top/setup.tcl constraints/top_func.sdc
+TOP_LAYOUT_INPUTS = tools/tools.mk tools/layout_hooks.tcl flow/top/setup.tcl constraints/top_func.sdc constraints/top_shift.sdc
 
 floorplan-top: synth-top
 	$(call keyed_stage,$(TOP_BUILD),floorplan,$(TOP_LAYOUT_INPUTS) flow/top/floorplan.tcl,$(TOP_BUILD)/synth.key,$(TOP_BUILD)/floorplan.odb,\
