@@ -36,37 +36,37 @@ top-a,bench_lanes,8
 top-a,bench_load_cycles,256
 top-a,bench_pass_cycles,128
 top-a,bench_turnaround_cycles,10
-top-a,cell_area_um2,4383.14
+top-a,cell_area_um2,4415.67
 top-a,core_area_um2,171755
 top-a,die_area_um2,172656
 top-a,excepted_endpoints,4
 top-a,exceptions,6
-top-a,hold_slack_ns,0.004707
+top-a,hold_slack_ns,0.005093
 top-a,max_delays_ns,2.667
 top-a,pass_throughput,1024
 top-a,period_ns,0.889
-top-a,power_mw,462.658
-top-a,setup_slack_ns,0.018398
+top-a,power_mw,462.671
+top-a,setup_slack_ns,0.018435
 top-a,synth_cells,17971
 top-a,timed_endpoints,35710
-top-a,wire_length_um,619698
+top-a,wire_length_um,620056
 top-b,bench_inlist_pass_cycles,128
 top-b,bench_lanes,8
 top-b,bench_load_cycles,256
 top-b,bench_pass_cycles,128
 top-b,bench_turnaround_cycles,10
-top-b,cell_area_um2,5094.98
+top-b,cell_area_um2,5046.63
 top-b,core_area_um2,171755
 top-b,die_area_um2,172656
 top-b,excepted_endpoints,4
 top-b,exceptions,6
-top-b,hold_slack_ns,0.004964
+top-b,hold_slack_ns,0.004949
 top-b,inlist_pass_throughput,1024
 top-b,max_delays_ns,2.667
 top-b,pass_throughput,1024
 top-b,period_ns,0.889
-top-b,power_mw,464.731
-top-b,setup_slack_ns,-0.001691
+top-b,power_mw,464.706
+top-b,setup_slack_ns,0.016733
 top-b,synth_cells,20178
 top-b,timed_endpoints,39186
-top-b,wire_length_um,647876
+top-b,wire_length_um,645780
