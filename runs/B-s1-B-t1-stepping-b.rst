@@ -170,5 +170,7 @@ and its capture clock at the chain's first flop, 336.2 ps, is at the late end
 of B's top (the size check puts B's top flops at 295.2 to 332.1 ps at FF). The flow mends hold with a margin of 5 ps, which these ends use up.
 A's flat timing passes (+4.6 ps). The cure would be a larger hold margin on
 the paths from input ports in the top's repair, which costs setup on
-``res_ready`` (B-t1's setup is +2.4 ps); it was not tried.
+``res_ready`` (B-t1's setup is +2.4 ps); it was not tried here. Runs tI,
+tJ, B-t2 and B-t3 later did so (record "Input hold margin and B's area
+trials"), and B's flat timing passes since B-t3.
 

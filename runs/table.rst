@@ -301,6 +301,126 @@ did not produce the figure.
      - 5,151.4
      - 10.1%
      - Stepping B
+   * - tI
+     - top
+     - route (flow)
+     - +16.2
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 27,678
+     - 4,383.1
+     - 8.6%
+     - Input hold margin and B's area trials
+   * - B-t2
+     - top, B
+     - route (flow)
+     - +1.5
+     - 0
+     - +5.2
+     - -
+     - 0
+     - 32,211
+     - 5,095.0
+     - 10.0%
+     - Input hold margin and B's area trials
+   * - top-a (tI)
+     - top
+     - sign-off (whole, --record), layout of tI
+     - +18.4
+     - 0
+     - +4.7
+     - -
+     - 0
+     - 27,678
+     - 4,383.1
+     - 8.6%
+     - Input hold margin and B's area trials; SIGNOFF PASS
+   * - top-b (B-t2)
+     - top, B
+     - sign-off (whole, --record), layout of B-t2
+     - -1.7
+     - -1.7
+     - +5.0
+     - -
+     - 0
+     - 32,211
+     - 5,095.0
+     - 10.0%
+     - Input hold margin and B's area trials; SIGNOFF FAIL (slack)
+   * - tJ
+     - top
+     - route (flow)
+     - +17.2
+     - 0
+     - +5.3
+     - -
+     - 0
+     - 27,761
+     - 4,415.7
+     - 8.6%
+     - Input hold margin and B's area trials
+   * - B-t3
+     - top, B
+     - route (flow)
+     - +5.5
+     - 0
+     - +5.2
+     - -
+     - 0
+     - 32,091
+     - 5,046.6
+     - 9.9%
+     - Input hold margin and B's area trials
+   * - B-u1
+     - slice, B
+     - detailed placement (trial: synthesis effort)
+     - -18.4
+     - -31.3
+     - -2.3
+     - -
+     - -
+     - 20,166
+     - 2,970.1
+     - 48.86%
+     - Input hold margin and B's area trials
+   * - B-u2
+     - slice, B
+     - detailed placement (trial: code words not scanned)
+     - -21.0
+     - -21.0
+     - -3.3
+     - -
+     - -
+     - 20,626
+     - 2,968.0
+     - 48.83%
+     - Input hold margin and B's area trials
+   * - B-u3
+     - slice, B
+     - detailed placement (trial: registers merged)
+     - +27.1
+     - 0
+     - -2.0
+     - -
+     - -
+     - 20,559
+     - 2,972.2
+     - 48.90%
+     - Input hold margin and B's area trials
+   * - B-u2+u3
+     - slice, B
+     - detailed placement (trial: both)
+     - +9.2
+     - 0
+     - -3.4
+     - -
+     - -
+     - 20,765
+     - 2,960.9
+     - 48.71%
+     - Input hold margin and B's area trials
    * - slice-a
      - slice
      - sign-off (whole, --record), layout of c5
@@ -315,16 +435,16 @@ did not produce the figure.
      - Hold at its cause; signoff-slice-a.txt
    * - top-a
      - top
-     - sign-off (whole, --record), layout of tH
-     - +40.5
+     - sign-off (whole, --record), layout of tJ
+     - +18.4
      - 0
-     - +4.6
+     - +5.1
      - -
      - 0
-     - 27,614
-     - 4,446.2
-     - 8.7%
-     - Hold at its cause; signoff-top-a.txt
+     - 27,761
+     - 4,415.7
+     - 8.6%
+     - Input hold margin and B's area trials; signoff-top-a.txt
    * - slice-b
      - slice, B
      - sign-off (whole, --record), layout of B-s1
@@ -339,13 +459,13 @@ did not produce the figure.
      - Stepping B; signoff-slice-b.txt
    * - top-b
      - top, B
-     - sign-off (whole, --record), layout of B-t1
-     - +10.1
+     - sign-off (whole, --record), layout of B-t3
+     - +16.7
      - 0
-     - +5.1
+     - +4.9
      - -
      - 0
-     - 32,516
-     - 5,151.4
-     - 10.1%
-     - Stepping B; signoff-top-b.txt
+     - 32,091
+     - 5,046.6
+     - 9.9%
+     - Input hold margin and B's area trials; signoff-top-b.txt
