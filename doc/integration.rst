@@ -11,10 +11,9 @@ in *Fluting-SVR interface*. Here we give what the chip has to provide around
 them and which views it receives.
 
 Both steppings are signed off at both levels (the whole sign-off runs
-slice-a, top-a, slice-b and top-b end in SIGNOFF PASS), and B's outlines,
-pins and pin order equal A's. The project's own checks of A pass; B's flat
-timing misses hold at FF by 6.9 ps on one scan input, which the top's own
-sign-off passes (see Scan and the README's status).
+slice-a, top-a, slice-b and top-b end in SIGNOFF PASS), B's outlines, pins
+and pin order equal A's, and the project's own checks of both steppings pass,
+flat timing across the hierarchy included (see the README's status).
 
 Placement and pins
 ------------------
@@ -39,13 +38,13 @@ Clocks
    * - ``clk``
      - 0.889 ns (1.125 GHz)
      - 10 ns
-     - 431.7 to 480.9 ps at 4,901 top flops (456.8 to 502.0 ps at 5,174)
-     - 261.9 to 290.4 ps (295.2 to 332.1 ps)
+     - 431.9 to 480.9 ps at 4,901 top flops (457.6 to 499.8 ps at 5,174)
+     - 261.6 to 290.4 ps (296.4 to 331.8 ps)
    * - ``reg_clk``
      - 1.778 ns (562.5 MHz)
      - 10 ns
-     - 455.4 to 470.6 ps at 1,434 top flops (500.2 to 514.9 ps at 1,978)
-     - 275.2 to 285.1 ps (301.5 to 315.9 ps)
+     - 453.4 to 469.4 ps at 1,434 top flops (498.7 to 513.8 ps at 1,978)
+     - 274.2 to 284.1 ps (300.5 to 314.8 ps)
 
 ``reg_clk`` is divided from ``clk`` by the chip's clock generator. Its rising
 edges fall on every second rising edge of ``clk``, and it is high for the
@@ -58,7 +57,7 @@ aligned at the pins.
 Both clocks carry 27 ps of setup and 8 ps of hold uncertainty, which is all
 the jitter and pin skew that the block was closed with. The insertion delays
 in the table are those of the project's size check (``make check-size``,
-``make check-size-b``) on the final databases of runs tH and B-t1, which the
+``make check-size-b``) on the final databases of runs tJ and B-t3, which the
 whole sign-off runs of both steppings judged.
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin, so the chip's registers on the other side of the ports
@@ -134,6 +133,15 @@ The constraints refer each delay to the register clock pin nearest the mean
 arrival at every corner (``at_mean_arrival``, from the sign-off command's SDC
 helper). ``scan_en`` is held constant by case analysis in both modes, so its
 own switching is not timed.
+
+The minimum delays that the chip must keep are 0 ps. The layout flow repairs
+the paths from the inputs to 10 ps more hold slack than the rest (5 ps for
+``res_ready``, whose hold cells sit on its setup path), through a variable
+that only its repair stages set (``input_hold_margin`` in the top's SDC).
+Timed with the slices' views, the top takes the mean clock arrival over its
+own registers; timed flat, the mean includes the slices' registers and lies
+about 4 ps earlier at FF. The extra margin covers that, so the inputs meet
+their budget in both views.
 
 Inside the block, the top level keeps 550 ps of each ``clk`` cycle as the
 slice's input and output delay and leaves the slice 312 ps after the 27 ps of
@@ -252,15 +260,11 @@ phase. The clock gates take ``scan_en`` as their test enable, so every gated
 register shifts. There is no capture-at-speed mode. In functional mode
 ``scan_en`` must be 0. The project's flat timing check of the whole cluster
 (eight slice netlists with their own parasitics under the top) gave, in A,
-+5,282.2 ps of setup slack at SS and +4.6 ps of hold slack at FF in shift mode
-and +31.1 ps of setup at SS and +4.6 ps of hold at FF in functional mode, and
-in B +5,297.4 ps and -6.9 ps, and +10.2 ps and -6.9 ps. B's hold miss lies on
-three input-port paths, worst from ``scan_in[19]`` to the first flop of chain
-19, which the top's own sign-off passes: flat timing takes the ports'
-reference register over the slices' registers too and finds it 4.2 ps earlier,
-and the top's repair margin of 5 ps does not cover that. The chip's scan and
-``res_ready`` drivers should therefore allow 7 ps more hold on B than the port
-budgets state, until this is mended.
++9.7 ps of setup slack at SS and +5.1 ps of hold slack at FF in functional
+mode and +5,311.4 ps and +5.1 ps in shift mode, and in B +16.8 ps and
++5.0 ps, and +5,340.7 ps and +5.0 ps. B's earlier layout B-t1 had missed flat hold by 6.9 ps
+on three input ports, which the top's own sign-off passed; the top's repair
+now gives the paths from the inputs more hold margin (Port budgets).
 
 Estimates
 ---------
@@ -321,7 +325,7 @@ corners of a level share one extraction. The top's SPEF holds the top's nets
 only, so flat timing reads each slice's SPEF under its instance (``u_slice0``
 to ``u_slice7``), as the project's flat timing check does.
 
-Both sets were written from the final layouts of runs c5, tH, B-s1 and B-t1,
+Both sets were written from the final layouts of runs c5, tJ, B-s1 and B-t3,
 the layouts that the whole sign-off runs slice-a, top-a, slice-b and top-b
 judged.
 The SPEF files were not compared with those runs' extraction this time.
@@ -380,33 +384,33 @@ placement.
      - +26.6 ps / +12.2 ps
      - slice-a, slice-b
    * - top setup slack at SS / hold slack at FF
-     - +40.5 ps / +4.6 ps
-     - +10.1 ps / +5.1 ps
+     - +18.4 ps / +5.1 ps
+     - +16.7 ps / +4.9 ps
      - top-a, top-b
    * - flat, functional mode: setup at SS / hold at FF
-     - +31.1 ps / +4.6 ps
-     - +10.2 ps / -6.9 ps (open)
+     - +9.7 ps / +5.1 ps
+     - +16.8 ps / +5.0 ps
      - flat timing check
    * - flat, shift mode: setup at SS / hold at FF
-     - +5,282.2 ps / +4.6 ps
-     - +5,297.4 ps / -6.9 ps (open)
+     - +5,311.4 ps / +5.1 ps
+     - +5,340.7 ps / +5.0 ps
      - flat timing check
    * - SLVT share: slice / top / cluster
-     - 4.3% / 11.0% / 5.3%
-     - 6.7% / 10.3% / 7.3%
+     - 4.3% / 10.8% / 5.3%
+     - 6.7% / 8.3% / 7.0%
      - size check
    * - placed cells: slice / top / cluster
-     - 19,798 / 27,614 / 185,998
-     - 22,880 / 32,516 / 215,556
+     - 19,798 / 27,761 / 186,145
+     - 22,880 / 32,091 / 215,131
      - size check (plan A 22,000 / 30,000 / 206,000, B 26,000 / 30,000 /
        222,000)
    * - hold cells: slice / top
-     - 525 / 2,186
-     - 868 / 4,261
+     - 525 / 2,287
+     - 868 / 4,031
      - size check
    * - power: slice / cluster (estimates)
-     - 55.86 mW / 462.9 mW
-     - 55.98 mW / 464.9 mW
+     - 55.86 mW / 462.7 mW
+     - 55.98 mW / 464.7 mW
      - slice-a, top-a, slice-b, top-b
    * - static drop, worst rail: slice / top / sum
      - 0.30% / 1.55% / 1.85% (``VDD``)
