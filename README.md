@@ -30,71 +30,77 @@ the pin edge at the bottom.
 ## Status
 
 Both steppings are signed off at both levels: the whole sign-off runs
-slice-a, top-a, slice-b and top-b end in SIGNOFF PASS, and B's frozen check
-passes at both levels against A's final layouts. The project's own checks of
-A pass; those of B pass but for flat timing, which misses hold at FF by up
-to 6.9 ps on three input ports (open, below). This is release 1.0:
-`make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 1b327ed
-with an empty build folder rebuilt both steppings (byte for byte the
-layouts below) and gave SIGNOFF PASS with `--release` on slice-a, top-a,
-slice-b and top-b (`runs/release-1.0.txt`). The target itself exits 1,
-because B's flat timing fails (-6.3 ps there, on the release run's
-parasitics).
+slice-a, top-a, slice-b and top-b with `--record` end in SIGNOFF PASS, B's
+frozen check passes at both levels against A's final layouts, and the
+project's own checks of both steppings pass, flat timing included.
+
+Release 1.0 is not complete. `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of commit e1ca9c5 with an empty build folder rebuilt both
+steppings (byte for byte the layouts below), gave SIGNOFF PASS with
+`--release` on slice-a, top-a and slice-b, and passed the own checks of both
+steppings; top-b passed every check but the record check
+(`runs/release-1.0.txt`). The clone's `runs/signoff.csv` still held the row
+of run B-t2 (setup -1.7 ps), and B-t3's +16.7 ps lies 18.4 ps from it against
+a tolerance of 17.8 ps; B-t3's own row was recorded after the clone (commit
+c30bf6a). What remains is `signoff run signoff/top.toml -D stepping=b
+--release` on the current commit, whose layouts are the same. An earlier
+release run, of commit 1b327ed, passed sign-off but not B's flat timing.
 
 Closed: the RTL, bench and model of both steppings (B as the patches in
 `eco/`); both levels of both steppings from RTL to GDS and their sign-off;
 the top's static drop (1.55% on VDD and 1.41% on VSS against 2%, 1.85% with
 the slice's own 0.30%, after a grid redesign from the drop's breakdown, runs
-tD and tE); hold fixed at its causes (the cluster's hold cells 27,973 to
-6,386, record c5-tF-tH); the clusters' sizes (185,998 placed cells against
-206,000 for A, 215,556 against 222,000 for B); B in A's frozen outlines, pins
-and pin order; the hand-off views of both steppings (`make handoff-a`,
-`make handoff-b`); CI on a clean clone with an empty HOME
-(`ci: 16 passed, 0 failed`).
+tD and tE); hold fixed at its causes (record c5-tF-tH); B's flat hold miss
+(-6.9 ps on input ports in B-t1), mended by a larger hold margin on the paths
+from the inputs in the top's repair (runs tI, tJ, B-t2, B-t3); the clusters'
+sizes against the plan; B in A's frozen outlines, pins and pin order; the
+hand-off views of both steppings (`make handoff-a`, `make handoff-b`); CI on
+a clean clone with an empty HOME (`ci: 16 passed, 0 failed` on commit e1ca9c5).
 
 Open:
 
-- B's flat timing (`make check-flat-timing-b`) misses hold at FF by 6.9 ps
-  (TNS -10.8 ps) on three input-port paths, worst from `scan_in[19]` to the
-  first flop of chain 19, in both modes; the top's own sign-off of B passes
-  them. Flat timing takes the ports' reference register over the slices too
-  and finds it 4.2 ps earlier, and the top's repair margin of 5 ps does not
-  cover that (record B-s1-B-t1). Not mended.
+- Release 1.0: top-b's `--release` run at the current commit (see above).
 - B's slice fills 49.1% of A's frozen core at placement against its 48%
-  target (`signoff/pending`, `own-size-b:slice_utilization`): B's compares
-  and code words take 275 um2 where the plan left 208 um2. The size check
-  prints it as open.
+  bound (`signoff/pending`, `own-size-b:slice_utilization`): B's compares
+  and code words take 275 um2 where the frozen outline leaves 207.7 um2.
+  Three trials at placement (higher synthesis effort, the code words outside
+  the scan chains, registers free to merge; `tools/b_area_trials.sh`) reached
+  48.71% at best, each at a cost, and none was taken; closing it needs a
+  smaller storage for the code words, a design change that was not made. The
+  size check prints it as open.
 - Two mutants survive the top's draw and three the slice's
   (`doc/verification.rst`). Four change no result for any input; one (the
   slice's vector reader running a word less ahead) only slows passes with
   bank conflicts, which the interface gives no time for, so the bench has no
   bound to hold it to.
-- B's top carries 4,261 hold cells against A's 2,186, most of them on the
-  program's `reg_clk` to `clk` copy (record B-s1-B-t1).
+- B's top carries 4,031 hold cells against A's 2,287, most of them on the
+  program's `reg_clk` to `clk` copy (record B-s1-B-t1): the two trees'
+  balance leaves `reg_clk` early at FF in B, and moving it later costs B's
+  worst setup path, which runs from `reg_clk` to `clk`. Not tried.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs slice-a, top-a, slice-b and top-b
 with `--record` (excerpts in `runs/signoff-*.txt`, rows in
 `runs/signoff.csv`) and from the project's own checks on the same databases
-(`runs/own-checks-a.txt`, `runs/own-checks-b.txt`). The layouts were built by
-the flow of commit aa2b934; a clean clone of that commit, built into an empty
-build folder, gave the same netlists, DEF, GDS and slice views of both levels
-of both steppings byte for byte, and later commits change no stage's input.
-Utilization and cells are the size check's. Power and drops rest on the
-memories' typical-only views and stated powers, so they are estimates. Flat
-figures are the own flat timing check's.
+and parasitics (`runs/own-checks-a.txt`, `runs/own-checks-b.txt`). The tops
+are those of runs tJ and B-t3, built by the flow of commit 12af604; the
+slices, of runs c5 and B-s1, are unchanged by it. The release run of
+commit e1ca9c5 rebuilt the same files byte for byte (Status). Utilization and
+cells are the size check's. Power and drops rest on the memories'
+typical-only views and stated powers, so they are estimates. Flat figures are
+the own flat timing check's.
 
 | target (the specification's) | slice A | top A | cluster A | slice B | top B | cluster B |
 |---|---|---|---|---|---|---|
-| clock 1.125 GHz (889 ps): setup slack at SS | +55.1 ps | +40.5 ps | flat +31.1 ps | +26.6 ps | +10.1 ps | flat +10.2 ps |
-| hold slack at FF | +12.1 ps | +4.6 ps | flat +4.6 ps | +12.2 ps | +5.1 ps | flat -6.9 ps (open) |
-| shift mode (10 ns), flat: setup at SS / hold at FF | | | +5,282.2 ps / +4.6 ps | | | +5,297.4 ps / -6.9 ps (open) |
-| placed cells (plan A 22,000 / 30,000 / 206,000; B 26,000 / 30,000 / 222,000) | 19,798 | 27,614 | 185,998 | 22,880 | 32,516 | 215,556 |
+| clock 1.125 GHz (889 ps): setup slack at SS | +55.1 ps | +18.4 ps | flat +9.7 ps | +26.6 ps | +16.7 ps | flat +16.8 ps |
+| hold slack at FF | +12.1 ps | +5.1 ps | flat +5.1 ps | +12.2 ps | +4.9 ps | flat +5.0 ps |
+| shift mode (10 ns), flat: setup at SS / hold at FF | | | +5,311.4 ps / +5.1 ps | | | +5,340.7 ps / +5.0 ps |
+| placed cells (plan A 22,000 / 30,000 / 206,000; B 26,000 / 30,000 / 222,000) | 19,798 | 27,761 | 186,145 | 22,880 | 32,091 | 215,131 |
 | slice utilization at placement (A 44%, B at most 48%) | 44.6% | | | 49.1% (open) | | |
-| SLVT share at most 25% | 4.3% | 11.0% | 5.3% | 6.7% | 10.3% | 7.3% |
+| SLVT share at most 25% | 4.3% | 10.8% | 5.3% | 6.7% | 8.3% | 7.0% |
 | static drop: 1% slice, 2% top, 3% together (worst rail) | 0.30% | 1.55% | 1.85% | 0.29% | 1.55% | 1.84% |
-| power, estimate (typical memory views) | 55.9 mW | | 462.9 mW | 56.0 mW | | 464.9 mW |
+| power, estimate (typical memory views) | 55.9 mW | | 462.7 mW | 56.0 mW | | 464.7 mW |
 | routing layers: M1 to M6 (slice), M1 to M7 (top) | M2 to M6 | M2 to M7, supplies to M9 | | M2 to M6 | M2 to M7, supplies to M9 | |
 | lanes 6 to 8 | 8 | | | 8 | | |
 | pass_cycles x lanes at most 1,031 | | 128 x 8 = 1,024 | | | 128 x 8 = 1,024 | |
@@ -141,7 +147,8 @@ check's own self-test. The last line reads `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels of both steppings from the RTL to GDS
 (A into `build/slice` and `build/top`, B into `build/b`), runs the sign-off
-command on all four (`SIGNOFF_FLAGS="--release --record"` for a release), and
+command on all four (`SIGNOFF_FLAGS=--release` for a release, `--record` to
+renew `runs/signoff.csv`; the two do not combine), and
 then the project's own checks of each stepping (`make own-checks`,
 `make own-checks-b`: scan shift through every chain, unknown control outputs
 after reset, flat timing across the hierarchy in both modes at SS and FF, and
