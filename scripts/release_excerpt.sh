@@ -1,0 +1,61 @@
+#!/bin/sh
+# Writes the excerpts that the repository keeps of a whole `make signoff` run,
+# from that run's log folder (build/signoff of the clone that ran it):
+#   runs/release-1.0.txt   each sign-off run's printed summary without its notes
+#                          and figures line, and the own checks' summary lines
+#   runs/own-checks-a.txt  the own checks of each stepping: every result line
+#   runs/own-checks-b.txt  but the per-chain ones, and where the parasitics of
+#                          the flat timing check came from
+# Usage: scripts/release_excerpt.sh LOGS COMMIT [NOTE]
+#   LOGS    the run's build/signoff folder
+#   COMMIT  the commit that the run's clone held
+#   NOTE    one more line for the headers (optional)
+# Fails if a log is missing or holds no final verdict.
+set -eu
+[ $# -ge 2 ] || { echo "usage: $0 LOGS COMMIT [NOTE]" >&2; exit 2; }
+logs=$1
+commit=$2
+note=${3:-}
+runs=$(dirname "$0")/../runs
+run="make signoff SIGNOFF_FLAGS=--release in a clean clone of commit $commit with an empty build folder"
+
+for name in slice-a slice-b top-a top-b; do
+	grep -q "^SIGNOFF " "$logs/$name.log" || { echo "$0: $logs/$name.log has no SIGNOFF line" >&2; exit 1; }
+done
+for stepping in a b; do
+	grep -q "^[A-Z]*  own-checks" "$logs/own-checks-$stepping.log" ||
+		{ echo "$0: $logs/own-checks-$stepping.log has no own-checks line" >&2; exit 1; }
+done
+
+# the clone's absolute path is left out of the paths that the logs print
+clone=$(sed -n 's|^slice final: parasitics extracted by the sign-off run (\(.*\)/build/signoff/.*|\1|p' \
+	"$logs/own-checks-a.log" | head -n 1)
+
+{
+	echo "Release run: $run; written by scripts/release_excerpt.sh from its logs"
+	[ -z "$note" ] || echo "$note"
+	for name in slice-a slice-b top-a top-b; do
+		echo
+		echo "== $name"
+		grep -v -e '^ *note:' -e '^signoff [0-9]' -e '^figures:' "$logs/$name.log"
+	done
+	for stepping in a b; do
+		echo
+		echo "== own checks $stepping"
+		grep -E '^(PASS|FAIL|OPEN)  (check_|own-checks)' "$logs/own-checks-$stepping.log"
+	done
+} > "$runs/release-1.0.txt"
+
+for stepping in a b; do
+	target=own-checks
+	[ "$stepping" = a ] || target=own-checks-b
+	{
+		echo "Project checks (make $target) of stepping $(echo $stepping | tr ab AB) in the release run: $run;"
+		echo "written by scripts/release_excerpt.sh: every result line but the per-chain ones"
+		[ -z "$note" ] || echo "$note"
+		echo
+		grep -E -e '^(PASS|FAIL|OPEN|NOTE)  ' -e '^(slice|top) [a-z_]+: parasitics ' "$logs/own-checks-$stepping.log" |
+			grep -v -E '^(PASS|FAIL)  chain [0-9]' |
+			{ if [ -n "$clone" ]; then sed "s|$clone/||g"; else cat; fi; }
+	} > "$runs/own-checks-$stepping.txt"
+done
