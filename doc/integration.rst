@@ -259,12 +259,13 @@ In shift mode ``scan_en`` is 1 and both clocks run at their shift period in
 phase. The clock gates take ``scan_en`` as their test enable, so every gated
 register shifts. There is no capture-at-speed mode. In functional mode
 ``scan_en`` must be 0. The project's flat timing check of the whole cluster
-(eight slice netlists with their own parasitics under the top) gave, in A,
-+9.7 ps of setup slack at SS and +5.1 ps of hold slack at FF in functional
-mode and +5,311.4 ps and +5.1 ps in shift mode, and in B +16.8 ps and
-+5.0 ps, and +5,340.7 ps and +5.0 ps. B's earlier layout B-t1 had missed flat hold by 6.9 ps
-on three input ports, which the top's own sign-off passed; the top's repair
-now gives the paths from the inputs more hold margin (Port budgets).
+(eight slice netlists with their own parasitics under the top) gave in the
+release run of commit 338f564, in A, +9.8 ps of setup slack at SS and +5.1
+ps of hold slack at FF in functional mode and +5,311.4 ps and +5.1 ps in
+shift mode, and in B +16.8 ps and +5.0 ps, and +5,340.7 ps and +5.0 ps. B's
+earlier layout B-t1 had missed flat hold by 6.9 ps on three input ports,
+which the top's own sign-off passed; the top's repair now gives the paths
+from the inputs more hold margin (Port budgets).
 
 Estimates
 ---------
@@ -388,13 +389,13 @@ placement.
      - +16.7 ps / +4.9 ps
      - top-a, top-b
    * - flat, functional mode: setup at SS / hold at FF
-     - +9.7 ps / +5.1 ps
+     - +9.8 ps / +5.1 ps
      - +16.8 ps / +5.0 ps
-     - flat timing check
+     - flat timing check, release run
    * - flat, shift mode: setup at SS / hold at FF
      - +5,311.4 ps / +5.1 ps
      - +5,340.7 ps / +5.0 ps
-     - flat timing check
+     - flat timing check, release run
    * - SLVT share: slice / top / cluster
      - 4.3% / 10.8% / 5.3%
      - 6.7% / 8.3% / 7.0%

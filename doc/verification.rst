@@ -284,8 +284,20 @@ that shows it failing on a bad copy:
 - the floorplan and scan check of the placed slice that CI runs
   (``make check-floorplan``, with ``make check-floorplan-selftest``).
 
-``make own-checks-b`` runs the checks that apply to stepping B, built in
-``build/b``, and so far holds only the size check (``make check-size-b``).
+``make own-checks-b`` runs the same five checks on stepping B, built in
+``build/b``, with B's sign-off runs (``make check-scan-slice-b`` and so on).
+
+Flat timing and the size check take each level's parasitics from its
+sign-off run when that run's SPEF files are at least as new as the level's
+final database, and otherwise from the finish stage's SPEF; each prints which
+it read. The choice goes by file dates, not content: a finish stage that
+rewrites an unchanged database makes them read the finish stage's
+extraction even where the sign-off run read the same layout. The record runs
+of tJ and B-t3 read the slices' parasitics that way (A's flat setup at SS
++9.7 ps there, +9.8 ps in the release run with sign-off's parasitics at both
+levels). Comparing the sign-off run's copy of the layout with the level's
+final DEF would make the choice by content; it has not been changed.
+
 The size check judges each stepping against its own figures:
 
 .. list-table::

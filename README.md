@@ -29,22 +29,16 @@ the pin edge at the bottom.
 
 ## Status
 
-Both steppings are signed off at both levels: the whole sign-off runs
-slice-a, top-a, slice-b and top-b with `--record` end in SIGNOFF PASS, B's
-frozen check passes at both levels against A's final layouts, and the
-project's own checks of both steppings pass, flat timing included.
-
-Release 1.0 is not complete. `make signoff SIGNOFF_FLAGS=--release` in a
-clean clone of commit e1ca9c5 with an empty build folder rebuilt both
-steppings (byte for byte the layouts below), gave SIGNOFF PASS with
-`--release` on slice-a, top-a and slice-b, and passed the own checks of both
-steppings; top-b passed every check but the record check
-(`runs/release-1.0.txt`). The clone's `runs/signoff.csv` still held the row
-of run B-t2 (setup -1.7 ps), and B-t3's +16.7 ps lies 18.4 ps from it against
-a tolerance of 17.8 ps; B-t3's own row was recorded after the clone (commit
-c30bf6a). What remains is `signoff run signoff/top.toml -D stepping=b
---release` on the current commit, whose layouts are the same. An earlier
-release run, of commit 1b327ed, passed sign-off but not B's flat timing.
+Release 1.0 is commit 338f564. `make signoff SIGNOFF_FLAGS=--release` ran in
+a clean clone of that commit with an empty build folder: it rebuilt both
+levels of both steppings from the RTL (netlists, DEF and GDS equal byte for
+byte to those of the record runs c5, tJ, B-s1 and B-t3) and gave SIGNOFF PASS
+with `--release`, record check included, on slice-a, top-a, slice-b and
+top-b. B's frozen check passes at both levels against A's final layouts, and
+the project's own checks of both steppings pass, flat timing in both modes at
+SS and FF included; B's size check ends OPEN on its one listed item, the
+slice utilization (below). Excerpts: `runs/release-1.0.txt`,
+`runs/own-checks-a.txt`, `runs/own-checks-b.txt`.
 
 Closed: the RTL, bench and model of both steppings (B as the patches in
 `eco/`); both levels of both steppings from RTL to GDS and their sign-off;
@@ -59,7 +53,6 @@ a clean clone with an empty HOME (`ci: 16 passed, 0 failed` on commit e1ca9c5).
 
 Open:
 
-- Release 1.0: top-b's `--release` run at the current commit (see above).
 - B's slice fills 49.1% of A's frozen core at placement against its 48%
   bound (`signoff/pending`, `own-size-b:slice_utilization`): B's compares
   and code words take 275 um2 where the frozen outline leaves 207.7 um2.
@@ -73,6 +66,11 @@ Open:
   slice's vector reader running a word less ahead) only slows passes with
   bank conflicts, which the interface gives no time for, so the bench has no
   bound to hold it to.
+- The own flat timing and size checks pick each level's parasitics by file
+  dates: the sign-off run's if as new as the final database, else the finish
+  stage's (`doc/verification.rst`, Project checks). The record runs' own
+  checks read the slices' finish-stage extraction that way; the release
+  run's read sign-off's at both levels. Not changed to a choice by content.
 - B's top carries 4,031 hold cells against A's 2,287, most of them on the
   program's `reg_clk` to `clk` copy (record B-s1-B-t1): the two trees'
   balance leaves `reg_clk` early at FF in B, and moving it later costs B's
@@ -80,20 +78,22 @@ Open:
 
 ## Targets and results
 
-Figures come from the whole sign-off runs slice-a, top-a, slice-b and top-b
-with `--record` (excerpts in `runs/signoff-*.txt`, rows in
-`runs/signoff.csv`) and from the project's own checks on the same databases
-and parasitics (`runs/own-checks-a.txt`, `runs/own-checks-b.txt`). The tops
-are those of runs tJ and B-t3, built by the flow of commit 12af604; the
-slices, of runs c5 and B-s1, are unchanged by it. The release run of
-commit e1ca9c5 rebuilt the same files byte for byte (Status). Utilization and
+Figures come from the release run of commit 338f564 (Status): the whole
+sign-off runs slice-a, top-a, slice-b and top-b with `--release`
+(`runs/release-1.0.txt`; rows in `runs/signoff.csv` from the record runs of
+the same layouts, excerpts in `runs/signoff-*.txt`) and the project's own
+checks on the same databases with the release run's parasitics
+(`runs/own-checks-a.txt`, `runs/own-checks-b.txt`). The layouts are those of
+runs c5 and tJ (A) and B-s1 and B-t3 (B), which the release run rebuilt byte
+for byte; the flow that built the tops has been unchanged since commit
+12af604. Utilization and
 cells are the size check's. Power and drops rest on the memories'
 typical-only views and stated powers, so they are estimates. Flat figures are
 the own flat timing check's.
 
 | target (the specification's) | slice A | top A | cluster A | slice B | top B | cluster B |
 |---|---|---|---|---|---|---|
-| clock 1.125 GHz (889 ps): setup slack at SS | +55.1 ps | +18.4 ps | flat +9.7 ps | +26.6 ps | +16.7 ps | flat +16.8 ps |
+| clock 1.125 GHz (889 ps): setup slack at SS | +55.1 ps | +18.4 ps | flat +9.8 ps | +26.6 ps | +16.7 ps | flat +16.8 ps |
 | hold slack at FF | +12.1 ps | +5.1 ps | flat +5.1 ps | +12.2 ps | +4.9 ps | flat +5.0 ps |
 | shift mode (10 ns), flat: setup at SS / hold at FF | | | +5,311.4 ps / +5.1 ps | | | +5,340.7 ps / +5.0 ps |
 | placed cells (plan A 22,000 / 30,000 / 206,000; B 26,000 / 30,000 / 222,000) | 19,798 | 27,761 | 186,145 | 22,880 | 32,091 | 215,131 |
