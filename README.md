@@ -49,7 +49,7 @@ tD and tE); hold fixed at its causes (record c5-tF-tH); B's flat hold miss
 from the inputs in the top's repair (runs tI, tJ, B-t2, B-t3); the clusters'
 sizes against the plan; B in A's frozen outlines, pins and pin order; the
 hand-off views of both steppings (`make handoff-a`, `make handoff-b`); CI on
-a clean clone with an empty HOME (`ci: 16 passed, 0 failed` on commit e1ca9c5).
+a clean clone with an empty HOME (`ci: 16 passed, 0 failed` on commit 5c23a45).
 
 Open:
 
