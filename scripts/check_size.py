@@ -8,6 +8,10 @@ import shlex
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from stage_files import same_layout  # noqa: E402
+
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = ("SS", "FF")
 SLICES = 8
@@ -126,8 +130,11 @@ def read_cells(lines, path):
 
 
 def spef_for(args, level, corner, database):
-    signoff = os.path.join(args.build, "signoff", args.plan["signoff"][level], "parasitics", f"{corner}.spef")
-    if os.path.exists(signoff) and os.path.getmtime(signoff) >= os.path.getmtime(database):
+    """The sign-off run's SPEF if that run read this layout, else the finish stage's if as new as
+    the database."""
+    run = os.path.join(args.build, "signoff", args.plan["signoff"][level])
+    signoff = os.path.join(run, "parasitics", f"{corner}.spef")
+    if os.path.exists(signoff) and same_layout(run, os.path.dirname(database)):
         return signoff
     finish = os.path.join(args.build, args.plan["folders"][level], "final.spef")
     if os.path.exists(finish) and os.path.getmtime(finish) >= os.path.getmtime(database):

@@ -1,5 +1,6 @@
 """Netlists and parasitics of a level at a stage, for the checks that read whole levels."""
 
+import filecmp
 import os
 import shlex
 import subprocess
@@ -27,14 +28,23 @@ def run(command, log_path, environment, timeout):
         raise CannotRun(f"{' '.join(command)} exited {result.returncode}: {tail}")
 
 
+def same_layout(signoff, folder):
+    """Whether the sign-off run in folder signoff read the layout of a level's build folder: the
+    DEF that the run wrote of its layout equals the folder's final.def byte for byte."""
+    run_def = os.path.join(signoff, "layout", "final.def")
+    level_def = os.path.join(folder, "final.def")
+    return os.path.isfile(run_def) and os.path.isfile(level_def) and filecmp.cmp(run_def, level_def, shallow=False)
+
+
 def extracted_spefs(build, level, database, signoff):
-    """The sign-off run's SPEF of each corner, else the finish stage's, if as new as the database.
+    """The sign-off run's SPEF of each corner if that run read this layout, else the finish
+    stage's, if as new as the database.
 
     signoff is the sign-off run's folder (build/signoff/LEVEL-STEPPING)."""
-    signoff = os.path.join(signoff, "parasitics")
-    spefs = {corner: os.path.join(signoff, f"{corner}.spef") for corner in CORNERS}
-    if all(os.path.exists(path) and os.path.getmtime(path) >= os.path.getmtime(database) for path in spefs.values()):
-        return spefs, f"extracted by the sign-off run ({signoff})"
+    parasitics = os.path.join(signoff, "parasitics")
+    spefs = {corner: os.path.join(parasitics, f"{corner}.spef") for corner in CORNERS}
+    if all(os.path.exists(path) for path in spefs.values()) and same_layout(signoff, os.path.dirname(database)):
+        return spefs, f"extracted by the sign-off run ({parasitics}), whose layout equals this one"
     spef = os.path.join(build, level, "final.spef")
     if os.path.exists(spef) and os.path.getmtime(spef) >= os.path.getmtime(database):
         return {corner: spef for corner in CORNERS}, f"extracted by the finish stage ({spef})"

@@ -213,6 +213,21 @@ def main():
         os.utime(os.path.join(delayed, "top", "final.odb"), (stamp, stamp))
     runner.case("size", "size, clock of the ld_ready flop delayed", size + [
         "--build", delayed, "--work", os.path.join(work, "size_delayed")], r"^FAIL  top port register skew load clk SS:")
+    # A top whose final DEF differs from the layout that the sign-off run read,
+    # with no finish-stage SPEF: neither check may take the sign-off run's
+    # parasitics for it, however new they are.
+    other = os.path.join(cases, "other_layout")
+    os.makedirs(os.path.join(other, "top"))
+    for name in ("slice", "signoff"):
+        os.symlink(os.path.join(build, name), os.path.join(other, name))
+    for name in ("detail_place.odb", "final.odb", "final.v"):
+        os.symlink(os.path.join(build, "top", name), os.path.join(other, "top", name))
+    open(os.path.join(other, "top", "final.def"), "w").write("VERSION 5.8 ;\nDESIGN svr_top ;\nEND DESIGN\n")
+    runner.case("size", "size, sign-off run of another layout", size + [
+        "--build", other, "--work", os.path.join(work, "size_other_layout")], r"^ERROR no extracted SPEF of top")
+    runner.case("flat", "flat timing, sign-off run of another layout", flat + [
+        "--build", other, "--signoff", os.path.join(build, "signoff"),
+        "--work", os.path.join(work, "flat_other_layout")], r"^ERROR no extracted SPEF of top")
     runner.case("size", "size, no databases", size + [
         "--build", os.path.join(cases, "nothing"), "--work", os.path.join(work, "size_nothing")],
         r"^FAIL  check_size: could not run")
