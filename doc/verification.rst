@@ -288,15 +288,18 @@ that shows it failing on a bad copy:
 ``build/b``, with B's sign-off runs (``make check-scan-slice-b`` and so on).
 
 Flat timing and the size check take each level's parasitics from its
-sign-off run when that run's SPEF files are at least as new as the level's
-final database, and otherwise from the finish stage's SPEF; each prints which
-it read. The choice goes by file dates, not content: a finish stage that
-rewrites an unchanged database makes them read the finish stage's
-extraction even where the sign-off run read the same layout. The record runs
+sign-off run when that run read the same layout, that is when the DEF the
+run wrote of its layout equals the level's ``final.def`` byte for byte, and
+otherwise from the finish stage's SPEF if it is as new as the final
+database; flat timing prints which it read. Before commit 127f3b2 the choice
+went by file dates alone, so a finish stage that rewrote an unchanged
+database made the checks read the finish stage's extraction: the record runs
 of tJ and B-t3 read the slices' parasitics that way (A's flat setup at SS
-+9.7 ps there, +9.8 ps in the release run with sign-off's parasitics at both
-levels). Comparing the sign-off run's copy of the layout with the level's
-final DEF would make the choice by content; it has not been changed.
++9.7 ps there, +9.8 ps with sign-off's at both levels, in the release run and
+since). Two self-test cases give a top whose ``final.def`` differs from the
+sign-off run's and which has no finish-stage SPEF; both checks must then
+report that they cannot run. The size check as it was before the change
+passed that case (10 passed, 0 failed), and fails it since.
 
 The size check judges each stepping against its own figures:
 
@@ -333,7 +336,8 @@ utilization bound at 49.1%, which the pending list holds open
 ends ``OPEN``. The self-test shows the cluster item failing against a target
 of one cell. Its two cases of pending rows, a row on the cluster item (which
 passes) and a row on no item, fail as they should. The whole self-test
-(``make own-checks-selftest``) passed 18 of 18 cases on A's databases of runs
+(``make own-checks-selftest``) passed 20 of 20 cases on A's databases of runs
+c5 and tJ. Before the two cases above were added it passed 18 of 18 on runs
 c5 and tH, after one fix: the scan check had stopped with a Python error on
 the truncated netlist instead of reporting that it could not run, and the
 netlist reader now turns an unreadable statement into a read error.

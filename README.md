@@ -38,7 +38,10 @@ top-b. B's frozen check passes at both levels against A's final layouts, and
 the project's own checks of both steppings pass, flat timing in both modes at
 SS and FF included; B's size check ends OPEN on its one listed item, the
 slice utilization (below). Excerpts: `runs/release-1.0.txt`,
-`runs/own-checks-a.txt`, `runs/own-checks-b.txt`.
+`runs/own-checks-a.txt`, `runs/own-checks-b.txt`. The own checks' choice of
+parasitics changed after the release (commit 127f3b2, below); run again at
+that commit on the same layouts, both steppings' own checks gave the same
+figures and verdicts.
 
 Closed: the RTL, bench and model of both steppings (B as the patches in
 `eco/`); both levels of both steppings from RTL to GDS and their sign-off;
@@ -48,7 +51,10 @@ tD and tE); hold fixed at its causes (record c5-tF-tH); B's flat hold miss
 (-6.9 ps on input ports in B-t1), mended by a larger hold margin on the paths
 from the inputs in the top's repair (runs tI, tJ, B-t2, B-t3); the clusters'
 sizes against the plan; B in A's frozen outlines, pins and pin order; the
-hand-off views of both steppings (`make handoff-a`, `make handoff-b`); CI on
+hand-off views of both steppings (`make handoff-a`, `make handoff-b`, both
+rebuilt in the release clone); the own checks' choice of parasitics, now by
+the layout's content rather than file dates (`doc/verification.rst`, Project
+checks; self-test 20 of 20); CI on
 a clean clone with an empty HOME (`ci: 16 passed, 0 failed` on commit 5c23a45).
 
 Open:
@@ -66,11 +72,6 @@ Open:
   slice's vector reader running a word less ahead) only slows passes with
   bank conflicts, which the interface gives no time for, so the bench has no
   bound to hold it to.
-- The own flat timing and size checks pick each level's parasitics by file
-  dates: the sign-off run's if as new as the final database, else the finish
-  stage's (`doc/verification.rst`, Project checks). The record runs' own
-  checks read the slices' finish-stage extraction that way; the release
-  run's read sign-off's at both levels. Not changed to a choice by content.
 - B's top carries 4,031 hold cells against A's 2,287, most of them on the
   program's `reg_clk` to `clk` copy (record B-s1-B-t1): the two trees'
   balance leaves `reg_clk` early at FF in B, and moving it later costs B's
