@@ -55,7 +55,7 @@ hand-off views of both steppings (`make handoff-a`, `make handoff-b`, both
 rebuilt in the release clone); the own checks' choice of parasitics, now by
 the layout's content rather than file dates (`doc/verification.rst`, Project
 checks; self-test 20 of 20); CI on
-a clean clone with an empty HOME (`ci: 16 passed, 0 failed` on commit 5c23a45).
+a clean clone with an empty HOME (`ci: 16 passed, 0 failed` on commit 78dd521).
 
 Open:
 
@@ -158,4 +158,7 @@ delays and port-register skew). Each stage is redone only when the content
 of its inputs has changed. `make handoff-a` and `make handoff-b` write the
 hand-off views of each stepping into `build/handoff/a` and `build/handoff/b`
 (see `doc/integration.rst`, Hand-off views). `make pictures` draws the
-pictures above from the final layouts.
+pictures above from the final layouts. `scripts/release_excerpt.sh LOGS
+COMMIT` writes the excerpts kept in `runs/` (`release-1.0.txt`,
+`own-checks-a.txt`, `own-checks-b.txt`) from the logs of a `make signoff`
+run.
