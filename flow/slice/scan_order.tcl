@@ -2,13 +2,23 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc scan_load {net} {
+# Electrical repair can put a buffer between a flop and the next SI pin.
+proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
       lappend loads $iterm
+    } elseif {[is_buffer $inst] && [set next [output_net $inst]] ne "NULL"} {
+      lappend loads {*}[scan_loads $next]
     }
   }
+  return $loads
+}
+
+proc scan_load {net} {
+  set loads [scan_loads $net]
   if {[llength $loads] > 1} { error "scan_order: [$net getName] reaches [llength $loads] SI pins" }
   return [lindex $loads 0]
 }
