@@ -8,7 +8,7 @@
 # area without taps over the core outside the macros) and the setup slack at
 # placement. None of them is part of the flow.
 #
-#   base      the flow as committed (49.1%)
+#   base      the flow as committed (49.1% on release 1.0's sources)
 #   high      synthesis at effort high (gatesyn: synthesize -effort high)
 #   plain     the 256 code-word flops left out of the scan swap, as plain flops
 #   merge     synthesis free to merge equal and constant registers
