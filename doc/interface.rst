@@ -789,18 +789,24 @@ Predicate table in stepping B
    * - ``{0, e[2:0], 2'd3}``
      - reserved
      - ignored
-   * - ``{1, x[1:0], i, j[1:0]}``
+   * - ``{1, x[1:0], i, j[1:0]}``, ``j`` = 1 to 3
      - code ``j`` of list ``i``
      - 32 bits; ``x`` is ignored and written as 0
+   * - ``{1, x[1:0], i, 2'd0}``
+     - code 0 of list ``i``
+     - ignored by the slice
 
-A valid entry with bit 7 set passes a row when the row passes the entry's
-range compare and its value equals one of the four code words of the list
-that bit 8 names. For an IN-list predicate the program distributor writes the
-entry with signed = 0, low bound 0x00000000 and high bound 0xFFFFFFFF, so the
-range compare passes every row. The code words are written only while the
-slice is idle, like the entries, and the slice's reset leaves them as they
-are. No batch can use them before a copy has written all eight, because a
-slice takes no first beat until its copy has ended.
+A valid entry with bit 7 set passes a row when the row's value passes the
+entry's range compare or equals one of codes 1 to 3 of the list that bit 8
+names. For an IN-list predicate the program distributor writes the entry
+with signed = 0 and code 0 of its list as both the low and the high bound,
+so the range compare passes exactly the rows equal to code 0, and together
+the entry passes the rows equal to any of the list's four codes. The copy
+still writes code 0 at ``{1, 2'b00, i, 2'd0}``, which the slice ignores. The
+code words are written only while the slice is idle, like the entries, and
+the slice's reset leaves them as they are. No batch can use them before a
+copy has written all eight, because a slice takes no first beat until its
+copy has ended.
 
 Where requests meet in stepping B
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

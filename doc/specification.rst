@@ -469,8 +469,14 @@ in ``eco/`` that make applies to a copy of A's RTL. It changes ``svr_pkg``,
 ``svr_top_regs``, ``svr_top_program``, ``svr_top``, ``svr_slice_sequencer``,
 ``svr_slice_lane`` and ``svr_slice``, and no port of ``svr_top`` or
 ``svr_slice``. Both levels are implemented again inside A's frozen outlines,
-with A's pins and macro placement. None of B has been built or simulated yet,
-so every figure given for B below is an estimate.
+with A's pins and macro placement.
+
+Release 1.0 stored all four codes of each list in every slice and compared
+the value with each of them in every lane. Its slice filled 49.1% of the core
+at placement, over the 48% target. Release 1.1 matches code 0 of a list
+through the lane's range compare and stores and compares only codes 1 to 3
+(Area, below). Timing and region figures marked as estimates were made
+before B was built.
 
 Top-level changes
 ^^^^^^^^^^^^^^^^^
@@ -487,8 +493,11 @@ bound it writes the eight code words at ``pt_addr`` 0x20 to 0x27, and the
 copy ends with ``CODE[1][3]``. The stale marks still clear as the last write
 enters the ``pt_*`` flops, so the end of a copy and everything that waits for
 it move 8 cycles later. For an IN-list entry the distributor writes the
-signed bit as 0 and the full unsigned range as bounds, so the slice needs no
-bypass around its range compare.
+signed bit as 0 and code 0 of the entry's list as both bounds, so the slice's
+range compare is true exactly for that code. The copy still writes all eight
+code words, and a slice keeps codes 1 to 3 of each list and ignores the
+words at ``pt_addr`` 0x20 and 0x24. The copy therefore keeps its length of
+32 cycles.
 
 A copy holds back only the first beats of the slices that it writes. Copies
 follow a commit, a core reset or a new order, and a new order comes at most
@@ -499,14 +508,23 @@ and ``load_cycles`` do not include a copy.
 Lanes
 ^^^^^
 
-The sequencer holds the eight code words as part of its table, with no
-reset, and two more bits in each entry. At each pass boundary it registers the
-chosen entry's IN-list and list bits together with its bounds. A row of 128
-two-input muxes, steered by the registered list bit, gives the pass's four
-codes, which then stay still for the whole pass. Each lane compares its
-32-bit value with the four codes in stage C, in parallel with the range
-compare, and ORs the four matches. Its pass flop then takes
-``valid & in_range & (~in_list | match)``.
+The sequencer holds codes 1 to 3 of both lists (six code words) as part of
+its table, with no reset, and two more bits in each entry. At each pass
+boundary it registers the chosen entry's IN-list and list bits together with
+its bounds, which for an IN-list entry both hold code 0 of its list. A row of
+96 two-input muxes, steered by the registered list bit, gives the pass's
+other three codes, which then stay still for the whole pass. Each lane
+compares its 32-bit value with those three codes in stage C, in parallel with
+the range compare, and ORs the three matches. Its pass flop then takes
+``valid & (in_range | (in_list & match))``. For a range entry ``in_list`` is
+0 and the pass bit is A's. For an IN-list entry the range compare matches
+code 0 and the lane's equality compares match codes 1 to 3.
+
+For example, take list 1 with the codes 7, 9, 20 and 3. An IN-list entry on
+list 1 reaches every slice with both bounds at 7, and the slice holds 9, 20
+and 3 as list 1's stored codes. A row whose value is 7 passes by the range
+compare, rows of 9, 20 or 3 pass by the code match, and a row of 8 fails
+both. Two entries naming list 1 both carry 7 as their bounds.
 
 The codes are compared with the raw value, because the sign flip of the range
 compare does not change equality. The pipeline keeps its nine stages, so a
@@ -517,8 +535,10 @@ On run c4's routed database, stage C has 90.5 ps of setup slack at SS, 30 ps
 more than the slice's worst path (+59.8 ps at sign-off), which runs from a
 lane pass flop through the compactor in stage P. The range compare is 20
 gates deep, and the code match is much shorter. What B costs the range
-compare is one more input at the pass flop's last gate (about 25 ps) and four
-more loads on every bit of the lane value register (about 20 ps).
+compare is one more input at the pass flop's last gate (about 25 ps) and
+three or four more loads on every bit of the lane value register (about
+20 ps). The table and the region figures below are release 1.0's estimates
+for four codes a list.
 
 .. list-table::
    :header-rows: 1
@@ -609,9 +629,9 @@ Counters, cost and reorder
 
 Nothing changes here. A slice reports an IN-list pass by program index like
 any other, and the reorder unit and the sort see only indices, counts and
-costs. The IN-list and list bits travel in the entry's control word, so a new
-order moves them with their entry. The codes belong to the lists and stay
-where they are.
+costs. The IN-list and list bits travel in the entry's control word, and
+code 0 of the entry's list in its bounds, so a new order moves them with
+their entry. Codes 1 to 3 belong to the lists and stay where they are.
 
 A programs and more than two IN-list predicates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -663,88 +683,160 @@ Area
 ^^^^
 
 The frozen slice core has 14,808.6 - 8,730.1 = 6,078.5 um2 outside the
-macros. A's placement on it (run s2) filled 44.6% with 2,710 um2 of standard
-cells. B's target is the planned 48% at placement, which allows 2,917.7 um2
-of cells and leaves 207.7 um2 for B. The planned 8% more logic gives
-2,927 um2 and 48.2%, already over the target, because A's outline was frozen
-at 44.6% and not at 44.0%. A count of B's own cells gives more:
+macros. A's placement on it filled 44.6% with 2,710.1 um2 of standard cells.
+B's target is the planned 48% at placement, which allows 2,917.7 um2 of cells
+and leaves 207.6 um2 for B. The planned 8% more logic would already give
+48.2%, because A's outline was frozen at 44.6% and not at 44.0%.
+
+Release 1.0's slice (run B-s1) placed 2,984.9 um2, 49.1%, which is 274.8 um2
+over A. The table gives B's own area by part on synthesized netlists, counted
+by ``tools/b_area_parts.sh``. It synthesizes each design as the flow does
+(flat, the total) and once more with the lanes and the sequencer kept as
+modules, which splits the area by part. Areas are the cells' outlines, as
+the placement reports count them.
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - cells
-     - area (um2)
-   * - code words, 8 x 32 scan flops with their write enables
-     - 264
-     - 95
-   * - IN-list and list bits of the entries and of the pass
-     - 24
-     - 7
-   * - list select, 128 two-input muxes
-     - 128
-     - 17
-   * - equality, 8 lanes x 4 codes x 32 XNOR
-     - 1,024
-     - 134
-   * - AND trees and OR of four, 8 lanes
-     - 368
-     - 32
-   * - buffers on the code and value nets
-     - 200
-     - 15
-   * - table write decode
-     - 10
-     - 1
-   * - total
-     - about 2,020
-     - about 300
+   * - part, synthesized (um2)
+     - A
+     - B 1.0
+     - B 1.1
+     - B 1.0 over A
+     - B 1.1 over A
+   * - code words, scan flops and clock gates
+     - 0
+     - 76.7 (256 flops)
+     - 57.6 (192 flops)
+     - +76.7
+     - +57.6
+   * - IN-list and list bits
+     - 0
+     - 4.7
+     - 4.7
+     - +4.7
+     - +4.7
+   * - sequencer, other logic (table write, list select)
+     - 265.1
+     - 278.0
+     - 275.3
+     - +12.9
+     - +10.2
+   * - eight lanes (range compare, code compares)
+     - 72.6
+     - 236.7
+     - 195.5
+     - +164.1
+     - +123.0
+   * - rest of the slice
+     - 1,865.5
+     - 1,876.8
+     - 1,874.3
+     - +11.2
+     - +8.7
+   * - total with the modules kept
+     - 2,203.2
+     - 2,472.8
+     - 2,407.3
+     - +269.6
+     - +204.1
+   * - total as the flow builds it (flat)
+     - 2,184.5
+     - 2,407.5
+     - 2,353.3
+     - +222.9
+     - +168.8
 
-That is 11% of A's standard-cell area at placement, not 8%.
+The lanes' compares are 61% of release 1.0's own area and the code words
+28%. Each 32-bit code compare costs 41 um2 over the eight lanes and each
+code word 9.6 um2 with its clock gate. From the flat netlist to placement,
+B 1.0's own area grew from 222.9 to 274.8 um2 (23%), mostly scan muxes,
+inverters and repair buffers. The slice had to lose 67.2 um2 at placement to
+meet 48%, so we aimed at 75 um2 or more, about 61 um2 at synthesis, and
+judged each candidate by a placement run of the whole slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - what it removes
+     - cells at placement (um2)
+     - utilization
+     - setup at placement
+   * - release 1.0
+     -
+     - 2,984.9
+     - 49.1%
+     - +19.7 ps
+   * - code 0 as both bounds of an IN-list entry (taken)
+     - one code compare a lane, two code words, 32 muxes
+     - 2,910.5
+     - 47.9%
+     - -39.4 ps
+   * - codes 0 and 1 as the bounds, equality taken beside the range compare
+     - two code compares a lane, four code words, 64 muxes
+     - 2,924.8
+     - 48.1%
+     - -60.4 ps
+   * - the same with the range compare written out bit by bit
+     - as above
+     - 2,948.9
+     - 48.5%
+     - +37.4 ps
+   * - code 0 as both bounds, code 1 in the high bound and a pass register
+     - two code words more, 32 muxes
+     - 2,913.7
+     - 47.9%
+     - +7.6 ps
+
+Synthesis did not share the equalities of the second candidate with the
+range compare's bit compares. They cost 60 um2 over the eight lanes, as much
+as the XNOR compares they replaced, and the range compare, now feeding both,
+missed setup at placement by 60 ps. The fourth candidate saves 32 flops over
+the taken one, but its new pass register and mux cost as much again in
+buffers. The list-select muxes and the buffers on the code nets come to
+about 25 um2 together, too little on their own. Two smaller changes on top
+of the taken candidate, the list bit held in the entry's signed bit and the
+codes compared with the compare key, gave 48.2% and 48.0%, as synthesis
+spent the saving elsewhere. ``tools/b_design_trials.sh`` repeats every trial
+from its patch. Setup at placement is judged
+before the clock tree and its repair. A's own slice reads -74.8 ps there and
++48.8 ps at the end of the flow, and the taken candidate ends at +50.7 ps.
+
+Release 1.1 takes the first candidate. Its placed slice holds 2,910.5 um2,
+47.9%, 7.2 um2 under the bound. The flow builds the same slice from the same
+sources byte for byte, so the figure repeats, but any later change to B's
+slice logic has to be weighed against that margin.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - A, measured
-     - B at the planned 8%
-     - B, own count
+     - A (c5)
+     - B 1.0 (B-s1)
+     - B 1.1 (B-s2)
    * - standard cells at placement
-     - 2,710 um2 (s2)
-     - 2,927 um2
-     - 3,012 um2
+     - 2,710.1 um2
+     - 2,984.9 um2
+     - 2,910.5 um2
    * - utilization at placement
      - 44.6%
-     - 48.2%
-     - 49.5%
-   * - with clock tree and hold repair
-     - 2,999.9 um2, 49.4% (c4)
-     - 3,225 um2, 53.0%
-     - 3,311 um2, 54.5%
-   * - slice cells as placed
-     - 22,018 (c4)
-     - about 23,600
-     - about 24,200
-   * - cluster cells as placed
-     - 207,229 (8 x 22,018 + 31,085)
-     - about 221,500
-     - about 226,300
+     - 49.1%
+     - 47.9%
+   * - with clock tree, repair and hold cells, final
+     - 2,875.6 um2, 47.3%
+     - about 3,191 um2, 52.5%
+     - 3,117.0 um2, 51.3%
+   * - slice cells as placed, final
+     - 19,798
+     - 22,880
+     - 22,339
 
-Clock and hold cells grow with the 274 new flops in A's proportion, about
-160 cells. The top gains 816 flops with their write, read and copy logic,
-about 1,700 cells with hold repair on its 31,085. The slice stays under its
-planned 26,000 cells.
-
-The slice's utilization and the cluster's cell count are risks. At 48.2% to
-49.5% the slice is 0.2 to 1.5 points over its target, all of it in the bank
-array, which c4 left at 43% over the gap and both channels. The cluster's
-estimate of about 226,000 cells is 2% over the 222,000 planned. The targets
-stay 48% at placement for the slice and 222,000 cells for the cluster, and
-the project's size check holds B's placed slice and B's cluster to them. If
-B's placement misses 48%, the miss is entered in the pending sign-off items
-(``signoff/pending``) with its figure and cause and reported in
-*Fluting-SVR integration*, Stepping A and B, and the planned figure is not
-changed.
+The targets stay 48% at placement for the slice and 222,000 cells for the
+cluster, and the project's size check holds B's placed slice and B's cluster
+to them. A miss would be entered in the pending sign-off items
+(``tb/pending``) with its figure and cause and reported in *Fluting-SVR
+integration*, Stepping A and B, and the planned figure would not be changed.
 
 Verification of B
 ^^^^^^^^^^^^^^^^^

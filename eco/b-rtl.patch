@@ -1,7 +1,7 @@
 diff -ruN a/rtl/svr_pkg.sv b/rtl/svr_pkg.sv
 --- a/rtl/svr_pkg.sv
 +++ b/rtl/svr_pkg.sv
-@@ -10,7 +10,12 @@
+@@ -10,7 +10,15 @@
    localparam int COUNT_BITS = 11;
    localparam int SLOTS = 16;
  
@@ -10,7 +10,10 @@ diff -ruN a/rtl/svr_pkg.sv b/rtl/svr_pkg.sv
 +  // IN-list code words, two lists of four
 +  localparam int CODE_LISTS = 2;
 +  localparam int LIST_CODES = 4;
-+  localparam int CODES = CODE_LISTS * LIST_CODES;
++
++  // Code 0 of a list reaches a slice as both bounds of each IN-list entry that
++  // names the list, so a slice stores only the other three.
++  localparam int STORED_CODES = LIST_CODES - 1;
 +
 +  // stepping B
 +  localparam logic [31:0] ID_VALUE = 32'h5356_5242;
@@ -24,7 +27,7 @@ diff -ruN a/rtl/svr_slice.sv b/rtl/svr_slice.sv
    logic [31:0]           low_key;
    logic [31:0]           high_key;
 +  logic                  in_list;
-+  logic [LIST_CODES-1:0][31:0] codes;
++  logic [STORED_CODES-1:0][31:0] codes;
    logic                  drain_start;
    logic [COUNT_BITS-1:0] drain_rows;
    logic                  drain_finish;
@@ -57,7 +60,7 @@ diff -ruN a/rtl/svr_slice.sv b/rtl/svr_slice.sv
 diff -ruN a/rtl/svr_slice_lane.sv b/rtl/svr_slice_lane.sv
 --- a/rtl/svr_slice_lane.sv
 +++ b/rtl/svr_slice_lane.sv
-@@ -1,27 +1,42 @@
+@@ -1,27 +1,46 @@
 -// Range compare of one lane, stage C
 -module svr_slice_lane (
 -  input  logic        clk,
@@ -69,19 +72,23 @@ diff -ruN a/rtl/svr_slice_lane.sv b/rtl/svr_slice_lane.sv
 -  input  logic [31:0] value,
 -  output logic        pass
 +// Range compare and code match of one lane, stage C
++//
++// An IN-list entry arrives unsigned with code 0 of its list as both bounds, so
++// the range compare matches that code, and the lane compares the value with
++// the list's other three codes by equality.
 +module svr_slice_lane
 +  import svr_pkg::*;
 +(
-+  input  logic                        clk,
-+  input  logic                        reset,
-+  input  logic                        is_signed,
-+  input  logic [31:0]                 low_key,
-+  input  logic [31:0]                 high_key,
-+  input  logic                        in_list,
-+  input  logic [LIST_CODES-1:0][31:0] codes,
-+  input  logic                        valid,
-+  input  logic [31:0]                 value,
-+  output logic                        pass
++  input  logic                          clk,
++  input  logic                          reset,
++  input  logic                          is_signed,
++  input  logic [31:0]                   low_key,
++  input  logic [31:0]                   high_key,
++  input  logic                          in_list,
++  input  logic [STORED_CODES-1:0][31:0] codes,
++  input  logic                          valid,
++  input  logic [31:0]                   value,
++  output logic                          pass
  );
  
    // Bounds arrive with their sign bit already flipped for signed predicates,
@@ -97,7 +104,7 @@ diff -ruN a/rtl/svr_slice_lane.sv b/rtl/svr_slice_lane.sv
 +  // code match on the raw value
 +  always_comb begin
 +    match = 1'b0;
-+    for (int code = 0; code < LIST_CODES; code++) begin
++    for (int code = 0; code < STORED_CODES; code++) begin
 +      match = match | (value == codes[code]);
 +    end
 +  end
@@ -107,7 +114,7 @@ diff -ruN a/rtl/svr_slice_lane.sv b/rtl/svr_slice_lane.sv
        pass_q <= 1'b0;
      end else begin
 -      pass_q <= valid & (key >= low_key) & (key <= high_key);
-+      pass_q <= valid & in_range & (~in_list | match);
++      pass_q <= valid & (in_range | (in_list & match));
      end
    end
  
@@ -149,44 +156,44 @@ diff -ruN a/rtl/svr_slice_sequencer.sv b/rtl/svr_slice_sequencer.sv
 -  output logic [2:0]            st_index,
 -  output logic [COUNT_BITS-1:0] st_evaluated,
 -  output logic [COUNT_BITS-1:0] st_passed
-+  input  logic                        clk,
-+  input  logic                        reset,
-+  input  logic                        scan_en,
++  input  logic                          clk,
++  input  logic                          reset,
++  input  logic                          scan_en,
 +
-+  input  logic                        pt_we,
-+  input  logic [5:0]                  pt_addr,
-+  input  logic [31:0]                 pt_wdata,
++  input  logic                          pt_we,
++  input  logic [5:0]                    pt_addr,
++  input  logic [31:0]                   pt_wdata,
 +
-+  input  logic                        batch_start,
-+  input  logic                        batch_loaded,
-+  input  logic [COUNT_BITS-1:0]       batch_rows,
-+  input  logic                        pass_end,
-+  input  logic [COUNT_BITS-1:0]       passed,
-+  input  logic                        drain_finish,
++  input  logic                          batch_start,
++  input  logic                          batch_loaded,
++  input  logic [COUNT_BITS-1:0]         batch_rows,
++  input  logic                          pass_end,
++  input  logic [COUNT_BITS-1:0]         passed,
++  input  logic                          drain_finish,
 +
-+  output logic                        idle,
-+  output logic                        current,
++  output logic                          idle,
++  output logic                          current,
 +
-+  output logic                        start,
-+  output logic [6:0]                  start_words,
-+  output logic [1:0]                  column,
-+  output logic                        is_signed,
-+  output logic [31:0]                 low_key,
-+  output logic [31:0]                 high_key,
-+  output logic                        in_list,
-+  output logic [LIST_CODES-1:0][31:0] codes,
++  output logic                          start,
++  output logic [6:0]                    start_words,
++  output logic [1:0]                    column,
++  output logic                          is_signed,
++  output logic [31:0]                   low_key,
++  output logic [31:0]                   high_key,
++  output logic                          in_list,
++  output logic [STORED_CODES-1:0][31:0] codes,
 +
-+  output logic                        drain_start,
-+  output logic [COUNT_BITS-1:0]       drain_rows,
++  output logic                          drain_start,
++  output logic [COUNT_BITS-1:0]         drain_rows,
 +
-+  output logic                        st_valid,
-+  output logic [2:0]                  st_index,
-+  output logic [COUNT_BITS-1:0]       st_evaluated,
-+  output logic [COUNT_BITS-1:0]       st_passed
++  output logic                          st_valid,
++  output logic [2:0]                    st_index,
++  output logic [COUNT_BITS-1:0]         st_evaluated,
++  output logic [COUNT_BITS-1:0]         st_passed
  );
  
    // Table write port
-@@ -66,15 +69,20 @@
+@@ -66,15 +69,21 @@
    logic [PREDICATES-1:0]            entry_signed_q;
    logic [PREDICATES-1:0][1:0]       entry_column_q;
    logic [PREDICATES-1:0][2:0]       entry_index_q;
@@ -194,7 +201,7 @@ diff -ruN a/rtl/svr_slice_sequencer.sv b/rtl/svr_slice_sequencer.sv
 +  logic [PREDICATES-1:0]            entry_list_q;
    logic [PREDICATES-1:0][31:0]      entry_low_q;
    logic [PREDICATES-1:0][31:0]      entry_high_q;
-+  logic [CODES-1:0][31:0]           code_q;
++  logic [CODE_LISTS*STORED_CODES-1:0][31:0] code_q;
    logic                             entry_write;
 +  logic                             code_write;
    logic [2:0]                       entry;
@@ -203,13 +210,14 @@ diff -ruN a/rtl/svr_slice_sequencer.sv b/rtl/svr_slice_sequencer.sv
 -  // Words with pt_addr[5] = 1 hold the IN-list codes of a later stepping and
 -  // are ignored here.
 +  // Words with pt_addr[5] = 1 are code words, list in bit 2 and code in bits
-+  // 1 and 0.
++  // 1 and 0. Code 0 of each list also arrives as the bounds of the IN-list
++  // entries that name it, so only codes 1 to 3 are kept.
    assign entry_write = write_q & ~address_q[5];
 +  assign code_write = write_q & address_q[5];
    assign entry = address_q[4:2];
    assign word = address_q[1:0];
  
-@@ -96,6 +104,8 @@
+@@ -96,6 +105,8 @@
          entry_signed_q[index] <= data_q[1];
          entry_column_q[index] <= data_q[3:2];
          entry_index_q[index] <= data_q[6:4];
@@ -218,18 +226,18 @@ diff -ruN a/rtl/svr_slice_sequencer.sv b/rtl/svr_slice_sequencer.sv
        end
        if (selected && word == 2'd1) begin
          entry_low_q[index] <= data_q;
-@@ -106,6 +116,23 @@
+@@ -106,6 +117,23 @@
      end
    end
  
-+  // The code words have no reset. A copy writes all eight before the slice
-+  // takes a first beat, and a lane looks at them only in an IN-list pass.
-+  for (genvar index = 0; index < CODES; index++) begin : g_code
++  // The code words have no reset. A copy writes them before the slice takes a
++  // first beat, and a lane looks at them only in an IN-list pass.
++  for (genvar index = 0; index < CODE_LISTS * STORED_CODES; index++) begin : g_code
 +    logic code_clk;
 +
 +    svr_clock_gate u_gate (
 +      .clk        (clk),
-+      .enable     (code_write && address_q[2:0] == 3'(index)),
++      .enable     (code_write && address_q[2:0] == 3'(LIST_CODES * (index / STORED_CODES) + 1 + index % STORED_CODES)),
 +      .test_enable(scan_en),
 +      .gated_clk  (code_clk)
 +    );
@@ -242,7 +250,7 @@ diff -ruN a/rtl/svr_slice_sequencer.sv b/rtl/svr_slice_sequencer.sv
    // Batch state
  
    typedef enum logic [1:0] {
-@@ -126,6 +153,8 @@
+@@ -126,6 +154,8 @@
    logic                  signed_q;
    logic [31:0]           low_key_q;
    logic [31:0]           high_key_q;
@@ -251,7 +259,7 @@ diff -ruN a/rtl/svr_slice_sequencer.sv b/rtl/svr_slice_sequencer.sv
    logic                  drain_start_q;
    logic [COUNT_BITS-1:0] drain_rows_q;
  
-@@ -138,6 +167,8 @@
+@@ -138,6 +168,8 @@
    logic                   chosen_signed;
    logic [1:0]             chosen_column;
    logic [2:0]             chosen_index;
@@ -260,7 +268,7 @@ diff -ruN a/rtl/svr_slice_sequencer.sv b/rtl/svr_slice_sequencer.sv
    logic [31:0]            chosen_low;
    logic [31:0]            chosen_high;
  
-@@ -160,12 +191,16 @@
+@@ -160,12 +192,16 @@
      chosen_signed = 1'b0;
      chosen_column = '0;
      chosen_index = '0;
@@ -277,7 +285,7 @@ diff -ruN a/rtl/svr_slice_sequencer.sv b/rtl/svr_slice_sequencer.sv
        chosen_low = chosen_low | ({32{chosen[index]}} & entry_low_q[index]);
        chosen_high = chosen_high | ({32{chosen[index]}} & entry_high_q[index]);
      end
-@@ -204,10 +239,17 @@
+@@ -204,10 +240,17 @@
        signed_q <= chosen_signed;
        low_key_q <= {chosen_low[31] ^ chosen_signed, chosen_low[30:0]};
        high_key_q <= {chosen_high[31] ^ chosen_signed, chosen_high[30:0]};
@@ -288,14 +296,14 @@ diff -ruN a/rtl/svr_slice_sequencer.sv b/rtl/svr_slice_sequencer.sv
    end
  
 +  // list select, still for the whole pass
-+  for (genvar index = 0; index < LIST_CODES; index++) begin : g_select
-+    assign codes[index] = list_q ? code_q[LIST_CODES + index] : code_q[index];
++  for (genvar index = 0; index < STORED_CODES; index++) begin : g_select
++    assign codes[index] = list_q ? code_q[STORED_CODES + index] : code_q[index];
 +  end
 +
    // Reports
  
    logic                  report_q;
-@@ -242,6 +284,7 @@
+@@ -242,6 +285,7 @@
    assign is_signed = signed_q;
    assign low_key = low_key_q;
    assign high_key = high_key_q;
@@ -433,29 +441,33 @@ diff -ruN a/rtl/svr_top_program.sv b/rtl/svr_top_program.sv
        if (copy_end) begin
          copy_active_q <= 1'b0;
        end
-@@ -171,20 +183,29 @@
+@@ -171,20 +183,32 @@
  
    logic [2:0]  copy_predicate;
    logic        copy_valid;
 +  logic [5:1]  copy_control;
 +  logic        copy_in_list;
++  logic [31:0] copy_first_code;
    logic [31:0] copy_data;
  
    assign copy_predicate = order_q[copy_entry_q];
    assign copy_valid = {1'b0, copy_entry_q} < order_count_q;
+-
 +  assign copy_control = active_control_q[copy_predicate][5:1];
 +  assign copy_in_list = copy_control[4];
- 
-+  // An IN-list entry goes out unsigned with the full range as bounds, so the
-+  // slice's range compare passes every row and only the code match decides.
++  assign copy_first_code = active_code_q[{copy_control[5], 2'd0}];
++
++  // An IN-list entry goes out unsigned, with code 0 of its list as both
++  // bounds, so that the slice's range compare matches that code and the lanes
++  // compare the other three.
    always_comb begin
      case (copy_word_q)
 -      2'd0: copy_data = {25'd0, copy_predicate, active_control_q[copy_predicate][3:1], 1'b1};
 -      2'd1: copy_data = active_low_q[copy_predicate];
 -      default: copy_data = active_high_q[copy_predicate];
 +      2'd0: copy_data = {23'd0, copy_control[5:4], copy_predicate, copy_control[3:2], copy_control[1] & ~copy_in_list, 1'b1};
-+      2'd1: copy_data = active_low_q[copy_predicate] & {32{~copy_in_list}};
-+      default: copy_data = active_high_q[copy_predicate] | {32{copy_in_list}};
++      2'd1: copy_data = copy_in_list ? copy_first_code : active_low_q[copy_predicate];
++      default: copy_data = copy_in_list ? copy_first_code : active_high_q[copy_predicate];
      endcase
      if (!copy_valid) begin
        copy_data = 32'd0;
@@ -466,7 +478,7 @@ diff -ruN a/rtl/svr_top_program.sv b/rtl/svr_top_program.sv
    end
  
    logic [7:0]  pt_we_q;
-@@ -200,7 +221,7 @@
+@@ -200,7 +224,7 @@
    end
  
    always_ff @(posedge clk) begin
