@@ -220,3 +220,93 @@ no change:
        (``PRED_CTRL[4]`` = 0), which passes no row, and the case is added to
        the ``inlist`` run.
      - bench run ``inlist``
+
+Review of stepping B, release 1.1
+---------------------------------
+
+Release 1.1 writes code 0 of a list as both bounds of each IN-list entry and
+keeps only codes 1 to 3 in the slice (*Fluting-SVR specification*, Stepping
+B). The changed plan was worked through by a reviewer who had not written it,
+with the hand-off sheet and the plan's text only. These cases held with
+concrete values and needed no change: an IN-list entry moved by a new order
+mid-stream, two and three entries on one list and entries on both lists in
+one batch, an A program on B, a lone ``rst_n`` or ``reg_rst_n`` during the
+entry words and during the code words, codes rewritten and committed while
+batches stream, stage C's timing budget, and codes of 0x00000000,
+0xFFFFFFFF and 0x80000000, repeated codes and the empty list. The table
+holds what the review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BR-5
+     - The B reset runs cannot show a fault in the codes' crossing. With
+       ``PRED_CTRL[0]`` = 0x15 and list 0 = 7, 9, 20, 3 committed, write
+       ``CODE[0][1]`` = 11, commit, and release ``reg_rst_n`` at the
+       ``clk`` edge where the core takes that commit. A design whose
+       committed codes cleared one edge early would run the new entries with
+       codes 0, which is neither program. ``inlist_reset`` resets only during
+       copy cycles 24 to 31, when no commit is taken, and A's reset runs on B
+       use programs whose codes are all 0. ``rst_n`` during the entry words
+       with IN-list entries, both resets together with B's content and a
+       ``CODE`` write right after a reset are not run either.
+     - medium
+     - None in the design. The codes ride A's commit path, which takes a
+       pending commit whole or not at all, and A's ``reg_reset`` run sweeps
+       that path with A's words. The bench is locked for release 1.1, so the
+       runs the review proposes are not added, and the gap is listed here.
+     - not covered for the code words (listed in *Fluting-SVR
+       verification*, Stepping B)
+   * - BR-6
+     - The plan's timing fallback, a buffer on the match branch of each
+       lane value bit, is 256 buffers, about 13 to 22 um2, where release 1.1
+       leaves 7.2 um2 under 48%.
+     - low
+     - The plan says that the fallback would cost the target and gives the
+       measured stage C slack, which needs no fallback.
+     - B-s2's final database (stage C +57.9 ps at SS in the flow) and
+       slice-b's whole sign-off run
+   * - BR-7
+     - The plan said that an A program's match term is 1. Read with the pass
+       formula of release 1.1, a list 7, 9, 20, 3 would then pass nothing.
+     - low
+     - The sentence now says that the IN-list term is 0 and the pass bit is
+       ``valid & in_range``.
+     - A's runs on B, which must give A's result beats
+   * - BR-8
+     - Release 1.0's estimates stood in the timing and region text without
+       a mark (128 muxes and code nets, an OR of four, 170 um2 of match
+       logic).
+     - low
+     - They are marked as release 1.0's estimates, and release 1.1's counts
+       and measured slack are given beside them.
+     - run record B-s2 (region fill, overflow, slack)
+   * - BR-9
+     - The interface gave ``ld_ready`` at most 26 cycles low after a commit
+       or a new order marks the next batch's slice, and B kept A's table
+       copy rules, while B's copy makes it 34.
+     - low
+     - B's table copy section states 34 cycles.
+     - bench runs ``inlist_reset`` (34 cycles from the fall to the end of
+       the copy) and A's ``commit`` and ``reorder`` runs on B
+   * - BR-10
+     - The plan put a missed target into ``tb/pending``, where the hand-off
+       sheet names ``signoff/pending``.
+     - low
+     - The sign-off command reads one list of open items, and the locked
+       bench brings ``tb/pending``, so the project's list lives there.
+     - sign-off's lock check
+   * - BR-11
+     - The rejected design candidates were kept as patches with a script
+       that reran them, a comparison study that the hand-off sheet leaves out
+       of the deliverable.
+     - low
+     - The script and patches are removed, and the trials' figures stand in
+       run record B-s2.
+     - run record B-s2

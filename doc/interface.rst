@@ -765,7 +765,10 @@ changed. All other rules of the table copy are those of stepping A.
      - ``CODE[i][j]`` of the active program
 
 A slice being copied takes no first beat, so a slice that waits for a copy
-takes its next first beat 8 cycles later than in stepping A.
+takes its next first beat 8 cycles later than in stepping A. When a commit or a new
+order marks the idle slice that the next batch goes to, ``ld_ready`` is 0 for
+at most 34 cycles, where stepping A gives 26, unless another commit or order
+marks that slice again.
 
 Predicate table in stepping B
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

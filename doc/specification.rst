@@ -567,7 +567,11 @@ XNOR (40 ps), a 32-input AND in three levels (130 ps), the OR of four
 mux and the wire to the lanes, about 160 ps. Stage C
 therefore keeps about +55 ps, close to stage P. Should the value register's
 extra loads cost more, a buffer on the match branch of each value bit takes
-them off the range compare.
+them off the range compare. Such buffers would cost about 20 um2, more than
+release 1.1 has left under 48%, so the measured slack decides. On B-s2's
+final database stage C has +57.9 ps at SS in the flow's report, from lane
+7's value register, and the slice's worst path (+50.7 ps) runs from
+``ld_valid``. The buffers were not needed.
 
 The lanes and the crossbar sit in the gap between the bank pairs, and some
 lane value registers sit in the channel of the west pair (banks 0, 1, 4 and
@@ -617,7 +621,9 @@ their value registers in the gap. The code words and their select muxes
 (about 110 um2) also go into the west channel, the emptiest part of the array,
 next to the lanes. Of the 170 um2 of match logic, about 85 um2 then goes into
 the gap and 85 um2 into the west channel. B adds nothing between the vector
-macros, which stay the densest region.
+macros, which stay the densest region. Release 1.1 has 96 select muxes and
+code nets and about 123 um2 of compares (Area, below), and the run records
+of B-s1 and B-s2 give the measured fill of each region.
 
 The placer decides the final places. One of c4's six global-route edges over
 capacity lies in the gap, and the 128 code nets still run down the gap to the
@@ -637,8 +643,9 @@ A programs and more than two IN-list predicates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An A program writes its reserved bits as 0 (*Fluting-SVR interface*,
-Register map), so every IN-list bit is 0, every entry is a range entry, its
-match term is 1 and each lane's pass bit is the one that A computes. The
+Register map), so every IN-list bit is 0 and every entry is a range entry.
+The IN-list term of each lane is then 0 and its pass bit is
+``valid & in_range``, the one that A computes. The
 result beats are the same bit for bit, and ``ORDER``, ``BATCHES`` and
 ``SORTS`` follow A's rules. Only ``ID``, ``CONFIG[15:12]`` and the copy
 length differ.
@@ -798,8 +805,8 @@ buffers. The list-select muxes and the buffers on the code nets come to
 about 25 um2 together, too little on their own. Two smaller changes on top
 of the taken candidate, the list bit held in the entry's signed bit and the
 codes compared with the compare key, gave 48.2% and 48.0%, as synthesis
-spent the saving elsewhere. ``tools/b_design_trials.sh`` repeats every trial
-from its patch. Setup at placement is judged
+spent the saving elsewhere. The trials are recorded in run record B-s2.
+Setup at placement is judged
 before the clock tree and its repair. A's own slice reads -74.8 ps there and
 +48.8 ps at the end of the flow, and the taken candidate ends at +50.7 ps.
 
