@@ -15,6 +15,21 @@ from stage_files import BEFORE_TREE, CORNERS, REPO, CannotRun, run, stage_views 
 MODES = ("func", "shift")
 
 
+def worst_path(report):
+    """Ends of the path with the least slack in a report, which groups its paths by path group."""
+    least = None
+    for block in open(report).read().split("Startpoint: ")[1:]:
+        ends = re.match(r"(\S+).*?^Endpoint: (\S+)", block, re.M | re.S)
+        slack = re.search(r"^\s*(-?[0-9.]+)\s+slack", block, re.M)
+        if not ends or not slack:
+            raise CannotRun(f"{report}: cannot read a path")
+        if least is None or float(slack.group(1)) < least[0]:
+            least = (float(slack.group(1)), ends.group(1), ends.group(2))
+    if least is None:
+        raise CannotRun(f"{report}: no path")
+    return f", worst from {least[1]} to {least[2]}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slice-stage", default="final")
@@ -77,9 +92,7 @@ def main():
                     failed += not ok
                     worst = ""
                     if not ok:
-                        paths = open(os.path.join(args.work, f"{mode}_{corner}.{check}.rpt")).read()
-                        ends = re.search(r"^Startpoint: (\S+).*?^Endpoint: (\S+)", paths, re.M | re.S)
-                        worst = f", worst from {ends.group(1)} to {ends.group(2)}" if ends else ""
+                        worst = worst_path(os.path.join(args.work, f"{mode}_{corner}.{check}.rpt"))
                     print(f"{'PASS' if ok else 'FAIL'}  flat {check} {mode} {corner}: WNS {wns:+.1f} ps, "
                           f"TNS {tns:.1f} ps{worst}{note}, {time.time() - start:.0f} s (bound: WNS >= 0)")
     except CannotRun as error:
