@@ -312,9 +312,10 @@ out of date. The target fails if any input is missing or empty.
      - final netlists
    * - ``svr_slice_{ss,tt,ff}.spef``, ``svr_top_{ss,tt,ff}.spef``
      - parasitics of each level at each corner
-   * - ``svr_slice_func.sdc``, ``svr_slice_shift.sdc``, ``svr_top_func.sdc``,
-       ``svr_top_shift.sdc``
-     - constraints of each level in each mode
+   * - ``svr_slice_{func,shift}_{ss,tt,ff}.sdc``,
+       ``svr_top_{func,shift}_{ss,tt,ff}.sdc``
+     - constraints of each level in each mode, port delays resolved at each
+       corner
    * - ``MANIFEST.txt``
      - every file with its size, SHA-256 and contents
 
@@ -331,10 +332,24 @@ the layouts that the whole sign-off runs slice-a, top-a, slice-b and top-b
 judged.
 The SPEF files were not compared with those runs' extraction this time.
 
-The SDC files are the committed constraints that sign-off reads. They source
-the sign-off command's SDC helper for ``at_mean_arrival``, and a timer needs
-it to read them. The set holds no abstract or timing view of ``svr_top``
-itself.
+The SDC files read on their own, with nothing sourced. Each is written by
+``scripts/handoff_sdc.tcl`` from a timing session of its level's final layout
+at one corner, with the hand-off's parasitics and, at the top, the slice's
+timing view: the session reads the committed constraints as sign-off does,
+with the helper and propagated clocks, and writes them out with every port
+delay as a plain number. The numbers count from the rising edge of the
+delay's clock at its source port, with the clock propagated through the tree:
+an input's delay is its budget plus the arrival at the register that
+``at_mean_arrival`` names, an output's its budget less that arrival, late for
+``-max`` and early for ``-min``. Each file names that register and its
+arrival. The arrival differs by corner (in stepping A about 150 ps in the
+slice and 270 ps at the top at FF, against 250 ps and 445 ps at SS), hence
+one file per corner. Clocks, uncertainty, derates, case analysis, drivers,
+loads and exceptions stay as committed, with their comments. The target fails
+unless each file, read alone in a plain OpenSTA session of these views, gives
+every port the same worst setup and hold slack as the committed constraints
+in the session it was written from, within 0.01 ps. The set holds no abstract
+or timing view of ``svr_top`` itself.
 
 Stepping A and B
 ----------------

@@ -22,10 +22,16 @@ HANDOFF_LOGS = build/handoff/logs/$(STEPPING)
 HANDOFF_COPIES = $(SLICE_BUILD)/final.gds:svr_slice.gds $(TOP_BUILD)/final.gds:svr_top.gds \
   $(SLICE_ABSTRACT)/svr_slice.lef:svr_slice.lef \
   $(foreach corner,ss tt ff,$(SLICE_ABSTRACT)/svr_slice_$(corner).lib:svr_slice_$(corner).lib) \
-  $(SLICE_BUILD)/final.v:svr_slice.v $(TOP_BUILD)/final.v:svr_top.v \
-  $(foreach level,slice top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc:svr_$(level)_$(mode).sdc))
+  $(SLICE_BUILD)/final.v:svr_slice.v $(TOP_BUILD)/final.v:svr_top.v
 HANDOFF_INPUTS = $(sort $(foreach copy,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(copy)))) \
-  $(SLICE_BUILD)/final.def $(TOP_BUILD)/final.def $(SLICE_LEFS) $(TOP_LEFS))
+  $(SLICE_BUILD)/final.def $(TOP_BUILD)/final.def $(SLICE_LEFS) $(TOP_LEFS) \
+  $(foreach level,slice top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc)))
+
+# One SDC for each level, mode and corner (scripts/handoff_sdc.sh and .tcl),
+# HANDOFF_SDC_JOBS at a time with HANDOFF_SDC_THREADS threads each.
+HANDOFF_SDC_SET = $(foreach level,slice top,$(foreach mode,func shift,$(foreach corner,ss tt ff,$(level):$(mode):$(corner))))
+HANDOFF_SDC_JOBS ?= 4
+HANDOFF_SDC_THREADS ?= 1
 
 # name and description of every file, for the manifest
 define HANDOFF_LIST
@@ -43,10 +49,18 @@ svr_slice_ff.spef slice parasitics for FF (the same extraction)
 svr_top_ss.spef top parasitics for SS, nets inside the slices excluded
 svr_top_tt.spef top parasitics for TT (the same extraction)
 svr_top_ff.spef top parasitics for FF (the same extraction)
-svr_slice_func.sdc slice constraints in functional mode
-svr_slice_shift.sdc slice constraints in scan shift mode
-svr_top_func.sdc top constraints in functional mode
-svr_top_shift.sdc top constraints in scan shift mode
+svr_slice_func_ss.sdc slice constraints in functional mode, port delays resolved at SS
+svr_slice_func_tt.sdc slice constraints in functional mode, port delays resolved at TT
+svr_slice_func_ff.sdc slice constraints in functional mode, port delays resolved at FF
+svr_slice_shift_ss.sdc slice constraints in scan shift mode, port delays resolved at SS
+svr_slice_shift_tt.sdc slice constraints in scan shift mode, port delays resolved at TT
+svr_slice_shift_ff.sdc slice constraints in scan shift mode, port delays resolved at FF
+svr_top_func_ss.sdc top constraints in functional mode, port delays resolved at SS
+svr_top_func_tt.sdc top constraints in functional mode, port delays resolved at TT
+svr_top_func_ff.sdc top constraints in functional mode, port delays resolved at FF
+svr_top_shift_ss.sdc top constraints in scan shift mode, port delays resolved at SS
+svr_top_shift_tt.sdc top constraints in scan shift mode, port delays resolved at TT
+svr_top_shift_ff.sdc top constraints in scan shift mode, port delays resolved at FF
 endef
 
 .PHONY: handoff handoff-a handoff-b
@@ -68,6 +82,21 @@ handoff: final-slice abstract-slice final-top
 
 	@for copy in $(HANDOFF_COPIES); do cp $${copy%%:*} $(HANDOFF_DIR)/$${copy#*:} || exit 1; done
 
+# constraints, written from a timing session of each level's final layout and
+# checked alone in a plain OpenSTA session of the views above; any that fails
+# fails the hand-off
+	@mkdir -p $(HANDOFF_LOGS)/sdc
+	@export HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_WORK=$(HANDOFF_LOGS)/sdc HANDOFF_SDC_THREADS=$(HANDOFF_SDC_THREADS) \
+	  SLICE_BUILD=$(SLICE_BUILD) TOP_BUILD=$(TOP_BUILD) SLICE_LEFS="$(SLICE_LEFS)" TOP_LEFS="$(TOP_LEFS)"; \
+	printf '%s\n' $(HANDOFF_SDC_SET) | tr : ' ' | xargs -P $(HANDOFF_SDC_JOBS) -L 1 sh -c \
+	  'scripts/handoff_sdc.sh "$$@" > $(HANDOFF_LOGS)/sdc/svr_$$1_$$2_$$3.result 2>&1' sh; \
+	failed=0; for set in $(HANDOFF_SDC_SET); do \
+	  result=$(HANDOFF_LOGS)/sdc/svr_$$(echo $$set | tr : _).result; \
+	  if [ -s $$result ]; then cat $$result; else echo "FAIL svr_$$(echo $$set | tr : _): no result"; fi; \
+	  tail -n 1 $$result 2>/dev/null | grep -q '^PASS ' || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "handoff $(STEPPING): a hand-off SDC failed its check; logs in $(HANDOFF_LOGS)/sdc"; exit 1; fi
+
 # manifest
 	@{ echo "Fluting-SVR hand-off views, stepping $(STEPPING)"; \
 	  echo "from $(SLICE_BUILD), $(SLICE_ABSTRACT), $(TOP_BUILD) and constraints/"; \
@@ -76,15 +105,25 @@ handoff: final-slice abstract-slice final-top
 	  echo "The SPEF files are extracted afresh from each level's final.def with the kit's rules"; \
 	  echo "and via resistances, as sign-off extracts them for its timing, and not taken from the"; \
 	  echo "flow's final.spef. The kit ships one rules file, so the three corners of a level share"; \
-	  echo "one extraction and their files are equal. The SDC files are the ones sign-off reads."; \
-	  echo "They source the sign-off command's sdc.tcl, which sets the port delays against the"; \
-	  echo "mean clock arrival at the registers of the layout being timed."; \
+	  echo "one extraction and their files are equal."; \
 	  echo; \
-	  printf '%-20s %10s  %-64s  %s\n' file bytes sha256 contents; \
+	  echo "The SDC files read on their own, with nothing sourced. Each is written from a timing"; \
+	  echo "session of its level's final layout at one corner (its final.def with these SPEF"; \
+	  echo "files and, at the top, slice views), from the constraints that sign-off reads. Those count the"; \
+	  echo "port delays from the mean clock arrival at the registers, through the sign-off"; \
+	  echo "command's sdc.tcl; here each delay is a plain number counted from the rising edge of"; \
+	  echo "its clock at the clock's source port, with the clock propagated. The arrival differs"; \
+	  echo "from corner to corner, so each level and mode has one file for each corner; each file"; \
+	  echo "names the register it counts from and that register's arrival. Read alone in an"; \
+	  echo "OpenSTA session of these views, each file gave every port the same worst setup and"; \
+	  echo "hold slack as the project's constraints in the session it was written from, within"; \
+	  echo "0.01 ps."; \
+	  echo; \
+	  printf '%-22s %10s  %-64s  %s\n' file bytes sha256 contents; \
 	} > $(HANDOFF_DIR)/MANIFEST.txt
 	@printf '%s\n' "$$HANDOFF_FILES" | while read -r name contents; do \
 	  test -s $(HANDOFF_DIR)/$$name || { echo "handoff $(STEPPING): $$name is missing or empty"; exit 1; }; \
-	  printf '%-20s %10s  %-64s  %s\n' $$name $$(stat -c %s $(HANDOFF_DIR)/$$name) \
+	  printf '%-22s %10s  %-64s  %s\n' $$name $$(stat -c %s $(HANDOFF_DIR)/$$name) \
 	    $$(sha256sum $(HANDOFF_DIR)/$$name | cut -d' ' -f1) "$$contents" >> $(HANDOFF_DIR)/MANIFEST.txt; \
 	done
 
