@@ -16,3 +16,9 @@ proc repair_hold_on_extracted_wires {margin rules} {
   repair_routed_timing -skip_design -hold_margin $margin -hold_args -hold_missed_only \
     -extract_args [list -ext_model_file $rules]
 }
+
+# setup repair on extracted wires of the routed database, hold kept
+proc repair_setup_on_extracted_wires {setup_margin hold_margin rules} {
+  repair_routed_timing -skip_design -setup_margin $setup_margin -hold_margin $hold_margin \
+    -hold_args -hold_missed_only -extract_args [list -ext_model_file $rules]
+}
