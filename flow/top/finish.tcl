@@ -5,7 +5,7 @@ source flow/top/setup.tcl
 add_fast_corner
 
 set ::clock_tree_built 1
-read_stage route
+read_stage eco
 read_modes
 define_scenes
 set block [ord::get_db_block]

@@ -16,7 +16,7 @@ export ABSTRACT_STAGE = $(SLICE_ABSTRACT_STAGE)
 TOP_RTL ?= $(RTL_DIR)/svr_pkg.sv $(sort $(wildcard $(RTL_DIR)/svr_top*.sv)) $(RTL_DIR)/svr_clock_gate.sv $(RTL_DIR)/svr_reset_sync.sv
 
 .PHONY: abstract-slice synth-top floorplan-top tapcell-top pdn-top scan-swap-top global-place-top \
-  scan-stitch-top detail-place-top report-top place-top cts-top route-top finish-top gds-top final-top clean-top
+  scan-stitch-top detail-place-top report-top place-top cts-top route-top eco-top finish-top gds-top final-top clean-top
 
 # Keyed stage in any folder
 # As in the slice flow, a stage runs again when the content of its inputs or
@@ -107,8 +107,12 @@ route-top: cts-top
 	$(call keyed_stage,$(TOP_BUILD),route,$(TOP_TIMED_INPUTS) flow/top/route.tcl,$(TOP_BUILD)/cts.key,$(TOP_BUILD)/route.odb,\
 	  $(LAYOUT) flow/top/route.tcl)
 
-finish-top: route-top
-	$(call keyed_stage,$(TOP_BUILD),finish,$(TOP_TIMED_INPUTS) flow/top/finish.tcl,$(TOP_BUILD)/route.key,$(TOP_BUILD)/final.def,\
+eco-top: route-top
+	$(call keyed_stage,$(TOP_BUILD),eco,$(TOP_TIMED_INPUTS) flow/top/eco.tcl,$(TOP_BUILD)/route.key,$(TOP_BUILD)/eco.odb,\
+	  $(LAYOUT) flow/top/eco.tcl)
+
+finish-top: eco-top
+	$(call keyed_stage,$(TOP_BUILD),finish,$(TOP_TIMED_INPUTS) flow/top/finish.tcl,$(TOP_BUILD)/eco.key,$(TOP_BUILD)/final.def,\
 	  $(LAYOUT) flow/top/finish.tcl)
 
 # GDS of the top with each slice's own layout in place of its abstract.
