@@ -176,7 +176,8 @@ pictures:
 # project's own checks on each; every part runs, and the target fails if any
 # of them failed. The two slices run side by side, then the two tops, whose
 # level check reads the slices' runs, then the own checks of both steppings,
-# whose flat timing reads the tops' parasitics. Each run's output goes to
+# whose flat timing reads the tops' parasitics, and last A's builds against
+# release 1.0's. Each run's output goes to
 # build/signoff/NAME.log and is printed when its group ends.
 # SIGNOFF_FLAGS adds options to every run (--release, --record).
 SIGNOFF_FLAGS ?=
@@ -184,6 +185,13 @@ SIGNOFF_LOGS = build/signoff
 define signoff_job
 signoff run signoff/$(1).toml $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LOGS)/$(3) > $(SIGNOFF_LOGS)/$(3).log 2>&1
 endef
+# A's netlists, DEF and GDS against those that a clean clone of release 1.0
+# built (runs/a-builds-release-1.0.sha256, written by sha256sum from that
+# clone's build folder). B's targets and flow changes must leave them alone.
+.PHONY: check-a-unchanged
+check-a-unchanged: final-top
+	@sha256sum --check --strict runs/a-builds-release-1.0.sha256 && echo "check-a-unchanged: A's builds equal release 1.0's"
+
 .PHONY: signoff
 signoff: final-slice final-top final-top-b
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
@@ -199,4 +207,6 @@ signoff: final-slice final-top final-top-b
 	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1 & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
 	cat $(SIGNOFF_LOGS)/own-checks-a.log $(SIGNOFF_LOGS)/own-checks-b.log; \
+	$(MAKE) --no-print-directory check-a-unchanged > $(SIGNOFF_LOGS)/a-unchanged.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/a-unchanged.log; \
 	exit $$status

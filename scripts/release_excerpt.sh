@@ -1,27 +1,31 @@
 #!/bin/sh
 # Writes the excerpts that the repository keeps of a whole `make signoff` run,
 # from that run's log folder (build/signoff of the clone that ran it):
-#   runs/release-1.0.txt   each sign-off run's printed summary without its notes
+#   runs/release-N.txt     each sign-off run's printed summary without its notes
 #                          and figures line, and the own checks' summary lines
 #   runs/own-checks-a.txt  the own checks of each stepping: every result line
 #   runs/own-checks-b.txt  but the per-chain ones, and where the parasitics of
 #                          the flat timing check came from
-# Usage: scripts/release_excerpt.sh LOGS COMMIT [NOTE]
+# Usage: scripts/release_excerpt.sh LOGS COMMIT RELEASE [NOTE]
 #   LOGS    the run's build/signoff folder
 #   COMMIT  the commit that the run's clone held
+#   RELEASE the release's number, such as 1.1
 #   NOTE    one more line for the headers (optional)
 # Fails if a log is missing or holds no final verdict.
 set -eu
-[ $# -ge 2 ] || { echo "usage: $0 LOGS COMMIT [NOTE]" >&2; exit 2; }
+[ $# -ge 3 ] || { echo "usage: $0 LOGS COMMIT RELEASE [NOTE]" >&2; exit 2; }
 logs=$1
 commit=$2
-note=${3:-}
+release=$3
+note=${4:-}
 runs=$(dirname "$0")/../runs
 run="make signoff SIGNOFF_FLAGS=--release in a clean clone of commit $commit with an empty build folder"
 
 for name in slice-a slice-b top-a top-b; do
 	grep -q "^SIGNOFF " "$logs/$name.log" || { echo "$0: $logs/$name.log has no SIGNOFF line" >&2; exit 1; }
 done
+grep -q "^check-a-unchanged: " "$logs/a-unchanged.log" ||
+	{ echo "$0: $logs/a-unchanged.log has no verdict" >&2; exit 1; }
 for stepping in a b; do
 	grep -q "^[A-Z]*  own-checks" "$logs/own-checks-$stepping.log" ||
 		{ echo "$0: $logs/own-checks-$stepping.log has no own-checks line" >&2; exit 1; }
@@ -44,7 +48,10 @@ clone=$(sed -n 's|^slice final: parasitics extracted by the sign-off run (\(.*\)
 		echo "== own checks $stepping"
 		grep -E '^(PASS|FAIL|OPEN)  (check_|own-checks)' "$logs/own-checks-$stepping.log"
 	done
-} > "$runs/release-1.0.txt"
+	echo
+	echo "== A's builds against release 1.0's"
+	grep -v '^make' "$logs/a-unchanged.log"
+} > "$runs/release-$release.txt"
 
 for stepping in a b; do
 	target=own-checks
