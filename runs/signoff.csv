@@ -20,18 +20,18 @@ slice-b,bench_lanes,8
 slice-b,bench_load_cycles,256
 slice-b,bench_pass_cycles,128
 slice-b,bench_turnaround_cycles,10
-slice-b,cell_area_um2,3190.37
+slice-b,cell_area_um2,3117.04
 slice-b,core_area_um2,14808.6
 slice-b,die_area_um2,15078.1
 slice-b,excepted_endpoints,0
 slice-b,exceptions,2
-slice-b,hold_slack_ns,0.01217
+slice-b,hold_slack_ns,0.012094
 slice-b,period_ns,0.889
-slice-b,power_mw,55.9784
-slice-b,setup_slack_ns,0.026562
-slice-b,synth_cells,18469
-slice-b,timed_endpoints,20248
-slice-b,wire_length_um,257718
+slice-b,power_mw,55.9776
+slice-b,setup_slack_ns,0.053071
+slice-b,synth_cells,18015
+slice-b,timed_endpoints,19988
+slice-b,wire_length_um,250865
 top-a,bench_lanes,8
 top-a,bench_load_cycles,256
 top-a,bench_pass_cycles,128
@@ -55,18 +55,18 @@ top-b,bench_lanes,8
 top-b,bench_load_cycles,256
 top-b,bench_pass_cycles,128
 top-b,bench_turnaround_cycles,10
-top-b,cell_area_um2,5046.63
+top-b,cell_area_um2,4974.42
 top-b,core_area_um2,171755
 top-b,die_area_um2,172656
 top-b,excepted_endpoints,4
 top-b,exceptions,6
-top-b,hold_slack_ns,0.004949
+top-b,hold_slack_ns,0.004816
 top-b,inlist_pass_throughput,1024
 top-b,max_delays_ns,2.667
 top-b,pass_throughput,1024
 top-b,period_ns,0.889
-top-b,power_mw,464.706
-top-b,setup_slack_ns,0.016733
-top-b,synth_cells,20178
+top-b,power_mw,465.192
+top-b,setup_slack_ns,0.014114
+top-b,synth_cells,20297
 top-b,timed_endpoints,39186
-top-b,wire_length_um,645780
+top-b,wire_length_um,633702

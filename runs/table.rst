@@ -421,6 +421,114 @@ did not produce the figure.
      - 2,960.9
      - 48.71%
      - Input hold margin and B's area trials
+   * - B-s2
+     - slice, B
+     - detailed placement
+     - -39.4
+     - -147.2
+     - -2.4
+     - -
+     - -
+     - 19,984
+     - 2,910.5
+     - 47.9%
+     - B's slice within 48% and B's top at release 1.1
+   * - B-v1
+     - slice, B
+     - detailed placement (trial: codes 0 and 1 as bounds)
+     - -60.4
+     - -252.0
+     - -2.2
+     - -
+     - -
+     - 20,203
+     - 2,924.8
+     - 48.1%
+     - B's slice within 48% and B's top at release 1.1
+   * - B-v2
+     - slice, B
+     - detailed placement (trial: bitwise range compare)
+     - +37.4
+     - 0
+     - -3.3
+     - -
+     - -
+     - 20,779
+     - 2,948.9
+     - 48.5%
+     - B's slice within 48% and B's top at release 1.1
+   * - B-v3
+     - slice, B
+     - detailed placement (trial: code 1 pass register)
+     - +7.6
+     - 0
+     - -2.2
+     - -
+     - -
+     - 20,064
+     - 2,913.7
+     - 47.9%
+     - B's slice within 48% and B's top at release 1.1
+   * - B-v4
+     - slice, B
+     - detailed placement (trial: list bit in signed bit)
+     - +45.8
+     - 0
+     - -2.3
+     - -
+     - -
+     - 20,158
+     - 2,927.1
+     - 48.2%
+     - B's slice within 48% and B's top at release 1.1
+   * - B-v5
+     - slice, B
+     - detailed placement (trial: codes against the key)
+     - +15.8
+     - 0
+     - -2.4
+     - -
+     - -
+     - 19,861
+     - 2,920.0
+     - 48.0%
+     - B's slice within 48% and B's top at release 1.1
+   * - B-t4
+     - top, B
+     - route (flow), before the ECO stage
+     - -0.5
+     - -0.5
+     - +5.3
+     - -
+     - 0
+     - 30,559
+     - 4,974.2
+     - 9.7%
+     - B's slice within 48% and B's top at release 1.1
+   * - B-t5
+     - top, B
+     - ECO stage and finish (flow)
+     - +12.7
+     - 0
+     - +5.3
+     - -
+     - 0
+     - 30,559
+     - 4,974.4
+     - 9.7%
+     - B's slice within 48% and B's top at release 1.1
+   * - B-t3x
+     - top, B
+     - route (flow), trial: B-t3 with one more balance buffer
+     - +1.4
+     - 0
+     - +5.3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - B's slice within 48% and B's top at release 1.1
    * - slice-a
      - slice
      - sign-off (whole, --record), layout of c5
@@ -447,25 +555,25 @@ did not produce the figure.
      - Input hold margin and B's area trials; signoff-top-a.txt
    * - slice-b
      - slice, B
-     - sign-off (whole, --record), layout of B-s1
-     - +26.6
+     - sign-off (whole, --record), layout of B-s2
+     - +53.1
      - 0
-     - +12.2
-     - 2
+     - +12.1
+     - 27
      - 0
-     - 22,880
-     - 3,190.4
-     - 52.5%
-     - Stepping B; signoff-slice-b.txt
+     - 22,339
+     - 3,117.0
+     - 51.3%
+     - B's slice within 48% and B's top at release 1.1; signoff-slice-b.txt
    * - top-b
      - top, B
-     - sign-off (whole, --record), layout of B-t3
-     - +16.7
+     - sign-off (whole, --record), layout of B-t5
+     - +14.1
      - 0
-     - +4.9
+     - +4.8
      - -
      - 0
-     - 32,091
-     - 5,046.6
-     - 9.9%
-     - Input hold margin and B's area trials; signoff-top-b.txt
+     - 30,559
+     - 4,974.4
+     - 9.7%
+     - B's slice within 48% and B's top at release 1.1; signoff-top-b.txt
