@@ -226,13 +226,14 @@ were caught by this run and not by ``inlist,a_program`` or
 without the code words, and code words copied from the committed program
 instead of the active one. The other runs were not tried with them.
 
-All results below are on the RTL of ``eco/b-rtl.patch`` as it stood when
-they were run. Every run passes in the sign-off bench check of ``top-b`` and
-of ``slice-b`` (``signoff run signoff/top.toml -D stepping=b --only bench``,
-and the same for the slice), 15.5 s of simulation in all at the top, and in
-the simulator. The figures of both are 8 lanes, ``turnaround_cycles`` 10,
-``pass_cycles`` 128, ``load_cycles`` 256 and ``inlist_pass_cycles`` 128, so
-``inlist_pass_cycles * lanes`` is 1,024.
+The results below are on release 1.1's RTL (``eco/b-rtl.patch``, code 0 of
+a list as the bounds of its IN-list entries), with the bench as it was in
+release 1.0. Every run passes in the sign-off bench check of ``top-b`` and
+of ``slice-b`` (``signoff run signoff/top.toml -D stepping=b --only
+lock,design,bench``, and the same for the slice) and in the whole sign-off
+runs of both levels. The figures of both are 8 lanes, ``turnaround_cycles``
+10, ``pass_cycles`` 128, ``load_cycles`` 256 and ``inlist_pass_cycles`` 128,
+so ``inlist_pass_cycles * lanes`` is 1,024.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +242,8 @@ the simulator. The figures of both are 8 lanes, ``turnaround_cycles`` 10,
      - top
      - slice
    * - mutants, all modules
-     - 28 of 30
-     - 29 of 30
+     - 28 of 30 (one equivalent, one set aside)
+     - 29 of 30 (two equivalent)
    * - mutants, control logic
      - 20 of 20
      - 18 of 20
@@ -250,18 +251,26 @@ the simulator. The figures of both are 8 lanes, ``turnaround_cycles`` 10,
      - 945 of 946
      - 432 of 432
    * - coverage, branches
-     - 392 of 393
+     - 396 of 397
      - 167 of 167
 
 These come from the mutant and coverage checks of ``top-b`` and ``slice-b``
-(``--only mutants`` and ``--only coverage``). The draws include four mutants
-in B's own logic (the lane's IN-list term and code compare, the sequencer's
-list select and one entry's IN-list bit), and all four are caught. The
-survivors are A's five, listed above. The one line left uncovered at the top
-is the default arm of the sort's state machine, as in A. The gate
-simulation of B's slice passed in its whole sign-off run (slice-b, 24 of 24
-items, the bench on the synthesized and the final netlist); the top's is in
-top-b's whole run (``runs/table.rst``).
+(``--only coverage,mutants``). The draws include mutants in B's own logic
+(the lane's code compare at both levels, in the slice's draw and in two of
+the top's, and the sequencer's list select), and all of them are caught. The
+survivors are A's five, listed above. The top's set-aside mutant holds a
+vector memory's enable at 1 at the macro's pin, and its equivalent one holds
+the core's take after a reset. The one line left uncovered at the top is the
+default arm of the sort's state machine, as in A. The gate simulation of
+both levels passed in their whole sign-off runs (24 of 24 items each).
+
+The bench is locked for release 1.1, so no run was added for the review of
+its plan. Its reset runs do not cover a ``reg_rst_n`` at the commit's
+crossing with changed codes pending, ``rst_n`` during the entry words with
+IN-list entries, both resets together with B's content, or a ``CODE`` write
+right after a reset (*Fluting-SVR design review*, BR-5). The codes ride A's
+commit path, which A's ``reg_reset`` run sweeps with A's words, but for the
+code words these cases stay open.
 
 Project checks
 --------------
@@ -331,9 +340,11 @@ A run for B without B's top fails as unable to run. On the final databases
 of runs c5 and tH, A passed, with 185,998 placed cells in the cluster
 (8 x 19,798 + 27,614). On those of runs B-s1 and B-t1, B's cluster passed
 with 215,556 cells (8 x 22,880 + 32,516), and B's slice missed its
-utilization bound at 49.1%, which the pending list holds open
-(``own-size-b:slice_utilization``, see Project checks above), so the check
-ends ``OPEN``. The self-test shows the cluster item failing against a target
+utilization bound at 49.1%, which the pending list then held open
+(``own-size-b:slice_utilization``), so the check ended ``OPEN``. On release
+1.1's B-s2 and B-t5 it passes 11 of 11 items, with the slice at 47.9% and
+the cluster at 209,271 cells (8 x 22,339 + 30,559), and the pending list
+(``tb/pending``) is empty. The self-test shows the cluster item failing against a target
 of one cell. Its two cases of pending rows, a row on the cluster item (which
 passes) and a row on no item, fail as they should. The whole self-test
 (``make own-checks-selftest``) passed 20 of 20 cases on A's databases of runs
@@ -341,6 +352,12 @@ c5 and tJ. Before the two cases above were added it passed 18 of 18 on runs
 c5 and tH, after one fix: the scan check had stopped with a Python error on
 the truncated netlist instead of reporting that it could not run, and the
 netlist reader now turns an unreadable statement into a read error.
+
+The flat timing check named the first path of its report in a failing item,
+which in B-t4 was ``rst_n`` (a path with 721.9 ps of slack, whose group comes
+first) for a miss on ``res_ready``. It now names the path with the least
+slack. The self-test has no case for the name, and the fix was seen on
+B-t4's failing report only.
 
 Not covered
 -----------
