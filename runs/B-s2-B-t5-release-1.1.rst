@@ -340,7 +340,10 @@ SIGNOFF PASS, 30 passed, the frozen check included (excerpt in
      - 32,091 / 215,131
      - 30,559 / 209,271
 
-The project's flat timing of B on B-s2 and B-t5 (``make
-check-flat-timing-b``, with sign-off's parasitics of the slice and the finish
-stage's of the top) passes in both modes: +5.7 ps setup at SS and +5.3 ps
-hold at FF in functional mode, +5,300.4 ps and +5.3 ps in shift mode.
+The project's flat timing of B on B-s2 and B-t5 passes in both modes. With
+sign-off's parasitics of the slice and the finish stage's of the top (``make
+check-flat-timing-b`` before top-b's sign-off run) it gave +5.7 ps setup at
+SS and +5.3 ps hold at FF in functional mode. With sign-off's parasitics at
+both levels (``make own-checks-b`` after that run, all five checks passing)
+it gives +8.1 ps and +4.8 ps in functional mode and +5,304.5 ps and +4.8 ps
+in shift mode.
