@@ -50,7 +50,7 @@ clone=$(sed -n 's|^slice final: parasitics extracted by the sign-off run (\(.*\)
 	done
 	echo
 	echo "== A's builds against release 1.0's"
-	grep -v '^make' "$logs/a-unchanged.log"
+	grep -E '(: OK|: FAILED.*|^check-a-unchanged: .*|^sha256sum: .*)$' "$logs/a-unchanged.log"
 } > "$runs/release-$release.txt"
 
 for stepping in a b; do
