@@ -38,13 +38,13 @@ Clocks
    * - ``clk``
      - 0.889 ns (1.125 GHz)
      - 10 ns
-     - 431.9 to 480.9 ps at 4,901 top flops (457.6 to 499.8 ps at 5,174)
-     - 261.6 to 290.4 ps (296.4 to 331.8 ps)
+     - 431.9 to 480.9 ps at 4,901 top flops (382.8 to 424.5 ps at 5,174)
+     - 261.6 to 290.4 ps (230.1 to 260.5 ps)
    * - ``reg_clk``
      - 1.778 ns (562.5 MHz)
      - 10 ns
-     - 453.4 to 469.4 ps at 1,434 top flops (498.7 to 513.8 ps at 1,978)
-     - 274.2 to 284.1 ps (300.5 to 314.8 ps)
+     - 453.4 to 469.4 ps at 1,434 top flops (404.6 to 416.6 ps at 1,978)
+     - 274.2 to 284.1 ps (241.4 to 253.5 ps)
 
 ``reg_clk`` is divided from ``clk`` by the chip's clock generator. Its rising
 edges fall on every second rising edge of ``clk``, and it is high for the
@@ -57,7 +57,7 @@ aligned at the pins.
 Both clocks carry 27 ps of setup and 8 ps of hold uncertainty, which is all
 the jitter and pin skew that the block was closed with. The insertion delays
 in the table are those of the project's size check (``make check-size``,
-``make check-size-b``) on the final databases of runs tJ and B-t3, which the
+``make check-size-b``) on the final databases of runs tJ and B-t5, which the
 whole sign-off runs of both steppings judged.
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin, so the chip's registers on the other side of the ports
@@ -279,10 +279,10 @@ involves their timing or power is therefore an estimate:
 - every slack on a path into or out of a memory, including the memory paths
   in the slice's timing views of the hand-off
 - the memories' clock lead over the mean register arrival and the worst hold
-  into them at FF: 40.9 ps and +23.5 ps in A's slice (run c5), 44.1 ps and
-  +24.3 ps in B's (run B-s1), from the flow's final report
+  into them at FF: 40.9 ps and +23.5 ps in A's slice (run c5), 34.9 ps and
+  +25.0 ps in B's (run B-s2), from the flow's final report
 - the power of the slice (55.86 mW in slice-a, 55.98 mW in slice-b) and of
-  the cluster (462.9 mW in top-a, 464.9 mW in top-b), which rests on the
+  the cluster (462.7 mW in top-a, 465.2 mW in top-b), which rests on the
   stated macro powers
 - every static drop above, since it follows that power
 
@@ -327,7 +327,7 @@ corners of a level share one extraction. The top's SPEF holds the top's nets
 only, so flat timing reads each slice's SPEF under its instance (``u_slice0``
 to ``u_slice7``), as the project's flat timing check does.
 
-Both sets were written from the final layouts of runs c5, tJ, B-s1 and B-t3,
+Both sets were written from the final layouts of runs c5, tJ, B-s2 and B-t5,
 the layouts that the whole sign-off runs slice-a, top-a, slice-b and top-b
 judged.
 The SPEF files were not compared with those runs' extraction this time.
@@ -374,8 +374,9 @@ chosen when programs need IN-list predicates, and its hand-off comes from
 ``make handoff-b``. What B changes and what it costs are in
 *Fluting-SVR specification*, Stepping B.
 
-The two steppings side by side, each figure from the run named in its row
-(``runs/table.rst``). Timing is sign-off's at each level, with setup at SS
+The two steppings side by side in release 1.1, each figure from the run
+named in its row (``runs/table.rst``). A's layouts are release 1.0's, and
+B's slice and top are runs B-s2 and B-t5. Timing is sign-off's at each level, with setup at SS
 and hold at FF, and the project's flat timing check for the cluster; cells
 are placed cells without taps, utilization is the specification's, at
 placement.
@@ -389,48 +390,48 @@ placement.
      - from
    * - slice utilization at placement (target A 44%, B 48%)
      - 44.6%
-     - 49.1%, over its target (pending)
-     - size check on runs c5 and B-s1
+     - 47.9%
+     - size check on runs c5 and B-s2
    * - slice utilization, final
      - 47.3%
-     - 52.5%
-     - flow's final report, c5 and B-s1
+     - 51.3%
+     - flow's final report, c5 and B-s2
    * - slice setup slack at SS / hold slack at FF
      - +55.1 ps / +12.1 ps
-     - +26.6 ps / +12.2 ps
+     - +53.1 ps / +12.1 ps
      - slice-a, slice-b
    * - top setup slack at SS / hold slack at FF
      - +18.4 ps / +5.1 ps
-     - +16.7 ps / +4.9 ps
+     - +14.1 ps / +4.8 ps
      - top-a, top-b
    * - flat, functional mode: setup at SS / hold at FF
      - +9.8 ps / +5.1 ps
-     - +16.8 ps / +5.0 ps
+     - +8.1 ps / +4.8 ps
      - flat timing check, release run
    * - flat, shift mode: setup at SS / hold at FF
      - +5,311.4 ps / +5.1 ps
-     - +5,340.7 ps / +5.0 ps
+     - +5,304.5 ps / +4.8 ps
      - flat timing check, release run
    * - SLVT share: slice / top / cluster
      - 4.3% / 10.8% / 5.3%
-     - 6.7% / 8.3% / 7.0%
+     - 7.8% / 10.7% / 8.2%
      - size check
    * - placed cells: slice / top / cluster
      - 19,798 / 27,761 / 186,145
-     - 22,880 / 32,091 / 215,131
+     - 22,339 / 30,559 / 209,271
      - size check (plan A 22,000 / 30,000 / 206,000, B 26,000 / 30,000 /
        222,000)
    * - hold cells: slice / top
      - 525 / 2,287
-     - 868 / 4,031
+     - 800 / 2,320
      - size check
    * - power: slice / cluster (estimates)
      - 55.86 mW / 462.7 mW
-     - 55.98 mW / 464.7 mW
+     - 55.98 mW / 465.2 mW
      - slice-a, top-a, slice-b, top-b
    * - static drop, worst rail: slice / top / sum
      - 0.30% / 1.55% / 1.85% (``VDD``)
-     - 0.29% / 1.55% / 1.84%
+     - 0.37% / 1.55% / 1.92%
      - the same runs
    * - outline, pins and pin order
      - frozen at the RTL freeze

@@ -29,79 +29,88 @@ the pin edge at the bottom.
 
 ## Status
 
-Release 1.0 is commit 338f564. `make signoff SIGNOFF_FLAGS=--release` ran in
+Release 1.1 is commit b4f2d19. `make signoff SIGNOFF_FLAGS=--release` ran in
 a clean clone of that commit with an empty build folder: it rebuilt both
-levels of both steppings from the RTL (netlists, DEF and GDS equal byte for
-byte to those of the record runs c5, tJ, B-s1 and B-t3) and gave SIGNOFF PASS
-with `--release`, record check included, on slice-a, top-a, slice-b and
-top-b. B's frozen check passes at both levels against A's final layouts, and
-the project's own checks of both steppings pass, flat timing in both modes at
-SS and FF included; B's size check ends OPEN on its one listed item, the
-slice utilization (below). Excerpts: `runs/release-1.0.txt`,
-`runs/own-checks-a.txt`, `runs/own-checks-b.txt`. The own checks' choice of
-parasitics changed after the release (commit 127f3b2, below); run again at
-that commit on the same layouts, both steppings' own checks gave the same
-figures and verdicts.
+levels of both steppings from the RTL and gave SIGNOFF PASS with `--release`,
+record check included, on slice-a, top-a, slice-b and top-b. A's netlists,
+DEF and GDS equal those of a clean clone of release 1.0 byte for byte
+(`make check-a-unchanged`, against `runs/a-builds-release-1.0.sha256`), and
+B's equal those of the record runs B-s2 and B-t5. B's frozen check passes at
+both levels against A's final layouts, and the project's own checks of both
+steppings pass, B's size check included, with nothing left on the pending
+list. Excerpts: `runs/release-1.1.txt`, `runs/own-checks-a.txt`,
+`runs/own-checks-b.txt`.
+
+Release 1.1 changes stepping B only. Code 0 of an IN-list's codes now travels
+as both bounds of each IN-list entry and is matched by the lane's range
+compare, so a slice stores and compares only codes 1 to 3. B's slice went
+from 49.1% to 47.9% of the frozen core at placement, under its 48% bound
+(*Fluting-SVR specification*, Stepping B, Area; run record B-s2-B-t5). B's
+top gained a setup ECO stage on its routed database, which leaves A's top
+as it was, and its hand-off SDC files now read on their own.
 
 Closed: the RTL, bench and model of both steppings (B as the patches in
 `eco/`); both levels of both steppings from RTL to GDS and their sign-off;
-the top's static drop (1.55% on VDD and 1.41% on VSS against 2%, 1.85% with
-the slice's own 0.30%, after a grid redesign from the drop's breakdown, runs
-tD and tE); hold fixed at its causes (record c5-tF-tH); B's flat hold miss
-(-6.9 ps on input ports in B-t1), mended by a larger hold margin on the paths
-from the inputs in the top's repair (runs tI, tJ, B-t2, B-t3); the clusters'
-sizes against the plan; B in A's frozen outlines, pins and pin order; the
-hand-off views of both steppings (`make handoff-a`, `make handoff-b`, both
-rebuilt in the release clone); the own checks' choice of parasitics, now by
-the layout's content rather than file dates (`doc/verification.rst`, Project
-checks; self-test 20 of 20); CI on
-a clean clone with an empty HOME (`ci: 16 passed, 0 failed` on commit 78dd521).
+B's slice utilization (47.9% against 48%, with a margin of 7.2 um2); the
+top's static drop (1.55% on VDD and 1.41% on VSS against 2%, 1.85% with A's
+slice's 0.30% and 1.92% with B's 0.37%, after a grid redesign from the drop's
+breakdown, runs tD and tE); hold fixed at its causes (record c5-tF-tH); B's
+flat hold and setup at the ports, by a larger hold margin on the paths from
+the inputs in the top's repair (runs tI, tJ, B-t2, B-t3) and the setup ECO
+stage (B-t4, B-t5); the clusters' sizes against the plan; B in A's frozen
+outlines, pins and pin order; the hand-off views of both steppings (`make
+handoff-a`, `make handoff-b`), whose SDC files are written from the final
+layouts with every port delay resolved to a number; the review of B's
+changed plan (`doc/design_review.rst`, BR-5 to BR-11); CI on a clean clone
+with an empty HOME (`ci: 16 passed, 0 failed` on commit b4f2d19).
 
 Open:
 
-- B's slice fills 49.1% of A's frozen core at placement against its 48%
-  bound (`signoff/pending`, `own-size-b:slice_utilization`): B's compares
-  and code words take 275 um2 where the frozen outline leaves 207.7 um2.
-  Three trials at placement (higher synthesis effort, the code words outside
-  the scan chains, registers free to merge; `tools/b_area_trials.sh`) reached
-  48.71% at best, each at a cost, and none was taken; closing it needs a
-  smaller storage for the code words, a design change that was not made. The
-  size check prints it as open.
-- Two mutants survive the top's draw and three the slice's
+- B's top had 4,031 hold cells in release 1.0 (B-t3) and has 2,320 in
+  release 1.1 (B-t5), against A's 2,287. The excess came from the reg_clk
+  balance, which left reg_clk 18.3 ps early at FF in B-t3 because the gap
+  between the trees scaled differently between corners from the delay
+  buffers that close it. In B-t5 the gap scales as the buffers do, and the
+  balance ends within 1.1 ps at both corners. No change to the clock trees or
+  to the crossing was made: a trial on B-t3 with one more balance buffer
+  saved 73 hold cells for 15 ps of setup on the crossing, and the balance
+  stays exposed to such a gap (run record B-s2-B-t5, Hold cells).
+- The bench, locked for this release, does not cover four reset cases of the
+  code words that the review of B's plan found (`doc/design_review.rst`,
+  BR-5).
+- Two mutants survive the top's draw and three the slice's, in both steppings
   (`doc/verification.rst`). Four change no result for any input; one (the
   slice's vector reader running a word less ahead) only slows passes with
   bank conflicts, which the interface gives no time for, so the bench has no
   bound to hold it to.
-- B's top carries 4,031 hold cells against A's 2,287, most of them on the
-  program's `reg_clk` to `clk` copy (record B-s1-B-t1): the two trees'
-  balance leaves `reg_clk` early at FF in B, and moving it later costs B's
-  worst setup path, which runs from `reg_clk` to `clk`. Not tried.
+- B's slice keeps 7.2 um2 under its bound, less than the spread of about
+  15 um2 that synthesis gave between small changes of B's slice logic, so
+  any later change there needs the size check again.
 
 ## Targets and results
 
-Figures come from the release run of commit 338f564 (Status): the whole
+Figures come from the release run of commit b4f2d19 (Status): the whole
 sign-off runs slice-a, top-a, slice-b and top-b with `--release`
-(`runs/release-1.0.txt`; rows in `runs/signoff.csv` from the record runs of
+(`runs/release-1.1.txt`; rows in `runs/signoff.csv` from the record runs of
 the same layouts, excerpts in `runs/signoff-*.txt`) and the project's own
 checks on the same databases with the release run's parasitics
 (`runs/own-checks-a.txt`, `runs/own-checks-b.txt`). The layouts are those of
-runs c5 and tJ (A) and B-s1 and B-t3 (B), which the release run rebuilt byte
-for byte; the flow that built the tops has been unchanged since commit
-12af604. Utilization and
+runs c5 and tJ (A, as in release 1.0) and B-s2 and B-t5 (B), which the
+release run rebuilt byte for byte. Utilization and
 cells are the size check's. Power and drops rest on the memories'
 typical-only views and stated powers, so they are estimates. Flat figures are
 the own flat timing check's.
 
 | target (the specification's) | slice A | top A | cluster A | slice B | top B | cluster B |
 |---|---|---|---|---|---|---|
-| clock 1.125 GHz (889 ps): setup slack at SS | +55.1 ps | +18.4 ps | flat +9.8 ps | +26.6 ps | +16.7 ps | flat +16.8 ps |
-| hold slack at FF | +12.1 ps | +5.1 ps | flat +5.1 ps | +12.2 ps | +4.9 ps | flat +5.0 ps |
-| shift mode (10 ns), flat: setup at SS / hold at FF | | | +5,311.4 ps / +5.1 ps | | | +5,340.7 ps / +5.0 ps |
-| placed cells (plan A 22,000 / 30,000 / 206,000; B 26,000 / 30,000 / 222,000) | 19,798 | 27,761 | 186,145 | 22,880 | 32,091 | 215,131 |
-| slice utilization at placement (A 44%, B at most 48%) | 44.6% | | | 49.1% (open) | | |
-| SLVT share at most 25% | 4.3% | 10.8% | 5.3% | 6.7% | 8.3% | 7.0% |
-| static drop: 1% slice, 2% top, 3% together (worst rail) | 0.30% | 1.55% | 1.85% | 0.29% | 1.55% | 1.84% |
-| power, estimate (typical memory views) | 55.9 mW | | 462.7 mW | 56.0 mW | | 464.7 mW |
+| clock 1.125 GHz (889 ps): setup slack at SS | +55.1 ps | +18.4 ps | flat +9.8 ps | +53.1 ps | +14.1 ps | flat +8.1 ps |
+| hold slack at FF | +12.1 ps | +5.1 ps | flat +5.1 ps | +12.1 ps | +4.8 ps | flat +4.8 ps |
+| shift mode (10 ns), flat: setup at SS / hold at FF | | | +5,311.4 ps / +5.1 ps | | | +5,304.5 ps / +4.8 ps |
+| placed cells (plan A 22,000 / 30,000 / 206,000; B 26,000 / 30,000 / 222,000) | 19,798 | 27,761 | 186,145 | 22,339 | 30,559 | 209,271 |
+| slice utilization at placement (A 44%, B at most 48%) | 44.6% | | | 47.9% | | |
+| SLVT share at most 25% | 4.3% | 10.8% | 5.3% | 7.8% | 10.7% | 8.2% |
+| static drop: 1% slice, 2% top, 3% together (worst rail) | 0.30% | 1.55% | 1.85% | 0.37% | 1.55% | 1.92% |
+| power, estimate (typical memory views) | 55.9 mW | | 462.7 mW | 56.0 mW | | 465.2 mW |
 | routing layers: M1 to M6 (slice), M1 to M7 (top) | M2 to M6 | M2 to M7, supplies to M9 | | M2 to M6 | M2 to M7, supplies to M9 | |
 | lanes 6 to 8 | 8 | | | 8 | | |
 | pass_cycles x lanes at most 1,031 | | 128 x 8 = 1,024 | | | 128 x 8 = 1,024 | |
@@ -159,6 +168,7 @@ of its inputs has changed. `make handoff-a` and `make handoff-b` write the
 hand-off views of each stepping into `build/handoff/a` and `build/handoff/b`
 (see `doc/integration.rst`, Hand-off views). `make pictures` draws the
 pictures above from the final layouts. `scripts/release_excerpt.sh LOGS
-COMMIT` writes the excerpts kept in `runs/` (`release-1.0.txt`,
+COMMIT RELEASE` writes the excerpts kept in `runs/` (`release-N.txt`,
 `own-checks-a.txt`, `own-checks-b.txt`) from the logs of a `make signoff`
-run.
+run. `make check-a-unchanged`, which `make signoff` runs last, compares A's
+netlists, DEF and GDS with those of release 1.0.
