@@ -41,7 +41,7 @@ steppings pass, B's size check included, with nothing left on the pending
 list. Excerpts: `runs/release-1.1.txt`, `runs/own-checks-a.txt`,
 `runs/own-checks-b.txt`.
 
-Release 1.1 changes stepping B only. Code 0 of an IN-list's codes now travels
+Release 1.1 changes stepping B only. Code 0 of an IN-list now travels
 as both bounds of each IN-list entry and is matched by the lane's range
 compare, so a slice stores and compares only codes 1 to 3. B's slice went
 from 49.1% to 47.9% of the frozen core at placement, under its 48% bound
