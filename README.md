@@ -59,8 +59,9 @@ flat hold and setup at the ports, by a larger hold margin on the paths from
 the inputs in the top's repair (runs tI, tJ, B-t2, B-t3) and the setup ECO
 stage (B-t4, B-t5); the clusters' sizes against the plan; B in A's frozen
 outlines, pins and pin order; the hand-off views of both steppings (`make
-handoff-a`, `make handoff-b`), whose SDC files are written from the final
-layouts with every port delay resolved to a number; the review of B's
+handoff-a`, `make handoff-b`, both built in the release clone with 26 views
+each), whose SDC files are written from the final layouts with every port
+delay resolved to a number and each pass their own check; the review of B's
 changed plan (`doc/design_review.rst`, BR-5 to BR-11); CI on a clean clone
 with an empty HOME (`ci: 16 passed, 0 failed` on commit b4f2d19).
 
