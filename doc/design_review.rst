@@ -299,9 +299,13 @@ holds what the review showed.
      - The plan put a missed target into ``tb/pending``, where the hand-off
        sheet names ``signoff/pending``.
      - low
-     - The sign-off command reads one list of open items, and the locked
-       bench brings ``tb/pending``, so the project's list lives there.
-     - sign-off's lock check
+     - The list of open items is ``signoff/pending`` again. It stood in
+       ``tb/pending`` while the bench, which brought a list of its own, was
+       locked, since the sign-off command refuses two lists.
+     - a top-level sign-off run with a row written into ``signoff/pending``
+       by hand, which fails the row as standing under a passing check
+       (``runs/pending-list.txt``), and release 1.2's run, which read the
+       empty list there
    * - BR-11
      - The rejected design candidates were kept as patches with a script
        that reran them, a comparison study that the hand-off sheet leaves out

@@ -842,7 +842,7 @@ slice logic has to be weighed against that margin.
 The targets stay 48% at placement for the slice and 222,000 cells for the
 cluster, and the project's size check holds B's placed slice and B's cluster
 to them. A miss would be entered in the pending sign-off items
-(``tb/pending``) with its figure and cause and reported in *Fluting-SVR
+(``signoff/pending``) with its figure and cause and reported in *Fluting-SVR
 integration*, Stepping A and B, and the planned figure would not be changed.
 
 Verification of B

@@ -242,7 +242,7 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
     parser.add_argument("--cluster-target", type=int, help="cells, in place of the stepping's own")
-    parser.add_argument("--pending", default=os.path.join(REPO, "tb", "pending"),
+    parser.add_argument("--pending", default=os.path.join(REPO, "signoff", "pending"),
                         help="pending list, whose own-size-STEPPING:ITEM rows hold items open")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
