@@ -177,7 +177,7 @@ pictures:
 # of them failed. The two slices run side by side, then the two tops, whose
 # level check reads the slices' runs, then the own checks of both steppings,
 # whose flat timing reads the tops' parasitics, and last A's builds against
-# release 1.0's. Each run's output goes to
+# release 1.0's and B's against release 1.1's. Each run's output goes to
 # build/signoff/NAME.log and is printed when its group ends.
 # SIGNOFF_FLAGS adds options to every run (--release, --record).
 SIGNOFF_FLAGS ?=
@@ -191,6 +191,13 @@ endef
 .PHONY: check-a-unchanged
 check-a-unchanged: final-top
 	@sha256sum --check --strict runs/a-builds-release-1.0.sha256 && echo "check-a-unchanged: A's builds equal release 1.0's"
+
+# B's netlists, DEF and GDS against those of a clean clone of release 1.1
+# (runs/b-builds-release-1.1.sha256, written the same way). A change to B's
+# patches that moves them needs B relaid and signed off again.
+.PHONY: check-b-unchanged
+check-b-unchanged: final-top-b
+	@sha256sum --check --strict runs/b-builds-release-1.1.sha256 && echo "check-b-unchanged: B's builds equal release 1.1's"
 
 .PHONY: signoff
 signoff: final-slice final-top final-top-b
@@ -209,4 +216,6 @@ signoff: final-slice final-top final-top-b
 	cat $(SIGNOFF_LOGS)/own-checks-a.log $(SIGNOFF_LOGS)/own-checks-b.log; \
 	$(MAKE) --no-print-directory check-a-unchanged > $(SIGNOFF_LOGS)/a-unchanged.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/a-unchanged.log; \
+	$(MAKE) --no-print-directory check-b-unchanged > $(SIGNOFF_LOGS)/b-unchanged.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/b-unchanged.log; \
 	exit $$status
