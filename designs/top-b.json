@@ -54,11 +54,11 @@
       "+test=commit,phase",
       "+test=reorder",
       "+test=copy,core_reset,reg_reset,both_resets",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random,inlist_both_resets +seed=1",
+      "+test=random,inlist_both_resets +seed=2",
       "+test=inlist,a_program",
-      "+test=inlist_reorder",
-      "+test=inlist_commit",
+      "+test=inlist_reorder,entry_reset",
+      "+test=inlist_commit,code_write_reset,code_commit_reset",
       "+test=inlist_reset",
       "+test=workload_inlist"
     ]
