@@ -178,25 +178,31 @@ a list of tests, which run in turn in one simulation.
    * - ``workload``
      - A's sustained workload and figures
    * - ``stall,rows``, ``commit,phase``, ``reorder``,
-       ``copy,core_reset,reg_reset,both_resets``, ``random`` (seeds 1 and 2)
+       ``copy,core_reset,reg_reset,both_resets``
      - A's tests, with the register checks of ``phase`` reading B's ``ID``
        and ``CONFIG[15:12]`` = 2 and writing and reading back the ``CODE``
        words (with byte strobes) and ``PRED_CTRL[5:4]``
+   * - ``random,inlist_both_resets`` (seeds 1 and 2)
+     - A's random test, then both resets together from a random point of
+       IN-list traffic, three times
    * - ``inlist,a_program``
      - the interface's example, codes written but not yet committed, the
        cases of ``b_inlist.hex``, then 16 random programs of range and
        IN-list predicates; then, after an IN-list program has run in every
        slice, A's ``rows.hex`` and ``counts.hex`` with A's results and the
        shadow read back with its IN-list bits and codes at 0
-   * - ``inlist_reorder``
+   * - ``inlist_reorder,entry_reset``
      - the cases of ``b_reorder.hex`` with ``ORDER`` read after every window,
        and three programs on rows whose columns are independent, so that
-       every key is known in any order
-   * - ``inlist_commit``
+       every key is known in any order; then ``rst_n`` at each entry word of
+       a copy of IN-list entries
+   * - ``inlist_commit,code_write_reset,code_commit_reset``
      - ``CODE`` words and ``PRED_CTRL[5:4]`` rewritten one word per commit
        while 1-row and 8-row batches stream, the commit 0 to 39 cycles after
        the word, then a second commit 0 to 39 cycles after the first one's
-       response, across the copy that the first started
+       response, across the copy that the first started; then a ``CODE``
+       write as each reset ends, and ``reg_rst_n`` swept over the edge at
+       which the core takes a commit that changes a code
    * - ``inlist_reset``
      - 64 trials of ``rst_n`` alone and ``reg_rst_n`` alone at their minimum
        length, after a commit and after a new order, then eight batches that
@@ -228,12 +234,13 @@ instead of the active one. The other runs were not tried with them.
 
 The results below are on release 1.1's RTL (``eco/b-rtl.patch``, code 0 of
 a list as the bounds of its IN-list entries), with the bench as it was in
-release 1.0. Every run passes in the sign-off bench check of ``top-b`` and
-of ``slice-b`` (``signoff run signoff/top.toml -D stepping=b --only
-lock,design,bench``, and the same for the slice) and in the whole sign-off
-runs of both levels. The figures of both are 8 lanes, ``turnaround_cycles``
-10, ``pass_cycles`` 128, ``load_cycles`` 256 and ``inlist_pass_cycles`` 128,
-so ``inlist_pass_cycles * lanes`` is 1,024.
+release 1.0, before the reset tests of the next part were added. Every run
+passed in the sign-off bench check of ``top-b`` and of ``slice-b``
+(``signoff run signoff/top.toml -D stepping=b --only lock,design,bench``,
+and the same for the slice) and in the whole sign-off runs of both levels.
+The figures of both are 8 lanes, ``turnaround_cycles`` 10, ``pass_cycles``
+128, ``load_cycles`` 256 and ``inlist_pass_cycles`` 128, so
+``inlist_pass_cycles * lanes`` is 1,024.
 
 .. list-table::
    :header-rows: 1
@@ -264,13 +271,204 @@ the core's take after a reset. The one line left uncovered at the top is the
 default arm of the sort's state machine, as in A. The gate simulation of
 both levels passed in their whole sign-off runs (24 of 24 items each).
 
-The bench is locked for release 1.1, so no run was added for the review of
-its plan. Its reset runs do not cover a ``reg_rst_n`` at the commit's
-crossing with changed codes pending, ``rst_n`` during the entry words with
-IN-list entries, both resets together with B's content, or a ``CODE`` write
-right after a reset (*Fluting-SVR design review*, BR-5). The codes ride A's
-commit path, which A's ``reg_reset`` run sweeps with A's words, but for the
-code words these cases stay open.
+Resets
+^^^^^^
+
+Every run begins with both pins low for the first ten ``clk`` edges, released
+together. The tests below apply further resets, each at its minimum length
+(4 ``clk`` cycles for ``rst_n`` and 4 ``reg_clk`` cycles for ``reg_rst_n``,
+*Fluting-SVR interface*, Resets). A's tests run in A's runs with A's
+programs and, unchanged, in B's runs. ``phase`` and ``copy`` apply no reset
+of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 34 16 24
+
+   * - test
+     - reset
+     - moment
+     - runs
+     - what must follow
+   * - ``core_reset``
+     - ``rst_n``
+     - 90 cycles into loading a 1,024-row batch, 30 cycles after the last
+       beat of one (in its passes), 10 cycles after the third result beat of
+       three 512-row batches with ``res_ready`` random, with a commit
+       pending and a read in flight, right after a commit's response
+       (during its copy), right after a window of 16 batches (during the
+       sort), and 5, 12, 19 and 26 cycles into 200-row batches; the pin
+       falls 100, 300, 550 or 820 ps into the cycle
+     - A: ``core_reset``; B: ``copy,core_reset,reg_reset,both_resets``
+     - batches in flight give no beats; a 1-row batch offered at the release
+       runs the committed program; ``SORTS`` reads 0, ``ORDER`` the enabled
+       predicates by rising index, the shadow program as written
+   * - ``reg_reset``
+     - ``reg_rst_n``
+     - during a write whose data is held back, during a read whose data is
+       not taken, and across a pending commit, from two cycles before its
+       acceptance to past its response, two trials a cycle (32 trials in A,
+       48 in B) while 3-row and 8-row batches stream
+     - A: ``reg_reset``; B: as above
+     - a read and a write presented at the release are answered; the
+       registers read their reset values and ``STATUS`` 0; the commit is
+       taken whole or lost, and every batch after the reset agrees
+   * - ``both_resets``
+     - both, falling together
+     - 130, 470 and 1,230 ps after a ``reg_clk`` edge, 100 to 600 cycles into
+       random batches under a random A program
+     - A: ``both_resets``; B: as above
+     - a batch at the release of ``rst_n`` and an access at that of
+       ``reg_rst_n``; the registers read 0, every row passes and ``ORDER``
+       reads 0
+   * - ``inlist_reset``
+     - ``rst_n`` alone, ``reg_rst_n`` alone
+     - 16 cycles that take the reset's arrival from copy cycle 20 to 35, in
+       the copy after a commit and in the copy after a new order (64 trials)
+     - B: ``inlist_reset``
+     - after ``rst_n`` the committed program in every slice, all 32 words
+       copied again; after ``reg_rst_n`` the active program, registers at 0
+   * - ``code_commit_reset``
+     - ``reg_rst_n``
+     - nine successive edges around the take of a commit that changes
+       ``CODE[0][1]`` from 9 to 11, in three series of trials (below)
+     - B: ``inlist_commit,code_write_reset,code_commit_reset``
+     - the registers read 0; eight batches run the old list or the new one,
+       never codes of 0; each series sees the commit taken and not taken
+   * - ``entry_reset``
+     - ``rst_n``
+     - from two cycles before a copy to each of its 24 entry words (27
+       trials), the program having four IN-list entries and codes that all
+       differ from those in the slices
+     - B: ``inlist_reorder,entry_reset``
+     - every slice runs the committed program, ``ORDER`` reads its enabled
+       predicates by rising index, the shadow program is as written
+   * - ``inlist_both_resets``
+     - both, falling together
+     - as ``both_resets``, under random programs of range and IN-list
+       predicates, with ``CODE`` and ``PRED_CTRL`` writes and commits in
+       flight
+     - B: ``random,inlist_both_resets`` (seeds 1 and 2)
+     - as ``both_resets``; then an IN-list program runs in every slice
+   * - ``code_write_reset``
+     - ``rst_n`` alone, ``reg_rst_n`` alone, both
+     - on an idle cluster, with a ``CODE[0][1]`` write presented as the last
+       pin rises
+     - B: ``inlist_commit,code_write_reset,code_commit_reset``
+     - the write is answered and reads back; after a commit, eight batches
+       pass rows equal to the written code
+
+``code_commit_reset`` takes the review's case (*Fluting-SVR design review*,
+BR-5): ``PRED_CTRL[0]`` = 0x15 with list 0 = 7, 9, 20, 3 committed, then
+``CODE[0][1]`` = 11 written and committed. The rows hold 9, 11 and 0 in
+column 1 besides the shared codes, so the old list, the new list and cleared
+codes each pass a different set. A trial without a reset first finds the
+commit's acceptance and response. The pin then falls at nine successive
+edges, which move the reset from four edges before the response to four
+after. Here, as in the bench, a register reset is counted at the first edge
+that sees the register file cleared. The interface lets a commit met by
+the register reset be taken whole or lost, so the scoreboard takes either
+list and then holds every later batch to the one that the first telling
+batch ran, as in ``reg_reset``. A commit that the reset meets before its
+acceptance is never accepted, and the old list runs. Each series must see
+the commit taken in some trials and not in others, which shows that it
+crossed the take. The series differ in where the take falls:
+
+- on an idle cluster, the take is at the ``clk`` edge after the acceptance;
+- right behind the old list's own commit, the take waits for that commit's
+  copy to end. On an idle cluster ``ld_ready`` offers a first beat as the
+  old list marks the slices, so that copy starts one edge late and the take
+  again falls between ``reg_clk`` edges;
+- the same while a 512-row batch is loading, so that the copy starts at once
+  and the take falls on a ``reg_clk`` edge, where the register reset can
+  clear the request on the edge of the take.
+
+With prints at the take and at the register file's reset, put into a copy
+of B's RTL for this check alone, the take fell between ``reg_clk`` edges in
+the first two series and on the edge that cleared the register file in two
+trials of the third, where the commit was taken whole. In ``clk`` edges
+from the drive point, the first series lost the commit (never accepted) with
+the reset at edge 10 or 12 and kept it from edge 14, and the second series
+lost it up to edge 26 and kept it from edge 28.
+
+``entry_reset`` commits, one after the other, two programs of eight valid
+entries, IN-list predicates on columns 0 and 1 between range predicates that
+pass every row, whose eight codes all differ. The rows of each batch hold
+each code word of both programs, so a slice that ran one program's entries
+with any stored code of the other would pass another set. In the copy of the
+RTL with prints, the first two trials reset the core before the copy began
+and the other 25 reached the copy at each of its 24 entry words, the second
+word twice.
+
+The third series of ``code_commit_reset`` fails on release 1.1's RTL in the
+sign-off bench checks of ``top-b`` and ``slice-b``::
+
+    fail run/test=inlist_commit,code_write_reset,code_commit_reset: BENCH FAIL
+    at 10414.171 ns (clk edge 11715): ld_ready fell within batch 177 after beat 37
+
+Every other run of B passes at both levels, with the same figures as
+before. The design does what the interface asks. ``ld_ready`` falls at the
+first ``clk`` edge after the register reset's synchronizer has passed the
+reset, so the port reads 0 from the third ``reg_clk`` edge that sees the pin
+low, and it rises the same number of edges after the release. The bench
+excuses a fall within a batch only from the fourth such edge to the first
+edge after the release, two edges late at each end. No earlier test let a
+register reset meet a batch between its beats. The check is part of the
+bench that A's runs use as well, and the run stays failing until it is
+corrected there. With the window widened by hand in a scratch copy of the
+bench, the run passed, and the third series lost the commit in 2 trials and
+kept it in 7.
+
+Faults were put by hand into copies of B's RTL and run against all twelve
+runs and against each new test alone. Each was caught as listed and passed
+every other run, apart from the third series of ``code_commit_reset``, which
+fails as above whatever the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - fault
+     - caught by
+     - message
+   * - committed code words cleared one ``reg_clk`` edge before the commit
+       request (the review's case)
+     - ``code_commit_reset`` only, first series
+     - a batch after the reset passed the row of value 0 alone
+   * - codes rewritten only for slices that a commit marked, the marks
+       cleared as a copy starts and restored by a core reset only in the code
+       words
+     - ``entry_reset`` (copy cycle 0) and ``inlist_reset`` (copy cycle 20,
+       which is still an entry word)
+     - the slices ran the new entries with the old codes 1 to 3
+   * - shadow code words left by the register reset
+     - ``code_commit_reset``, ``code_write_reset``, ``inlist_both_resets``
+       (both seeds) and ``inlist_reset``
+     - a ``CODE`` word read back its old value
+   * - committed program cleared three ``reg_clk`` edges after the rest of
+       the register file
+     - ``inlist_both_resets`` (both seeds) and A's ``both_resets``
+     - the first batch after both resets ran the old program
+   * - a ``CODE`` write dropped when it is the first write after a register
+       reset
+     - ``code_write_reset`` only
+     - ``CODE[0][1]`` read 0 after the write
+
+No fault was tried on the ``CODE`` write after ``rst_n`` alone, where the
+register file is not reset. A committed code word that a register reset
+fails to clear cannot be seen: the cleared control words disable every
+predicate, and the next commit rewrites the whole committed program.
+
+The new tests add 20 us of simulated time to B's twelve runs, from 245 to
+265 us (the failing run stops at 10 of its 13 us). The sign-off bench check
+of ``top-b`` took 21.6 s for the twelve runs before the change, with the
+machine otherwise idle. Later checks ran beside other work, and the same
+run varied by up to 1.6 s between them: the twelve runs took 27.4 s before
+the change and 24.8 s after it, with the failing run cut short. Run alone
+under that load, the new tests took 2.0 s together (``code_commit_reset``
+0.68 s, ``entry_reset`` 0.54 s, ``inlist_both_resets`` 0.29 and 0.33 s,
+``code_write_reset`` 0.11 s), so the twelve runs come to about 24 s on an
+idle machine, against sign-off's 40 s.
 
 Project checks
 --------------
