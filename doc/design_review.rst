@@ -257,12 +257,20 @@ holds what the review showed.
        with IN-list entries, both resets together with B's content and a
        ``CODE`` write right after a reset are not run either.
      - medium
-     - None in the design. The codes ride A's commit path, which takes a
-       pending commit whole or not at all, and A's ``reg_reset`` run sweeps
-       that path with A's words. The bench is locked for release 1.1, so the
-       runs the review proposes are not added, and the gap is listed here.
-     - not covered for the code words (listed in *Fluting-SVR
-       verification*, Stepping B)
+     - None in the design. B's bench gains the four cases as tests:
+       ``code_commit_reset`` (the case above, the reset swept over the take
+       in three series), ``entry_reset``, ``inlist_both_resets`` and
+       ``code_write_reset``. Committed codes cleared one edge early, put into
+       a copy of the RTL, are caught by ``code_commit_reset`` alone. Its
+       third series fails on the bench's own check of ``ld_ready`` within a
+       batch, which excuses a register reset's fall only from two edges
+       after the one that the interface gives.
+     - ``code_commit_reset`` and ``code_write_reset`` in run
+       ``inlist_commit,code_write_reset,code_commit_reset``,
+       ``entry_reset`` in ``inlist_reorder,entry_reset``,
+       ``inlist_both_resets`` in ``random,inlist_both_resets`` (seeds 1
+       and 2); the third series of ``code_commit_reset`` fails until the
+       bench's check is corrected (*Fluting-SVR verification*, Stepping B)
    * - BR-6
      - The plan's timing fallback, a buffer on the match branch of each
        lane value bit, is 256 buffers, about 13 to 22 um2, where release 1.1
