@@ -262,15 +262,15 @@ holds what the review showed.
        in three series), ``entry_reset``, ``inlist_both_resets`` and
        ``code_write_reset``. Committed codes cleared one edge early, put into
        a copy of the RTL, are caught by ``code_commit_reset`` alone. Its
-       third series fails on the bench's own check of ``ld_ready`` within a
-       batch, which excuses a register reset's fall only from two edges
-       after the one that the interface gives.
+       third series first failed on the bench's own check of ``ld_ready``
+       within a batch, which excused a register reset's fall one
+       ``reg_clk`` edge later at both ends than the interface gives. The
+       check now follows the interface.
      - ``code_commit_reset`` and ``code_write_reset`` in run
        ``inlist_commit,code_write_reset,code_commit_reset``,
        ``entry_reset`` in ``inlist_reorder,entry_reset``,
        ``inlist_both_resets`` in ``random,inlist_both_resets`` (seeds 1
-       and 2); the third series of ``code_commit_reset`` fails until the
-       bench's check is corrected (*Fluting-SVR verification*, Stepping B)
+       and 2), all passing at both levels of B
    * - BR-6
      - The plan's timing fallback, a buffer on the match branch of each
        lane value bit, is 256 buffers, about 13 to 22 um2, where release 1.1

@@ -400,29 +400,29 @@ RTL with prints, the first two trials reset the core before the copy began
 and the other 25 reached the copy at each of its 24 entry words, the second
 word twice.
 
-The third series of ``code_commit_reset`` fails on release 1.1's RTL in the
-sign-off bench checks of ``top-b`` and ``slice-b``::
+The third series of ``code_commit_reset`` first failed in the sign-off
+bench checks of ``top-b`` and ``slice-b``::
 
     fail run/test=inlist_commit,code_write_reset,code_commit_reset: BENCH FAIL
     at 10414.171 ns (clk edge 11715): ld_ready fell within batch 177 after beat 37
 
-Every other run of B passes at both levels, with the same figures as
-before. The design does what the interface asks. ``ld_ready`` falls at the
-first ``clk`` edge after the register reset's synchronizer has passed the
-reset, so the port reads 0 from the third ``reg_clk`` edge that sees the pin
-low, and it rises the same number of edges after the release. The bench
-excuses a fall within a batch only from the fourth such edge to the first
-edge after the release, two edges late at each end. No earlier test let a
-register reset meet a batch between its beats. The check is part of the
-bench that A's runs use as well, and the run stays failing until it is
-corrected there. With the window widened by hand in a scratch copy of the
-bench, the run passed, and the third series lost the commit in 2 trials and
-kept it in 7.
+The design does what the interface asks. ``ld_ready`` falls at the first
+``clk`` edge after the register reset's synchronizer has passed the reset,
+so the port reads 0 from the third ``reg_clk`` edge that sees the pin low,
+and it rises at the third edge that sees the pin high again. The bench
+excused a fall within a batch only from the fourth edge to the second, one
+``reg_clk`` edge late at both ends, and no earlier test had let a register
+reset meet a batch between its beats. The bench's window now starts and
+ends on the interface's edges, in A's bench as well. With it, every run of
+both steppings passes at both levels, and the third series kept the commit
+in 7 trials and lost it in 2 (the first series: 4 never accepted and 5
+taken; the second: 4 lost and 5 taken). The window moved by one edge at
+either end, in a scratch copy of the bench, fails the run on the design.
 
 Faults were put by hand into copies of B's RTL and run against all twelve
 runs and against each new test alone. Each was caught as listed and passed
 every other run, apart from the third series of ``code_commit_reset``, which
-fails as above whatever the RTL.
+then failed as above whatever the RTL.
 
 .. list-table::
    :header-rows: 1
