@@ -241,6 +241,96 @@ current order. The order starts as the enabled predicates by rising index,
 and the reorder unit changes it (see below). The order only changes the
 per-predicate counts and the time a batch takes.
 
+Pass timing
+-----------
+
+A slice runs one pass for each enabled predicate of a batch, in the order it
+holds, and then sends the batch's result beats. The input of a pass is the
+rows of the batch that passed every earlier pass, in row order, and the
+first pass reads every row. So the input of a pass, and its time, depend
+only on the set of predicates that ran before it, not on their order.
+
+A pass issues its input to the lanes in groups, one group per cycle. Each
+group is the longest leading run of the rows not yet issued whose banks
+(``row[2:0]``) all differ, up to ``LANES`` rows (``CONFIG[3:0]``, 8). A pass
+whose input gives ``G`` groups takes exactly ``max(G, 1) + 9`` cycles, from
+its first vector read to the next pass's first read, or to the start of the
+result drain after the last pass. The slice reads the vector far enough
+ahead that no group is ever cut short for want of rows: not at the start of
+a pass, at a word boundary or at a last partial word, and not on the
+identity vector of the load or on a compacted vector of a later pass. A pass
+over no rows takes 10 cycles, as a pass over one row does.
+
+For example, a pass over rows 0 to 7, 9, 12, 17, 20 and 26 issues three
+groups. The first takes rows 0 to 7, eight rows in eight banks. The second
+takes rows 9 and 12 (banks 1 and 4) and stops before row 17, which is in
+bank 1 again. The third takes rows 17, 20 and 26 (banks 1, 4 and 2). The
+pass takes 3 + 9 = 12 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input of a pass
+     - groups
+     - cycles
+   * - no row, or one row
+     - 0 or 1
+     - 10
+   * - the example above
+     - 3
+     - 12
+   * - 1,024 rows, the first pass of a full batch
+     - 128
+     - 137
+   * - the 128 rows of one bank
+     - 128
+     - 137
+
+With eight lanes a group never starts twice in one block of eight rows
+(``row[9:3]``), because it runs at least to the end of the block in which it
+starts. An input of ``n`` rows therefore gives between ``ceil(n / 8)`` and
+``min(n, 128)`` groups, and no pass takes more than 137 cycles.
+
+The first result beat of a batch can be taken at the earliest ``L`` cycles
+plus the sum of the batch's pass times after the edge that takes its last
+load beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slices
+     - ``L``
+     - ``L`` when no row survives
+   * - 0, 1, 4, 5
+     - 11
+     - 8
+   * - 2, 3, 6, 7
+     - 12
+     - 9
+
+Slices 2, 3, 6 and 7 take the load bus from the spine's midpoint register,
+one cycle later. A batch without survivors sends its empty beat 3 cycles
+sooner, because its slice reads no vector for it. A batch of the empty
+program runs no pass. For example, a one-row batch on slice 0 under two
+predicates that pass its row gives its result beat 11 + 10 + 10 = 31 cycles
+after its load beat.
+
+The beat comes at exactly that time unless the batch loaded before it is
+still sending. It then comes at most 4 cycles after the edge that takes the
+last beat of that batch. ``res_ready`` delays a batch only in this way,
+because the result merge holds only the beats of the batches ahead of it.
+
+A commit or a core reset sets the order to the enabled predicates by rising
+index, and the reorder unit changes it only after 16 batches of the new
+program have been counted. So each of the first 16 batches that start after
+the write to ``COMMIT``, or after a core reset, runs that order if it runs
+the committed program, and its time follows from it. A later batch runs an
+order that the sorts chose, and the sum of its pass times lies between the
+least and the most over all orders of the enabled predicates. The passes of
+a batch of ``P`` predicates over ``R`` rows never take more than
+``P * (max(min(R, 128), 1) + 9)`` cycles together, 1,096 for eight
+predicates over 1,024 rows.
+
 Register map
 ------------
 
