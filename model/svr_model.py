@@ -255,6 +255,109 @@ def run_passes(program, rows, order, codes=NO_CODES):
     return current, counts
 
 
+# pass timing
+
+# cycles of a pass beyond its issue cycles, and from the edge that takes a
+# batch's last load beat to its first result beat on the port
+PASS_EXTRA_CYCLES = 9
+RESULT_CYCLES = 11
+EMPTY_RESULT_SAVING = 3
+RESULT_FOLLOW_CYCLES = 4
+
+
+def bank(row):
+    return row & 7
+
+
+def issue_groups(rows, lanes=DEFAULT_LANES):
+    """The groups in which a pass issues its input rows: leading runs of at
+    most lanes rows in distinct banks, taken greedily in index order."""
+    groups = []
+    group = []
+    for row in rows:
+        if len(group) == lanes or bank(row) in {bank(r) for r in group}:
+            groups.append(group)
+            group = []
+        group.append(row)
+    if group:
+        groups.append(group)
+    return groups
+
+
+def pass_cycles(rows, lanes=DEFAULT_LANES):
+    """Cycles from a pass's first vector read to the next pass's first read."""
+    return max(len(issue_groups(rows, lanes)), 1) + PASS_EXTRA_CYCLES
+
+
+def pass_inputs(program, order, rows, codes=NO_CODES):
+    """The input of each pass: the rows that passed every earlier pass."""
+    if sorted(order) != enabled(program):
+        raise ValueError("order is not a permutation of the enabled predicates")
+    current = list(range(len(rows)))
+    inputs = []
+    for index in order:
+        inputs.append(current)
+        current = [row for row in current
+                   if program[index].passes_row(rows[row], codes)]
+    return inputs
+
+
+def batch_pass_cycles(program, order, rows, codes=NO_CODES,
+                      lanes=DEFAULT_LANES):
+    """Cycles of each pass of a batch run in the given order."""
+    return [pass_cycles(inputs, lanes)
+            for inputs in pass_inputs(program, order, rows, codes)]
+
+
+def pass_cycle_range(program, rows, codes=NO_CODES, lanes=DEFAULT_LANES):
+    """The least and the most that a batch's passes take together over every
+    order of the enabled predicates.
+
+    A pass's input is the rows that passed every predicate before it, so its
+    time depends only on that set, and the sums follow from the sets alone
+    (at most 256 of them)."""
+    indices = enabled(program)
+    passed = [sum(1 << p for p in indices
+                  if program[p].passes_row(row, codes)) for row in rows]
+    full = sum(1 << p for p in indices)
+    best = {0: (0, 0)}
+    for done in sorted(range(full + 1), key=lambda mask: bin(mask).count("1")):
+        if done & ~full or done not in best or done == full:
+            continue
+        cycles = pass_cycles([row for row, mask in enumerate(passed)
+                              if mask & done == done], lanes)
+        low, high = best[done]
+        for p in indices:
+            if done >> p & 1:
+                continue
+            after = done | (1 << p)
+            old_low, old_high = best.get(after, (None, None))
+            best[after] = (low + cycles if old_low is None
+                           else min(old_low, low + cycles),
+                           high + cycles if old_high is None
+                           else max(old_high, high + cycles))
+    return best[full]
+
+
+def result_overhead(slice_number, survivors_left):
+    """Cycles from the edge that takes a batch's last load beat to its first
+    result beat, less its pass times. Slices 2, 3, 6 and 7 take the load bus
+    from the spine's midpoint register, one cycle later."""
+    cycles = RESULT_CYCLES + (1 if slice_number % 4 >= 2 else 0)
+    if survivors_left == 0:
+        cycles -= EMPTY_RESULT_SAVING
+    return cycles
+
+
+def first_result_cycles(program, order, rows, slice_number=0,
+                        codes=NO_CODES, lanes=DEFAULT_LANES):
+    """Cycles from the edge that takes a batch's last load beat to the first
+    edge at which its first result beat can be taken, on an idle stream."""
+    left, _ = run_passes(program, rows, order, codes)
+    return (result_overhead(slice_number, len(left))
+            + sum(batch_pass_cycles(program, order, rows, codes, lanes)))
+
+
 # result beats
 
 def result_slot(slice_number, row):

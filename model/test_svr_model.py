@@ -1,5 +1,6 @@
 """Unit tests of the reference model and the case files."""
 
+import itertools
 import os
 import sys
 import unittest
@@ -176,6 +177,105 @@ class Passes(unittest.TestCase):
             svr.run_passes(self.program, self.rows, [0, 2])
         with self.assertRaises(ValueError):
             svr.run_passes(self.program, self.rows, [0, 1, 2, 3])
+
+
+class PassTiming(unittest.TestCase):
+
+    def test_worked_example(self):
+        rows = [0, 1, 2, 3, 4, 5, 6, 7, 9, 12, 17, 20, 26]
+        self.assertEqual(svr.issue_groups(rows),
+                         [[0, 1, 2, 3, 4, 5, 6, 7], [9, 12], [17, 20, 26]])
+        self.assertEqual(svr.pass_cycles(rows), 12)
+
+    def test_documented_passes(self):
+        self.assertEqual(svr.pass_cycles([]), 10)
+        self.assertEqual(svr.pass_cycles([5]), 10)
+        self.assertEqual(svr.pass_cycles(list(range(1024))), 137)
+        self.assertEqual(svr.pass_cycles(list(range(3, 1024, 8))), 137)
+        self.assertEqual(svr.pass_cycles(list(range(1024)), lanes=6),
+                         171 + 9)
+        self.assertEqual(svr.pass_cycles([8, 16, 24]), 12)
+
+    def test_workload_figures(self):
+        # the workload run's idle latencies, last load beat to last result
+        # beat, with one and with two predicates that pass every row
+        one = svr.make_program([Predicate(True, False, 0, 0, 0xFFFFFFFF)])
+        two = svr.make_program([Predicate(True, False, 0, 0, 0xFFFFFFFF),
+                                Predicate(True, False, 1, 0, 0xFFFFFFFF)])
+        latency = {}
+        for name, program in (("one", one), ("two", two)):
+            for count in (1, 1024):
+                rows = [(row % 256,) * 4 for row in range(count)]
+                beats = len(svr.result_beats(list(range(count)), 0))
+                latency[name, count] = svr.first_result_cycles(
+                    program, svr.enabled(program), rows) + beats - 1
+        self.assertEqual([latency["one", 1], latency["two", 1],
+                          latency["one", 1024], latency["two", 1024]],
+                         [21, 31, 275, 412])
+        turnaround = latency["two", 1] - latency["one", 1]
+        growth = latency["two", 1024] - latency["one", 1024]
+        self.assertEqual(turnaround, 10)
+        self.assertEqual(growth - turnaround + 1, 128)
+
+    def test_group_bounds(self):
+        # with eight lanes a group never starts twice in one block of
+        # eight rows, so no pass of a batch issues for more than 128 cycles
+        rng = gen_cases.SplitMix64(11)
+        for trial in range(400):
+            density = rng.between(1, 100)
+            rows = [row for row in range(1024) if rng.below(100) < density]
+            groups = svr.issue_groups(rows)
+            self.assertEqual([row for group in groups for row in group], rows)
+            self.assertLessEqual(len(groups), min(len(rows), 128))
+            self.assertGreaterEqual(len(groups), -(-len(rows) // 8))
+            for group in groups:
+                self.assertLessEqual(len(group), 8)
+                self.assertEqual(len({row & 7 for row in group}), len(group))
+            starts = [group[0] >> 3 for group in groups]
+            self.assertEqual(len(starts), len(set(starts)))
+
+    def test_input_follows_earlier_set(self):
+        program = svr.make_program([
+            Predicate(True, False, 0, 0, 0x7FFFFFFF),
+            Predicate(True, False, 1, 0x40000000, 0xFFFFFFFF),
+            Predicate(True, True, 2, 0xC0000000, 0x3FFFFFFF),
+        ])
+        rows = gen_cases.SplitMix64(12).random_rows(300)
+        first = svr.pass_inputs(program, [0, 1, 2], rows)
+        second = svr.pass_inputs(program, [1, 0, 2], rows)
+        self.assertEqual(first[0], list(range(300)))
+        self.assertEqual(first[2], second[2])
+        self.assertNotEqual(first[1], second[1])
+        self.assertEqual(svr.batch_pass_cycles(program, [0, 1, 2], rows)[2],
+                         svr.batch_pass_cycles(program, [1, 0, 2], rows)[2])
+
+    def test_range_over_orders(self):
+        rng = gen_cases.SplitMix64(13)
+        for trial in range(30):
+            predicates = []
+            for p in range(rng.between(0, 5)):
+                low = rng.word()
+                predicates.append(Predicate(True, False, rng.below(4),
+                                            low, low | rng.word()))
+            program = svr.make_program(predicates)
+            rows = rng.random_rows(rng.between(0, 200))
+            sums = [sum(svr.batch_pass_cycles(program, list(order), rows))
+                    for order in itertools.permutations(svr.enabled(program))]
+            self.assertEqual(svr.pass_cycle_range(program, rows),
+                             (min(sums), max(sums)))
+
+    def test_overhead(self):
+        rows = [(row,) * 4 for row in range(20)]
+        program = svr.make_program([Predicate(True, False, 0, 0, 9)])
+        none = svr.make_program([Predicate(True, False, 0, 100, 200)])
+        # three groups of 8, 8 and 4 rows
+        self.assertEqual(svr.first_result_cycles(program, [0], rows), 23)
+        self.assertEqual(svr.first_result_cycles(program, [0], rows, 2), 24)
+        self.assertEqual(svr.first_result_cycles(none, [0], rows, 7), 21)
+        empty = svr.make_program([])
+        self.assertEqual(svr.first_result_cycles(empty, [], rows), 11)
+        self.assertEqual(svr.first_result_cycles(empty, [], []), 8)
+        self.assertEqual(svr.pass_cycle_range(empty, rows), (0, 0))
 
 
 class Results(unittest.TestCase):
@@ -756,6 +856,59 @@ class CaseFiles(unittest.TestCase):
                 program_kind = 0x06 if name.startswith("b_") else 0x01
                 self.assertIn(program_kind, kinds)
                 self.assertNotIn(0x07 - program_kind, kinds)
+
+    def test_pass_times(self):
+        # every pass of every batch of the committed case files, in the
+        # order that the model's cluster runs and over all orders
+        folder = os.path.join(gen_cases.REPO, "tests", "cases")
+        for name in sorted(gen_cases.BUILDERS):
+            with self.subTest(name=name):
+                with open(os.path.join(folder, name)) as handle:
+                    _, records, _ = parse_case(handle.read())
+                cluster = svr.Cluster(stepping="b" if name.startswith("b_")
+                                      else "a")
+                passes = 0
+                since_commit = 0
+                for kind, argument, data in records:
+                    if kind in (0x01, 0x06):
+                        program = svr.program_from_registers(data[:32])
+                        codes = svr.codes_from_registers(data[32:40] or
+                                                         [0] * 8)
+                        cluster.commit(program, codes)
+                        since_commit = 0
+                    if kind != 0x02:
+                        continue
+                    beats = [svr.words_to_beat(data[16 * n:16 * n + 16])
+                             for n in range(len(data) // 16)]
+                    rows = svr.beats_to_rows(beats, argument)
+                    result = cluster.run_batch(rows, argument)
+                    inputs = svr.pass_inputs(cluster.program, result.order,
+                                             rows, cluster.codes)
+                    cycles = svr.batch_pass_cycles(
+                        cluster.program, result.order, rows, cluster.codes)
+                    low, high = svr.pass_cycle_range(cluster.program, rows,
+                                                     cluster.codes)
+                    self.assertTrue(low <= sum(cycles) <= high)
+                    if since_commit < svr.WINDOW:
+                        self.assertEqual(result.order,
+                                         svr.enabled(cluster.program))
+                    if len(result.order) <= 1:
+                        self.assertEqual(low, high)
+                    for pass_input, time in zip(inputs, cycles):
+                        self.assertGreaterEqual(time, -(-len(pass_input) // 8)
+                                                + 9)
+                        self.assertLessEqual(time, max(min(len(pass_input),
+                                                           128), 1) + 9)
+                    self.assertEqual(
+                        svr.first_result_cycles(cluster.program, result.order,
+                                                rows, result.slice_number,
+                                                cluster.codes),
+                        svr.result_overhead(result.slice_number,
+                                            len(result.rows_left))
+                        + sum(cycles))
+                    passes += len(cycles)
+                    since_commit += 1
+                self.assertGreater(passes, 0)
 
     def check_records(self, records):
         program = None
