@@ -20,6 +20,35 @@ it was accepted after the write response, and exactly one of them in between.
 Protocol checks cover ``ld_ready`` through each reset, result beats held while
 stalled, the AXI4-Lite rules and unknown control outputs.
 
+The scoreboard also holds every batch's first result beat to the pass timing
+(*Fluting-SVR interface*, Pass timing). When a batch starts, the bench marks
+the enabled predicates that each row passes, with the same evaluation that
+gives the expected beats, and takes the input and the time of every pass
+from those marks. B's bench patch extends that evaluation to IN-list
+predicates, so B's batches are held to the same rule. For the first 16
+batches that start after a commit or a core reset the bench adds the pass
+times in the program's own order. For later batches, for a batch that may
+run the old program across a commit, and after a register reset has lost a
+pending commit, it takes the least and the most sum over all orders instead,
+found over the sets of predicates that can precede a pass (at most 256). The
+beat must come ``L`` plus that sum after the last load beat, or within the
+range. Only a batch behind the batch before may come later, and then at most
+4 cycles after that batch's last beat was taken. The bench reads ``CONFIG``
+once after the first reset for the lanes. Each run notes how many batches it
+held to an exact time, how many to the range of their orders and how many
+behind the batch before: 1,650, 310 and 2,419 over A's twelve runs, and
+2,985, 764 and 3,226 over B's (the bench checks of ``top-a`` and ``top-b``).
+
+We established the rule before writing the check, with a harness around one
+slice that looked at its issue window and is not kept. Over about 19,000
+passes of A's RTL and 4,700 of B's, with random and patterned bank
+conflicts, identity and compacted inputs and passes over 0 to 1,024 rows,
+the count issued in every cycle matched the groups of the rule. The check
+was seen to fail on a bad input. With a pass taken as ``max(G, 1) + 8``
+cycles in a copy of the bench, every run of A fails at its first timed
+batch. With the 4 cycles behind the batch before taken as 3, ten of the
+twelve runs fail, so the design does reach that bound.
+
 .. list-table::
    :header-rows: 1
 
@@ -136,9 +165,14 @@ Three survive at the slice:
   holds (``svr_slice_issue``). The reader then runs one word less ahead of the
   window, and some passes over vectors with bank conflicts take a few cycles
   longer, with the same results. In the ``rows`` run with this mutant applied
-  by hand, a pass over 59 words takes 130 cycles instead of 127. The interface
-  gives no time for a pass with bank conflicts, so the bench has no bound to
-  hold it to. This one is open.
+  by hand, a pass over 59 words takes 130 cycles instead of 127. The
+  pass-time check now catches it. With the mutant in a copy of A's RTL, the
+  ``rows`` run fails at batch 36 (1,000 rows on slice 4), whose first result
+  beat comes 541 cycles after its last load beat where the pass timing gives
+  535, and ``workload``, ``stall``, ``phase`` and both ``random`` runs fail
+  at their first slow batch. B's bench fails seven of its twelve runs on the
+  same change in B's RTL. The mutant check itself has not been rerun with
+  this bench, so the counts above are still those of the bench before it.
 - The reset value of the sequencer's report flag inverted
   (``svr_slice_sequencer``). The slice sends one pass report right after the
   core reset, while every slice is still marked as reporting stale counts, so
