@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Run the survivor proofs of one stepping and print a verdict line for each."""
+
+import argparse
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import mutate
+
+HERE = Path(__file__).resolve().parent
+
+# Each proof names its wrapper, the RTL it reads, the survivor it carries and
+# its bad input: another mutant, or defines that drop an assumption or
+# tighten the claim. Clock gates need the sampled-clock model.
+PROOFS = {
+    "loader_clamp": dict(top="loader_clamp_miter", rtl=["svr_clock_gate.sv", "svr_slice_loader.sv"],
+                         mutant="loader_clamp", bad_mutant="loader_unclamped", gated="ab"),
+    "issue_fetch": dict(top="issue_fetch_miter", rtl=["svr_slice_issue.sv"],
+                        mutant="issue_fetch", bad=["-D", "BAD"]),
+    "sequencer_start": dict(top="sequencer_start_check", rtl=["svr_clock_gate.sv", "svr_slice_sequencer.sv"],
+                            bad=["-D", "BAD"], gated="b"),
+    "sequencer_report": dict(top="sequencer_report_miter", rtl=["svr_clock_gate.sv", "svr_slice_sequencer.sv"],
+                             mutant="sequencer_report", bad=["-D", "BAD"], gated="b"),
+    "resets_align": dict(top="resets_align_check", rtl=["svr_reset_sync.sv", "svr_top_resets.sv"],
+                         bad=["-D", "BAD"]),
+    "program_stale": dict(top="program_stale_check", rtl=["svr_top_program.sv"], bad=["-D", "BAD"]),
+    "reorder_report": dict(top="reorder_report_miter", rtl=["svr_top_sort.sv", "svr_top_reorder.sv"],
+                           bad=["-D", "BAD"]),
+    "reorder_report_one": dict(top="reorder_report_miter", rtl=["svr_top_sort.sv", "svr_top_reorder.sv"],
+                               defines=["-D", "ONE_SLICE"]),
+}
+
+
+def read_open_list():
+    listed = {}
+    path = HERE / "open.txt"
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            name, _, reason = line.partition(" ")
+            listed[name] = reason.strip()
+    return listed
+
+
+def run(command, log, timeout):
+    with open(log, "w") as out:
+        try:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return None
+    return result.returncode
+
+
+def prove(name, args, bad):
+    proof = PROOFS[name]
+    top = proof["top"]
+    work = args.work / (name + ("_bad" if bad else ""))
+    work.mkdir(parents=True, exist_ok=True)
+
+    # mutated copy
+    files = [HERE / "cells.sv", args.rtl / "svr_pkg.sv"] + [args.rtl / source for source in proof["rtl"]]
+    mutant = proof.get("bad_mutant") if bad and "bad_mutant" in proof else proof.get("mutant")
+    if mutant:
+        target = work / f"{mutant}_mutant.sv"
+        print(f"  mutant {mutate.write_mutant(args.rtl, mutant, target)}", flush=True)
+        files.append(target)
+    files.append(HERE / f"{top}.sv")
+
+    options = list(proof.get("defines", []))
+    if bad:
+        options += proof.get("bad", [])
+    if args.stepping == "b":
+        options += ["-D", "STEPPING_B"]
+
+    # AIGER from a start of zeros, clock gates as latches on the sampled clock
+    script = work / "model.ys"
+    lines = [f"read_slang {' '.join(options)} {' '.join(str(f) for f in files)} --top {top}",
+             f"prep -top {top}",
+             "flatten"]
+    if proof.get("gated") == "ab" or proof.get("gated") == args.stepping:
+        lines += ["clk2fflogic"]
+    lines += ["setundef -undriven -zero", "setundef -init -zero", "techmap", "opt -fast", "dffunmap",
+              "aigmap", "setundef -zero", "opt_clean", "stat", f"write_aiger -zinit {work}/model.aig"]
+    script.write_text("\n".join(lines) + "\n")
+
+    start = time.time()
+    status = run(["yosys", "-q", "-l", str(work / "yosys.log"), str(script)], work / "yosys.out", args.timeout)
+    if status != 0:
+        return "ERROR", "model not written, see " + str(work / "yosys.log"), time.time() - start
+
+    remaining = max(10, args.timeout - (time.time() - start))
+    status = run(["yosys-abc", "-c", f"read_aiger {work}/model.aig; print_stats; dprove -v"],
+                 work / "abc.log", remaining)
+    spent = time.time() - start
+    if status is None:
+        return "UNDECIDED", f"time-out after {spent:.0f} s", spent
+    text = (work / "abc.log").read_text()
+    if "Networks are equivalent" in text:
+        return "PROVED", "", spent
+    if "Networks are not equivalent" in text:
+        frame = [line for line in text.splitlines() if "was asserted in frame" in line]
+        return "FAILED", frame[0].split(" was ")[1].split(".")[0] if frame else "", spent
+    return "UNDECIDED", "no verdict from dprove", spent
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl", type=Path, required=True)
+    parser.add_argument("--stepping", choices=["a", "b"], required=True)
+    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--timeout", type=float, default=240)
+    parser.add_argument("--bad", action="store_true", help="run each proof on its bad input, which must fail")
+    parser.add_argument("names", nargs="*", default=list(PROOFS))
+    args = parser.parse_args()
+    args.rtl = args.rtl.resolve()
+    args.work = args.work.resolve()
+
+    listed = read_open_list()
+    misses = 0
+    for name in args.names:
+        if args.bad and not ("bad" in PROOFS[name] or "bad_mutant" in PROOFS[name]):
+            continue
+        verdict, note, spent = prove(name, args, args.bad)
+        label = f"{name} stepping {args.stepping}" + (" bad input" if args.bad else "")
+        if args.bad:
+            good = verdict == "FAILED"
+            shown = "FAILS AS IT SHOULD" if good else f"NOT CAUGHT ({verdict})"
+        elif name in listed:
+            good = verdict != "PROVED"
+            shown = f"OPEN ({verdict}: {listed[name]})" if good else "PROVED BUT LISTED OPEN"
+        else:
+            good = verdict == "PROVED"
+            shown = verdict
+        print(f"{shown:20} {label:40} {spent:6.1f} s {note}", flush=True)
+        misses += not good
+
+    print(f"{len(args.names) - misses} passed, {misses} failed")
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
