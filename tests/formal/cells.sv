@@ -20,3 +20,26 @@ module ICGx1_ASAP7_75t_L (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// The memory macros are cut out, so read data is free in every cycle.
+(* blackbox *)
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+endmodule
+
+(* blackbox *)
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+endmodule

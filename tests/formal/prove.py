@@ -14,22 +14,30 @@ HERE = Path(__file__).resolve().parent
 # Each proof names its wrapper, the RTL it reads, the survivor it carries and
 # its bad input: another mutant, or defines that drop an assumption or
 # tighten the claim. Clock gates need the sampled-clock model.
+SLICE_RTL = ["svr_clock_gate.sv", "svr_reset_sync.sv", "svr_bank_ram.sv", "svr_vector_ram.sv",
+             "svr_slice_loader.sv", "svr_slice_sequencer.sv", "svr_slice_vector_port.sv", "svr_slice_issue.sv",
+             "svr_slice_crossbar.sv", "svr_slice_lane.sv", "svr_slice_compactor.sv", "svr_slice_drain.sv",
+             "svr_slice.sv"]
+
 PROOFS = {
     "loader_clamp": dict(top="loader_clamp_miter", rtl=["svr_clock_gate.sv", "svr_slice_loader.sv"],
                          mutant="loader_clamp", bad_mutant="loader_unclamped", gated="ab"),
     "issue_fetch": dict(top="issue_fetch_miter", rtl=["svr_slice_issue.sv"],
                         mutant="issue_fetch", bad=["-D", "BAD"]),
-    "sequencer_start": dict(top="sequencer_start_check", rtl=["svr_clock_gate.sv", "svr_slice_sequencer.sv"],
+    "sequencer_start": dict(engine="pdr", top="sequencer_start_check", rtl=["svr_clock_gate.sv", "svr_slice_sequencer.sv"],
                             bad=["-D", "BAD"], gated="b"),
     "sequencer_report": dict(top="sequencer_report_miter", rtl=["svr_clock_gate.sv", "svr_slice_sequencer.sv"],
                              mutant="sequencer_report", bad=["-D", "BAD"], gated="b"),
-    "resets_align": dict(top="resets_align_check", rtl=["svr_reset_sync.sv", "svr_top_resets.sv"],
+    "resets_align": dict(engine="pdr", top="resets_align_check", rtl=["svr_reset_sync.sv", "svr_top_resets.sv"],
                          bad=["-D", "BAD"]),
-    "program_stale": dict(top="program_stale_check", rtl=["svr_top_program.sv"], bad=["-D", "BAD"]),
-    "reorder_report": dict(top="reorder_report_miter", rtl=["svr_top_sort.sv", "svr_top_reorder.sv"],
+    "slice_quiet": dict(engine="pdr", top="slice_quiet_check", rtl=SLICE_RTL, bad=["-D", "BAD"], gated="ab"),
+    "top_quiet": dict(engine="pdr", top="top_quiet_check",
+                      rtl=["svr_clock_gate.sv", "svr_reset_sync.sv", "svr_top_resets.sv", "svr_top_load.sv",
+                           "svr_top_program.sv"], bad=["-D", "BAD"], gated="ab"),
+    "reorder_report": dict(top="reorder_report_miter", rtl=["svr_top_reorder.sv"], formal=["sort_cut.sv"],
                            bad=["-D", "BAD"]),
-    "reorder_report_one": dict(top="reorder_report_miter", rtl=["svr_top_sort.sv", "svr_top_reorder.sv"],
-                               defines=["-D", "ONE_SLICE"]),
+    "reorder_report_one": dict(top="reorder_report_miter", rtl=["svr_top_reorder.sv"], formal=["sort_cut.sv"],
+                               defines=["-D", "SOME_SLICES"]),
 }
 
 
@@ -66,7 +74,7 @@ def prove(name, args, bad):
         target = work / f"{mutant}_mutant.sv"
         print(f"  mutant {mutate.write_mutant(args.rtl, mutant, target)}", flush=True)
         files.append(target)
-    files.append(HERE / f"{top}.sv")
+    files += [HERE / name for name in proof.get("formal", [])] + [HERE / f"{top}.sv"]
 
     options = list(proof.get("defines", []))
     if bad:
@@ -81,7 +89,7 @@ def prove(name, args, bad):
              "flatten"]
     if proof.get("gated") == "ab" or proof.get("gated") == args.stepping:
         lines += ["clk2fflogic"]
-    lines += ["setundef -undriven -zero", "setundef -init -zero", "techmap", "opt -fast", "dffunmap",
+    lines += ["delete t:fakeram_256x64 t:fakeram7_64x256", "setundef -undriven -anyseq", "setundef -init -zero", "techmap", "opt -fast", "dffunmap",
               "aigmap", "setundef -zero", "opt_clean", "stat", f"write_aiger -zinit {work}/model.aig"]
     script.write_text("\n".join(lines) + "\n")
 
@@ -91,18 +99,25 @@ def prove(name, args, bad):
         return "ERROR", "model not written, see " + str(work / "yosys.log"), time.time() - start
 
     remaining = max(10, args.timeout - (time.time() - start))
-    status = run(["yosys-abc", "-c", f"read_aiger {work}/model.aig; print_stats; dprove -v"],
+    # dprove for the miters, whose copies it matches register by register
+    if proof.get("engine") == "pdr":
+        engine = f"strash; scleanup; pdr -T {remaining:.0f}"
+    else:
+        engine = "dprove -v"
+    status = run(["yosys-abc", "-c", f"read_aiger {work}/model.aig; print_stats; {engine}"],
                  work / "abc.log", remaining)
     spent = time.time() - start
     if status is None:
         return "UNDECIDED", f"time-out after {spent:.0f} s", spent
     text = (work / "abc.log").read_text()
-    if "Networks are equivalent" in text:
+    frames = [line.split(" was asserted in ")[1].split(".")[0]
+              for line in text.splitlines() if " was asserted in frame" in line]
+    verdicts = [line.lower() for line in text.splitlines() if line.startswith(("Networks are", "Property"))]
+    if frames or (verdicts and verdicts[-1].startswith(("networks are not equivalent", "property disproved"))):
+        return "FAILED", frames[0] if frames else "", spent
+    if verdicts and verdicts[-1].startswith(("networks are equivalent", "property proved")):
         return "PROVED", "", spent
-    if "Networks are not equivalent" in text:
-        frame = [line for line in text.splitlines() if "was asserted in frame" in line]
-        return "FAILED", frame[0].split(" was ")[1].split(".")[0] if frame else "", spent
-    return "UNDECIDED", "no verdict from dprove", spent
+    return "UNDECIDED", "no verdict from the prover", spent
 
 
 def main():
