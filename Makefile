@@ -210,3 +210,4 @@ signoff: final-slice final-top final-top-b
 	$(MAKE) --no-print-directory check-a-unchanged > $(SIGNOFF_LOGS)/a-unchanged.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/a-unchanged.log; \
 	exit $$status
+include tests/formal/formal.mk

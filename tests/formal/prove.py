@@ -11,34 +11,47 @@ import mutate
 
 HERE = Path(__file__).resolve().parent
 
-# Each proof names its wrapper, the RTL it reads, the survivor it carries and
-# its bad input: another mutant, or defines that drop an assumption or
-# tighten the claim. Clock gates need the sampled-clock model.
 SLICE_RTL = ["svr_clock_gate.sv", "svr_reset_sync.sv", "svr_bank_ram.sv", "svr_vector_ram.sv",
              "svr_slice_loader.sv", "svr_slice_sequencer.sv", "svr_slice_vector_port.sv", "svr_slice_issue.sv",
              "svr_slice_crossbar.sv", "svr_slice_lane.sv", "svr_slice_compactor.sv", "svr_slice_drain.sv",
              "svr_slice.sv"]
 
+# Each proof names its wrapper, the RTL and formal models it reads, the
+# survivor it carries and its bad input: another mutant, or defines that drop
+# an assumption or tighten the claim. Clock gates need the sampled-clock model
+# (gated, by stepping).
 PROOFS = {
     "loader_clamp": dict(top="loader_clamp_miter", rtl=["svr_clock_gate.sv", "svr_slice_loader.sv"],
                          mutant="loader_clamp", bad_mutant="loader_unclamped", gated="ab"),
     "issue_fetch": dict(top="issue_fetch_miter", rtl=["svr_slice_issue.sv"],
                         mutant="issue_fetch", bad=["-D", "BAD"]),
-    "sequencer_start": dict(engine="pdr", top="sequencer_start_check", rtl=["svr_clock_gate.sv", "svr_slice_sequencer.sv"],
+    "sequencer_start": dict(top="sequencer_start_check", rtl=["svr_clock_gate.sv", "svr_slice_sequencer.sv"],
                             bad=["-D", "BAD"], gated="b"),
     "sequencer_report": dict(top="sequencer_report_miter", rtl=["svr_clock_gate.sv", "svr_slice_sequencer.sv"],
                              mutant="sequencer_report", bad=["-D", "BAD"], gated="b"),
-    "resets_align": dict(engine="pdr", top="resets_align_check", rtl=["svr_reset_sync.sv", "svr_top_resets.sv"],
+    "resets_align": dict(top="resets_align_check", rtl=["svr_reset_sync.sv", "svr_top_resets.sv"],
                          bad=["-D", "BAD"]),
-    "slice_quiet": dict(engine="pdr", top="slice_quiet_check", rtl=SLICE_RTL, bad=["-D", "BAD"], gated="ab"),
-    "top_quiet": dict(engine="pdr", top="top_quiet_check",
+    "sequencer_entry7": dict(top="sequencer_entry7_miter", rtl=["svr_clock_gate.sv", "svr_slice_sequencer.sv"],
+                             formal=["entry_runs.sv"], mutant="sequencer_entry7", bad=["-D", "BAD"], gated="b"),
+    "slice_quiet": dict(top="slice_quiet_check", rtl=SLICE_RTL, bad=["-D", "BAD"], gated="ab"),
+    "top_quiet": dict(top="top_quiet_check",
                       rtl=["svr_clock_gate.sv", "svr_reset_sync.sv", "svr_top_resets.sv", "svr_top_load.sv",
                            "svr_top_program.sv"], bad=["-D", "BAD"], gated="ab"),
+    "slice_busy": dict(top="slice_busy_check", rtl=SLICE_RTL, formal=["slice_protocol.sv"],
+                       bad=["-D", "BAD"], gated="ab"),
     "reorder_report": dict(top="reorder_report_miter", rtl=["svr_top_reorder.sv"], formal=["sort_cut.sv"],
                            bad=["-D", "BAD"]),
     "reorder_report_one": dict(top="reorder_report_miter", rtl=["svr_top_reorder.sv"], formal=["sort_cut.sv"],
                                defines=["-D", "SOME_SLICES"]),
 }
+
+# the copy check for each slice, since slices 2, 3, 6 and 7 take the midpoint bus
+for slice_number in range(8):
+    PROOFS[f"top_copy_{slice_number}"] = dict(
+        top="top_copy_check", rtl=["svr_clock_gate.sv", "svr_reset_sync.sv", "svr_top_resets.sv",
+                                   "svr_top_load.sv", "svr_top_program.sv"],
+        formal=["entry_runs.sv", "slice_protocol.sv"], defines=["-G", f"SLICE={slice_number}"],
+        bad=["-D", "BAD"], gated="ab")
 
 
 def read_open_list():
@@ -58,6 +71,9 @@ def run(command, log, timeout):
             result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
         except subprocess.TimeoutExpired:
             return None
+        except OSError as error:
+            out.write(f"cannot run {command[0]}: {error}\n")
+            return -1
     return result.returncode
 
 
@@ -67,14 +83,14 @@ def prove(name, args, bad):
     work = args.work / (name + ("_bad" if bad else ""))
     work.mkdir(parents=True, exist_ok=True)
 
-    # mutated copy
+    # sources, with the mutated copy
     files = [HERE / "cells.sv", args.rtl / "svr_pkg.sv"] + [args.rtl / source for source in proof["rtl"]]
     mutant = proof.get("bad_mutant") if bad and "bad_mutant" in proof else proof.get("mutant")
     if mutant:
         target = work / f"{mutant}_mutant.sv"
         print(f"  mutant {mutate.write_mutant(args.rtl, mutant, target)}", flush=True)
         files.append(target)
-    files += [HERE / name for name in proof.get("formal", [])] + [HERE / f"{top}.sv"]
+    files += [HERE / model for model in proof.get("formal", [])] + [HERE / f"{top}.sv"]
 
     options = list(proof.get("defines", []))
     if bad:
@@ -89,8 +105,9 @@ def prove(name, args, bad):
              "flatten"]
     if proof.get("gated") == "ab" or proof.get("gated") == args.stepping:
         lines += ["clk2fflogic"]
-    lines += ["delete t:fakeram_256x64 t:fakeram7_64x256", "setundef -undriven -anyseq", "setundef -init -zero", "techmap", "opt -fast", "dffunmap",
-              "aigmap", "setundef -zero", "opt_clean", "stat", f"write_aiger -zinit {work}/model.aig"]
+    lines += ["delete t:fakeram_256x64 t:fakeram7_64x256", "setundef -undriven -anyseq", "setundef -init -zero",
+              "techmap", "opt -fast", "dffunmap", "aigmap", "setundef -zero", "opt_clean", "stat",
+              f"write_aiger -zinit {work}/model.aig"]
     script.write_text("\n".join(lines) + "\n")
 
     start = time.time()
@@ -98,26 +115,65 @@ def prove(name, args, bad):
     if status != 0:
         return "ERROR", "model not written, see " + str(work / "yosys.log"), time.time() - start
 
+    # Both engines run side by side and the first verdict counts: dprove
+    # matches the registers of a miter's two copies, and pdr alone proved the
+    # slice of one stepping where dprove did not, and the other way round.
+    # dprove's interpolation step is left out, because it spent minutes on
+    # models that property directed reachability then proved in seconds.
     remaining = max(10, args.timeout - (time.time() - start))
-    # dprove for the miters, whose copies it matches register by register
-    if proof.get("engine") == "pdr":
-        engine = f"strash; scleanup; pdr -T {remaining:.0f}"
-    else:
-        engine = "dprove -v"
-    status = run(["yosys-abc", "-c", f"read_aiger {work}/model.aig; print_stats; {engine}"],
-                 work / "abc.log", remaining)
+    engines = {"dprove": f"dprove -v -j -T {remaining:.0f}",
+               "pdr": f"strash; scleanup; pdr -T {remaining:.0f}"}
+    running = {}
+    for engine, command in engines.items():
+        log = open(work / f"abc_{engine}.log", "w")
+        try:
+            running[engine] = (subprocess.Popen(["yosys-abc", "-c", f"read_aiger {work}/model.aig; print_stats; {command}"],
+                                                stdout=log, stderr=subprocess.STDOUT), log)
+        except OSError as error:
+            log.write(f"cannot run yosys-abc: {error}\n")
+            log.close()
+            for process, other in running.values():
+                process.kill()
+                process.wait()
+                other.close()
+            return "ERROR", "the prover did not start", time.time() - start
+
+    verdicts = {}
+    while running and time.time() - start < args.timeout:
+        time.sleep(0.5)
+        for engine, (process, log) in list(running.items()):
+            if process.poll() is not None:
+                log.close()
+                del running[engine]
+                verdicts[engine] = read_verdict(work / f"abc_{engine}.log")
+        if any(verdict[0] in ("PROVED", "FAILED") for verdict in verdicts.values()):
+            break
+    for process, log in running.values():
+        process.kill()
+        process.wait()
+        log.close()
+
     spent = time.time() - start
-    if status is None:
-        return "UNDECIDED", f"time-out after {spent:.0f} s", spent
-    text = (work / "abc.log").read_text()
+    for engine, (verdict, note) in verdicts.items():
+        if verdict in ("PROVED", "FAILED"):
+            return verdict, f"{engine} {note}".strip(), spent
+    if len(verdicts) == len(engines) and all(verdict == "ERROR" for verdict, _ in verdicts.values()):
+        return "ERROR", "the prover did not run", spent
+    return "UNDECIDED", f"no verdict after {spent:.0f} s", spent
+
+
+def read_verdict(path):
+    text = path.read_text()
+    if "cannot run" in text:
+        return "ERROR", ""
     frames = [line.split(" was asserted in ")[1].split(".")[0]
               for line in text.splitlines() if " was asserted in frame" in line]
     verdicts = [line.lower() for line in text.splitlines() if line.startswith(("Networks are", "Property"))]
     if frames or (verdicts and verdicts[-1].startswith(("networks are not equivalent", "property disproved"))):
-        return "FAILED", frames[0] if frames else "", spent
+        return "FAILED", frames[0] if frames else ""
     if verdicts and verdicts[-1].startswith(("networks are equivalent", "property proved")):
-        return "PROVED", "", spent
-    return "UNDECIDED", "no verdict from the prover", spent
+        return "PROVED", ""
+    return "UNDECIDED", ""
 
 
 def main():
@@ -125,7 +181,7 @@ def main():
     parser.add_argument("--rtl", type=Path, required=True)
     parser.add_argument("--stepping", choices=["a", "b"], required=True)
     parser.add_argument("--work", type=Path, required=True)
-    parser.add_argument("--timeout", type=float, default=240)
+    parser.add_argument("--timeout", type=float, default=300, help="seconds for each proof")
     parser.add_argument("--bad", action="store_true", help="run each proof on its bad input, which must fail")
     parser.add_argument("names", nargs="*", default=list(PROOFS))
     args = parser.parse_args()
@@ -134,9 +190,11 @@ def main():
 
     listed = read_open_list()
     misses = 0
+    ran = 0
     for name in args.names:
         if args.bad and not ("bad" in PROOFS[name] or "bad_mutant" in PROOFS[name]):
             continue
+        ran += 1
         verdict, note, spent = prove(name, args, args.bad)
         label = f"{name} stepping {args.stepping}" + (" bad input" if args.bad else "")
         if args.bad:
@@ -144,14 +202,15 @@ def main():
             shown = "FAILS AS IT SHOULD" if good else f"NOT CAUGHT ({verdict})"
         elif name in listed:
             good = verdict != "PROVED"
-            shown = f"OPEN ({verdict}: {listed[name]})" if good else "PROVED BUT LISTED OPEN"
+            shown = "OPEN" if good else "PROVED BUT LISTED OPEN"
+            note = f"{verdict.lower()} {note}, listed in open.txt"
         else:
             good = verdict == "PROVED"
             shown = verdict
         print(f"{shown:20} {label:40} {spent:6.1f} s {note}", flush=True)
         misses += not good
 
-    print(f"{len(args.names) - misses} passed, {misses} failed")
+    print(f"{ran - misses} passed, {misses} failed")
     sys.exit(1 if misses else 0)
 
 
