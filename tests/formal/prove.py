@@ -115,7 +115,8 @@ def prove(name, args, bad):
     if status != 0:
         return "ERROR", "model not written, see " + str(work / "yosys.log"), time.time() - start
 
-    # Both engines run side by side and the first verdict counts: dprove
+    # Both engines run side by side, in the work folder where dprove leaves
+    # its unsolved miter, and the first verdict counts: dprove
     # matches the registers of a miter's two copies, and pdr alone proved the
     # slice of one stepping where dprove did not, and the other way round.
     # dprove's interpolation step is left out, because it spent minutes on
@@ -128,7 +129,7 @@ def prove(name, args, bad):
         log = open(work / f"abc_{engine}.log", "w")
         try:
             running[engine] = (subprocess.Popen(["yosys-abc", "-c", f"read_aiger {work}/model.aig; print_stats; {command}"],
-                                                stdout=log, stderr=subprocess.STDOUT), log)
+                                                stdout=log, stderr=subprocess.STDOUT, cwd=work), log)
         except OSError as error:
             log.write(f"cannot run yosys-abc: {error}\n")
             log.close()
