@@ -124,11 +124,19 @@ catches a table copy allowed to start on the edge where a new order is
 applied. Two mutants survive at the top:
 
 - A clamp of ``ld_rows`` with bit 9 of its compare input forced to 1
-  (``svr_slice_loader``). It gives the same result for every input, so no
-  test can show it.
+  (``svr_slice_loader``). It gives the same result for every input. The
+  mutated load writer is proved equal to the released one at its ports
+  (``loader_clamp``), so every slice and the top are unchanged. This and the
+  proofs below run with ``make prove-survivors`` on both steppings' RTL, from
+  a start of zeros like the sign-off's own proof, and where the top's reset
+  tree is included, with ``rst_n`` low for at least its minimum of 4 cycles.
 - The reset value of a fetch flag in slice 3's issue unit inverted
-  (``svr_slice_issue``). The phantom fetch clears three edges after the reset,
-  long before the table copy lets a batch in, so no test can show it.
+  (``svr_slice_issue``). The phantom fetch clears three edges after the reset.
+  The mutated issue unit is proved equal to the released one at its ports
+  while ``start`` stays low from the edge after a reset edge until three
+  cycles after the reset falls (``issue_fetch``). The sequencer, which drives
+  ``start`` and shares the issue unit's reset, keeps it low in those cycles
+  whatever its inputs (``sequencer_start``).
 
 Three survive at the slice:
 
@@ -140,13 +148,38 @@ Three survive at the slice:
   gives no time for a pass with bank conflicts, so the bench has no bound to
   hold it to. This one is open.
 - The reset value of the sequencer's report flag inverted
-  (``svr_slice_sequencer``). The slice sends one pass report right after the
-  core reset, while every slice is still marked as reporting stale counts, so
-  the reorder unit drops it and no test can show it.
+  (``svr_slice_sequencer``). The mutated sequencer differs from the released
+  one only by one ``st_valid`` pulse in the second cycle after the reset falls
+  (``sequencer_report``), and ``st_valid`` goes straight to the slice's port.
+  The slices leave reset with the load distributor,
+  the program unit and the reorder unit (``resets_align``), and for 12 cycles
+  after that the load bus carries no beat and every slice is marked as
+  reporting stale counts (``top_quiet``), so no slice reports or ends a batch
+  of its own (``slice_quiet``). Under these conditions the reorder unit's
+  outputs are proved unchanged when all eight slices send the extra report
+  (``reorder_report``, with the sort cut out and its inputs compared, since
+  its outputs depend on its state alone). With the mutant in some slices
+  only, such as ``dut.u_slice0`` alone, the proof fails
+  (``reorder_report_one``): the dropped report still moves the arbiter's
+  pointer, so two requests that later arrive together are served in the other
+  order and ``BATCHES`` counts a batch end a cycle earlier or later. The
+  interface leaves that order open, so no test can show it, and in that form
+  the mutant stays a survivor.
 - The select of table entry 7 stuck at 1 (``svr_slice_sequencer``), so that
-  every table write also lands in entry 7. A copy always writes the eight
-  entries in order, entry 7 last, so entry 7 ends with its own words and no
-  test can show it.
+  every table write also lands in entry 7. The mutated sequencer is proved
+  equal to the released one at its ports while entries are written only as
+  whole copies (entries 0 to 7, three words each, in order, cut short only by
+  a reset) with no ``batch_loaded`` or ``pass_end`` from the first write until
+  the cycle after the last (``sequencer_entry7``). The program unit writes a
+  slice's table only that way, while the slice is idle from the first write
+  until the cycle after the last, and the load distributor sends a slice a
+  batch only when it is idle (``top_copy_0`` to ``top_copy_7``). A slice fed
+  that way sees ``batch_loaded`` and ``pass_end`` only from the first beat of
+  a batch to its ``st_done``, and raises ``st_done`` only after the batch's
+  last beat (``slice_busy``).
+  These two checks each assume the other's guarantee, which holds by
+  induction over cycles because the load bus and ``st_done`` both come from
+  flops.
 
 Stepping B
 ----------
