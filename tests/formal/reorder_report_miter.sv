@@ -6,7 +6,8 @@
 // reset edge until QUIET cycles after the reset has fallen, the count stale
 // marks are held at 1 (top_quiet_check) and the slices send no report of their
 // own and no batch end (top_quiet_check and slice_quiet_check). With
-// SOME_SLICES any set of slices may carry the mutant, otherwise all eight do.
+// SOME_SLICES any set of slices may carry the mutant, otherwise all eight do,
+// and only BATCHES is compared, which is enough to show a difference.
 module reorder_report_miter #(
   parameter int QUIET = 12
 ) (
@@ -134,7 +135,7 @@ module reorder_report_miter #(
 
   always_ff @(posedge clk) begin
 `ifdef SOME_SLICES
-    bad <= gold_ports != gate_ports || sort_inputs_differ;
+    bad <= gold_ports.batches != gate_ports.batches;
 `else
     bad <= gold_ports != gate_ports || sort_inputs_differ || state_differs;
 `endif
