@@ -159,12 +159,13 @@ Three survive at the slice:
   outputs are proved unchanged when all eight slices send the extra report
   (``reorder_report``, with the sort cut out and its inputs compared, since
   its outputs depend on its state alone). With the mutant in some slices
-  only, such as ``dut.u_slice0`` alone, the proof fails
+  only, such as ``dut.u_slice0`` alone, the proof at the reorder unit fails
   (``reorder_report_one``): the dropped report still moves the arbiter's
   pointer, so two requests that later arrive together are served in the other
-  order and ``BATCHES`` counts a batch end a cycle earlier or later. The
-  interface leaves that order open, so no test can show it, and in that form
-  the mutant stays a survivor.
+  order and ``BATCHES`` counts a batch end a cycle earlier or later. Whether
+  the top's own traffic reaches that case was not checked. The interface
+  leaves that order open, so no test can show it, and in that form the
+  mutant stays a survivor.
 - The select of table entry 7 stuck at 1 (``svr_slice_sequencer``), so that
   every table write also lands in entry 7. The mutated sequencer is proved
   equal to the released one at its ports while entries are written only as
