@@ -151,21 +151,21 @@ Three survive at the slice:
   (``svr_slice_sequencer``). The mutated sequencer differs from the released
   one only by one ``st_valid`` pulse in the second cycle after the reset falls
   (``sequencer_report``), and ``st_valid`` goes straight to the slice's port.
-  The slices leave reset with the load distributor,
-  the program unit and the reorder unit (``resets_align``), and for 12 cycles
-  after that the load bus carries no beat and every slice is marked as
-  reporting stale counts (``top_quiet``), so no slice reports or ends a batch
-  of its own (``slice_quiet``). Under these conditions the reorder unit's
-  outputs are proved unchanged when all eight slices send the extra report
+  The slices leave reset with the load distributor, the program unit and the
+  reorder unit (``resets_align``), and for 12 cycles after that the load bus
+  carries no beat and every slice is marked as reporting stale counts
+  (``top_quiet``), so no slice reports or ends a batch of its own
+  (``slice_quiet``). Under these conditions the reorder unit's outputs are
+  proved unchanged when all eight slices send the extra report
   (``reorder_report``, with the sort cut out and its inputs compared, since
-  its outputs depend on its state alone). With the mutant in some slices
-  only, such as ``dut.u_slice0`` alone, the proof at the reorder unit fails
+  its outputs depend on its state alone). With the mutant in some slices only,
+  such as ``dut.u_slice0`` alone, the proof at the reorder unit fails
   (``reorder_report_one``): the dropped report still moves the arbiter's
   pointer, so two requests that later arrive together are served in the other
   order and ``BATCHES`` counts a batch end a cycle earlier or later. Whether
   the top's own traffic reaches that case was not checked. The interface
-  leaves that order open, so no test can show it, and in that form the
-  mutant stays a survivor.
+  leaves that order open, so no test can show it, and in that form the mutant
+  stays a survivor.
 - The select of table entry 7 stuck at 1 (``svr_slice_sequencer``), so that
   every table write also lands in entry 7. The mutated sequencer is proved
   equal to the released one at its ports while entries are written only as
@@ -177,10 +177,9 @@ Three survive at the slice:
   batch only when it is idle (``top_copy_0`` to ``top_copy_7``). A slice fed
   that way sees ``batch_loaded`` and ``pass_end`` only from the first beat of
   a batch to its ``st_done``, and raises ``st_done`` only after the batch's
-  last beat (``slice_busy``).
-  These two checks each assume the other's guarantee, which holds by
-  induction over cycles because the load bus and ``st_done`` both come from
-  flops.
+  last beat (``slice_busy``). These two checks each assume the other's
+  guarantee, which holds by induction over cycles because the load bus and
+  ``st_done`` both come from flops.
 
 Stepping B
 ----------
