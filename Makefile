@@ -219,3 +219,4 @@ signoff: final-slice final-top final-top-b
 	$(MAKE) --no-print-directory check-b-unchanged > $(SIGNOFF_LOGS)/b-unchanged.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/b-unchanged.log; \
 	exit $$status
+include tests/formal/formal.mk
