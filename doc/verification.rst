@@ -143,22 +143,32 @@ same bench through the top.
      - 20 of 20
      - the mutant check of the top (signoff run --only mutants)
    * - slice
-     - 29 of 30
+     - 30 of 30
      - 18 of 20
      - the mutant check of the slice (signoff run --only mutants)
+
+These are the counts of the mutant checks of ``top-a`` and ``slice-a``
+(``--only coverage,mutants``) on the bench with the pass-time check and the
+new reset tests. Four mutants are left as survivors by the sign-off's own
+proof, which did not decide them. Each of them is proved equal to the
+released design at its ports by the project's proofs below (``make
+prove-survivors``, on both steppings' RTL; log excerpt in
+``runs/survivor-proofs.txt``). The proofs start from all flops at zero, as
+the sign-off's own proof does, and not from an arbitrary power-up state
+followed by a reset. Where the top's reset tree is included, ``rst_n`` is low
+for at least its minimum of 4 cycles. A proof that fails or is not decided
+within 300 s fails the target.
 
 The five-predicate case of the ``reorder`` run catches slice 7 reporting its
 third table entry's program index with bit 0 cleared, and the ``copy`` run
 catches a table copy allowed to start on the edge where a new order is
-applied. Two mutants survive at the top:
+applied. Two mutants survive the top's draw:
 
 - A clamp of ``ld_rows`` with bit 9 of its compare input forced to 1
   (``svr_slice_loader``). It gives the same result for every input. The
   mutated load writer is proved equal to the released one at its ports
   (``loader_clamp``), so every slice and the top are unchanged. This and the
-  proofs below run with ``make prove-survivors`` on both steppings' RTL, from
-  a start of zeros like the sign-off's own proof, and where the top's reset
-  tree is included, with ``rst_n`` low for at least its minimum of 4 cycles.
+  proofs below run with ``make prove-survivors``.
 - The reset value of a fetch flag in slice 3's issue unit inverted
   (``svr_slice_issue``). The phantom fetch clears three edges after the reset.
   The mutated issue unit is proved equal to the released one at its ports
@@ -167,20 +177,18 @@ applied. Two mutants survive at the top:
   ``start`` and shares the issue unit's reset, keeps it low in those cycles
   whatever its inputs (``sequencer_start``).
 
-Three survive at the slice:
+The arriving word always counted among the words that the vector reader
+holds (``svr_slice_issue``) survived the slice's draw until release 1.1. The
+reader then runs one word less ahead of the window, and some passes over
+vectors with bank conflicts take a few cycles longer, with the same results.
+The pass-time check catches it. In the mutant checks of ``slice-a`` and
+``slice-b`` it is caught by the ``phase`` and ``workload_inlist`` runs. With
+the mutant put by hand into a copy of A's RTL, the ``rows`` run fails at
+batch 36 (1,000 rows on slice 4), whose first result beat comes 541 cycles
+after its last load beat where the pass timing gives 535.
 
-- The arriving word always counted among the words that the vector reader
-  holds (``svr_slice_issue``). The reader then runs one word less ahead of the
-  window, and some passes over vectors with bank conflicts take a few cycles
-  longer, with the same results. In the ``rows`` run with this mutant applied
-  by hand, a pass over 59 words takes 130 cycles instead of 127. The
-  pass-time check now catches it. With the mutant in a copy of A's RTL, the
-  ``rows`` run fails at batch 36 (1,000 rows on slice 4), whose first result
-  beat comes 541 cycles after its last load beat where the pass timing gives
-  535, and ``workload``, ``stall``, ``phase`` and both ``random`` runs fail
-  at their first slow batch. B's bench fails seven of its twelve runs on the
-  same change in B's RTL. The mutant check itself has not been rerun with
-  this bench, so the counts above are still those of the bench before it.
+Two survive the slice's draw:
+
 - The reset value of the sequencer's report flag inverted
   (``svr_slice_sequencer``). The mutated sequencer differs from the released
   one only by one ``st_valid`` pulse in the second cycle after the reset falls
@@ -199,7 +207,9 @@ Three survive at the slice:
   order and ``BATCHES`` counts a batch end a cycle earlier or later. Whether
   the top's own traffic reaches that case was not checked. The interface
   leaves that order open, so no test can show it, and in that form the mutant
-  stays a survivor.
+  stays open. The slice's draw is not in that form: the mutant check builds
+  the bench with its mutated ``svr_slice`` in place of the slice's RTL, so
+  all eight instances carry the drawn mutant, and that case is proved.
 - The select of table entry 7 stuck at 1 (``svr_slice_sequencer``), so that
   every table write also lands in entry 7. The mutated sequencer is proved
   equal to the released one at its ports while entries are written only as
@@ -300,11 +310,11 @@ without the code words, and code words copied from the committed program
 instead of the active one. The other runs were not tried with them.
 
 The results below are on release 1.1's RTL (``eco/b-rtl.patch``, code 0 of
-a list as the bounds of its IN-list entries), with the bench as it was in
-release 1.0, before the reset tests of the next part were added. Every run
-passed in the sign-off bench check of ``top-b`` and of ``slice-b``
+a list as the bounds of its IN-list entries), with the bench of release 1.2,
+which adds the pass-time check and the reset tests of the next part. Every
+run passed in the sign-off bench check of ``top-b`` and of ``slice-b``
 (``signoff run signoff/top.toml -D stepping=b --only lock,design,bench``,
-and the same for the slice) and in the whole sign-off runs of both levels.
+and the same for the slice).
 The figures of both are 8 lanes, ``turnaround_cycles`` 10, ``pass_cycles``
 128, ``load_cycles`` 256 and ``inlist_pass_cycles`` 128, so
 ``inlist_pass_cycles * lanes`` is 1,024.
@@ -317,7 +327,7 @@ The figures of both are 8 lanes, ``turnaround_cycles`` 10, ``pass_cycles``
      - slice
    * - mutants, all modules
      - 28 of 30 (one equivalent, one set aside)
-     - 29 of 30 (two equivalent)
+     - 30 of 30 (two equivalent)
    * - mutants, control logic
      - 20 of 20
      - 18 of 20
@@ -332,11 +342,12 @@ These come from the mutant and coverage checks of ``top-b`` and ``slice-b``
 (``--only coverage,mutants``). The draws include mutants in B's own logic
 (the lane's code compare at both levels, in the slice's draw and in two of
 the top's, and the sequencer's list select), and all of them are caught. The
-survivors are A's five, listed above. The top's set-aside mutant holds a
+survivors are A's four, at B's line numbers, and the project's proofs hold
+for B's RTL as for A's (Mutants, above). The vector reader's mutant is caught
+by the ``workload_inlist`` run. The top's set-aside mutant holds a
 vector memory's enable at 1 at the macro's pin, and its equivalent one holds
 the core's take after a reset. The one line left uncovered at the top is the
-default arm of the sort's state machine, as in A. The gate simulation of
-both levels passed in their whole sign-off runs (24 of 24 items each).
+default arm of the sort's state machine, as in A.
 
 Resets
 ^^^^^^
