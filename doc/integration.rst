@@ -267,6 +267,22 @@ earlier layout B-t1 had missed flat hold by 6.9 ps on three input ports,
 which the top's own sign-off passed; the top's repair now gives the paths
 from the inputs more hold margin (Port budgets).
 
+Batch time
+----------
+
+A batch's time in a slice follows from its rows and program alone and is
+given exactly in *Fluting-SVR interface*, Pass timing. Each pass over the
+batch's surviving rows takes the number of issue groups of distinct banks
+plus 9 cycles. For planning, no pass takes more than 137 cycles, so a batch
+of eight predicates over 1,024 rows has its first result beat at most 1,108
+cycles after its last load beat on slices 2, 3, 6 and 7 (12 cycles plus
+1,096), one cycle less on the others, unless the batch before it is still
+sending. A full batch takes 137 cycles (128 groups) for its first pass,
+because its rows fill every bank in turn, and a later pass over fewer rows
+never takes longer.
+Batch ``k`` goes to slice ``k mod 8`` and waits while that slice is busy, so
+up to eight batches run their passes at once.
+
 Estimates
 ---------
 
