@@ -278,8 +278,9 @@ of eight predicates over 1,024 rows has its first result beat at most 1,108
 cycles after its last load beat on slices 2, 3, 6 and 7 (12 cycles plus
 1,096), one cycle less on the others, unless the batch before it is still
 sending. A full batch takes 137 cycles (128 groups) for its first pass,
-because its rows fill every bank in turn, and a later pass over fewer rows
-never takes longer.
+because its rows fill every bank in turn. A later pass over ``n`` rows
+issues at least ``ceil(n / 8)`` groups and at most one group for each block
+of eight rows that holds one of them.
 Batch ``k`` goes to slice ``k mod 8`` and waits while that slice is busy, so
 up to eight batches run their passes at once.
 
