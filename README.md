@@ -171,5 +171,10 @@ hand-off views of each stepping into `build/handoff/a` and `build/handoff/b`
 pictures above from the final layouts. `scripts/release_excerpt.sh LOGS
 COMMIT RELEASE` writes the excerpts kept in `runs/` (`release-N.txt`,
 `own-checks-a.txt`, `own-checks-b.txt`) from the logs of a `make signoff`
-run. `make check-a-unchanged`, which `make signoff` runs last, compares A's
-netlists, DEF and GDS with those of release 1.0.
+run. `make check-a-unchanged` and `make check-b-unchanged`, which `make
+signoff` runs last, compare A's netlists, DEF and GDS with those of release
+1.0 and B's with those of release 1.1. `make prove-survivors` runs the
+proofs that four survivors of the sign-off's mutant check leave the ports
+unchanged (`tests/formal/README.rst`), on both steppings' RTL, in about five
+minutes, and `make prove-survivors-selftest` shows each proof failing on a
+bad input.
