@@ -26,6 +26,8 @@ for name in slice-a slice-b top-a top-b; do
 done
 grep -q "^check-a-unchanged: " "$logs/a-unchanged.log" ||
 	{ echo "$0: $logs/a-unchanged.log has no verdict" >&2; exit 1; }
+grep -q "^check-b-unchanged: " "$logs/b-unchanged.log" ||
+	{ echo "$0: $logs/b-unchanged.log has no verdict" >&2; exit 1; }
 for stepping in a b; do
 	grep -q "^[A-Z]*  own-checks" "$logs/own-checks-$stepping.log" ||
 		{ echo "$0: $logs/own-checks-$stepping.log has no own-checks line" >&2; exit 1; }
@@ -51,6 +53,9 @@ clone=$(sed -n 's|^slice final: parasitics extracted by the sign-off run (\(.*\)
 	echo
 	echo "== A's builds against release 1.0's"
 	grep -E '(: OK|: FAILED.*|^check-a-unchanged: .*|^sha256sum: .*)$' "$logs/a-unchanged.log"
+	echo
+	echo "== B's builds against release 1.1's"
+	grep -E '(: OK|: FAILED.*|^check-b-unchanged: .*|^sha256sum: .*)$' "$logs/b-unchanged.log"
 } > "$runs/release-$release.txt"
 
 for stepping in a b; do
