@@ -149,7 +149,9 @@ same bench through the top.
 
 These are the counts of the mutant checks of ``top-a`` and ``slice-a``
 (``--only coverage,mutants``) on the bench with the pass-time check and the
-new reset tests. Four mutants are left as survivors by the sign-off's own
+new reset tests, and the release run of release 1.2 gave the same counts at
+all four levels, with the bench and the gate simulation (24 of 24 items)
+passing at each. Four mutants are left as survivors by the sign-off's own
 proof, which did not decide them. Each of them is proved equal to the
 released design at its ports by the project's proofs below (``make
 prove-survivors``, on both steppings' RTL; log excerpt in

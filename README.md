@@ -29,25 +29,28 @@ the pin edge at the bottom.
 
 ## Status
 
-Release 1.1 is commit b4f2d19. `make signoff SIGNOFF_FLAGS=--release` ran in
+Release 1.2 is commit 3aaabf5. `make signoff SIGNOFF_FLAGS=--release` ran in
 a clean clone of that commit with an empty build folder: it rebuilt both
 levels of both steppings from the RTL and gave SIGNOFF PASS with `--release`,
-record check included, on slice-a, top-a, slice-b and top-b. A's netlists,
-DEF and GDS equal those of a clean clone of release 1.0 byte for byte
-(`make check-a-unchanged`, against `runs/a-builds-release-1.0.sha256`), and
-B's equal those of the record runs B-s2 and B-t5. B's frozen check passes at
-both levels against A's final layouts, and the project's own checks of both
-steppings pass, B's size check included, with nothing left on the pending
-list. Excerpts: `runs/release-1.1.txt`, `runs/own-checks-a.txt`,
-`runs/own-checks-b.txt`.
+record check included, on slice-a, top-a, slice-b and top-b, with nothing on
+the pending list (`signoff/pending`). A's netlists, DEF and GDS equal those
+of a clean clone of release 1.0 byte for byte, and B's those of release 1.1
+(`make check-a-unchanged`, `make check-b-unchanged`). B's frozen check passes
+at both levels against A's final layouts, and the project's own checks of
+both steppings pass. Excerpts: `runs/release-1.2.txt`,
+`runs/own-checks-a.txt`, `runs/own-checks-b.txt`.
 
-Release 1.1 changes stepping B only. Code 0 of an IN-list now travels
-as both bounds of each IN-list entry and is matched by the lane's range
-compare, so a slice stores and compares only codes 1 to 3. B's slice went
-from 49.1% to 47.9% of the frozen core at placement, under its 48% bound
-(*Fluting-SVR specification*, Stepping B, Area; run record B-s2-B-t5). B's
-top gained a setup ECO stage on its routed database, which leaves A's top
-as it was, and its hand-off SDC files now read on their own.
+Release 1.2 changes the verification only; the RTL and layouts of both
+steppings are those of release 1.1. The interface now gives the exact time
+of a pass for any bank pattern (*Fluting-SVR interface*, Pass timing), the
+model computes it for every pass of the committed cases, and the bench holds
+every batch of every run to it in both steppings. That check catches the
+mutant of the vector reader that survived release 1.1, so the slice's draw
+now catches 30 of 30. B's bench gained the four reset cases of the code
+words from the review of B's plan (BR-5). The other four survivors are each
+proved to leave the ports unchanged (`make prove-survivors`,
+`runs/survivor-proofs.txt`). The list of open items is back in
+`signoff/pending`, where the hand-off sheet names it (BR-10).
 
 Closed: the RTL, bench and model of both steppings (B as the patches in
 `eco/`); both levels of both steppings from RTL to GDS and their sign-off;
@@ -59,15 +62,16 @@ flat hold and setup at the ports, by a larger hold margin on the paths from
 the inputs in the top's repair (runs tI, tJ, B-t2, B-t3) and the setup ECO
 stage (B-t4, B-t5); the clusters' sizes against the plan; B in A's frozen
 outlines, pins and pin order; the hand-off views of both steppings (`make
-handoff-a`, `make handoff-b`, both built in the release clone with 26 views
-each), whose SDC files are written from the final layouts with every port
-delay resolved to a number and each pass their own check; the review of B's
-changed plan (`doc/design_review.rst`, BR-5 to BR-11); CI on a clean clone
-with an empty HOME (`ci: 16 passed, 0 failed` on commit b4f2d19).
+handoff-a`, `make handoff-b`, built in release 1.1's clone with 26 views
+each, from the same layouts); the pass time with bank conflicts and its
+check; the code words' reset cases (`doc/verification.rst`, Resets, a reset
+matrix of every reset test); every finding of the plan reviews
+(`doc/design_review.rst`); CI on a clean clone with an empty HOME
+(`ci: 16 passed, 0 failed` on commit 3aaabf5).
 
 Open:
 
-- B's top had 4,031 hold cells in release 1.0 (B-t3) and has 2,320 in
+- B's top had 4,031 hold cells in release 1.0 (B-t3) and has 2,320 since
   release 1.1 (B-t5), against A's 2,287. The excess came from the reg_clk
   balance, which left reg_clk 18.3 ps early at FF in B-t3 because the gap
   between the trees scaled differently between corners from the delay
@@ -76,24 +80,30 @@ Open:
   to the crossing was made: a trial on B-t3 with one more balance buffer
   saved 73 hold cells for 15 ps of setup on the crossing, and the balance
   stays exposed to such a gap (run record B-s2-B-t5, Hold cells).
-- The bench, locked for this release, does not cover four reset cases of the
-  code words that the review of B's plan found (`doc/design_review.rst`,
-  BR-5).
-- Two mutants survive the top's draw and three the slice's, in both steppings
-  (`doc/verification.rst`). Four change no result for any input; one (the
-  slice's vector reader running a word less ahead) only slows passes with
-  bank conflicts, which the interface gives no time for, so the bench has no
-  bound to hold it to.
+- The sign-off's mutant check still lists four survivors in each stepping,
+  two in the top's draw and two in the slice's, because its own proof does
+  not decide them. The project's proofs of them start from all flops at
+  zero, as the sign-off's proof does, not from an arbitrary power-up state,
+  and they are composed from proofs of single units whose assumptions other
+  proofs discharge (`doc/verification.rst`, Mutants). The report flag's
+  mutant is proved in the form that the slice's draw takes, in all eight
+  slices; in one slice alone it moves the reorder unit's arbiter and its
+  proof fails (listed in `tests/formal/open.txt`), a case that no draw makes.
+- The bench holds a batch behind the batch before it only to at most 4
+  cycles after that batch's last beat, which the design reaches but which
+  was measured, not proved. Batches whose predicate order the bench cannot
+  know are held to the range over all orders.
 - B's slice keeps 7.2 um2 under its bound, less than the spread of about
   15 um2 that synthesis gave between small changes of B's slice logic, so
   any later change there needs the size check again.
 
 ## Targets and results
 
-Figures come from the release run of commit b4f2d19 (Status): the whole
+Figures come from the release run of commit 3aaabf5 (Status): the whole
 sign-off runs slice-a, top-a, slice-b and top-b with `--release`
-(`runs/release-1.1.txt`; rows in `runs/signoff.csv` from the record runs of
-the same layouts, excerpts in `runs/signoff-*.txt`) and the project's own
+(`runs/release-1.2.txt`; rows in `runs/signoff.csv` from the record runs of
+the same layouts, whose figures the release run's record checks found
+unmoved, excerpts in `runs/signoff-*.txt`) and the project's own
 checks on the same databases with the release run's parasitics
 (`runs/own-checks-a.txt`, `runs/own-checks-b.txt`). The layouts are those of
 runs c5 and tJ (A, as in release 1.0) and B-s2 and B-t5 (B), which the
