@@ -383,7 +383,13 @@ response is OKAY. Byte strobes apply to every writable register.
      - ``CONFIG``
      - RO
      - see fields
-     - [3:0] lanes per slice, [7:4] slices (8), [11:8] predicates (8)
+     - [3:0] lanes per slice, [7:4] slices (8), [11:8] predicates (8),
+       [19:16] revision (0; 1 with ECO 1)
+   * - 0x01C
+     - ``LOAD_ERRORS``
+     - RO
+     - 0
+     - reads 0; with ECO 1, malformed load batches (see ECO 1)
    * - 0x100 + 16p
      - ``PRED_CTRL[p]``
      - RW
@@ -920,3 +926,82 @@ cycles 24 to 31).
        codes clear, and a pending commit is taken whole or not at all
    * - ``CODE`` write while a commit is pending
      - the write waits until the commit has been taken
+
+ECO 1
+-----
+
+ECO 1 is a late change of the top level, in both steppings, that lets
+integration see malformed load batches. It adds one register and a revision
+field. Everything else, a malformed batch's own behaviour included, is as
+described above: the batch still ends at ``ld_last``, its unsent rows take
+undefined values and its result beats are sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x018
+     - ``CONFIG``
+     - RO
+     - see fields
+     - as in the stepping, with [19:16] revision = 1
+   * - 0x01C
+     - ``LOAD_ERRORS``
+     - RO
+     - 0
+     - [15:0] malformed batches since the core reset, wrapping at 2^16;
+       [31:16] reserved
+
+The released parts read ``CONFIG[19:16]`` as 0 and ``LOAD_ERRORS`` as 0,
+so software can tell them from a part with ECO 1 by the revision field.
+Stepping B keeps its own use of ``CONFIG[15:12]``.
+
+Counting
+^^^^^^^^
+
+A batch is malformed when the number of beats up to and including the beat
+with ``ld_last`` differs from ``2 * ceil(R / 8)``, or from 1 when ``R`` is 0,
+where ``R`` is ``min(ld_rows, 1024)`` of the batch's first beat (see Load
+stream). A batch one beat short and one beat long are both malformed, and so
+is a batch of any length beyond its count.
+
+The load distributor registers every accepted beat into its west stage at
+the edge that accepts it. The count looks at the beat there, so a malformed
+batch is counted at the first ``clk`` edge after the edge that accepts its
+``ld_last`` beat. ``LOAD_ERRORS`` is core-clock state, read like
+``BATCHES``: a read returns the count as it stands at the ``reg_clk`` edge
+that accepts the read address. A read accepted at the counting edge itself
+returns the count without the batch, and a read accepted at any later edge
+returns it with the batch. For example, when ``ld_last`` is accepted at
+``clk`` edge 100 and a read address at the ``reg_clk`` edge that falls on
+``clk`` edge 101, the read misses the batch, and a read at the next
+``reg_clk`` edge (``clk`` edge 103) sees it. The count wraps from 0xFFFF to
+0.
+
+Resets
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect on the count
+   * - ``rst_n``
+     - clears it, from the edge at which the core logic enters reset (the
+       fifth ``clk`` edge after ``rst_n`` falls at the latest), and forgets
+       the batch in flight. A batch dropped by the reset is never counted,
+       and a beat accepted after the reset ends is the first beat of a new
+       batch. A sender that goes on with an interrupted batch therefore
+       makes a malformed batch, which is counted at its ``ld_last``.
+   * - ``reg_rst_n``
+     - none. The count and the batch in flight are kept. ``ld_ready`` is 0
+       while the register reset passes the load distributor, also within a
+       batch, and the batch goes on when it rises again.
+
+A read in the first ``reg_clk`` cycle after a core reset ends returns 0, and
+one after a register reset ends returns the count as it stood before.
+

@@ -911,3 +911,125 @@ to A's:
 
 B's sign-off can hold ``inlist_pass_cycles`` as its goal figure, 128 with
 eight lanes, as A's top holds ``pass_cycles``.
+
+ECO 1
+-----
+
+ECO 1 counts malformed load batches in a new register, ``LOAD_ERRORS``, and
+sets a revision field in ``CONFIG`` (*Fluting-SVR interface*, ECO 1). It is
+made the way a block is changed close to tape-out. The RTL change is a patch
+in ``eco/`` that applies to A's sources and to B's after B's patches, and the
+layout change is made on the routed, filled top of each stepping (runs tJ
+and B-t5) with every placed cell, the clock trees, the outline and the pins
+kept. The slices are not touched, and the released steppings stay buildable
+and unchanged.
+
+RTL
+^^^
+
+A new top-level unit, ``svr_top_load_errors``, watches the load
+distributor's west stage. Each cycle in which that stage holds a new beat
+(``west_valid_q``) it checks the beat against the count of its batch:
+
+- ``open_q`` is 1 after a beat without ``ld_last``, so the next beat
+  continues a batch. A beat with ``ld_last`` clears it.
+- ``left_q`` (9 bits) holds the beats still expected after the current one.
+  A first beat loads it from its own ``ld_rows`` as ``2 * ceil(R / 8) - 1``,
+  or 0 when ``R`` is 0, and every later beat takes one off. A beat that
+  arrives when nothing is left sets it to 0x1FF, which stays until the end
+  of the batch.
+- A beat with ``ld_last`` whose remaining count is not 0 adds one to
+  ``count_q`` (16 bits).
+
+``open_q`` and ``count_q`` take the core reset, like the rest of the load
+distributor. ``left_q`` has none, because it is read only within a batch.
+The 26 flops sit on ``clk``. The register file gains an input for the count,
+word 0x007 in its read mux and the revision in ``CONFIG``. No port of
+``svr_top`` or ``svr_slice`` changes.
+
+The count reaches the register file's read data flops (``rdata_q``, on
+``reg_clk``) as ``BATCHES`` does: a path of one ``clk`` period with no
+exception. The count moves only at a ``clk`` edge, so a read at that edge
+takes the old value whole and a read one ``reg_clk`` edge later the new
+value whole.
+
+Netlist change
+^^^^^^^^^^^^^^
+
+The change is written by hand as a gate-level netlist of ASAP7 cells
+(``eco/eco1-netlist.v``). It holds the 26 flops as ``SDFH`` scan flops, the
+check and count logic, two word decoders for words 6 and 7 on
+``s_axil_araddr[11:2]``, and an ``AO21`` (or ``OR2`` for bit 16) in front of
+the D pin of each of ``rdata_q[16:0]``, which ORs the new value into the
+read mux's output. Words 6 and 7 give 0 in those bits today, so the OR
+leaves every other read as it was. The netlist reads existing nets only at
+flop outputs and ports: the QN pins of ``west_valid_q``, ``west_last_q``
+and ``west_rows_q[10:0]``, the core reset stage that feeds the load
+distributor, ``s_axil_araddr`` after its port buffers, a ``scan_en`` buffer
+and a scan link. The plan allows 26 flops and up to 250 cells in all,
+repair cells included.
+
+Placement, clocks and routing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spine west of the centre is about 75% fill between the slice rows. The
+check and count logic go into fill sites next to the west stage's beat
+registers and the load distributor, and the read-path cells next to
+``rdata_q``. Each new cell takes the free site nearest to the pins it
+connects, and only fill cells where a new cell goes are removed. No placed
+cell moves.
+
+The new flops join existing leaf nets of the ``clk`` tree beside them,
+taken from the ungated leaves nearest to each flop, at most ten new sinks to
+a leaf. No clock buffer is added, moved or resized. A leaf that gains sinks
+gets a few picoseconds later, which the timing reports after the change show
+for its own sinks.
+
+The new and changed nets are routed incrementally. Timing repair may resize
+and buffer only the ECO's cells and the nets that they touch. The paths that
+the change makes are: the west stage's flops to ``left_q``, ``open_q`` and
+``count_q`` (one ``clk`` period, about 250 um from the west stage's row
+registers), ``count_q`` to ``rdata_q`` (one ``clk`` period), and
+``s_axil_araddr`` to ``rdata_q`` through the word decoders (half the
+``reg_clk`` period after the input budget, and hold from a port, which needs
+delay cells as the existing read mux has).
+
+Scan
+^^^^
+
+The 26 new flops form one segment, stitched by location and inserted into
+the ``clk`` chain of the top level (chains 16 to 21) whose link lies
+nearest. The segment adds 26 inversions, an even number, so the chain keeps
+its polarity and grows by 26 flops. Their scan enable comes from an existing
+``scan_en`` buffer nearby. ``make check-scan-top-eco1-a`` and ``-b`` shift
+through every chain of the changed netlists.
+
+Sign-off and records
+^^^^^^^^^^^^^^^^^^^^
+
+Each stepping's changed top has its own sign-off configuration with the top
+level's limits, a frozen check against the released final layout (pins, pin
+order, outline, placement and clock tree, with the new flops and the
+removed fill listed by name and reason), and goals for the cells added,
+moved and removed. The equivalence check compares the final netlist with
+the synthesis of the patched RTL.
+
+Verification
+^^^^^^^^^^^^
+
+The bench gains the malformed batches as a patch of its own, and the model
+counts them. Every well-formed batch is still scored against the model. The
+cases are:
+
+- batches one beat short and one beat long, ``R`` = 0 sent as two beats,
+  and ``R`` = 1,024 sent as 255 and as 257 beats;
+- a malformed batch between well-formed ones, followed by a batch to the
+  same slice and by one to the next slice;
+- a core reset inside a malformed batch, and a register reset alone with a
+  count that is not 0, each at its minimum length;
+- reads of ``LOAD_ERRORS`` at the counting edge and in the first
+  ``reg_clk`` cycle after each reset ends, and of ``CONFIG``;
+- the wrap from 0xFFFF to 0, by test or by proof.
+
+The mutant and coverage checks are run on the changed top of both
+steppings, and each surviving mutant gets a test or a proof.
