@@ -117,6 +117,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco1.mk
 
 CI_BUILD ?= build/ci
 SLICE_CI_STAGE := scan_stitch

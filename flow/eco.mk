@@ -3,24 +3,30 @@
 # databases stay as they are
 
 B_SOURCES = build/b/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+B_PATCHES = $(sort $(wildcard eco/b-*.patch))
 B_FOLDERS = RTL_DIR=$(B_SOURCES)/rtl SLICE_BUILD=build/b/slice TOP_BUILD=build/b/top SLICE_ABSTRACT=build/b/slice/abstract
 
 .PHONY: sources-b final-slice-b final-top-b
 
 # A fresh copy every time. The copy is only replaced when its content
-# changes, and the layout stages are keyed on content anyway.
-sources-b:
-	@rm -rf $(B_SOURCES).new && mkdir -p $(B_SOURCES).new
-	@cp -r rtl tb $(B_SOURCES).new/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(B_SOURCES).new -p1 --batch --forward --quiet < $$patch || { echo "sources-b: $$patch does not apply"; exit 1; }; \
+# changes, and the layout stages are keyed on content anyway. Patches must
+# apply with their context exact.
+# $(call patched_sources,FOLDER,PATCHES)
+define patched_sources
+	@rm -rf $(1).new && mkdir -p $(1).new
+	@cp -r rtl tb $(1).new/
+	@for patch in $(2); do \
+	  patch -d $(1).new -p1 --batch --forward --fuzz=0 --quiet < $$patch || { echo "$(1): $$patch does not apply"; exit 1; }; \
 	done
-	@if [ -d $(B_SOURCES) ] && diff -r -q $(B_SOURCES) $(B_SOURCES).new > /dev/null; then \
-	  rm -rf $(B_SOURCES).new; echo "sources-b: up to date"; \
+	@if [ -d $(1) ] && diff -r -q $(1) $(1).new > /dev/null; then \
+	  rm -rf $(1).new; echo "$(1): up to date"; \
 	else \
-	  rm -rf $(B_SOURCES) && mv $(B_SOURCES).new $(B_SOURCES) && echo "sources-b: $(words $(ECO_PATCHES)) patches applied"; \
+	  rm -rf $(1) && mv $(1).new $(1) && echo "$(1): $(words $(2)) patches applied"; \
 	fi
+endef
+
+sources-b:
+	$(call patched_sources,$(B_SOURCES),$(B_PATCHES))
 
 final-slice-b: sources-b
 	$(MAKE) --no-print-directory final-slice $(B_FOLDERS)

@@ -1,0 +1,88 @@
+{
+  "top": "svr_top",
+  "files": [
+    "build/eco1/a/src/rtl/svr_pkg.sv",
+    "build/eco1/a/src/rtl/svr_clock_gate.sv",
+    "build/eco1/a/src/rtl/svr_reset_sync.sv",
+    "build/eco1/a/src/rtl/svr_bank_ram.sv",
+    "build/eco1/a/src/rtl/svr_vector_ram.sv",
+    "build/eco1/a/src/rtl/svr_slice_*.sv",
+    "build/eco1/a/src/rtl/svr_slice.sv",
+    "build/eco1/a/src/rtl/svr_top_*.sv",
+    "build/eco1/a/src/rtl/svr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "svr_tb",
+    "files": [
+      "build/eco1/a/src/tb/models/*.sv",
+      "build/eco1/a/src/tb/svr_tb_pkg.sv",
+      "build/eco1/a/src/tb/svr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stall",
+      "+test=rows",
+      "+test=commit",
+      "+test=reorder",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_resets",
+      "+test=phase",
+      "+test=copy",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/svr_model.py",
+  "macros": [
+    "svr_slice",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
