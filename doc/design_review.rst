@@ -322,3 +322,130 @@ holds what the review showed.
      - The script and patches are removed, and the trials' figures stand in
        run record B-s2.
      - run record B-s2
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1 (*Fluting-SVR specification*, ECO 1, and *Fluting-SVR
+interface*, ECO 1) was worked through before any RTL by a reviewer who had
+no part in it, with the three documents only. These held: the counting rule
+with 0x1FF free as the overrun mark, a first beat with ``ld_last``, ``ld_rows``
+read on the first beat only, back-to-back batches, the counting edge against
+the interface's example, the register reset, the core reset's copy keeping
+``ld_ready`` low so that the first beat after it starts a batch, B's
+``CONFIG[15:12]`` and 34-cycle gap, and the scan segment's polarity and
+clock. The table holds what the review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-1
+     - The OR in front of ``rdata_q``'s D pins is right only if each D pin
+       carries the read mux's output at true polarity, the flop holds a
+       response by a clock gate and not by a mux after the OR, and no reset
+       gating follows it. The plan also said that words 6 and 7 read 0 in
+       bits [16:0], which is false for ``CONFIG``'s bits 3, 7 and 11.
+     - high
+     - The released netlists were read: a clock gate on the read handshake
+       enables ``rdata_q``, D is the mux output at true polarity and there
+       is no reset. The plan states this and ORs only bits [15:0] for word 7
+       and bit 16 for word 6.
+     - equivalence check of each stepping's final netlist against the
+       patched RTL; gate simulation of the bench on both final netlists
+   * - ER-2
+     - New sinks on an existing clock leaf delay it, and the top's hold
+       margin is about 5 ps while repair may not touch existing paths.
+     - high
+     - At most four new sinks to a leaf, only on leaves whose sinks keep
+       15 ps of hold slack at FF, and the changed leaves' sinks reported
+       before and after. Shift-mode paths and the cut scan links are judged.
+     - ECO sign-off of both steppings (both modes, both corners), flat
+       timing of both clusters, run record's leaf table
+   * - ER-3
+     - Branches off the west stage's QN nets load the bus into slices 0, 1,
+       4 and 5, and the decoder paths from ``s_axil_araddr`` need hold delay
+       with the 10 ps input margin that only the flow's repair stages set,
+       or flat hold fails as B-t1's did.
+     - medium
+     - One small buffer next to each tapped flop. Hold repair with the
+       10 ps input margin. The cell allowance rises to 300.
+     - flat timing of both clusters, hand-off SDC check of the ECO tops
+   * - ER-4
+     - A malformed batch whose ``ld_last`` is accepted in the two cycles
+       after ``rst_n`` falls is counted before the core logic enters reset,
+       so a read in between sees a batch that the reset drops.
+     - medium
+     - The interface says that until the core logic enters reset a read
+       returns the old count with or without such a batch.
+     - bench run sweeping ``rst_n`` around ``ld_last``
+   * - ER-5
+     - A sender that goes on with an interrupted batch makes a malformed
+       batch only if the new first beat's ``ld_rows`` does not happen to
+       match the beats still sent.
+     - medium
+     - The interface says so, and that a sender holding ``ld_rows`` for the
+       whole batch always gets it counted.
+     - bench run with a matching and a non-matching continuation
+   * - ER-6
+     - Reads at the counting edge in one ``reg_clk`` phase cannot tell the
+       design from one that counts an edge late, counts at the next first
+       beat, or counts two back-to-back malformed batches once.
+     - medium
+     - Reads around the edge in both phases, in the gap after a malformed
+       batch, and four single-beat malformed batches back to back.
+     - bench runs of ECO 1, mutant check of the changed top
+   * - ER-7
+     - ``ld_rows`` above 1,024, ``ld_last`` on a first beat with ``R`` of 1
+       to 8 (checked against a stale ``left_q``), overruns of two beats and
+       of 512 beats or more (where a plain decrement wraps to 0) are not in
+       the case list, and ``left_q`` has no reset.
+     - medium
+     - The cases are added. A first beat is checked against the value loaded
+       from its own ``ld_rows`` and 0x1FF is held.
+     - bench runs of ECO 1 in RTL and at gate level
+   * - ER-8
+     - If the tapped valid were the registered ``ld_valid`` rather than the
+       handshake, a beat held while ``ld_ready`` is 0 would count as many.
+     - medium
+     - ``west_valid_q`` is the registered handshake, 1 for one cycle per
+       accepted beat, as the plan now states.
+     - bench runs with held beats and ``ld_valid`` bubbles
+   * - ER-9
+     - One netlist serves two databases whose hookups could differ, the
+       synthesis of the patched RTL infers clock gates where the hand-made
+       netlist uses muxes, and no gate-level run of the new cases is
+       planned.
+     - medium
+     - The hookups are found by instance and pin name, which are the same
+       in both steppings. Each stepping has its own equivalence check, which
+       proves clock gates as enables, and its own gate simulation.
+     - sign-off's equivalence and gate simulation of both ECO tops
+   * - ER-10
+     - The count can change on consecutive ``clk`` edges, against the rule
+       in Clocks that the core holds what the register file reads for two
+       cycles.
+     - low
+     - The specification says why a single value read whole at one edge
+       needs no such hold.
+     - review of the text
+   * - ER-11
+     - The reads after each reset were not defined exactly: batches can be
+       counted during a register reset, and no read is accepted in the
+       register reset's first cycle.
+     - low
+     - The interface defines the first read that the port accepts after
+       each reset.
+     - bench reads after each reset at minimum length
+   * - ER-12
+     - Hand-off views, scan chain lengths, clock sink counts and the
+       integration notes would still describe the released tops.
+     - low
+     - Hand-off views of the ECO tops are built by make, and the
+       integration notes gain ECO 1.
+     - ``make handoff-eco1-a`` and ``handoff-eco1-b``, integration notes

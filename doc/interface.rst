@@ -991,17 +991,23 @@ Resets
    * - reset
      - effect on the count
    * - ``rst_n``
-     - clears it, from the edge at which the core logic enters reset (the
-       fifth ``clk`` edge after ``rst_n`` falls at the latest), and forgets
-       the batch in flight. A batch dropped by the reset is never counted,
-       and a beat accepted after the reset ends is the first beat of a new
-       batch. A sender that goes on with an interrupted batch therefore
-       makes a malformed batch, which is counted at its ``ld_last``.
+     - clears it at the edge at which the core logic enters reset (the fifth
+       ``clk`` edge after ``rst_n`` falls at the latest) and forgets the
+       batch in flight. Until that edge a read returns the old count, with
+       or without a batch whose ``ld_last`` was accepted after ``rst_n``
+       fell. A beat accepted after the reset ends is the first beat of a new
+       batch, judged by its own ``ld_rows``.
    * - ``reg_rst_n``
-     - none. The count and the batch in flight are kept. ``ld_ready`` is 0
-       while the register reset passes the load distributor, also within a
-       batch, and the batch goes on when it rises again.
+     - none. The count and the batch in flight are kept, and batches that
+       end meanwhile are counted. ``ld_ready`` is 0 while the register reset
+       passes the load distributor, also within a batch, and the batch goes
+       on when it rises again.
 
-A read in the first ``reg_clk`` cycle after a core reset ends returns 0, and
-one after a register reset ends returns the count as it stood before.
-
+A sender that goes on with a batch that a core reset interrupted makes a new
+batch of the beats that it still sends. That batch is counted unless the
+``ld_rows`` of its first beat happens to give its beat count. A sender that
+holds ``ld_rows`` for the whole batch therefore always gets it counted, since
+the rest is short. The first read that the register port accepts after a core
+reset ends returns 0 (unless a batch has ended since), and the first read
+after a register reset ends returns the count as it stands, with every batch
+counted before and during the reset.

@@ -941,6 +941,11 @@ distributor's west stage. Each cycle in which that stage holds a new beat
 - A beat with ``ld_last`` whose remaining count is not 0 adds one to
   ``count_q`` (16 bits).
 
+A first beat is checked against the value loaded from its own
+``ld_rows``, never against ``left_q``, and 0x1FF is held to the end of the
+batch however long it runs. ``west_valid_q`` is the registered handshake
+(``ld_valid`` and ``ld_ready``), so it is 1 for exactly one cycle for each
+accepted beat, also when the sender holds a beat while ``ld_ready`` is 0.
 ``open_q`` and ``count_q`` take the core reset, like the rest of the load
 distributor. ``left_q`` has none, because it is read only within a batch.
 The 26 flops sit on ``clk``. The register file gains an input for the count,
@@ -951,7 +956,10 @@ The count reaches the register file's read data flops (``rdata_q``, on
 ``reg_clk``) as ``BATCHES`` does: a path of one ``clk`` period with no
 exception. The count moves only at a ``clk`` edge, so a read at that edge
 takes the old value whole and a read one ``reg_clk`` edge later the new
-value whole.
+value whole. The count can move on two edges in a row, unlike the values
+that Clocks says the core holds for two cycles. That rule serves values
+that must be taken together with others, and the count is a single value
+read whole at one edge, so it needs no such hold.
 
 Netlist change
 ^^^^^^^^^^^^^^
@@ -961,13 +969,22 @@ The change is written by hand as a gate-level netlist of ASAP7 cells
 check and count logic, two word decoders for words 6 and 7 on
 ``s_axil_araddr[11:2]``, and an ``AO21`` (or ``OR2`` for bit 16) in front of
 the D pin of each of ``rdata_q[16:0]``, which ORs the new value into the
-read mux's output. Words 6 and 7 give 0 in those bits today, so the OR
-leaves every other read as it was. The netlist reads existing nets only at
-flop outputs and ports: the QN pins of ``west_valid_q``, ``west_last_q``
-and ``west_rows_q[10:0]``, the core reset stage that feeds the load
-distributor, ``s_axil_araddr`` after its port buffers, a ``scan_en`` buffer
-and a scan link. The plan allows 26 flops and up to 250 cells in all,
-repair cells included.
+read mux's output. In the released netlists of both steppings
+``rdata_q`` is enabled by a clock gate on the read handshake, its D pins
+carry the read mux's output at true polarity, and it has no reset, so the
+OR cannot change a held response. Word 7 reads 0 in every bit and word 6
+in bit 16, so the OR leaves every other read as it was. The equivalence
+check of each stepping proves it.
+
+Besides the 17 D nets that it cuts, the netlist reads existing nets only at
+flop outputs and ports: the QN pins of ``west_valid_q``, ``west_last_q`` and
+``west_rows_q[10:0]``, each through a small buffer placed next to the flop so
+that the load bus to the slices sees only that buffer's pin, the core reset
+stage that feeds the load distributor (``load_reset_n``),
+``s_axil_araddr`` after its port buffers, a ``scan_en`` buffer and a scan
+link. The cells and these hookups, found by instance and pin name, are the
+same in both steppings. The plan allows 26 flops and up to 300 cells in
+all, repair cells included.
 
 Placement, clocks and routing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -980,13 +997,18 @@ connects, and only fill cells where a new cell goes are removed. No placed
 cell moves.
 
 The new flops join existing leaf nets of the ``clk`` tree beside them,
-taken from the ungated leaves nearest to each flop, at most ten new sinks to
-a leaf. No clock buffer is added, moved or resized. A leaf that gains sinks
-gets a few picoseconds later, which the timing reports after the change show
-for its own sinks.
+taken from the ungated leaves nearest to each flop, at most four new sinks
+to a leaf, and only leaves whose own sinks keep at least 15 ps of hold slack
+at FF before the change. No clock buffer is added, moved or resized. A leaf
+that gains sinks gets slightly later, and the run record gives the worst
+slack of every changed leaf's sinks before and after.
 
 The new and changed nets are routed incrementally. Timing repair may resize
-and buffer only the ECO's cells and the nets that they touch. The paths that
+and buffer only the ECO's cells and the nets that they touch. Hold is
+repaired with the same 10 ps margin on paths from the inputs as the top's
+own repair stages use, because flat timing counts port budgets from a
+slightly earlier mean. The paths of both modes are judged, the scan links
+that the change cuts and makes included. The paths that
 the change makes are: the west stage's flops to ``left_q``, ``open_q`` and
 ``count_q`` (one ``clk`` period, about 250 um from the west stage's row
 registers), ``count_q`` to ``rdata_q`` (one ``clk`` period), and
@@ -1029,7 +1051,23 @@ cases are:
   count that is not 0, each at its minimum length;
 - reads of ``LOAD_ERRORS`` at the counting edge and in the first
   ``reg_clk`` cycle after each reset ends, and of ``CONFIG``;
+- reads around the counting edge with ``ld_last`` accepted in each phase of
+  ``reg_clk``, and in the idle gap after a malformed batch;
+- four single-beat malformed batches back to back, counted on consecutive
+  edges;
+- ``ld_rows`` at 0, 1, 7 to 9, 16, 17, 1,016, 1,017, 1,023 to 1,025, 1,032
+  and 2,047, each sent well-formed, one beat short, one beat long and as a
+  single beat with ``ld_last``, also right after a malformed batch;
+- overruns of one, two and more than 512 beats;
+- beats held by the sender while ``ld_ready`` is 0 (a copy after a commit, a
+  register reset inside a batch, a busy slice) and ``ld_valid`` bubbles;
+- ``rst_n`` falling at each cycle around a malformed batch's ``ld_last``;
+- a continuation after a core reset whose ``ld_rows`` gives its beat count
+  and one whose does not;
+- ``LOAD_ERRORS`` read as 0 at the end of every run without malformed
+  batches;
 - the wrap from 0xFFFF to 0, by test or by proof.
 
-The mutant and coverage checks are run on the changed top of both
-steppings, and each surviving mutant gets a test or a proof.
+The bench also runs on each stepping's final netlist (the sign-off's gate
+simulation). The mutant and coverage checks are run on the changed top of
+both steppings, and each surviving mutant gets a test or a proof.
