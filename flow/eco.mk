@@ -16,7 +16,7 @@ define patched_sources
 	@rm -rf $(1).new && mkdir -p $(1).new
 	@cp -r rtl tb $(1).new/
 	@for patch in $(2); do \
-	  patch -d $(1).new -p1 --batch --forward --fuzz=0 --quiet < $$patch || { echo "$(1): $$patch does not apply"; exit 1; }; \
+	  patch -d $(1).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || { echo "$(1): $$patch does not apply"; exit 1; }; \
 	done
 	@if [ -d $(1) ] && diff -r -q $(1) $(1).new > /dev/null; then \
 	  rm -rf $(1).new; echo "$(1): up to date"; \
