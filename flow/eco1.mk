@@ -10,3 +10,29 @@ sources-eco1-a:
 
 sources-eco1-b:
 	$(call patched_sources,build/eco1/b/src,$(B_PATCHES) $(ECO1_PATCHES))
+
+# ECO 1 on a released top: the synthesis of the patched RTL, which the
+# equivalence check compares with, and the change made on the released
+# top's final database (ECO_START_BUILD) into a folder of its own
+ECO1_A_FOLDERS = RTL_DIR=build/eco1/a/src/rtl TOP_BUILD=build/eco1/a/top SLICE_BUILD=build/slice \
+  SLICE_ABSTRACT=build/slice/abstract ECO_START_BUILD=build/top
+ECO1_B_FOLDERS = RTL_DIR=build/eco1/b/src/rtl TOP_BUILD=build/eco1/b/top SLICE_BUILD=build/b/slice \
+  SLICE_ABSTRACT=build/b/slice/abstract ECO_START_BUILD=build/b/top
+ECO_START_BUILD ?= build/top
+
+.PHONY: eco1-top final-top-eco1-a final-top-eco1-b
+
+eco1-top: synth-top
+	$(call keyed_stage,$(TOP_BUILD),eco1,$(TOP_TIMED_INPUTS) tools/eco_hooks.tcl flow/top/eco1.tcl eco/eco1-netlist.v,$(ECO_START_BUILD)/finish.key,$(TOP_BUILD)/final.def,\
+	  ECO_START=$(ECO_START_BUILD)/final.odb $(LAYOUT) flow/top/eco1.tcl)
+	$(call keyed_stage,$(TOP_BUILD),gds,scripts/merge_top_gds.py,$(TOP_BUILD)/eco1.key $(SLICE_BUILD)/gds.key,$(TOP_BUILD)/final.gds,\
+	  $(PYTHON_EXE) scripts/merge_top_gds.py --def $(TOP_BUILD)/final.def --out $(TOP_BUILD)/final.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) \
+	  --block svr_slice $(SLICE_BUILD)/final.gds --allow-empty 'fakeram')
+	@cat $(TOP_BUILD)/reports/final.summary.rpt
+
+final-top-eco1-a: final-top sources-eco1-a
+	$(MAKE) --no-print-directory eco1-top $(ECO1_A_FOLDERS)
+
+final-top-eco1-b: final-top-b sources-eco1-b
+	$(MAKE) --no-print-directory eco1-top $(ECO1_B_FOLDERS)
