@@ -190,29 +190,40 @@ def main():
     args.work = args.work.resolve()
 
     listed = read_open_list()
-    misses = 0
-    ran = 0
+    counts = {"proved": 0, "open": 0, "caught": 0, "failed": 0}
+
+    # a stale list fails, so that open.txt names only cases that exist
+    for name in [] if args.bad else sorted(set(listed) - set(PROOFS)):
+        print(f"{'NO SUCH PROOF':20} {name:40} listed in open.txt", flush=True)
+        counts["failed"] += 1
+
     for name in args.names:
         if args.bad and not ("bad" in PROOFS[name] or "bad_mutant" in PROOFS[name]):
             continue
-        ran += 1
         verdict, note, spent = prove(name, args, args.bad)
         label = f"{name} stepping {args.stepping}" + (" bad input" if args.bad else "")
-        if args.bad:
-            good = verdict == "FAILED"
-            shown = "FAILS AS IT SHOULD" if good else f"NOT CAUGHT ({verdict})"
-        elif name in listed:
-            good = verdict != "PROVED"
-            shown = "OPEN" if good else "PROVED BUT LISTED OPEN"
-            note = f"{verdict.lower()} {note}, listed in open.txt"
-        else:
-            good = verdict == "PROVED"
-            shown = verdict
-        print(f"{shown:20} {label:40} {spent:6.1f} s {note}", flush=True)
-        misses += not good
 
-    print(f"{ran - misses} passed, {misses} failed")
-    sys.exit(1 if misses else 0)
+        # A listed case counts as open only when it fails again. One that is
+        # proved fails the run so that the list gets updated, and one left
+        # undecided fails like any other proof.
+        if args.bad:
+            outcome = "caught" if verdict == "FAILED" else "failed"
+            shown = "FAILS AS IT SHOULD" if verdict == "FAILED" else f"NOT CAUGHT ({verdict})"
+        elif name in listed:
+            outcome = "open" if verdict == "FAILED" else "failed"
+            shown = {"FAILED": "OPEN", "PROVED": "PROVED BUT LISTED"}.get(verdict, f"{verdict} (LISTED)")
+            note = f"{verdict.lower()} {note}, {'expected, ' if verdict == 'FAILED' else ''}listed in open.txt"
+        else:
+            outcome = "proved" if verdict == "PROVED" else "failed"
+            shown = verdict
+        counts[outcome] += 1
+        print(f"{shown:20} {label:40} {spent:6.1f} s {note}", flush=True)
+
+    if args.bad:
+        print(f"{counts['caught']} caught, {counts['failed']} not caught")
+    else:
+        print(f"{counts['proved']} proved, {counts['open']} open (listed), {counts['failed']} failed")
+    sys.exit(1 if counts["failed"] else 0)
 
 
 if __name__ == "__main__":
