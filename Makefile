@@ -160,7 +160,7 @@ ci:
 	scripts/ci.sh model cases bench-slice bench-top bench-slice-b bench-top-b coverage-slice coverage-top mutants-top mutants-slice flow equivalence early-slice early-top floorplan floorplan-selftest
 
 # pictures for the documents, drawn from the final DEF of each level (the top's
-# with its supply grid)
+# as its floorplan of blocks and standard cells)
 KIT_LEF = $(PLATFORM_DIR)/lef
 PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_64x256.lef
@@ -170,7 +170,7 @@ PICTURE_STAGE ?= final
 pictures:
 	LEFS="$(PICTURE_LEFS)" DEF=$(SLICE_BUILD)/$(PICTURE_STAGE).def IMAGE=doc/images/slice.png WIDTH=500 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1
-	LEFS="$(PICTURE_LEFS) $(SLICE_ABSTRACT)/svr_slice.lef" DEF=$(TOP_BUILD)/$(PICTURE_STAGE).def IMAGE=doc/images/top.png WIDTH=900 SUPPLIES=1 \
+	LEFS="$(PICTURE_LEFS) $(SLICE_ABSTRACT)/svr_slice.lef" DEF=$(TOP_BUILD)/$(PICTURE_STAGE).def IMAGE=doc/images/top.png WIDTH=900 FLOORPLAN=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 # whole sign-off of both levels of both steppings from the RTL, then the

@@ -16,9 +16,13 @@ copy of A's sources.
 
 ![top level](doc/images/top.png)
 
-The top level of stepping A (461.4 x 374.2 um): the eight slices in two rows
-of four, the spine between them with the load, result, register and program
-logic, and the M7 to M9 supply grid over the whole die.
+The top level of stepping A (461.4 x 374.2 um) in the final layout of run tJ,
+which release 1.2 ships. The eight slices are drawn as block outlines in two
+rows of four, with the lower row mirrored (the corner marks show the
+orientation). The standard cells of the spine lie between the rows and hold
+the load, result, register and program logic, and a thin column of cells runs
+between the two middle slices of each row. Wires, fill and the supply grid are
+not drawn.
 
 ![slice](doc/images/slice.png)
 
