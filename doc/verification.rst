@@ -159,7 +159,10 @@ prove-survivors``, on both steppings' RTL; log excerpt in
 the sign-off's own proof does, and not from an arbitrary power-up state
 followed by a reset. Where the top's reset tree is included, ``rst_n`` is low
 for at least its minimum of 4 cycles. A proof that fails or is not decided
-within 300 s fails the target.
+within 300 s fails the target. The one case expected to fail
+(``reorder_report_one``, below) is counted as open, apart from the proved
+ones, and fails the target if it is proved or not decided. Each stepping gives
+18 proved and 1 open.
 
 The five-predicate case of the ``reorder`` run catches slice 7 reporting its
 third table entry's program index with bit 0 cleared, and the ``copy`` run
