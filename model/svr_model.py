@@ -29,6 +29,7 @@ ADDR_ORDER = 0x00C
 ADDR_BATCHES = 0x010
 ADDR_SORTS = 0x014
 ADDR_CONFIG = 0x018
+ADDR_LOAD_ERRORS = 0x01C
 ADDR_PRED_BASE = 0x100
 ADDR_CODE_BASE = 0x200
 ID_VALUE = 0x53565241
@@ -50,11 +51,17 @@ def code_address(code_list, code):
     return ADDR_CODE_BASE + 16 * code_list + 4 * code
 
 
-def config_value(lanes=DEFAULT_LANES, stepping="a"):
+# ECO 1: CONFIG[19:16] gives the revision (0 on the released parts) and
+# LOAD_ERRORS counts malformed load batches in 16 bits
+ECO1_REVISION = 1
+LOAD_ERRORS_MASK = 0xFFFF
+
+
+def config_value(lanes=DEFAULT_LANES, stepping="a", revision=0):
     value = (lanes & 0xF) | (SLICES << 4) | (PREDICATES << 8)
     if stepping == "b":
         value |= CODE_LISTS << 12
-    return value
+    return value | ((revision & 0xF) << 16)
 
 
 def check_stepping(stepping):
@@ -205,6 +212,61 @@ def rows_to_beats(rows, ld_rows=None, fill=0):
             beat |= lane_value << (64 * lane)
         beats.append(beat)
     return beats
+
+
+def batch_malformed(ld_rows, beats):
+    """ECO 1: whether a batch is malformed, from the ld_rows of its first
+    beat and its number of beats up to and including the one with ld_last.
+    Short and long batches both are, by one beat or by many."""
+    if beats < 1:
+        raise ValueError("a batch has at least the beat with ld_last")
+    return beats != beat_count(ld_rows)
+
+
+class LoadErrorCounter:
+    """ECO 1's LOAD_ERRORS, fed beat by beat in the order of acceptance.
+
+    The first beat after a batch's ld_last, or after a core reset, starts a
+    new batch with its own ld_rows. A batch is judged at its ld_last beat;
+    the count wraps from 0xFFFF to 0. A core reset clears the count and
+    forgets the batch in flight; a register reset changes nothing. Timing
+    (the count moves one clk edge after the edge that takes ld_last) is the
+    bench's."""
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.count = 0
+        self.in_batch = False
+        self.first_rows = 0
+        self.beats = 0
+
+    def register_reset(self):
+        """The count and the batch in flight are kept."""
+
+    def beat(self, ld_rows, last):
+        """One accepted beat; True when it ends a malformed batch. ld_rows
+        matters on a first beat only."""
+        if not self.in_batch:
+            self.first_rows = ld_rows
+            self.beats = 0
+            self.in_batch = True
+        self.beats += 1
+        if not last:
+            return False
+        self.in_batch = False
+        malformed = batch_malformed(self.first_rows, self.beats)
+        if malformed:
+            self.count = (self.count + 1) & LOAD_ERRORS_MASK
+        return malformed
+
+    def batch(self, ld_rows, beats):
+        """A whole batch of beats beats, ld_rows on the first; True when it
+        is malformed."""
+        for n in range(beats):
+            malformed = self.beat(ld_rows if n == 0 else 0, n == beats - 1)
+        return malformed
 
 
 def beats_to_rows(beats, ld_rows):
@@ -501,13 +563,16 @@ class Cluster:
     The stepping (a or b) decides the register fields: B keeps PRED_CTRL
     bits 5 and 4 and the eight CODE words, which A reads as 0."""
 
-    def __init__(self, lanes=DEFAULT_LANES, stepping="a"):
+    def __init__(self, lanes=DEFAULT_LANES, stepping="a", revision=0):
         self.lanes = lanes
         self.stepping = check_stepping(stepping)
+        self.revision = revision
+        self.load_errors = LoadErrorCounter()
         self.register_reset()
         self.core_reset()
 
     def core_reset(self):
+        self.load_errors.core_reset()
         self.program = self.committed
         self.codes = self.committed_codes
         self.order = enabled(self.program)
@@ -517,6 +582,7 @@ class Cluster:
         self._restart_window()
 
     def register_reset(self):
+        self.load_errors.register_reset()
         self.shadow = [0] * (4 * PREDICATES)
         self.shadow_codes = [0] * (CODE_LISTS * CODES_PER_LIST)
         self.committed = make_program([])
@@ -601,7 +667,9 @@ class Cluster:
         if address == ADDR_SORTS:
             return self.sorts & 0xFFFF
         if address == ADDR_CONFIG:
-            return config_value(self.lanes, self.stepping)
+            return config_value(self.lanes, self.stepping, self.revision)
+        if address == ADDR_LOAD_ERRORS and self.revision >= ECO1_REVISION:
+            return self.load_errors.count
         slot = self._code_slot(address)
         if slot is not None:
             return self.shadow_codes[slot]
@@ -618,6 +686,7 @@ class Cluster:
         if ld_rows is None:
             ld_rows = len(rows)
         rows = list(rows[:batch_rows(ld_rows)])
+        self.load_errors.batch(ld_rows, beat_count(ld_rows))
         used = list(self.order if order is None else order)
         rows_left, counts = run_passes(self.program, rows, used, self.codes)
         slice_number = self.loaded % SLICES
@@ -629,6 +698,20 @@ class Cluster:
         if counted:
             self.count(counts)
         return result
+
+    def malformed_batch(self, ld_rows, beats):
+        """A batch of another beat count (ECO 1): it is counted in
+        LOAD_ERRORS when the revision has the count, and takes its slice and
+        a place in BATCHES. Its rows and so its result and reorder counts are
+        undefined, so none are given, and the reorder window is left alone.
+        Returns the slice number."""
+        slice_number = self.loaded % SLICES
+        if not batch_malformed(ld_rows, beats):
+            raise ValueError("the batch is well formed; use run_batch")
+        self.load_errors.batch(ld_rows, beats)
+        self.loaded += 1
+        self.batches += 1
+        return slice_number
 
     def count(self, counts):
         for index, (evaluated, passed) in counts.items():

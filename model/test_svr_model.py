@@ -510,6 +510,121 @@ class Registers(unittest.TestCase):
         self.assertEqual(words[8:], [0] * 24)
 
 
+class LoadErrors(unittest.TestCase):
+    """ECO 1: malformed batches and their count."""
+
+    def test_malformed(self):
+        # one beat short and one beat long, and by more
+        for rows in (1, 8, 9, 13, 100, 1023):
+            due = svr.beat_count(rows)
+            self.assertFalse(svr.batch_malformed(rows, due))
+            for beats in (1, due - 1, due + 1, due + 2, 2 * due + 5):
+                if beats >= 1 and beats != due:
+                    self.assertTrue(svr.batch_malformed(rows, beats),
+                                    (rows, beats))
+        # R = 0 is one beat; two is one too many
+        self.assertFalse(svr.batch_malformed(0, 1))
+        self.assertTrue(svr.batch_malformed(0, 2))
+        # R = min(ld_rows, 1024): 256 beats
+        for ld_rows in (1024, 1025, 2047):
+            self.assertFalse(svr.batch_malformed(ld_rows, 256))
+            self.assertTrue(svr.batch_malformed(ld_rows, 255))
+            self.assertTrue(svr.batch_malformed(ld_rows, 257))
+        with self.assertRaises(ValueError):
+            svr.batch_malformed(8, 0)
+
+    def test_counter(self):
+        counter = svr.LoadErrorCounter()
+        self.assertEqual(counter.count, 0)
+        self.assertFalse(counter.batch(13, 4))
+        self.assertTrue(counter.batch(13, 3))
+        self.assertTrue(counter.batch(13, 5))
+        self.assertTrue(counter.batch(0, 2))
+        self.assertTrue(counter.batch(1024, 255))
+        self.assertTrue(counter.batch(1024, 257))
+        self.assertFalse(counter.batch(0, 1))
+        self.assertEqual(counter.count, 5)
+        # ld_rows of later beats does not matter
+        for n, rows in enumerate((16, 0, 2047, 5)):
+            self.assertFalse(counter.beat(rows, n == 3))
+        self.assertEqual(counter.count, 5)
+
+    def test_wrap(self):
+        counter = svr.LoadErrorCounter()
+        counter.count = 0xFFFE
+        counter.batch(8, 1)
+        self.assertEqual(counter.count, 0xFFFF)
+        counter.batch(8, 3)
+        self.assertEqual(counter.count, 0)
+        counter.batch(8, 3)
+        self.assertEqual(counter.count, 1)
+
+    def test_core_reset(self):
+        # the count clears and the batch in flight is forgotten: the rest of
+        # an interrupted batch is a batch of its own, judged by its first
+        # beat's ld_rows
+        counter = svr.LoadErrorCounter()
+        counter.batch(16, 3)
+        for _ in range(2):
+            counter.beat(16, False)
+        counter.core_reset()
+        self.assertEqual((counter.count, counter.in_batch), (0, False))
+        self.assertTrue(counter.batch(16, 2))
+        self.assertEqual(counter.count, 1)
+        # had the batch been kept, the same beats would have been well formed
+        kept = svr.LoadErrorCounter()
+        for n in range(4):
+            kept.beat(16, n == 3)
+        self.assertEqual(kept.count, 0)
+        # the rest is not counted when its own ld_rows gives its beat count
+        counter.core_reset()
+        counter.beat(16, False)
+        counter.core_reset()
+        self.assertFalse(counter.batch(3, 2))
+        self.assertEqual(counter.count, 0)
+
+    def test_register_reset(self):
+        # the count and the batch in flight are kept
+        counter = svr.LoadErrorCounter()
+        counter.batch(16, 5)
+        counter.beat(16, False)
+        counter.register_reset()
+        self.assertEqual(counter.count, 1)
+        for n in range(3):
+            counter.beat(2047, n == 2)
+        self.assertEqual(counter.count, 1)
+        counter.beat(16, False)
+        counter.register_reset()
+        for n in range(4):
+            counter.beat(0, n == 3)
+        self.assertEqual(counter.count, 2)
+
+    def test_registers(self):
+        released = svr.Cluster()
+        eco = svr.Cluster(revision=svr.ECO1_REVISION)
+        self.assertEqual(released.read(svr.ADDR_CONFIG), 0x888)
+        self.assertEqual(eco.read(svr.ADDR_CONFIG), 0x10888)
+        self.assertEqual(svr.Cluster(stepping="b", revision=1)
+                         .read(svr.ADDR_CONFIG), 0x12888)
+        rows = counting_rows(13)
+        for cluster in (released, eco):
+            cluster.run_batch(rows)
+            self.assertEqual(cluster.malformed_batch(13, 3), 1)
+            self.assertEqual(cluster.run_batch(rows).slice_number, 2)
+            self.assertEqual(cluster.read(svr.ADDR_BATCHES), 3)
+        self.assertEqual(released.read(svr.ADDR_LOAD_ERRORS), 0)
+        self.assertEqual(eco.read(svr.ADDR_LOAD_ERRORS), 1)
+        with self.assertRaises(ValueError):
+            eco.malformed_batch(13, 4)
+        # read-only
+        eco.write(svr.ADDR_LOAD_ERRORS, 0)
+        self.assertEqual(eco.read(svr.ADDR_LOAD_ERRORS), 1)
+        eco.register_reset()
+        self.assertEqual(eco.read(svr.ADDR_LOAD_ERRORS), 1)
+        eco.core_reset()
+        self.assertEqual(eco.read(svr.ADDR_LOAD_ERRORS), 0)
+
+
 def inlist(column, code_list, cost=1, signed=False, low=0, high=0):
     return Predicate(True, signed, column, low, high, cost, True, code_list)
 
