@@ -49,15 +49,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +load_errors=lengths",
       "+test=stall",
-      "+test=rows",
+      "+test=rows +load_errors=neighbours",
       "+test=commit",
       "+test=reorder",
-      "+test=core_reset",
-      "+test=reg_reset",
+      "+test=core_reset +load_errors=core_reset",
+      "+test=reg_reset +load_errors=reg_reset",
       "+test=both_resets",
-      "+test=phase",
+      "+test=phase +load_errors=edges",
       "+test=copy",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -49,18 +49,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stall,rows",
-      "+test=commit,phase",
+      "+test=workload +load_errors=lengths",
+      "+test=stall,rows +load_errors=neighbours",
+      "+test=commit,phase +load_errors=edges",
       "+test=reorder",
       "+test=copy,core_reset,reg_reset,both_resets",
       "+test=random,inlist_both_resets +seed=1",
       "+test=random,inlist_both_resets +seed=2",
       "+test=inlist,a_program",
       "+test=inlist_reorder,entry_reset",
-      "+test=inlist_commit,code_write_reset,code_commit_reset",
+      "+test=inlist_commit,code_write_reset,code_commit_reset +load_errors=reg_reset",
       "+test=inlist_reset",
-      "+test=workload_inlist"
+      "+test=workload_inlist +load_errors=core_reset"
     ]
   },
   "spec": "doc/specification.rst",
