@@ -550,6 +550,148 @@ under that load, the new tests took 2.0 s together (``code_commit_reset``
 ``code_write_reset`` 0.11 s), so the twelve runs come to about 24 s on an
 idle machine, against sign-off's 40 s.
 
+ECO 1
+-----
+
+ECO 1's bench is the patch ``eco/eco1-bench.patch``, applied after the
+RTL's patch to A's ``tb/`` and to B's after ``eco/b-bench.patch``. It adds
+``tb/svr_tb_eco1.svh``, which ``svr_tb.sv`` includes, and eight hooks of
+one to three lines, each where the lines around it read the same in both
+steppings. The released benches
+are unchanged: they still require ``CONFIG[19:16]`` = 0, and the patched
+bench requires 1.
+
+A monitor follows every beat that the load port accepts, as the west stage
+does: the first beat's ``ld_rows`` gives ``R = min(ld_rows, 1024)``, and a
+batch whose beat count up to ``ld_last`` differs from ``2 * ceil(R / 8)`` (1
+when ``R`` is 0) counts at the ``clk`` edge after the one that takes its
+``ld_last``. Each read of ``LOAD_ERRORS``, in any test, must return the
+count as it stands before the ``reg_clk`` edge that takes its address, and
+each read of ``CONFIG`` revision 1. With ``f`` the first edge that sees
+``rst_n`` low, reads taken from ``f`` to ``f + 5`` may return the old count
+or 0, later ones the count since the reset; a register reset changes
+nothing. The model's ``LoadErrorCounter`` holds the same rules without the
+timing, with unit tests. A malformed batch is not scored, because its unsent
+rows are undefined: its result beats must still come, end with ``res_last``,
+and name its slice in well-formed slots with the valid ones first. Every
+well-formed batch is scored and timed as before, those on either side of a
+malformed one included.
+
+``+load_errors=LIST`` runs these cases after the main test, in the same
+simulation, so each stepping keeps its twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - case
+     - run (A; B)
+     - covers
+   * - ``lengths``
+     - ``workload``; ``workload``
+     - 13 rows as 4, 3 and 5 beats; ``R`` = 0 as 2 and 1 beats; ``R`` =
+       1,024 as 255, 257 and 256; 8 rows as 5, 64 as 3, 5 as 1, 1 as 2, 9
+       as 3; ``ld_rows`` 2,047 as 256 and 255, 1,025 as 256; 100 as 25. The
+       count is read after each batch's counting edge, and ``CONFIG`` once
+   * - ``neighbours``
+     - ``rows``; ``stall,rows``
+     - twice, a malformed batch of 100 rows (25 beats, then 27) back to back
+       among twelve well-formed ones: three before, the next slice's batch
+       right after and the same slice's batch eight later
+   * - ``edges``
+     - ``phase``; ``commit,phase``
+     - eight malformed batches with the ``ld_last`` beat held to a chosen
+       edge ``L``, each with a read taken at ``L + d``: ``d`` = 0 and 1 (the
+       counting edge) read the old count; ``d`` = 2, with the counting edge
+       between ``reg_clk`` edges, and ``d`` = 3, the ``reg_clk`` edge after
+       the counting edge, read the new count
+   * - ``core_reset``
+     - ``core_reset``; ``workload_inlist``
+     - four core resets of 4 ``clk`` cycles, each with a count of at least
+       1 and a malformed batch (64 rows sent as 17 beats) cut after six
+       beats. Reads waiting at the release are taken at ``f + 4`` or ``f +
+       5``; reads in the first ``reg_clk`` cycle after the release, taken at
+       ``f + 6`` or ``f + 7``, must read 0. The rest of the cut batch (10
+       beats under ``ld_rows`` 64) must then count as a batch of its own;
+       kept, the two parts would have been well formed
+   * - ``reg_reset``
+     - ``reg_reset``; ``inlist_commit,code_write_reset,code_commit_reset``
+     - three register resets of 4 ``reg_clk`` cycles with a count of at
+       least 1, across a well-formed batch of 1,024 rows (kept, so not
+       counted), across a batch of 64 rows sent as 17 beats (counted at its
+       ``ld_last``) and just after a short batch; the first read after each
+       release returns the count as it stood, that batch included
+
+The count wraps from 0xFFFF to 0, which the bench does not reach: that takes
+65,536 malformed batches. The wrap is proved separately.
+
+In the ``core_reset`` case the design reads the old count at ``f + 4`` and
+at ``f + 5`` and 0 from ``f + 6``: the count takes the reset from the third
+stage of the tree and clears at ``f + 5``, the sixth edge that sees the pin
+low. The interface's ECO 1 section puts the clearing edge at the fifth at
+the latest and has the first read that the port accepts after a core reset
+return 0; after a reset of minimum length that read can be taken at ``f +
+4`` or ``f + 5`` and returns the old count. The bench accepts the old count
+or 0 through ``f + 5`` and requires 0 in the first ``reg_clk`` cycle after
+the release. The interface and the RTL are to be brought together; the
+bench's window is ``ECO1_CLEAR_EDGES`` in ``svr_tb_eco1.svh``.
+
+A short batch's result beats can name rows at or above ``R``, left from an
+earlier batch of its slice, which the undefined rows allow; the bench
+therefore checks no row of a malformed batch.
+
+Faults were put into copies of the patched RTL in the build folder and run
+against all twelve runs of A (the late count also against B's). Each failed
+the runs listed and passed the others:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - fault
+     - caught by
+     - message
+   * - count one ``clk`` edge late (A and B)
+     - ``edges`` only
+     - a read two edges after ``ld_last`` read the old count
+   * - count at the edge that takes ``ld_last``, from the port
+     - ``edges``, ``reg_reset``
+     - a read at the counting edge read the new count
+   * - a beat beyond the count not marked, so long batches not counted
+     - ``lengths``, ``neighbours``, ``edges``, ``reg_reset``
+     - the count read one low
+   * - ``CONFIG`` revision 2, and the released RTL (revision 0)
+     - all twelve, at the first read of ``CONFIG``
+     - ``CONFIG`` read with the wrong revision
+   * - count kept through a core reset
+     - ``core_reset``
+     - the count read 2 after the reset, 1 expected
+   * - batch in flight kept through a core reset
+     - ``core_reset``, at its first read
+     - the main test's batches cut by core resets joined the next batch,
+       which counted: 1 read, 0 expected
+   * - count and batch cleared by the register reset too
+     - ``reg_reset``
+     - the count read 0 after a register reset
+   * - ``ld_rows`` above 1,024 not clamped
+     - ``lengths``; ``rows`` already in its main test
+     - the 2,047-row batches counted
+   * - ``R`` = 0 taken as two beats
+     - ``lengths``; ``rows`` already in its main test
+     - the one-beat empty batches counted
+
+The released bench on the patched RTL fails all twelve runs of A at its
+first read of ``CONFIG`` (0x00010888).
+
+Sign-off's bench check passes both changed tops with twelve runs each. Over
+three checks beside other work the twelve runs took 10.6 to 12.3 s of
+simulation for A and 23.2 to 29.5 s for B, against sign-off's 40 s; the
+released tops took 10.1 to 10.7 s and 24.6 to 28.1 s in two checks under
+the same load, so the load moves the sum more than the change does. Run one
+at a time, the five runs with ``+load_errors`` took 0.1 to 0.3 s more each,
+with about 5 us more of simulated time per stepping. The released tops'
+checks still pass, since ``tb/`` is unchanged.
+
 Project checks
 --------------
 
