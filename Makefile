@@ -122,7 +122,7 @@ include flow/eco1.mk
 CI_BUILD ?= build/ci
 SLICE_CI_STAGE := scan_stitch
 
-.PHONY: views-slice ci-equivalence ci-early-slice ci-early-top ci-bench-slice-b ci-bench-top-b check-floorplan check-floorplan-selftest check-cases ci
+.PHONY: views-slice ci-equivalence ci-early-slice ci-early-top ci-bench-slice-b ci-bench-top-b ci-bench-top-eco1-a ci-bench-top-eco1-b check-floorplan check-floorplan-selftest check-cases ci
 
 # DEF and netlist of the last CI stage, which the flow keeps only as .odb
 views-slice: scan-stitch-slice
@@ -151,13 +151,20 @@ ci-bench-slice-b:
 ci-bench-top-b:
 	signoff run signoff/top.toml -D stepping=b --only lock,design,bench --out $(CI_BUILD)/signoff-top-b
 
+# the changed tops of ECO 1 on the patched copies
+ci-bench-top-eco1-a:
+	signoff run signoff/top-eco1.toml --only lock,design,bench --out $(CI_BUILD)/signoff-top-eco1-a
+
+ci-bench-top-eco1-b:
+	signoff run signoff/top-eco1.toml -D stepping=b --only lock,design,bench --out $(CI_BUILD)/signoff-top-eco1-b
+
 check-cases:
 	rm -rf $(CI_BUILD)/cases
 	python3 model/gen_cases.py --out $(CI_BUILD)/cases --quiet
 	diff -r tests/cases $(CI_BUILD)/cases
 
 ci:
-	scripts/ci.sh model cases bench-slice bench-top bench-slice-b bench-top-b coverage-slice coverage-top mutants-top mutants-slice flow equivalence early-slice early-top floorplan floorplan-selftest
+	scripts/ci.sh model cases bench-slice bench-top bench-slice-b bench-top-b bench-top-eco1-a bench-top-eco1-b coverage-slice coverage-top mutants-top mutants-slice flow equivalence early-slice early-top floorplan floorplan-selftest
 
 # pictures for the documents, drawn from the final DEF of each level (the top's
 # as its floorplan of blocks and standard cells)

@@ -991,9 +991,8 @@ Resets
    * - reset
      - effect on the count
    * - ``rst_n``
-     - clears it at the edge at which the core logic enters reset (the fifth
-       ``clk`` edge after ``rst_n`` falls at the latest) and forgets the
-       batch in flight. Until that edge a read returns the old count, with
+     - clears it at the edge at which the core logic enters reset, the edge
+       at which ``BATCHES`` clears, and forgets the batch in flight. Until that edge a read returns the old count, with
        or without a batch whose ``ld_last`` was accepted after ``rst_n``
        fell. A beat accepted after the reset ends is the first beat of a new
        batch, judged by its own ``ld_rows``.

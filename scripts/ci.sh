@@ -33,6 +33,8 @@ for step in "$@"; do
     bench-top) check bench-top signoff run signoff/top.toml --only lock,design,bench --out build/ci/signoff-top ;;
     bench-slice-b) check bench-slice-b make sources-b ci-bench-slice-b ;;
     bench-top-b) check bench-top-b make sources-b ci-bench-top-b ;;
+    bench-top-eco1-a) check bench-top-eco1-a make sources-eco1-a ci-bench-top-eco1-a ;;
+    bench-top-eco1-b) check bench-top-eco1-b make sources-eco1-b ci-bench-top-eco1-b ;;
     coverage-slice) check coverage-slice signoff run signoff/slice.toml --only coverage --out build/ci/signoff-coverage-slice ;;
     coverage-top) check coverage-top signoff run signoff/top.toml --only coverage --out build/ci/signoff-coverage-top ;;
     mutants-top) check mutants-top signoff run signoff/top.toml --only mutants --out build/ci/signoff-mutants ;;

@@ -101,6 +101,36 @@ Open:
   15 um2 that synthesis gave between small changes of B's slice logic, so
   any later change there needs the size check again.
 
+### ECO 1, in progress
+
+ECO 1 adds `LOAD_ERRORS` at 0x01C, a count of malformed load batches, and
+a revision field in `CONFIG[19:16]` to both steppings, as a late change made
+on the routed tops (*Fluting-SVR interface*, ECO 1; *Fluting-SVR
+specification*, ECO 1). What stands at this commit:
+
+- the interface, the plan and its review (`doc/design_review.rst`, ER-1 to
+  ER-12);
+- the RTL as `eco/eco1-rtl.patch` and the bench's cases as
+  `eco/eco1-bench.patch`, both applying to A's sources and to B's after B's
+  patches; the model counts malformed batches. Sign-off's lock, design and
+  bench checks pass on both changed tops (`signoff/top-eco1.toml`), and CI
+  runs them;
+- the hand-written netlist change (`eco/eco1-netlist.v`) and the scripted
+  stage that makes it on the released final layouts (`flow/top/eco1.tcl`,
+  `make final-top-eco1-a`, `make final-top-eco1-b`). Its first trial on A
+  gave +11.1 ps of setup at SS and +5.3 ps of hold at FF with no start cell
+  moved, removed or resized, with 339 cells added against the plan's 300.
+
+Open: the sign-off runs of the changed tops (frozen, equivalence, gate
+simulation and the rest), their flat timing and scan checks, the mutant
+and coverage checks of the changed top, the proof of the count's wrap, the
+hand-off views, the run record and release 1.3. The bench found that a
+read right after a minimum-length core reset can still return the old
+count, one edge later than the interface's Resets section puts the core
+logic's reset; the bench accepts either value there until that is
+settled. Release 1.2 below is unchanged by this work: A's and B's builds
+still equal those of releases 1.0 and 1.1.
+
 ## Targets and results
 
 Figures come from the release run of commit 3aaabf5 (Status): the whole
