@@ -374,7 +374,8 @@ clock. The table holds what the review showed.
        or flat hold fails as B-t1's did.
      - medium
      - One small buffer next to each tapped flop. Hold repair with the
-       10 ps input margin. The cell allowance rises to 300.
+       10 ps input margin. The cell allowance rises to 300, and to 400
+       after the first layout of the change needed 339.
      - flat timing of both clusters, hand-off SDC check of the ECO tops
    * - ER-4
      - A malformed batch whose ``ld_last`` is accepted in the two cycles

@@ -983,8 +983,12 @@ that the load bus to the slices sees only that buffer's pin, the core reset
 stage that feeds the load distributor (``load_reset_n``),
 ``s_axil_araddr`` after its port buffers, a ``scan_en`` buffer and a scan
 link. The cells and these hookups, found by instance and pin name, are the
-same in both steppings. The plan allows 26 flops and up to 300 cells in
-all, repair cells included.
+same in both steppings. The plan allows 26 flops and up to 400 cells in
+all, repair cells included. It allowed 300 until the first layout of the
+change on A, whose repair added 112 cells (hold cells on the scan links
+between leaves and on the count's path to the read flops, and buffers on
+the nets that span the 200 um between the west stage's row flops and the
+read flops) to the 227 of the netlist.
 
 Placement, clocks and routing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

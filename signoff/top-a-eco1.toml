@@ -11,3 +11,29 @@ name = "svr_slice"
 lef = "build/slice/abstract/svr_slice.lef"
 gds = "build/slice/final.gds"
 lib = { slow = "build/slice/abstract/svr_slice_ss.lib", typical = "build/slice/abstract/svr_slice_tt.lib", fast = "build/slice/abstract/svr_slice_ff.lib" }
+
+[frozen]
+start = "build/top/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_load_errors.*"]
+reason = "the 26 flops of the load error unit join existing clk leaves; no other sink, cell or place of either clock tree changes"
+
+# The change adds cells in fill sites and nothing else.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
