@@ -36,3 +36,16 @@ final-top-eco1-a: final-top sources-eco1-a
 
 final-top-eco1-b: final-top-b sources-eco1-b
 	$(MAKE) --no-print-directory eco1-top $(ECO1_B_FOLDERS)
+
+# pictures of the changed tops with the cells that ECO 1 added in red
+.PHONY: pictures-eco1
+pictures-eco1:
+	@for stepping in a b; do \
+	  slice=$$([ $$stepping = b ] && echo build/b/slice || echo build/slice); \
+	  awk -F'\t' '$$1 == "added" && $$3 !~ /^FILLER/ {print $$2}' build/eco1/$$stepping/top/reports/eco1_changes.tsv \
+	    > build/eco1/$$stepping/top/reports/eco1_added.txt; \
+	  $(PYTHON_EXE) scripts/eco_image.py --def build/eco1/$$stepping/top/final.def \
+	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	      $$slice/abstract/svr_slice.lef \
+	    --marked build/eco1/$$stepping/top/reports/eco1_added.txt --out doc/images/top-eco1-$$stepping.png || exit 1; \
+	done
