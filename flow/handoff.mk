@@ -1,9 +1,10 @@
 # Hand-off views of one stepping, included by the Makefile after the other rules
 
 STEPPING ?= a
-ifeq ($(filter a b,$(STEPPING)),)
-$(error STEPPING is a or b, not '$(STEPPING)')
+ifeq ($(filter a b eco1-a eco1-b,$(STEPPING)),)
+$(error STEPPING is a, b, eco1-a or eco1-b, not '$(STEPPING)')
 endif
+HANDOFF_TOP ?= final-top
 
 # B's build folders, unless they are given
 ifeq ($(STEPPING),b)
@@ -63,10 +64,10 @@ svr_top_shift_tt.sdc top constraints in scan shift mode, port delays resolved at
 svr_top_shift_ff.sdc top constraints in scan shift mode, port delays resolved at FF
 endef
 
-.PHONY: handoff handoff-a handoff-b
+.PHONY: handoff handoff-a handoff-b handoff-eco1-a handoff-eco1-b
 
 handoff: export HANDOFF_FILES = $(HANDOFF_LIST)
-handoff: final-slice abstract-slice final-top
+handoff: final-slice abstract-slice $(HANDOFF_TOP)
 	@missing=; for file in $(HANDOFF_INPUTS); do test -s $$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff $(STEPPING): missing or empty:$$missing"; exit 1; fi
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
@@ -138,3 +139,10 @@ handoff-a:
 # B's sources and folders as flow/eco.mk sets them, so that B's builds stay B's
 handoff-b: sources-b
 	$(MAKE) handoff STEPPING=b $(B_FOLDERS)
+
+# the changed tops of ECO 1, with the released slices
+handoff-eco1-a: sources-eco1-a
+	$(MAKE) handoff STEPPING=eco1-a HANDOFF_TOP=eco1-top $(ECO1_A_FOLDERS)
+
+handoff-eco1-b: sources-eco1-b
+	$(MAKE) handoff STEPPING=eco1-b HANDOFF_TOP=eco1-top $(ECO1_B_FOLDERS)
