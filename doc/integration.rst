@@ -454,3 +454,42 @@ placement.
      - frozen at the RTL freeze
      - equal to A's
      - frozen check of slice-b and top-b
+
+ECO 1
+-----
+
+ECO 1 adds ``LOAD_ERRORS`` at 0x01C, the number of malformed load batches
+since the core reset, and a revision field ``CONFIG[19:16]`` that reads 1
+(*Fluting-SVR interface*, ECO 1). Software tells a part with ECO 1 from a
+released one by that field, which reads 0 on both released steppings. The
+change was made on the routed tops of both steppings with every placed cell,
+the clock trees, the outline and the pins kept, and the slices are the
+released ones, so the floorplan, pins, bumps and slice views of the chip stay
+as they are. Its hand-off comes from ``make handoff-eco1-a`` and
+``make handoff-eco1-b``, with the same files as the released hand-offs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what changes for integration
+     - A with ECO 1
+     - B with ECO 1
+   * - cells added to the top (fill aside)
+     - 339
+     - 282
+   * - scan chain 17 (``clk``, top level)
+     - 843 flops (817 before), polarity kept
+     - 888 flops (862 before), polarity kept
+   * - flat timing, functional: setup at SS / hold at FF
+     - +7.6 ps / +5.3 ps
+     - +8.0 ps / +4.8 ps
+   * - flat timing, shift: setup at SS / hold at FF
+     - +5,134.5 ps / +5.3 ps
+     - +5,135.4 ps / +4.8 ps
+
+The figures come from ``make final-top-eco1-a`` and ``final-top-eco1-b``
+at commit 486ac5d and the project's own checks of those layouts
+(``make own-checks-eco1-a``, ``own-checks-eco1-b``), whose flat timing
+read the parasitics that the ECO stage extracted. The scan test
+patterns must follow chain 17's new length. Everything else in this
+document holds for the parts with ECO 1.
