@@ -4,6 +4,7 @@ FORMAL_BUILD ?= build/formal
 FORMAL_TIMEOUT ?= 300
 
 .PHONY: prove-survivors prove-survivors-a prove-survivors-b prove-survivors-selftest
+.PHONY: prove-load-errors-wrap prove-load-errors-wrap-selftest
 
 prove-survivors: prove-survivors-a prove-survivors-b
 
@@ -17,3 +18,10 @@ prove-survivors-b: sources-b
 prove-survivors-selftest: sources-b
 	python3 tests/formal/prove.py --rtl rtl --stepping a --work $(FORMAL_BUILD)/a --timeout $(FORMAL_TIMEOUT) --bad
 	python3 tests/formal/prove.py --rtl $(B_SOURCES)/rtl --stepping b --work $(FORMAL_BUILD)/b --timeout $(FORMAL_TIMEOUT) --bad
+
+# ECO 1's load error count, from A's patched sources (B's copy of the unit is the same)
+prove-load-errors-wrap: sources-eco1-a
+	python3 tests/formal/prove.py --rtl build/eco1/a/src/rtl --stepping a --work $(FORMAL_BUILD)/eco1 --timeout $(FORMAL_TIMEOUT) load_errors_wrap
+
+prove-load-errors-wrap-selftest: sources-eco1-a
+	python3 tests/formal/prove.py --rtl build/eco1/a/src/rtl --stepping a --work $(FORMAL_BUILD)/eco1 --timeout $(FORMAL_TIMEOUT) --bad load_errors_wrap

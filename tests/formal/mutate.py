@@ -28,6 +28,9 @@ MUTANTS = {
     "sequencer_entry6": ("svr_slice_sequencer.sv",
                          "assign selected = entry_write & (entry == 3'(index));",
                          "assign selected = entry_write & ((index == 6) || (entry == 3'(index)));"),
+    "load_errors_saturate": ("svr_top_load_errors.sv",
+                             "count_q <= count_q + 16'd1;",
+                             "count_q <= count_q + 16'(count_q != 16'hFFFF);"),
 }
 
 

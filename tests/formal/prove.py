@@ -53,6 +53,13 @@ for slice_number in range(8):
         formal=["entry_runs.sv", "slice_protocol.sv"], defines=["-G", f"SLICE={slice_number}"],
         bad=["-D", "BAD"], gated="ab")
 
+# ECO 1's load error unit exists only in the patched sources, so its proof is
+# run by name from its own target. The count's flops start at any value,
+# which puts the wrap from 0xFFFF one batch away instead of 65,536.
+PROOFS["load_errors_wrap"] = dict(top="load_errors_wrap_check", rtl=["svr_top_load_errors.sv"],
+                                  free_start=["u_errors.count_q"], bad_mutant="load_errors_saturate",
+                                  bad=["-D", "BAD"], eco=True)
+
 
 def read_open_list():
     listed = {}
@@ -105,8 +112,13 @@ def prove(name, args, bad):
              "flatten"]
     if proof.get("gated") == "ab" or proof.get("gated") == args.stepping:
         lines += ["clk2fflogic"]
-    lines += ["delete t:fakeram_256x64 t:fakeram7_64x256", "setundef -undriven -anyseq", "setundef -init -zero",
-              "techmap", "opt -fast", "dffunmap", "aigmap", "setundef -zero", "opt_clean", "stat",
+    lines += ["delete t:fakeram_256x64 t:fakeram7_64x256", "setundef -undriven -anyseq", "setundef -init -zero"]
+
+    # Flops that start at any value lose the zero start on every wire that
+    # aliases them, and write_aiger then gives each bit an input for its start.
+    for wire in proof.get("free_start", []):
+        lines += [f"select -assert-count 1 w:{wire}", f"setattr -unset init w:{wire} %a"]
+    lines += ["techmap", "opt -fast", "dffunmap", "aigmap", "setundef -zero", "opt_clean", "stat",
               f"write_aiger -zinit {work}/model.aig"]
     script.write_text("\n".join(lines) + "\n")
 
@@ -184,7 +196,7 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--timeout", type=float, default=300, help="seconds for each proof")
     parser.add_argument("--bad", action="store_true", help="run each proof on its bad input, which must fail")
-    parser.add_argument("names", nargs="*", default=list(PROOFS))
+    parser.add_argument("names", nargs="*", default=[name for name in PROOFS if not PROOFS[name].get("eco")])
     args = parser.parse_args()
     args.rtl = args.rtl.resolve()
     args.work = args.work.resolve()
