@@ -626,7 +626,14 @@ simulation, so each stepping keeps its twelve runs:
        release returns the count as it stood, that batch included
 
 The count wraps from 0xFFFF to 0, which the bench does not reach: that takes
-65,536 malformed batches. The wrap is proved separately.
+65,536 malformed batches. The wrap is proved instead, by ``make
+prove-load-errors-wrap`` on the unit of A's patched RTL, which B shares.
+With the count starting at any value, every edge that sees the unit's reset
+high adds one for a malformed batch and nothing otherwise, a batch being
+judged by the proof's own beat count, and every edge that sees the reset low
+leaves 0. The proof passes (dprove, 5.8 s, on commit df0c6b6, in the run
+record *Survivor proofs*), and ``make prove-load-errors-wrap-selftest``
+fails it at frame 1 on a copy of the unit whose count stops at 0xFFFF.
 
 In the ``core_reset`` case the design reads the old count at ``f + 4`` and
 at ``f + 5`` and 0 from ``f + 6``: the count takes the reset from the third
