@@ -134,7 +134,7 @@ proc resolve {name} {
 proc eco_net {name} {
   set name [resolve $name]
   if {[dict exists $::hookup $name]} { return [dict get $::hookup $name] }
-  set db_net_name "eco1_[string map {[ _ ] {}} $name]"
+  set db_net_name "eco1_net_[string map {[ _ ] {}} $name]"
   set net [$::block findNet $db_net_name]
   if {$net eq "NULL"} { set net [odb::dbNet_create $::block $db_net_name] }
   return $net
@@ -443,7 +443,7 @@ set link_flop [lindex $link 1]
 set link_in [[$link_flop findITerm SI] getNet]
 set scan_enable [[$link_flop findITerm SE] getNet]
 [$scan_buffer findITerm A] connect $link_in
-set previous [odb::dbNet_create $block eco1_scan_in]
+set previous [odb::dbNet_create $block eco1_net_scan_in]
 [$scan_buffer findITerm Y] connect $previous
 foreach flop $chain {
   [$flop findITerm SE] connect $scan_enable
