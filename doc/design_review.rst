@@ -366,7 +366,10 @@ clock. The table holds what the review showed.
        15 ps of hold slack at FF, and the changed leaves' sinks reported
        before and after. Shift-mode paths and the cut scan links are judged.
      - ECO sign-off of both steppings (both modes, both corners), flat
-       timing of both clusters, run record's leaf table
+       timing of both clusters, run record ECO 1's leaf table. Open: five
+       leaves whose other sinks are a slice's clock pin, clock gates or
+       tree buffers passed the rule unmeasured (run record ECO 1, Clock
+       leaves)
    * - ER-3
      - Branches off the west stage's QN nets load the bus into slices 0, 1,
        4 and 5, and the decoder paths from ``s_axil_araddr`` need hold delay
@@ -384,7 +387,9 @@ clock. The table holds what the review showed.
      - medium
      - The interface says that until the core logic enters reset a read
        returns the old count with or without such a batch.
-     - bench run sweeping ``rst_n`` around ``ld_last``
+     - bench case ``core_reset`` accepts the old count or 0 up to the
+       edge at which the count clears. Open: ``rst_n`` is not swept over
+       each cycle around ``ld_last``
    * - ER-5
      - A sender that goes on with an interrupted batch makes a malformed
        batch only if the new first beat's ``ld_rows`` does not happen to
@@ -392,7 +397,8 @@ clock. The table holds what the review showed.
      - medium
      - The interface says so, and that a sender holding ``ld_rows`` for the
        whole batch always gets it counted.
-     - bench run with a matching and a non-matching continuation
+     - bench case ``core_reset`` (a non-matching continuation). Open: a
+       matching continuation is not run
    * - ER-6
      - Reads at the counting edge in one ``reg_clk`` phase cannot tell the
        design from one that counts an edge late, counts at the next first
@@ -400,7 +406,9 @@ clock. The table holds what the review showed.
      - medium
      - Reads around the edge in both phases, in the gap after a malformed
        batch, and four single-beat malformed batches back to back.
-     - bench runs of ECO 1, mutant check of the changed top
+     - bench case ``edges`` (reads at ``L`` to ``L + 3`` in both phases),
+       mutant check of the changed top. Open: four single-beat malformed
+       batches back to back are not run
    * - ER-7
      - ``ld_rows`` above 1,024, ``ld_last`` on a first beat with ``R`` of 1
        to 8 (checked against a stale ``left_q``), overruns of two beats and
@@ -409,14 +417,19 @@ clock. The table holds what the review showed.
      - medium
      - The cases are added. A first beat is checked against the value loaded
        from its own ``ld_rows`` and 0x1FF is held.
-     - bench runs of ECO 1 in RTL and at gate level
+     - bench case ``lengths`` (``ld_rows`` 1,025 and 2,047, ``R`` = 0 as
+       two beats, 1,024 rows as 255 and 257 beats, a single beat of 5 rows)
+       in RTL and at gate level. Open: overruns of more than 512 beats and
+       the other ``ld_rows`` values of the list are not run
    * - ER-8
      - If the tapped valid were the registered ``ld_valid`` rather than the
        handshake, a beat held while ``ld_ready`` is 0 would count as many.
      - medium
      - ``west_valid_q`` is the registered handshake, 1 for one cycle per
        accepted beat, as the plan now states.
-     - bench runs with held beats and ``ld_valid`` bubbles
+     - the monitor of every bench run holds each ``LOAD_ERRORS`` read to
+       the count, through the existing runs' stalls and copies. Open: no
+       case holds a malformed batch's beats through a copy's gap
    * - ER-9
      - One netlist serves two databases whose hookups could differ, the
        synthesis of the patched RTL infers clock gates where the hand-made

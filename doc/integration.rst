@@ -488,7 +488,7 @@ as they are. Its hand-off comes from ``make handoff-eco1-a`` and
      - +5,135.4 ps / +4.8 ps
 
 The figures come from ``make final-top-eco1-a`` and ``final-top-eco1-b``
-at commit 486ac5d and the project's own checks of those layouts
+at commit 693dc7e and the project's own checks of those layouts
 (``make own-checks-eco1-a``, ``own-checks-eco1-b``), whose flat timing
 read the parasitics that the ECO stage extracted. The scan test
 patterns must follow chain 17's new length. Everything else in this
