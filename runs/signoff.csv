@@ -70,3 +70,22 @@ top-b,setup_slack_ns,0.014114
 top-b,synth_cells,20297
 top-b,timed_endpoints,39186
 top-b,wire_length_um,633702
+top-b-eco1,bench_inlist_pass_cycles,128
+top-b-eco1,bench_lanes,8
+top-b-eco1,bench_load_cycles,256
+top-b-eco1,bench_pass_cycles,128
+top-b-eco1,bench_turnaround_cycles,10
+top-b-eco1,cell_area_um2,5010.56
+top-b-eco1,core_area_um2,171755
+top-b-eco1,die_area_um2,172656
+top-b-eco1,excepted_endpoints,4
+top-b-eco1,exceptions,6
+top-b-eco1,hold_slack_ns,0.004837
+top-b-eco1,max_delays_ns,2.667
+top-b-eco1,pass_throughput,1024
+top-b-eco1,period_ns,0.889
+top-b-eco1,power_mw,465.619
+top-b-eco1,setup_slack_ns,0.013915
+top-b-eco1,synth_cells,20314
+top-b-eco1,timed_endpoints,39290
+top-b-eco1,wire_length_um,640186
