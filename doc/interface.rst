@@ -1006,7 +1006,9 @@ A sender that goes on with a batch that a core reset interrupted makes a new
 batch of the beats that it still sends. That batch is counted unless the
 ``ld_rows`` of its first beat happens to give its beat count. A sender that
 holds ``ld_rows`` for the whole batch therefore always gets it counted, since
-the rest is short. The first read that the register port accepts after a core
-reset ends returns 0 (unless a batch has ended since), and the first read
-after a register reset ends returns the count as it stands, with every batch
-counted before and during the reset.
+the rest is short. The core logic enters reset five ``clk`` edges after the
+first edge that sees ``rst_n`` low, so after a reset of minimum length a read
+taken in the first ``reg_clk`` cycle after the pin rises can still return the
+old count. A read in the next ``reg_clk`` cycle returns 0 (unless a batch
+has ended since). The first read after a register reset ends returns the
+count as it stands, with every batch counted before and during the reset.

@@ -638,13 +638,14 @@ fails it at frame 1 on a copy of the unit whose count stops at 0xFFFF.
 In the ``core_reset`` case the design reads the old count at ``f + 4`` and
 at ``f + 5`` and 0 from ``f + 6``: the count takes the reset from the third
 stage of the tree and clears at ``f + 5``, the sixth edge that sees the pin
-low. The interface's ECO 1 section puts the clearing edge at the fifth at
-the latest and has the first read that the port accepts after a core reset
-return 0; after a reset of minimum length that read can be taken at ``f +
-4`` or ``f + 5`` and returns the old count. The bench accepts the old count
-or 0 through ``f + 5`` and requires 0 in the first ``reg_clk`` cycle after
-the release. The interface and the RTL are to be brought together; the
-bench's window is ``ECO1_CLEAR_EDGES`` in ``svr_tb_eco1.svh``.
+low. The interface's ECO 1 section first put the clearing edge at the fifth at
+the latest and had the first read that the port accepts after a core reset
+return 0, while after a reset of minimum length that read can be taken at
+``f + 4`` or ``f + 5`` and returns the old count. The interface now ties the
+clearing to the edge at which ``BATCHES`` clears and says that a read in the
+first ``reg_clk`` cycle after the pin rises can return the old count. The
+bench accepts the old count or 0 through ``f + 5`` and requires 0 after
+that (``ECO1_CLEAR_EDGES`` in ``svr_tb_eco1.svh``).
 
 A short batch's result beats can name rows at or above ``R``, left from an
 earlier batch of its slice, which the undefined rows allow; the bench
@@ -701,6 +702,17 @@ the same load, so the load moves the sum more than the change does. Run one
 at a time, the five runs with ``+load_errors`` took 0.1 to 0.3 s more each,
 with about 5 us more of simulated time per stepping. The released tops'
 checks still pass, since ``tb/`` is unchanged.
+
+The mutant and coverage checks of the changed tops ran in sign-off's
+``signoff run signoff/top-eco1.toml --only coverage,mutants`` for A and in
+the whole sign-off of top-b-eco1 for B. Both catch 28 of 30 mutants and 20
+of 20 in control logic. One mutant of the draw fell in
+``svr_top_load_errors`` (a constant bit of the first beat's count) and was
+caught by ``lengths``. The two survivors in each stepping are the load
+writer's clamp and the issue unit's fetch flag, the same mutants that
+``make prove-survivors`` proves to leave the ports unchanged (Mutants,
+above). Lines are covered 928 of 929 in A, the one left the sort unit's
+line that the released top leaves too, and 99.9% in B.
 
 Project checks
 --------------
