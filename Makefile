@@ -180,9 +180,10 @@ pictures:
 	LEFS="$(PICTURE_LEFS) $(SLICE_ABSTRACT)/svr_slice.lef" DEF=$(TOP_BUILD)/$(PICTURE_STAGE).def IMAGE=doc/images/top.png WIDTH=900 FLOORPLAN=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
-# whole sign-off of both levels of both steppings from the RTL, then the
-# project's own checks on each; every part runs, and the target fails if any
-# of them failed. The two slices run side by side, then the two tops, whose
+# whole sign-off of both levels of both steppings and of both tops with
+# ECO 1 from the RTL, then the project's own checks on each; every part runs,
+# and the target fails if any of them failed. The two slices run side by
+# side, then the two tops, then the two changed tops, whose
 # level check reads the slices' runs, then the own checks of both steppings,
 # whose flat timing reads the tops' parasitics, and last A's builds against
 # release 1.0's and B's against release 1.1's. Each run's output goes to
@@ -208,7 +209,7 @@ check-b-unchanged: final-top-b
 	@sha256sum --check --strict runs/b-builds-release-1.1.sha256 && echo "check-b-unchanged: B's builds equal release 1.1's"
 
 .PHONY: signoff
-signoff: final-slice final-top final-top-b
+signoff: final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(call signoff_job,slice,,slice-a) & a=$$!; \
 	$(call signoff_job,slice,-D stepping=b,slice-b) & b=$$!; \
@@ -218,10 +219,18 @@ signoff: final-slice final-top final-top-b
 	$(call signoff_job,top,-D stepping=b,top-b) & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
 	cat $(SIGNOFF_LOGS)/top-a.log $(SIGNOFF_LOGS)/top-b.log; \
+	$(call signoff_job,top-eco1,,top-a-eco1) & a=$$!; \
+	$(call signoff_job,top-eco1,-D stepping=b,top-b-eco1) & b=$$!; \
+	wait $$a || status=1; wait $$b || status=1; \
+	cat $(SIGNOFF_LOGS)/top-a-eco1.log $(SIGNOFF_LOGS)/top-b-eco1.log; \
 	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks-a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1 & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
 	cat $(SIGNOFF_LOGS)/own-checks-a.log $(SIGNOFF_LOGS)/own-checks-b.log; \
+	$(MAKE) --no-print-directory own-checks-eco1-a > $(SIGNOFF_LOGS)/own-checks-eco1-a.log 2>&1 & a=$$!; \
+	$(MAKE) --no-print-directory own-checks-eco1-b > $(SIGNOFF_LOGS)/own-checks-eco1-b.log 2>&1 & b=$$!; \
+	wait $$a || status=1; wait $$b || status=1; \
+	cat $(SIGNOFF_LOGS)/own-checks-eco1-a.log $(SIGNOFF_LOGS)/own-checks-eco1-b.log; \
 	$(MAKE) --no-print-directory check-a-unchanged > $(SIGNOFF_LOGS)/a-unchanged.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/a-unchanged.log; \
 	$(MAKE) --no-print-directory check-b-unchanged > $(SIGNOFF_LOGS)/b-unchanged.log 2>&1 || status=1; \
