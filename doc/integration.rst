@@ -467,6 +467,8 @@ the clock trees, the outline and the pins kept, and the slices are the
 released ones, so the floorplan, pins, bumps and slice views of the chip stay
 as they are. Its hand-off comes from ``make handoff-eco1-a`` and
 ``make handoff-eco1-b``, with the same files as the released hand-offs.
+Both built their 26 views from the layouts below, and each of their 12 SDC
+files passed its check.
 
 .. list-table::
    :header-rows: 1

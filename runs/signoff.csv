@@ -50,6 +50,24 @@ top-a,setup_slack_ns,0.018435
 top-a,synth_cells,17971
 top-a,timed_endpoints,35710
 top-a,wire_length_um,620056
+top-a-eco1,bench_lanes,8
+top-a-eco1,bench_load_cycles,256
+top-a-eco1,bench_pass_cycles,128
+top-a-eco1,bench_turnaround_cycles,10
+top-a-eco1,cell_area_um2,4456.77
+top-a-eco1,core_area_um2,171755
+top-a-eco1,die_area_um2,172656
+top-a-eco1,excepted_endpoints,4
+top-a-eco1,exceptions,6
+top-a-eco1,hold_slack_ns,0.005093
+top-a-eco1,max_delays_ns,2.667
+top-a-eco1,pass_throughput,1024
+top-a-eco1,period_ns,0.889
+top-a-eco1,power_mw,463.096
+top-a-eco1,setup_slack_ns,0.018417
+top-a-eco1,synth_cells,18536
+top-a-eco1,timed_endpoints,35814
+top-a-eco1,wire_length_um,626599
 top-b,bench_inlist_pass_cycles,128
 top-b,bench_lanes,8
 top-b,bench_load_cycles,256

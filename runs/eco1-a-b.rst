@@ -1,0 +1,144 @@
+ECO 1 on the released tops
+==========================
+
+ECO 1 adds the load error count and the revision field (*Fluting-SVR
+interface*, ECO 1) to the final layouts of release 1.2's tops, run tJ for A
+and run B-t5 for B. ``make final-top-eco1-a`` and ``final-top-eco1-b`` run
+``flow/top/eco1.tcl`` on each: it adds the hand-written netlist change
+(``eco/eco1-netlist.v``, 219 cells with 26 flops) and a scan input buffer,
+places each cell in the fill sites nearest to the pins it connects, joins
+the flops to ungated ``clk`` leaves nearby, stitches them as one segment into
+chain 17, routes the changed nets incrementally and repairs timing with every
+start cell and net held by dont_touch and every start cell locked. The
+figures below are from those runs with the scripts of commit 693dc7e and from sign-off
+(``signoff run signoff/top-eco1.toml --record``) of the same
+layouts.
+
+The first layout on A (before the netlist was reworked) missed setup by
+933 ps at SS: the row count's zero test, a ripple of 8 ORs for the beats
+left and a 15-stage carry for the count ran in series from the west stage's
+row flops. The netlist now takes the beats left for a first beat straight
+from the row count being nonzero, computes the held value's ORs and the
+count's carry from the flops, and only the last gates wait for the beat.
+The next try added 390 cells, 78 of them hold buffers behind the OR gates
+in front of each read data flop: the count's path starts on the early
+``clk`` tree and reaches a flop behind a clock gate. The OR gates now sit
+between the read mux and the hold cells that the flop already had, which
+the count's path then shares, and the repair could use the kit's hold
+cells, which the top's flow keeps from other repairs. Scan links between
+flops on different leaves took the rest, so the segment is stitched by
+leaf.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A: tJ
+     - A: ECO 1
+     - B: B-t5
+     - B: ECO 1
+   * - setup at SS (sign-off)
+     - +18.4 ps
+     - +18.4 ps
+     - +14.1 ps
+     - +13.9 ps
+   * - hold at FF (sign-off)
+     - +5.1 ps
+     - +5.1 ps
+     - +4.8 ps
+     - +4.8 ps
+   * - power (sign-off estimate)
+     - 462.7 mW
+     - 463.1 mW
+     - 465.2 mW
+     - 465.6 mW
+   * - wire length (sign-off)
+     - 620,056 um
+     - 626,599 um
+     - 633,702 um
+     - 640,186 um
+   * - router markers, DRC deck
+     - 0, clean
+     - 0, clean
+     - 0, clean
+     - 0, clean
+   * - flat timing: setup at SS / hold at FF
+     - +9.8 / +5.1 ps
+     - +7.6 / +5.3 ps
+     - +8.1 / +4.8 ps
+     - +8.0 / +4.8 ps
+   * - cells added (fill aside), moved, removed, resized
+     -
+     - 339, 0, 0, 0
+     -
+     - 282, 0, 0, 0
+   * - fill cells removed / laid again at the edges of new cells
+     -
+     - 1,505 / 165
+     -
+     - 1,324 / 146
+   * - nets rerouted (frozen check)
+     -
+     - 1,141
+     -
+     - 889
+
+Of A's 339 cells, 227 come from the netlist and the scan buffer and 112 from
+repair (hold cells and buffers on long nets). The flat timing is that of
+``make own-checks-eco1-a`` and ``-b`` on the ECO stage's extraction.
+
+Paths that the change makes
+---------------------------
+
+Worst slack at the new endpoints and at the read data flops, from the ECO
+stage's reports (``reports/eco1_paths_*.rpt``)::
+
+  A, setup SS, clk:      u_load_errors.count_q[3]/D            +11.1 ps
+  A, setup SS, reg_clk:  u_regs.rdata_q[3]/D                   +18.7 ps
+  A, hold FF, clk:       u_load_errors.count_q[0]/SI           +22.4 ps
+  A, hold FF, reg_clk:   u_regs.rdata_q[16]/D                  +35.0 ps
+  B, setup SS, clk:      u_load_errors.left_q[7]/D             +79.3 ps
+  B, setup SS, reg_clk:  u_regs.rdata_q[3]/D                   +24.1 ps
+  B, hold FF, clk:       u_load_errors.count_q[10]/SI          +18.2 ps
+  B, hold FF, reg_clk:   u_regs.rdata_q[15]/D                  +24.1 ps
+
+Clock leaves
+------------
+
+``scripts/eco1_leaves.tcl`` gives the worst slack of the existing sinks'
+D and SI pins on each leaf that the change joined, on the start layout and
+on the ECO's (hold at FF / setup at SS, ps)::
+
+  A  clknet_leaf_46_clk  35 sinks  15.4 / 176.9  ->  15.5 / 182.4
+  A  clknet_leaf_45_clk  34 sinks  15.2 / 181.3  ->  15.5 / 186.1
+  A  clknet_leaf_41_clk  35 sinks  15.5 / 177.0  ->  14.9 / 179.2
+  B  clknet_leaf_52_clk  16 sinks  16.1 / 248.0  ->  12.7 / 255.6
+  B  clknet_leaf_59_clk  14 sinks  15.3 / 247.3  ->  11.2 / 255.3
+  B  clknet_leaf_61_clk  10 sinks  16.1 / 253.2  ->  15.7 / 266.1
+  B  clknet_leaf_64_clk  13 sinks  15.1 / 264.6  ->  12.6 / 267.9
+  B  clknet_leaf_72_clk  11 sinks  16.5 / 198.6  ->  15.2 / 203.6
+  B  clknet_leaf_84_clk  10 sinks  16.2 / 261.8  ->  13.2 / 265.7
+  B  clknet_leaf_71_clk  12 sinks  16.7 / 100.1  ->  16.6 / 103.6
+
+Missed: the leaf rule measured a leaf by its sinks' D and SI pins, and five
+leaves have no such pin on a top-level flop beside the new ones. On A,
+``clknet_leaf_3_clk`` also clocks ``u_slice1``, and ``clknet_leaf_14``,
+``15`` and ``19`` also clock clock gates and tree buffers. On B,
+``clknet_leaf_13_clk`` is of the same kind. These leaves passed the rule
+without a measurement. Their shift is in sign-off's timing and in the flat
+timing above, which pass, and it costs setup: count_q[0] to [3] sit on
+``clknet_leaf_3_clk``, which arrives early with the slice's clock, and hold
+A's worst new setup path. The rule must leave such leaves out in a later
+change.
+
+Picture
+-------
+
+``make pictures-eco1`` draws each changed top with the added cells in red
+(``doc/images/top-eco1-a.png``, ``top-eco1-b.png``). The logic lies along
+the upper edge of the spine from the west stage's row flops to the read
+data flops, and the word decoders and their hold cells lie at the top edge
+beside ``s_axil_araddr``.
