@@ -146,7 +146,7 @@ Closed at this commit, from the layouts built with the scripts of commit
   `make handoff-eco1-b`: 26 views each, all 12 SDC files passing their
   check);
 - CI runs lock, design and bench of both changed tops (`ci: 18 passed, 0
-  failed` on commit 666b9e3);
+  failed` on commit 86b3660, from a clean clone with an empty HOME);
 - the top picture now shows the floorplan, and `make prove-survivors`
   counts the expected-open case apart (18 proved, 1 open per stepping).
 
