@@ -577,3 +577,27 @@ did not produce the figure.
      - 4,974.4
      - 9.7%
      - B's slice within 48% and B's top at release 1.1; signoff-top-b.txt
+   * - top-a-eco1
+     - top
+     - sign-off (whole, --record), ECO 1 on tJ
+     - +18.4
+     - 0
+     - +5.1
+     - -
+     - 0
+     - 28,100
+     - 4,456.8
+     - 8.7%
+     - ECO 1 on the released tops; signoff-top-a-eco1.txt
+   * - top-b-eco1
+     - top, B
+     - sign-off (whole, --record), ECO 1 on B-t5
+     - +13.9
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 30,841
+     - 5,010.6
+     - 9.8%
+     - ECO 1 on the released tops; signoff-top-b-eco1.txt

@@ -3,9 +3,10 @@
 # from that run's log folder (build/signoff of the clone that ran it):
 #   runs/release-N.txt     each sign-off run's printed summary without its notes
 #                          and figures line, and the own checks' summary lines
-#   runs/own-checks-a.txt  the own checks of each stepping: every result line
-#   runs/own-checks-b.txt  but the per-chain ones, and where the parasitics of
-#                          the flat timing check came from
+#   runs/own-checks-a.txt  the own checks of each stepping and of each ECO 1
+#   runs/own-checks-b.txt  top: every result line but the per-chain ones, and
+#   runs/own-checks-eco1-a.txt  where the parasitics of the flat timing check
+#   runs/own-checks-eco1-b.txt  came from
 # Usage: scripts/release_excerpt.sh LOGS COMMIT RELEASE [NOTE]
 #   LOGS    the run's build/signoff folder
 #   COMMIT  the commit that the run's clone held
@@ -21,14 +22,16 @@ note=${4:-}
 runs=$(dirname "$0")/../runs
 run="make signoff SIGNOFF_FLAGS=--release in a clean clone of commit $commit with an empty build folder"
 
-for name in slice-a slice-b top-a top-b; do
+designs="slice-a slice-b top-a top-b top-a-eco1 top-b-eco1"
+checks="a b eco1-a eco1-b"
+for name in $designs; do
 	grep -q "^SIGNOFF " "$logs/$name.log" || { echo "$0: $logs/$name.log has no SIGNOFF line" >&2; exit 1; }
 done
 grep -q "^check-a-unchanged: " "$logs/a-unchanged.log" ||
 	{ echo "$0: $logs/a-unchanged.log has no verdict" >&2; exit 1; }
 grep -q "^check-b-unchanged: " "$logs/b-unchanged.log" ||
 	{ echo "$0: $logs/b-unchanged.log has no verdict" >&2; exit 1; }
-for stepping in a b; do
+for stepping in $checks; do
 	grep -q "^[A-Z]*  own-checks" "$logs/own-checks-$stepping.log" ||
 		{ echo "$0: $logs/own-checks-$stepping.log has no own-checks line" >&2; exit 1; }
 done
@@ -40,12 +43,12 @@ clone=$(sed -n 's|^slice final: parasitics extracted by the sign-off run (\(.*\)
 {
 	echo "Release run: $run; written by scripts/release_excerpt.sh from its logs"
 	[ -z "$note" ] || echo "$note"
-	for name in slice-a slice-b top-a top-b; do
+	for name in $designs; do
 		echo
 		echo "== $name"
 		grep -v -e '^ *note:' -e '^signoff [0-9]' -e '^figures:' "$logs/$name.log"
 	done
-	for stepping in a b; do
+	for stepping in $checks; do
 		echo
 		echo "== own checks $stepping"
 		grep -E '^(PASS|FAIL|OPEN)  (check_|own-checks)' "$logs/own-checks-$stepping.log"
@@ -58,11 +61,14 @@ clone=$(sed -n 's|^slice final: parasitics extracted by the sign-off run (\(.*\)
 	grep -E '(: OK|: FAILED.*|^check-b-unchanged: .*|^sha256sum: .*)$' "$logs/b-unchanged.log"
 } > "$runs/release-$release.txt"
 
-for stepping in a b; do
-	target=own-checks
-	[ "$stepping" = a ] || target=own-checks-b
+for stepping in $checks; do
+	case $stepping in
+	a) target=own-checks what="stepping A" ;;
+	b) target=own-checks-b what="stepping B" ;;
+	*) target=own-checks-$stepping what="the ECO 1 top of stepping $(echo ${stepping#eco1-} | tr ab AB)" ;;
+	esac
 	{
-		echo "Project checks (make $target) of stepping $(echo $stepping | tr ab AB) in the release run: $run;"
+		echo "Project checks (make $target) of $what in the release run: $run;"
 		echo "written by scripts/release_excerpt.sh: every result line but the per-chain ones"
 		[ -z "$note" ] || echo "$note"
 		echo
