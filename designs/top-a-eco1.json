@@ -50,15 +50,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +load_errors=lengths",
-      "+test=stall",
+      "+test=stall +load_errors=held",
       "+test=rows +load_errors=neighbours",
-      "+test=commit",
+      "+test=commit +load_errors=overruns",
       "+test=reorder",
-      "+test=core_reset +load_errors=core_reset",
+      "+test=core_reset +load_errors=core_reset,continuation",
       "+test=reg_reset +load_errors=reg_reset",
-      "+test=both_resets",
-      "+test=phase +load_errors=edges",
-      "+test=copy",
+      "+test=both_resets +load_errors=reset_sweep",
+      "+test=phase +load_errors=edges,back_to_back",
+      "+test=copy +load_errors=row_counts",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -50,17 +50,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +load_errors=lengths",
-      "+test=stall,rows +load_errors=neighbours",
-      "+test=commit,phase +load_errors=edges",
+      "+test=stall,rows +load_errors=neighbours,held",
+      "+test=commit,phase +load_errors=edges,back_to_back",
       "+test=reorder",
-      "+test=copy,core_reset,reg_reset,both_resets",
+      "+test=copy,core_reset,reg_reset,both_resets +load_errors=reset_sweep",
       "+test=random,inlist_both_resets +seed=1",
       "+test=random,inlist_both_resets +seed=2",
-      "+test=inlist,a_program",
-      "+test=inlist_reorder,entry_reset",
+      "+test=inlist,a_program +load_errors=overruns",
+      "+test=inlist_reorder,entry_reset +load_errors=row_counts",
       "+test=inlist_commit,code_write_reset,code_commit_reset +load_errors=reg_reset",
       "+test=inlist_reset",
-      "+test=workload_inlist +load_errors=core_reset"
+      "+test=workload_inlist +load_errors=core_reset,continuation"
     ]
   },
   "spec": "doc/specification.rst",
