@@ -573,7 +573,9 @@ count as it stands before the ``reg_clk`` edge that takes its address, and
 each read of ``CONFIG`` revision 1. With ``f`` the first edge that sees
 ``rst_n`` low, reads taken from ``f`` to ``f + 5`` may return the old count
 or 0, later ones the count since the reset; a register reset changes
-nothing. The model's ``LoadErrorCounter`` holds the same rules without the
+nothing. The old count may also leave out a malformed batch whose
+``ld_last`` was taken at or after ``f``, as the interface allows, though the
+design counted every such batch in the runs below. The model's ``LoadErrorCounter`` holds the same rules without the
 timing, with unit tests. A malformed batch is not scored, because its unsent
 rows are undefined: its result beats must still come, end with ``res_last``,
 and name its slice in well-formed slots with the valid ones first. Every
@@ -624,6 +626,49 @@ simulation, so each stepping keeps its twelve runs:
        counted), across a batch of 64 rows sent as 17 beats (counted at its
        ``ld_last``) and just after a short batch; the first read after each
        release returns the count as it stood, that batch included
+   * - ``back_to_back``
+     - ``phase``; ``commit,phase``
+     - four single-beat malformed batches (``ld_rows`` 1, 8, 16 and 1,024 in
+       turn) taken at edges ``L`` to ``L + 3``, six times, with one read at
+       ``L + d`` for ``d`` = 0 to 5. The reads must return 0, 0, 1, 2, 3 and
+       4 above the count before, so each counting edge is read at and one
+       edge after
+   * - ``overruns``
+     - ``commit``; ``inlist,a_program``
+     - ``ld_rows`` 1 as 514 beats, 8 as 600, 5 as 1,026, 3 as 1,100 and
+       1,024 as 768, each followed by a well-formed batch of the same
+       ``ld_rows``. At 514, 1,026 and 768 beats a 9-bit count of beats due
+       that simply wrapped would be back at 0 on the last beat
+   * - ``row_counts``
+     - ``copy``; ``inlist_reorder,entry_reset``
+     - ``ld_rows`` 1 to 9, 16, 17, 63 to 65, 511, 513, 1,016, 1,017, 1,023,
+       1,025, 1,032 and 2,047, each one beat short, well formed right after
+       the short batch, one beat long and as a single beat with ``ld_last``
+       (for ``R`` of 1 to 8 the short batch is the single beat), 81 batches
+   * - ``held``
+     - ``stall``; ``stall,rows``
+     - a single malformed beat offered right after a commit and held through
+       the copy (23 cycles on A, 30 on B), a batch of 64 rows in 15 beats
+       with ``ld_valid`` low about half the time whose first beat waits
+       through a copy (22 and 30 cycles), and a single beat held for at least
+       60 cycles while every slice is busy and ``res_ready`` is low. Each
+       must count once
+   * - ``reset_sweep``
+     - ``both_resets``; ``copy,core_reset,reg_reset,both_resets``
+     - a core reset of minimum length with the last beat of a malformed
+       batch (16 rows in 3 beats) offered at edge ``f + k``, ``k`` = -3 to 4,
+       each ``k`` twice: with reads at ``f + 2`` and ``f + 6``, and at ``f +
+       5`` and ``f + 9``. Reads up to ``f + 5`` may return the old count,
+       with or without the batch, or 0, later ones 0. A beat still waiting
+       at ``f + 3`` is withdrawn
+   * - ``continuation``
+     - ``core_reset``; ``workload_inlist``
+     - four malformed batches (64 rows as 18 and as 17 beats, 1,024 as 250,
+       13 as 3) cut by a core reset after 6, 16, 100 and 1 beats. The sender
+       then sends the beats left as a batch under ``ld_rows`` 48, 0, 600 and
+       5, which gives exactly their number, so the rest must not count and
+       is scored. Kept across the reset, each cut batch and its rest would
+       be malformed
 
 The count wraps from 0xFFFF to 0, which the bench does not reach: that takes
 65,536 malformed batches. The wrap is proved instead, by ``make
@@ -646,6 +691,45 @@ clearing to the edge at which ``BATCHES`` clears and says that a read in the
 first ``reg_clk`` cycle after the pin rises can return the old count. The
 bench accepts the old count or 0 through ``f + 5`` and requires 0 after
 that (``ECO1_CLEAR_EDGES`` in ``svr_tb_eco1.svh``).
+
+The ``reset_sweep`` case shows where the port stops taking beats and when
+the count clears. The port took the last beat up to ``f + 2``, the edge at
+which the flop behind ``ld_ready`` clears (Load stream's third ``clk`` edge
+after ``rst_n`` falls). A batch that ended at ``f`` to ``f + 2`` was counted
+at the next edge and read with the old count until the clear. Both
+steppings read the same, with the count before the reset at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - last beat offered at
+     - taken at
+     - read at ``f + 2``
+     - at ``f + 5``
+     - at ``f + 6`` and ``f + 9``
+   * - ``f - 3`` to ``f``
+     - the same edge
+     - 2
+     - 2
+     - 0
+   * - ``f + 1``
+     - ``f + 1``
+     - 1
+     - 2
+     - 0
+   * - ``f + 2``
+     - ``f + 2``
+     - 1
+     - 2
+     - 0
+   * - ``f + 3``, ``f + 4``
+     - not taken
+     - 1
+     - 1
+     - 0
+
+In the ``continuation`` case the read waiting at the release was taken at
+``f + 4`` or ``f + 5`` and returned the old count, as in ``core_reset``.
 
 A short batch's result beats can name rows at or above ``R``, left from an
 earlier batch of its slice, which the undefined rows allow; the bench
@@ -694,6 +778,43 @@ the runs listed and passed the others:
 The released bench on the patched RTL fails all twelve runs of A at its
 first read of ``CONFIG`` (0x00010888).
 
+The six cases added for the review's rows were checked against six more
+faults, again in copies of the patched RTL in the build folder. Each of the
+eleven cases ran alone after the ``phase`` test on A, so 66 runs. We used
+``phase`` because ``both_resets`` already trips the ``ld_rows`` and kept-batch
+faults before any case runs, and every case then fails at its first read.
+The registered ``ld_valid`` shows in every main test too, since they all
+hold beats, so that fault was armed only once the count is not 0. Without
+a fault, all eleven cases pass on A and on B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - fault
+     - caught by
+     - message
+   * - two malformed batches on consecutive edges counted once
+     - ``back_to_back`` only
+     - the count read 1, 4 expected
+   * - ``left_q`` a plain 9-bit decrement, with no mark held
+     - ``overruns`` only
+     - the batch of ``ld_rows`` 1 in 514 beats not counted
+   * - bit 9 of ``ld_rows`` lost below the clamp
+     - ``row_counts``, ``continuation``
+     - the well-formed batch of 513 rows counted, and the rest under
+       ``ld_rows`` 600
+   * - the registered ``ld_valid`` in place of the handshake, once the
+       count is not 0
+     - ``held``, ``neighbours``, ``reg_reset``, ``row_counts``
+     - in ``held`` the batch with bubbles read 24, 2 expected
+   * - count cleared one edge late
+     - ``reset_sweep``, ``core_reset``
+     - the read at ``f + 6`` returned the old count
+   * - ``open_q`` kept through a core reset
+     - ``continuation``, ``core_reset``, ``reset_sweep``
+     - the matching continuation under ``ld_rows`` 48 counted
+
 Sign-off's bench check passes both changed tops with twelve runs each. Over
 three checks beside other work the twelve runs took 10.6 to 12.3 s of
 simulation for A and 23.2 to 29.5 s for B, against sign-off's 40 s; the
@@ -702,6 +823,37 @@ the same load, so the load moves the sum more than the change does. Run one
 at a time, the five runs with ``+load_errors`` took 0.1 to 0.3 s more each,
 with about 5 us more of simulated time per stepping. The released tops'
 checks still pass, since ``tb/`` is unchanged.
+
+With the six added cases, ``make ci-bench-top-eco1-a`` and ``make
+ci-bench-top-eco1-b`` pass lock, design and bench, 12 of 12 runs each, at
+RTL on the sources of commit efc3c09. Under the load of other runs the
+twelve runs took 10.98 s of simulation for A and 23.86 s for B, where the
+same targets had given 12.72 s and 28.28 s on commit 3ae3e24. Run
+alone after ``phase`` on A, the added cases take these ``clk`` cycles
+(B's are within 6% of A's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``clk`` cycles
+   * - ``back_to_back``
+     - 1,484
+   * - ``overruns``
+     - 4,728
+   * - ``row_counts``
+     - 6,476
+   * - ``held``
+     - 1,078
+   * - ``reset_sweep``
+     - 3,156
+   * - ``continuation``
+     - 922
+
+That is about 16 us of simulated time per stepping, which the mutant check
+repeats for every mutant. The added cases have not run at gate level: the
+gate simulation, mutant and coverage figures of the changed tops below and
+in their sign-off records come from the bench before them.
 
 The mutant and coverage checks of the changed tops ran in sign-off's
 ``signoff run signoff/top-eco1.toml --only coverage,mutants`` for A and in
