@@ -388,8 +388,11 @@ clock. The table holds what the review showed.
      - The interface says that until the core logic enters reset a read
        returns the old count with or without such a batch.
      - bench case ``core_reset`` accepts the old count or 0 up to the
-       edge at which the count clears. Open: ``rst_n`` is not swept over
-       each cycle around ``ld_last``
+       edge at which the count clears. Bench case ``reset_sweep`` offers
+       the last beat at each edge from three before to four after the first
+       edge that sees ``rst_n`` low, with reads 2, 5, 6 and 9 edges after
+       that edge, in RTL on both steppings. Open: ``reset_sweep`` at gate
+       level
    * - ER-5
      - A sender that goes on with an interrupted batch makes a malformed
        batch only if the new first beat's ``ld_rows`` does not happen to
@@ -397,8 +400,10 @@ clock. The table holds what the review showed.
      - medium
      - The interface says so, and that a sender holding ``ld_rows`` for the
        whole batch always gets it counted.
-     - bench case ``core_reset`` (a non-matching continuation). Open: a
-       matching continuation is not run
+     - bench cases ``core_reset`` (a non-matching continuation) and
+       ``continuation`` (four matching ones, each after a malformed cut
+       batch), the latter in RTL on both steppings. Open: ``continuation``
+       at gate level
    * - ER-6
      - Reads at the counting edge in one ``reg_clk`` phase cannot tell the
        design from one that counts an edge late, counts at the next first
@@ -407,8 +412,10 @@ clock. The table holds what the review showed.
      - Reads around the edge in both phases, in the gap after a malformed
        batch, and four single-beat malformed batches back to back.
      - bench case ``edges`` (reads at ``L`` to ``L + 3`` in both phases),
-       mutant check of the changed top. Open: four single-beat malformed
-       batches back to back are not run
+       mutant check of the changed top, bench case ``back_to_back`` (four
+       single-beat malformed batches on consecutive edges, reads at ``L``
+       to ``L + 5``) in RTL on both steppings. Open: ``back_to_back`` at
+       gate level and in the mutant check
    * - ER-7
      - ``ld_rows`` above 1,024, ``ld_last`` on a first beat with ``R`` of 1
        to 8 (checked against a stale ``left_q``), overruns of two beats and
@@ -419,8 +426,10 @@ clock. The table holds what the review showed.
        from its own ``ld_rows`` and 0x1FF is held.
      - bench case ``lengths`` (``ld_rows`` 1,025 and 2,047, ``R`` = 0 as
        two beats, 1,024 rows as 255 and 257 beats, a single beat of 5 rows)
-       in RTL and at gate level. Open: overruns of more than 512 beats and
-       the other ``ld_rows`` values of the list are not run
+       in RTL and at gate level. Bench cases ``overruns`` (514 to 1,100
+       beats) and ``row_counts`` (the list's other ``ld_rows`` values, each
+       short, well formed, long and as one beat) in RTL on both steppings.
+       Open: ``overruns`` and ``row_counts`` at gate level
    * - ER-8
      - If the tapped valid were the registered ``ld_valid`` rather than the
        handshake, a beat held while ``ld_ready`` is 0 would count as many.
@@ -428,8 +437,9 @@ clock. The table holds what the review showed.
      - ``west_valid_q`` is the registered handshake, 1 for one cycle per
        accepted beat, as the plan now states.
      - the monitor of every bench run holds each ``LOAD_ERRORS`` read to
-       the count, through the existing runs' stalls and copies. Open: no
-       case holds a malformed batch's beats through a copy's gap
+       the count, through the existing runs' stalls and copies. Bench case
+       ``held`` holds malformed beats through a copy's gap and for a busy
+       slice, in RTL on both steppings. Open: ``held`` at gate level
    * - ER-9
      - One netlist serves two databases whose hookups could differ, the
        synthesis of the patched RTL infers clock gates where the hand-made
