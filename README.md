@@ -160,10 +160,11 @@ Open:
   section hold the stage's and the own checks' figures; the clock leaf rule
   let five leaves through unmeasured (a slice's clock pin, clock gates and
   tree buffers among their sinks), which costs A setup on four count flops;
-- bench cases from the review not run: four single-beat malformed batches
-  back to back, overruns beyond 512 beats, held beats through a copy's gap,
-  `rst_n` swept over each cycle around `ld_last` and a matching
-  continuation (ER-6 to ER-8, ER-4, ER-5);
+- the review's bench cases for ER-4 to ER-8 (`reset_sweep`, `continuation`,
+  `back_to_back`, `overruns`, `row_counts`, `held`) pass in RTL on both
+  steppings (`make ci-bench-top-eco1-a` and `-b`, 12 of 12 runs each) but
+  have not run at gate level or under the mutant and coverage checks; the
+  sign-off records above were made with the bench before them;
 - the plan's allowance was raised from 300 to 400 cells after the first
   layout needed 339.
 
