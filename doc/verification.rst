@@ -644,7 +644,7 @@ simulation, so each stepping keeps its twelve runs:
      - ``ld_rows`` 1 to 9, 16, 17, 63 to 65, 511, 513, 1,016, 1,017, 1,023,
        1,025, 1,032 and 2,047, each one beat short, well formed right after
        the short batch, one beat long and as a single beat with ``ld_last``
-       (for ``R`` of 1 to 8 the short batch is the single beat), 81 batches
+       (for ``R`` of 1 to 8 the short batch is the single beat), 80 batches
    * - ``held``
      - ``stall``; ``stall,rows``
      - a single malformed beat offered right after a commit and held through
