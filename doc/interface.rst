@@ -200,8 +200,9 @@ distributor:
   passed it (the second ``reg_clk`` edge after ``reg_rst_n`` falls), until
   the synchronizer passes the release, even within a batch.
 
-A beat accepted in the two cycles after ``rst_n`` falls belongs to a batch
-that the reset drops.
+A beat accepted at any of the first three ``clk`` edges after ``rst_n``
+falls belongs to a batch that the reset drops. The third is the edge at which
+``ld_ready`` goes to 0, so a beat can still be accepted there.
 
 Batch ``k`` after a core reset goes to slice ``k mod 8``. The stream waits
 while that slice is busy, even if another slice is idle.
