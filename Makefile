@@ -208,6 +208,8 @@ check-a-unchanged: final-top
 check-b-unchanged: final-top-b
 	@sha256sum --check --strict runs/b-builds-release-1.1.sha256 && echo "check-b-unchanged: B's builds equal release 1.1's"
 
+# The ECO 1 tops are signed off one at a time. Run side by side, one was
+# killed by the kernel for memory (15.5 GB resident, 47 GB in the machine).
 .PHONY: signoff
 signoff: final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
@@ -219,10 +221,10 @@ signoff: final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b
 	$(call signoff_job,top,-D stepping=b,top-b) & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
 	cat $(SIGNOFF_LOGS)/top-a.log $(SIGNOFF_LOGS)/top-b.log; \
-	$(call signoff_job,top-eco1,,top-a-eco1) & a=$$!; \
-	$(call signoff_job,top-eco1,-D stepping=b,top-b-eco1) & b=$$!; \
-	wait $$a || status=1; wait $$b || status=1; \
-	cat $(SIGNOFF_LOGS)/top-a-eco1.log $(SIGNOFF_LOGS)/top-b-eco1.log; \
+	$(call signoff_job,top-eco1,,top-a-eco1) || status=1; \
+	cat $(SIGNOFF_LOGS)/top-a-eco1.log; \
+	$(call signoff_job,top-eco1,-D stepping=b,top-b-eco1) || status=1; \
+	cat $(SIGNOFF_LOGS)/top-b-eco1.log; \
 	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks-a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1 & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
