@@ -391,8 +391,7 @@ clock. The table holds what the review showed.
        edge at which the count clears. Bench case ``reset_sweep`` offers
        the last beat at each edge from three before to four after the first
        edge that sees ``rst_n`` low, with reads 2, 5, 6 and 9 edges after
-       that edge, in RTL on both steppings. Open: ``reset_sweep`` at gate
-       level
+       that edge, in RTL and in sign-off's gate simulation of both changed tops
    * - ER-5
      - A sender that goes on with an interrupted batch makes a malformed
        batch only if the new first beat's ``ld_rows`` does not happen to
@@ -402,8 +401,7 @@ clock. The table holds what the review showed.
        whole batch always gets it counted.
      - bench cases ``core_reset`` (a non-matching continuation) and
        ``continuation`` (four matching ones, each after a malformed cut
-       batch), the latter in RTL on both steppings. Open: ``continuation``
-       at gate level
+       batch), the latter in RTL and in sign-off's gate simulation of both changed tops
    * - ER-6
      - Reads at the counting edge in one ``reg_clk`` phase cannot tell the
        design from one that counts an edge late, counts at the next first
@@ -414,8 +412,10 @@ clock. The table holds what the review showed.
      - bench case ``edges`` (reads at ``L`` to ``L + 3`` in both phases),
        mutant check of the changed top, bench case ``back_to_back`` (four
        single-beat malformed batches on consecutive edges, reads at ``L``
-       to ``L + 5``) in RTL on both steppings. Open: ``back_to_back`` at
-       gate level and in the mutant check
+       to ``L + 5``) in RTL on both steppings, and at gate level on B.
+       Open: at gate level on A it fails, because a slice deadlocks after
+       such a batch with random power-up contents (listed miss,
+       *Fluting-SVR verification*, ECO 1)
    * - ER-7
      - ``ld_rows`` above 1,024, ``ld_last`` on a first beat with ``R`` of 1
        to 8 (checked against a stale ``left_q``), overruns of two beats and
@@ -428,8 +428,10 @@ clock. The table holds what the review showed.
        two beats, 1,024 rows as 255 and 257 beats, a single beat of 5 rows)
        in RTL and at gate level. Bench cases ``overruns`` (514 to 1,100
        beats) and ``row_counts`` (the list's other ``ld_rows`` values, each
-       short, well formed, long and as one beat) in RTL on both steppings.
-       Open: ``overruns`` and ``row_counts`` at gate level
+       short, well formed, long and as one beat) in RTL on both steppings,
+       ``overruns`` in sign-off's gate simulation of both changed tops and ``row_counts`` at gate level on B. Open:
+       ``row_counts`` fails at gate level on A with the slice deadlock
+       of ER-6
    * - ER-8
      - If the tapped valid were the registered ``ld_valid`` rather than the
        handshake, a beat held while ``ld_ready`` is 0 would count as many.
@@ -439,7 +441,7 @@ clock. The table holds what the review showed.
      - the monitor of every bench run holds each ``LOAD_ERRORS`` read to
        the count, through the existing runs' stalls and copies. Bench case
        ``held`` holds malformed beats through a copy's gap and for a busy
-       slice, in RTL on both steppings. Open: ``held`` at gate level
+       slice, in RTL and in sign-off's gate simulation of both changed tops
    * - ER-9
      - One netlist serves two databases whose hookups could differ, the
        synthesis of the patched RTL infers clock gates where the hand-made

@@ -188,6 +188,14 @@ For example, a batch of 13 rows is four beats. Beat 2 carries columns 0 and
 A batch of another beat count is a protocol error. The batch still ends at
 ``ld_last``, and rows that were not sent take undefined values.
 
+Both steppings, with and without ECO 1, fall short of this for a batch with
+too few beats. The slice reads the row words that the missing beats would
+have written, and where its vector memory still holds power-up contents
+there, the slice's issue window can wait for ever. That slice then sends no
+more results, and the load stream stops when that slice's turn comes. A core
+reset clears the stall. Software that sees ``LOAD_ERRORS`` rise (ECO 1)
+should apply one.
+
 ``ld_ready`` comes from a flop. Within a batch it stays 1. Before the first
 beat of a batch it is 1 only when the slice that the batch goes to is idle and
 holds the current program. The resets take it to 0 as they reach the load

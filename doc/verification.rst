@@ -851,9 +851,40 @@ alone after ``phase`` on A, the added cases take these ``clk`` cycles
      - 922
 
 That is about 16 us of simulated time per stepping, which the mutant check
-repeats for every mutant. The added cases have not run at gate level: the
-gate simulation, mutant and coverage figures of the changed tops below and
-in their sign-off records come from the bench before them.
+repeats for every mutant. The gate simulation, mutant and coverage figures
+of the changed tops below and in their sign-off records come from the bench
+before them.
+
+At gate level the added cases found a deadlock in the slice, listed as a
+miss in ``signoff/pending``. Sign-off's gate simulation starts each run from
+random flop and memory contents (three seeds) and from all ones. On A's
+changed top, ``phase`` with ``back_to_back`` and ``copy`` with ``row_counts``
+fail with every seed, on the netlist from synthesis and on the final one
+alike (``signoff run signoff/top-eco1.toml --only gatesim``, 20 of 24
+items). A slice stops sending results after a single-beat batch whose
+``ld_rows`` asks for more beats, and the load port then waits for that slice
+for 50,000 cycles. The same runs fail at RTL with
+``+verilator+rand+reset+2`` and seeds 1 to 3, so the RTL bench check, which
+starts from zeros, cannot see it. B's changed top passes all 26 items with
+the same seeds, by chance of its contents, since its slice logic here is A's.
+
+The cause is in ``svr_slice_issue``. A batch of ``B`` beats writes the
+identity words 0 to ``B - 1`` of vector macro 0, but the first pass reads
+``ceil(R / 16)`` words. The issue window takes the valid bits of each word
+as a run from slot 0, which every written word is. A word that still holds
+power-up contents can have holes, and a hole that reaches entry 0 leaves the
+window with nothing to issue and nothing to pop, so the pass never ends. In
+A's seed 2, slice 4 stops at edge 5961 with ``entry_valid_q`` at
+``0000000000101010``. A hole can also end a pass with stale entries left in
+the window, which then stall the slice's next batch, well formed or not.
+Well-formed streams never read an unwritten word, and a core reset clears
+the window. The released RTL without ECO 1 fails the same runs with the same
+edges, since ECO 1 leaves the slices and the load distributor as they were.
+Taking a slot of an arriving word as valid only when the valid bits of that
+slot and of every lower slot are set (``incoming_valid``) passed the
+failing runs in a scratch copy of the RTL. That change is in the
+released slice, so it needs the slices laid out and signed off again, and it
+was not made.
 
 The mutant and coverage checks of the changed tops ran in sign-off's
 ``signoff run signoff/top-eco1.toml --only coverage,mutants`` for A and in
