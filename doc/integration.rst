@@ -495,3 +495,9 @@ at commit 693dc7e and the project's own checks of those layouts
 read the parasitics that the ECO stage extracted. The scan test
 patterns must follow chain 17's new length. Everything else in this
 document holds for the parts with ECO 1.
+
+Every release and ECO 1 share one known issue. A load batch with too few
+beats can stall the slice that takes it until the next core reset, and the
+load stream stops when that slice's turn comes (*Fluting-SVR interface*,
+Load stream). The chip must therefore send whole batches, or apply a core
+reset once ``LOAD_ERRORS`` rises.
