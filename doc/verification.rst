@@ -851,9 +851,12 @@ alone after ``phase`` on A, the added cases take these ``clk`` cycles
      - 922
 
 That is about 16 us of simulated time per stepping, which the mutant check
-repeats for every mutant. The gate simulation, mutant and coverage figures
-of the changed tops below and in their sign-off records come from the bench
-before them.
+repeats for every mutant. The mutant and coverage figures of the changed
+tops below and in their sign-off records come from the bench before them.
+In the release run of commit 185e326, with the added cases, the mutant
+checks of both changed tops again caught 28 of 30 and 20 of 20 in control
+logic, with the same two survivors, and lines were covered 928 of 929 in A
+and 961 of 962 in B (the sort unit's line in both).
 
 At gate level the added cases found a deadlock in the slice, listed as a
 miss in ``signoff/pending``. Sign-off's gate simulation starts each run from

@@ -33,48 +33,129 @@ the pin edge at the bottom.
 
 ## Status
 
-Release 1.2 is commit 3aaabf5. `make signoff SIGNOFF_FLAGS=--release` ran in
-a clean clone of that commit with an empty build folder: it rebuilt both
-levels of both steppings from the RTL and gave SIGNOFF PASS with `--release`,
-record check included, on slice-a, top-a, slice-b and top-b, with nothing on
-the pending list (`signoff/pending`). A's netlists, DEF and GDS equal those
-of a clean clone of release 1.0 byte for byte, and B's those of release 1.1
-(`make check-a-unchanged`, `make check-b-unchanged`). B's frozen check passes
-at both levels against A's final layouts, and the project's own checks of
-both steppings pass. Excerpts: `runs/release-1.2.txt`,
-`runs/own-checks-a.txt`, `runs/own-checks-b.txt`.
+Release 1.2 (commit 3aaabf5) is the current release of both steppings.
+Release 1.3, which adds ECO 1, is not made. The release run of commit
+185e326 (`make signoff SIGNOFF_FLAGS=--release` in a clean clone with an
+empty build folder) gave SIGNOFF PASS on slice-a, top-a, slice-b, top-b and
+top-b-eco1, but top-a-eco1 failed its gate simulation on two bench runs
+that were added after ECO 1's record runs. They show a slice deadlock that
+every release has (below). Both are listed in `signoff/pending` since commit
+9d87bd9, after the run. Everything else in the run passed: top-a-eco1's
+other 30 checks with its record check, the project's own checks of both
+steppings and of both ECO tops, and `make check-a-unchanged` and `make
+check-b-unchanged` (A's builds equal release 1.0's and B's release 1.1's).
+Excerpts: `runs/release-1.3-candidate.txt`, `runs/own-checks-a.txt`,
+`runs/own-checks-b.txt`, `runs/own-checks-eco1-a.txt` and
+`runs/own-checks-eco1-b.txt`. What each release changed, and the known
+issue, are in *Fluting-SVR changes*.
 
-Release 1.2 changes the verification only; the RTL and layouts of both
-steppings are those of release 1.1. The interface now gives the exact time
-of a pass for any bank pattern (*Fluting-SVR interface*, Pass timing), the
-model computes it for every pass of the committed cases, and the bench holds
-every batch of every run to it in both steppings. That check catches the
-mutant of the vector reader that survived release 1.1, so the slice's draw
-now catches 30 of 30. B's bench gained the four reset cases of the code
-words from the review of B's plan (BR-5). The other four survivors are each
-proved to leave the ports unchanged (`make prove-survivors`,
-`runs/survivor-proofs.txt`). The list of open items is back in
-`signoff/pending`, where the hand-off sheet names it (BR-10).
+### ECO 1
+
+ECO 1 adds to both steppings `LOAD_ERRORS` at 0x01C, a count
+of malformed load batches, and a revision field in `CONFIG[19:16]` that reads
+1 (*Fluting-SVR interface*, ECO 1). It was made as a late change on the
+routed tops of release 1.2 (runs tJ and B-t5), with every placed cell, the
+clock trees, the outline and the pins kept and the released slices
+(*Fluting-SVR specification*, ECO 1). The released tops stay as they were
+and stay buildable. The RTL and the bench's cases are the patches
+`eco/eco1-rtl.patch` and `eco/eco1-bench.patch`, which apply to A's sources
+and to B's after B's patches. The layout change is the hand-written netlist
+`eco/eco1-netlist.v`, which `flow/top/eco1.tcl` makes on each released top
+(`make final-top-eco1-a`, `make final-top-eco1-b`). Each changed top has its
+own sign-off configuration (`signoff/top-eco1.toml`, with `-D stepping=b`
+for B) with the top level's limits, a frozen check of pins, pin order,
+outline, placement and clock tree against the released final layout (the
+26 new flops excepted from the clock tree, with their reason), and the
+plan's cell goals: no cell moved, removed or resized, at most 400 added.
+
+![top of A with ECO 1](doc/images/top-eco1-a.png)
+
+Stepping A's top with the cells that ECO 1 added in red: the beat check and
+count along the upper edge of the spine, between the west stage's row flops
+and the read data flops, and the word decoders with their hold cells beside
+the AXI address pins at the top edge.
+
+| ECO 1, release run of commit 185e326 | A | B |
+|---|---|---|
+| sign-off with `--release` | SIGNOFF FAIL: gate simulation 20 of 24 (listed), the other 30 checks pass | SIGNOFF PASS, 31 checks |
+| setup slack at SS / hold slack at FF | +18.4 ps / +5.1 ps | +13.9 ps / +4.8 ps |
+| cells added (plan at most 400), moved, removed, resized | 339, 0, 0, 0 | 282, 0, 0, 0 |
+| frozen: pins, pin order, outline, placement, clock tree | PASS | PASS |
+| power, estimate | 463.1 mW | 465.6 mW |
+| flat timing with the released slices: setup at SS / hold at FF | +9.1 ps / +5.1 ps | +8.0 ps / +4.8 ps |
+| flat timing in shift mode: setup at SS / hold at FF | +5,136.0 ps / +5.1 ps | +5,135.4 ps / +4.8 ps |
+| mutants, control mutants, lines covered | 28 of 30, 20 of 20, 928 of 929 | 28 of 30, 20 of 20, 961 of 962 |
+| scan chain 17 | 843 flops (817 before) | 888 flops (862 before) |
+
+The run record (`runs/eco1-a-b.rst`) gives the cells added and removed, the
+nets rerouted, the paths of the new logic with their slack, and the figures
+before and after. The hand-off views of both changed tops come from
+`make handoff-eco1-a` and `make handoff-eco1-b` (26 views each, all 12 SDC
+files passing their check, built at commit 86b3660 from layouts whose DEF,
+GDS and netlist the release run rebuilt byte for byte).
+The count's wrap at 2^16 is proved (`make prove-load-errors-wrap`). The
+bench runs every case of the plan's review (`doc/design_review.rst`, ER-1 to
+ER-12), including the cases for ER-4 to ER-8 that were added after the
+record runs: four single-beat malformed batches back to back, overruns of
+514 to 1,100 beats, 22 row counts, beats held through a copy, a core reset
+swept around `ld_last` and a matching continuation. They pass in RTL on both
+steppings and at gate level on B. At gate level on A, where sign-off starts
+each run from random flop and memory contents, `back_to_back` and
+`row_counts` fail with every seed.
+
+The cause is in the released slice, not in ECO 1 (*Fluting-SVR
+verification*, ECO 1). A batch with too few beats leaves words of the
+slice's vector memory unwritten that its first pass still reads. Where such
+a word holds power-up contents with holes in its valid bits, the issue
+window can neither issue nor pop, and the slice stops until a core reset.
+The same runs fail at RTL with random reset, and on the released RTL
+without ECO 1, while B passed by chance of its contents. Well-formed streams
+never read an unwritten word. The interface and the integration notes state
+the stall and its workaround (whole batches, or a core reset once
+`LOAD_ERRORS` rises). A one-line change to the issue window passed the
+failing runs in a scratch copy, but it changes the released slice, which
+would then need layout and sign-off again. It was not made.
+
+CI runs the ECO configurations' lock, design and bench checks (RTL). The
+layouts, the frozen and goal checks, equivalence, gate simulation, mutants,
+coverage, timing, power, DRC and the own checks of the ECO tops run only in
+`make signoff`.
+
+### Closed and open
 
 Closed: the RTL, bench and model of both steppings (B as the patches in
-`eco/`); both levels of both steppings from RTL to GDS and their sign-off;
-B's slice utilization (47.9% against 48%, with a margin of 7.2 um2); the
-top's static drop (1.55% on VDD and 1.41% on VSS against 2%, 1.85% with A's
-slice's 0.30% and 1.92% with B's 0.37%, after a grid redesign from the drop's
-breakdown, runs tD and tE); hold fixed at its causes (record c5-tF-tH); B's
-flat hold and setup at the ports, by a larger hold margin on the paths from
-the inputs in the top's repair (runs tI, tJ, B-t2, B-t3) and the setup ECO
-stage (B-t4, B-t5); the clusters' sizes against the plan; B in A's frozen
-outlines, pins and pin order; the hand-off views of both steppings (`make
-handoff-a`, `make handoff-b`, built in release 1.1's clone with 26 views
-each, from the same layouts); the pass time with bank conflicts and its
-check; the code words' reset cases (`doc/verification.rst`, Resets, a reset
-matrix of every reset test); every finding of the plan reviews
-(`doc/design_review.rst`); CI on a clean clone with an empty HOME
-(`ci: 16 passed, 0 failed` on commit 3aaabf5).
+`eco/`) and of ECO 1; both levels of both steppings from RTL to GDS and
+their sign-off; ECO 1 on both tops, with B's changed top signed off in the
+release run; B's slice utilization
+(47.9% against 48%, with a margin of 7.2 um2); the top's static drop (1.55%
+on VDD and 1.41% on VSS against 2%, 1.85% with A's slice's 0.30% and 1.92%
+with B's 0.37%, after a grid redesign from the drop's breakdown, runs tD and
+tE); hold fixed at its causes (record c5-tF-tH); B's flat hold and setup at
+the ports, by a larger hold margin on the paths from the inputs in the top's
+repair (runs tI, tJ, B-t2, B-t3) and the setup ECO stage (B-t4, B-t5); the
+clusters' sizes against the plan; B in A's frozen outlines, pins and pin
+order; the hand-off views of both steppings and of both ECO tops; the pass
+time with bank conflicts and its check; the code words' reset cases
+(`doc/verification.rst`, Resets); every finding of the plan reviews
+(`doc/design_review.rst`); the top picture showing the floorplan, and
+`make prove-survivors` counting the expected-open case apart (18 proved, 1
+open per stepping); CI on a clean clone with an empty HOME (`ci: 18 passed, 0 failed` on commit 185e326).
 
 Open:
 
+- Release 1.3: top-a-eco1's gate simulation fails `back_to_back` and
+  `row_counts` with random power-up contents (20 of 24 items), from the
+  slice deadlock above, which every release has. Both runs are listed in
+  `signoff/pending`. Closing it needs the issue window changed in the
+  slice, and both levels of both steppings laid out, changed by ECO 1 and
+  signed off again.
+- ECO 1's clock leaf rule let five leaves through unmeasured (a slice's
+  clock pin, clock gates and tree buffers among their sinks), which costs A
+  setup on four count flops (run record ECO 1, Clock leaves). Both tops
+  still meet their limits. Changing it needs the ECO and its sign-off run
+  again.
+- The ECO plan's allowance was raised from 300 to 400 cells after the first
+  layout needed 339.
 - B's top had 4,031 hold cells in release 1.0 (B-t3) and has 2,320 since
   release 1.1 (B-t5), against A's 2,287. The excess came from the reg_clk
   balance, which left reg_clk 18.3 ps early at FF in B-t3 because the gap
@@ -84,15 +165,15 @@ Open:
   to the crossing was made: a trial on B-t3 with one more balance buffer
   saved 73 hold cells for 15 ps of setup on the crossing, and the balance
   stays exposed to such a gap (run record B-s2-B-t5, Hold cells).
-- The sign-off's mutant check still lists four survivors in each stepping,
-  two in the top's draw and two in the slice's, because its own proof does
-  not decide them. The project's proofs of them start from all flops at
-  zero, as the sign-off's proof does, not from an arbitrary power-up state,
-  and they are composed from proofs of single units whose assumptions other
-  proofs discharge (`doc/verification.rst`, Mutants). The report flag's
-  mutant is proved in the form that the slice's draw takes, in all eight
-  slices; in one slice alone it moves the reorder unit's arbiter and its
-  proof fails (listed in `tests/formal/open.txt`), a case that no draw makes.
+- The sign-off's mutant check still lists survivors, two in each top's draw
+  and two in each slice's, because its own proof does not decide them. The
+  project's proofs of them start from all flops at zero, as the sign-off's
+  proof does, not from an arbitrary power-up state, and they are composed
+  from proofs of single units whose assumptions other proofs discharge
+  (`doc/verification.rst`, Mutants). The report flag's mutant is proved in
+  the form that the slice's draw takes, in all eight slices; in one slice
+  alone it moves the reorder unit's arbiter and its proof fails (listed in
+  `tests/formal/open.txt`), a case that no draw makes.
 - The bench holds a batch behind the batch before it only to at most 4
   cycles after that batch's last beat, which the design reaches but which
   was measured, not proved. Batches whose predicate order the bench cannot
@@ -101,82 +182,14 @@ Open:
   15 um2 that synthesis gave between small changes of B's slice logic, so
   any later change there needs the size check again.
 
-### ECO 1, in progress toward release 1.3
-
-ECO 1 adds `LOAD_ERRORS` at 0x01C, a count of malformed load batches, and
-a revision field in `CONFIG[19:16]` to both steppings, as a late change made
-on the routed tops of release 1.2 with every placed cell, the clock trees,
-the outline and the pins kept (*Fluting-SVR interface*, ECO 1;
-*Fluting-SVR specification*, ECO 1). The RTL and the bench's cases are the
-patches `eco/eco1-rtl.patch` and `eco/eco1-bench.patch`, which apply to A's
-sources and to B's after B's patches. The layout change is the hand-written
-netlist `eco/eco1-netlist.v`, which `flow/top/eco1.tcl` makes on each
-released top (`make final-top-eco1-a`, `make final-top-eco1-b`). Each
-changed top has its own sign-off configuration (`signoff/top-eco1.toml`,
-with `-D stepping=b` for B) with the top level's limits, a frozen check
-against the released final layout and the cell goals of the plan.
-
-![top of A with ECO 1](doc/images/top-eco1-a.png)
-
-Stepping A's top with the cells that ECO 1 added in red: the beat check and
-count along the upper edge of the spine, between the west stage's row flops
-and the read data flops, and the word decoders with their hold cells beside
-the AXI address pins at the top edge.
-
-Closed at this commit, from the layouts built with the scripts of commit
-693dc7e:
-
-- top-b-eco1: SIGNOFF PASS (`--record`, 30 checks), with frozen placement
-  and clock tree, equivalence with the patched RTL's synthesis, gate
-  simulation 24 of 24, setup +13.9 ps at SS, hold +4.8 ps at FF, 465.6 mW,
-  282 cells added and none moved, removed or resized
-  (`runs/signoff-top-b-eco1.txt`);
-- top-a-eco1: SIGNOFF PASS (`--record`, 30 checks) with the same checks,
-  setup +18.4 ps at SS, hold +5.1 ps at FF (as tJ), 463.1 mW, 339 cells
-  added and none moved, removed or resized (`runs/signoff-top-a-eco1.txt`);
-- the own checks of both changed clusters: scan shift through all 24
-  chains (chain 17 grows by 26 flops), no unknown control output after
-  reset, and flat timing with the released slices (A +7.6 / +5.3 ps, B
-  +8.0 / +4.8 ps), `make own-checks-eco1-a`, `make own-checks-eco1-b`;
-- the plan's review (`doc/design_review.rst`, ER-1 to ER-12), the model's
-  count, the wrap of the count (proved by `make prove-load-errors-wrap`),
-  the mutant and coverage checks of both changed tops (28 of 30 and 20 of
-  20, the survivors the two proved ones);
-- the hand-off views of both changed tops (`make handoff-eco1-a`,
-  `make handoff-eco1-b`: 26 views each, all 12 SDC files passing their
-  check);
-- CI runs lock, design and bench of both changed tops (`ci: 18 passed, 0
-  failed` on commit 86b3660, from a clean clone with an empty HOME);
-- the top picture now shows the floorplan, and `make prove-survivors`
-  counts the expected-open case apart (18 proved, 1 open per stepping).
-
-Open:
-
-- release 1.3: the one `make signoff SIGNOFF_FLAGS=--release` of all six
-  configurations from a clean clone has not run. `make signoff` builds and
-  signs off the changed tops since commit 894a619 but has not been run
-  whole since, and the excerpt script does not yet keep their logs;
-- the run record `runs/eco1-a-b.rst` and the integration notes' ECO 1
-  section hold the stage's and the own checks' figures; the clock leaf rule
-  let five leaves through unmeasured (a slice's clock pin, clock gates and
-  tree buffers among their sinks), which costs A setup on four count flops;
-- the review's bench cases for ER-4 to ER-8 (`reset_sweep`, `continuation`,
-  `back_to_back`, `overruns`, `row_counts`, `held`) pass in RTL on both
-  steppings (`make ci-bench-top-eco1-a` and `-b`, 12 of 12 runs each) but
-  have not run at gate level or under the mutant and coverage checks; the
-  sign-off records above were made with the bench before them;
-- the plan's allowance was raised from 300 to 400 cells after the first
-  layout needed 339.
-
-Release 1.2 below is unchanged by this work: `make check-a-unchanged` and
-`make check-b-unchanged` passed after the released tops were rebuilt at
-commit 520b7e4.
+Release 1.2 (commit 3aaabf5) changed the verification only, and its RTL and
+layouts are those of release 1.1. Its notes are in *Fluting-SVR changes*.
 
 ## Targets and results
 
-Figures come from the release run of commit 3aaabf5 (Status): the whole
+Figures come from the release run of commit 185e326 (Status): the whole
 sign-off runs slice-a, top-a, slice-b and top-b with `--release`
-(`runs/release-1.2.txt`; rows in `runs/signoff.csv` from the record runs of
+(`runs/release-1.3-candidate.txt`; rows in `runs/signoff.csv` from the record runs of
 the same layouts, whose figures the release run's record checks found
 unmoved, excerpts in `runs/signoff-*.txt`) and the project's own
 checks on the same databases with the release run's parasitics
@@ -204,7 +217,7 @@ the own flat timing check's.
 | turnaround at most 12 cycles | | 10 | | | 10 | |
 | load of a 1,024-row batch at most 256 cycles | | 256 | | | 256 | |
 | outline, pins and pin order of B equal to A's | | | | frozen check PASS | frozen check PASS | |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | | SIGNOFF PASS | SIGNOFF PASS | |
+| sign-off with `--release` | SIGNOFF FAIL: gate simulation 20 of 24 (listed), the other 30 checks pass | SIGNOFF PASS, 31 checks | | SIGNOFF PASS | SIGNOFF PASS | |
 
 ## Documents
 
@@ -218,6 +231,8 @@ the own flat timing check's.
 - `doc/verification.rst`: the bench, the model, mutants, coverage and the
   project's own checks.
 - `doc/design_review.rst`: the review findings and what covers each.
+- `doc/changes.rst`: what each release and ECO 1 changed, and the known
+  issue.
 - `runs/table.rst`: every flow run that decided something, with its record.
 - `tools/README.rst`: the tools the flow runs on, their versions and which
   tool runs each step.
@@ -234,19 +249,21 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's unit tests, regenerates the test cases and compares them,
-runs `signoff run --only lock,design,bench` on both levels of both steppings,
-the coverage check on both levels and the mutant check on both levels of A,
+runs `signoff run --only lock,design,bench` on both levels of both steppings
+and on both ECO 1 tops, the coverage check on both levels and the mutant check on both levels of A,
 takes the slice through global placement and scan stitching, proves that
 netlist equal to the RTL, runs `signoff run --early` on both levels, and
 checks the placed slice against its floorplan and scan targets, with that
 check's own self-test. The last line reads `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels of both steppings from the RTL to GDS
-(A into `build/slice` and `build/top`, B into `build/b`), runs the sign-off
-command on all four (`SIGNOFF_FLAGS=--release` for a release, `--record` to
-renew `runs/signoff.csv`; the two do not combine), and
-then the project's own checks of each stepping (`make own-checks`,
-`make own-checks-b`: scan shift through every chain, unknown control outputs
+(A into `build/slice` and `build/top`, B into `build/b`) and makes ECO 1 on
+both tops (`build/eco1`). It runs the sign-off command on all six
+(`SIGNOFF_FLAGS=--release` for a release, `--record` to renew
+`runs/signoff.csv`; the two do not combine), the two ECO tops one after the
+other, and then the project's own checks of each stepping and of each ECO
+top (`make own-checks`, `make own-checks-b`, `make own-checks-eco1-a`,
+`make own-checks-eco1-b`: scan shift through every chain, unknown control outputs
 after reset, flat timing across the hierarchy in both modes at SS and FF, and
 the size check: cells against the plan, utilization, SLVT share, clock
 delays and port-register skew). Each stage is redone only when the content
@@ -254,8 +271,8 @@ of its inputs has changed. `make handoff-a` and `make handoff-b` write the
 hand-off views of each stepping into `build/handoff/a` and `build/handoff/b`
 (see `doc/integration.rst`, Hand-off views). `make pictures` draws the
 pictures above from the final layouts. `scripts/release_excerpt.sh LOGS
-COMMIT RELEASE` writes the excerpts kept in `runs/` (`release-N.txt`,
-`own-checks-a.txt`, `own-checks-b.txt`) from the logs of a `make signoff`
+COMMIT RELEASE` writes the excerpts kept in `runs/` (`release-N.txt` and
+`own-checks-*.txt`) from the logs of a `make signoff`
 run. `make check-a-unchanged` and `make check-b-unchanged`, which `make
 signoff` runs last, compare A's netlists, DEF and GDS with those of release
 1.0 and B's with those of release 1.1. `make prove-survivors` runs the
