@@ -93,6 +93,7 @@ before and after. The hand-off views of both changed tops come from
 `make handoff-eco1-a` and `make handoff-eco1-b` (26 views each, all 12 SDC
 files passing their check, built at commit 86b3660 from layouts whose DEF,
 GDS and netlist the release run rebuilt byte for byte).
+
 The count's wrap at 2^16 is proved (`make prove-load-errors-wrap`). The
 bench runs every case of the plan's review (`doc/design_review.rst`, ER-1 to
 ER-12), including the cases for ER-4 to ER-8 that were added after the
@@ -101,7 +102,8 @@ record runs: four single-beat malformed batches back to back, overruns of
 swept around `ld_last` and a matching continuation. They pass in RTL on both
 steppings and at gate level on B. At gate level on A, where sign-off starts
 each run from random flop and memory contents, `back_to_back` and
-`row_counts` fail with every seed.
+`row_counts` fail with each of the three random seeds, and pass from all
+ones.
 
 The cause is in the released slice, not in ECO 1 (*Fluting-SVR
 verification*, ECO 1). A batch with too few beats leaves words of the
