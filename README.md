@@ -40,7 +40,10 @@ empty build folder) gave SIGNOFF PASS on slice-a, top-a, slice-b, top-b and
 top-b-eco1, but top-a-eco1 failed its gate simulation on two bench runs
 that were added after ECO 1's record runs. They show a slice deadlock that
 every release has (below). Both are listed in `signoff/pending` since commit
-9d87bd9, after the run. Everything else in the run passed: top-a-eco1's
+9d87bd9, after the run. A sign-off of top-a-eco1 with `--release` and
+those rows, in the same clone at commit dc9ab90, still ends in SIGNOFF FAIL
+on the gate simulation alone, since `--release` lets nothing stay open
+(`runs/signoff-top-a-eco1-listed.txt`). Everything else in the run passed: top-a-eco1's
 other 30 checks with its record check, the project's own checks of both
 steppings and of both ECO tops, and `make check-a-unchanged` and `make
 check-b-unchanged` (A's builds equal release 1.0's and B's release 1.1's).
@@ -141,7 +144,7 @@ time with bank conflicts and its check; the code words' reset cases
 (`doc/verification.rst`, Resets); every finding of the plan reviews
 (`doc/design_review.rst`); the top picture showing the floorplan, and
 `make prove-survivors` counting the expected-open case apart (18 proved, 1
-open per stepping); CI on a clean clone with an empty HOME (`ci: 18 passed, 0 failed` on commit 185e326).
+open per stepping); CI on a clean clone with an empty HOME (`ci: 18 passed, 0 failed` on commit dc9ab90).
 
 Open:
 
