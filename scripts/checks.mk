@@ -99,3 +99,21 @@ own-checks-eco1-a:
 
 own-checks-eco1-b:
 	$(call run_checks,own-checks-eco1-b,check-scan-top-eco1-b check-xprop-eco1-b check-flat-timing-eco1-b)
+
+# Short load batches on the ECO 1 tops' RTL from random start contents: with
+# no warm-up some slice must stall, after one whole batch per slice none may
+.PHONY: check-short-batch-eco1-a check-short-batch-eco1-b check-short-batch-selftest
+SHORT_BATCH_SEEDS ?= 1-16
+SHORT_BATCH_JOBS ?= 3
+SHORT_BATCH_OPTIONS = --simulate '$(SIMULATE_RANDOM)' --random-start '$(RANDOM_START)' --seed-option '$(RANDOM_SEED)' \
+  --seeds $(SHORT_BATCH_SEEDS) --jobs $(SHORT_BATCH_JOBS)
+
+check-short-batch-eco1-a check-short-batch-eco1-b: check-short-batch-eco1-%: sources-eco1-%
+	python3 scripts/check_short_batch.py --design designs/top-$*-eco1.json $(SHORT_BATCH_OPTIONS) \
+	  --work $(CHECKS_BUILD)/short-batch-eco1-$*
+
+check-short-batch-selftest: sources-eco1-a sources-eco1-b
+	python3 scripts/check_short_batch.py --design designs/top-a-eco1.json --cases cold $(SHORT_BATCH_OPTIONS) \
+	  --work $(CHECKS_BUILD)/short-batch-selftest-a
+	python3 scripts/check_short_batch.py --design designs/top-b-eco1.json --cases cold $(SHORT_BATCH_OPTIONS) \
+	  --work $(CHECKS_BUILD)/short-batch-selftest-b
