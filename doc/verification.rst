@@ -889,6 +889,113 @@ failing runs in a scratch copy of the RTL. That change is in the
 released slice, so it needs the slices laid out and signed off again, and it
 was not made.
 
+A project check of its own shows the stall at RTL on both changed tops and
+shows what prevents it: ``make check-short-batch-eco1-a`` and ``make
+check-short-batch-eco1-b``. Its testbench (``tests/short_batch``) drives
+svr_top's ports on the patched sources. Both resets are held for their
+minimum time, one predicate is committed that passes every loaded row, and
+batches are sent as fast as ``ld_ready`` takes them, with ``res_ready`` held
+at 1. Result values are not scored, since the rows of a malformed batch are
+undefined. Only the arrival of each batch's ``res_last`` is checked. The
+simulator builds the testbench once and runs it from random flop and memory
+contents (``RANDOM_START`` in ``tools/tools.mk``) with seeds 1 to 16.
+
+A batch's ``res_last`` must come within 276 cycles of the later of the edge
+that takes its last load beat and the previous batch's ``res_last``. That is
+``L`` (12 at most), one pass of at most 128 groups plus 9 cycles, and 127
+further beats after the first, since 1,024 survivors make 128 beats. A batch
+waiting behind the one before sends its first beat at most 4 cycles after
+that one's last, which gives 131 at most. After the warm-up every word of
+vector macro 0 holds identity rows in row order, so a short batch reads at
+most 1,024 rows in order and the same bound holds for it. A whole batch of
+1,024 rows on slice 2 or 6 with nothing ahead of it took exactly 276 cycles
+(``one-short`` and ``cold-zero`` below), so the bound leaves no margin for a
+slow batch. A batch whose ``res_last`` has not come after 10,000 cycles
+counts as a stalled batch. The testbench then applies a core reset, which
+drops that batch and the up to seven behind it, and goes on with the next
+batch of the series.
+
+The series has 63 batches: 36 short, 18 one beat short and 9 whole. The
+short ones are single beats with ``ld_rows`` of 17, 33, 100, 300, 500, 1,024
+and 2,047, and ``R`` = 1,024 in 2, 4, 16, 32 and 63 beats. The ones one beat
+short are 1, 9, 17, 100, 1,000 and 1,024 rows in ``2 * ceil(R / 8) - 1``
+beats. The whole ones are 0, 13, 16, 100, 1,024 and 2,047 rows. After a
+warm-up every slice takes four or five short batches, two or three of them
+single beats, and two or three batches one beat short. The warm-up is one
+whole batch of 1,024 rows for each of the eight slices, whose results are
+taken and discarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - case
+     - run
+     - found on A and on B, seeds 1 to 16
+   * - ``cold``
+     - the series right after power-up
+     - a stall in every seed (table below)
+   * - ``cold-reset``
+     - the same after one more core reset
+     - the same stalls at the same batches in every seed
+   * - ``one-short``
+     - 54 batches, one beat short (36) or whole (18), right after power-up
+     - no stall, longest 276 cycles
+   * - ``warm``
+     - the series after the warm-up
+     - 63 of 63 batches within the bound in every seed, longest 229 cycles
+   * - ``warm-reset``
+     - the series after the warm-up and a core reset
+     - 63 of 63 batches within the bound in every seed, longest 252 cycles
+       (A) and 260 (B)
+   * - ``cold-zero``
+     - the series from zero contents, one run
+     - no stall, longest 276 cycles
+
+Batches below count from 0 in the series, and the slice is the one the
+batch went to, that is the batches since the last core reset modulo 8. Each
+stall after the first came after the core reset that cleared the one before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - seeds
+     - stalls of ``cold``, slice at batch (rows in beats)
+   * - 1 to 4, 8, 11 to 14
+     - 3 at 3 (1,024 in 1), 2 at 14 (1,024 in 16), 2 at 25 (1,024 in 16),
+       2 at 36 (1,024 in 1)
+   * - 5 to 7, 9, 10, 15, 16
+     - 1 at 1 (100 in 1), 0 at 10 (1,024 in 2), 2 at 21 (500 in 1), 0 at 38
+       (2,047 in 1), 2 at 49 (1,024 in 1)
+
+The two steppings stall at the same batches seed by seed, because their
+memories start from the same words for a given seed. B's changed top
+therefore has the same fault at RTL, although its gate simulation passes.
+A batch one beat short never stalled, as expected, because its beats
+(``2 * ceil(R / 8) - 1``) are never fewer than the ``ceil(R / 16)`` words
+that the pass reads. A core reset is not a warm-up. It clears the window, but the memory
+keeps its power-up contents, so the series stalls after it exactly as
+without it, and short batches stall again after the core reset that cleared
+a stall. A warm-up does survive a core reset, so it is needed once after
+power-up. In a scratch copy of the testbench that printed the windows at the
+stall, slice 3 of seed 1 held ``entry_valid_q`` = ``0000110111010010``, a
+hole at entry 0 as described above.
+
+The check fails unless the ``cold`` case stalls in at least one seed and the
+start words of slice 0 (word 1 of vector macro 0 and of bank 0, printed at
+time 0) differ between seeds and read zero without random start. ``make
+check-short-batch-selftest`` runs the ``cold`` case alone on both tops and
+passes only when the stall is reported. With ``RANDOM_START`` left empty
+both targets fail, since no run stalls and the start words are zero. A run
+that cannot be built, run or parsed fails its case. The check takes about
+8 s for each stepping with three runs in parallel (7.9 s for A, 6.9 s for B
+and 8.3 s for the self-test, timed around make). The figures above come
+from the run of commit 7f2c045, log excerpt in ``runs/short-batch.txt``. The
+check does not bound the wait for ``ld_ready`` other than by the
+10,000-cycle watchdog, uses one predicate only, and was not run at gate
+level.
+
 The mutant and coverage checks of the changed tops ran in sign-off's
 ``signoff run signoff/top-eco1.toml --only coverage,mutants`` for A and in
 the whole sign-off of top-b-eco1 for B. Both catch 28 of 30 mutants and 20
