@@ -81,11 +81,15 @@ open items of ECO 1 are listed in the README's status.
 Known issues
 ------------
 
-A load batch with too few beats can stall the slice that takes it, in every
-release and with ECO 1 (*Fluting-SVR interface*, Load stream). The slice
-reads row words that the missing beats would have written, and where its
-vector memory still holds power-up contents the issue window can wait for
-ever. The load stream then stops when that slice's turn comes, until a core
-reset. Well-formed streams are not affected. The cause and a fix in the
-slice are in *Fluting-SVR verification*, ECO 1. The fix needs the slices
-laid out and signed off again and has not been made.
+A load batch of fewer than ``ceil(R / 16)`` beats can stall the slice that
+takes it, in every release and with ECO 1 (*Fluting-SVR interface*, Load
+stream). The slice reads words of its selection vector that the missing
+beats would have written, and where such a word still holds power-up
+contents the issue window can wait for ever. The load stream then stops
+when that slice's turn comes, until a core reset. Well-formed streams, and
+batches one beat short or long, are not affected. One whole batch of 1,024
+rows to each slice after power-up prevents the stall for good, and a core
+reset alone does not. The cause, the check that shows both at RTL on both
+steppings, and a fix in the slice are in *Fluting-SVR verification*, ECO 1.
+The fix needs the slices laid out and signed off again and has not been
+made.

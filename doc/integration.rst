@@ -496,8 +496,12 @@ read the parasitics that the ECO stage extracted. The scan test
 patterns must follow chain 17's new length. Everything else in this
 document holds for the parts with ECO 1.
 
-Every release and ECO 1 share one known issue. A load batch with too few
-beats can stall the slice that takes it until the next core reset, and the
-load stream stops when that slice's turn comes (*Fluting-SVR interface*,
-Load stream). The chip must therefore send whole batches, or apply a core
-reset once ``LOAD_ERRORS`` rises.
+Every release and ECO 1 share one known issue. A load batch of fewer than
+``ceil(R / 16)`` beats can stall the slice that takes it until the next
+core reset, where that slice's memory still holds power-up contents, and
+the load stream stops when that slice's turn comes (*Fluting-SVR
+interface*, Load stream). A batch one beat short or long never stalls. The
+chip should send one whole batch of 1,024 rows to each slice after power-up
+(eight batches, results discarded), which prevents the stall across later
+core resets. A core reset alone does not. Otherwise the chip must send
+whole batches, or apply a core reset once ``LOAD_ERRORS`` rises.

@@ -188,13 +188,23 @@ For example, a batch of 13 rows is four beats. Beat 2 carries columns 0 and
 A batch of another beat count is a protocol error. The batch still ends at
 ``ld_last``, and rows that were not sent take undefined values.
 
-Both steppings, with and without ECO 1, fall short of this for a batch with
-too few beats. The slice reads the row words that the missing beats would
-have written, and where its vector memory still holds power-up contents
-there, the slice's issue window can wait for ever. That slice then sends no
-more results, and the load stream stops when that slice's turn comes. A core
-reset clears the stall. Software that sees ``LOAD_ERRORS`` rise (ECO 1)
-should apply one.
+Both steppings, with and without ECO 1, fall short of this for a batch of
+fewer than ``ceil(R / 16)`` beats, under about a quarter of its count (a single
+beat with ``ld_rows`` above 16, for example). Beat ``n`` also writes word
+``n`` of the identity selection vector, and the batch's first pass reads
+``ceil(R / 16)`` words of it. A word that nothing has written since power-up
+can hold a pattern on which the slice's issue window waits for ever. That
+slice then sends no more results, and the load stream stops when that
+slice's turn comes. A batch one beat short, or long, never stalls.
+
+A core reset clears the stall but leaves the memory as it was, so a later
+short batch can stall again. Every word that the slice writes is safe, and
+the words are never cleared. One whole batch of 1,024 rows sent to each of
+the eight slices after power-up (eight batches, whose results are
+discarded) therefore prevents the stall for good, across core resets
+(*Fluting-SVR verification*, ECO 1). Where
+the chip does not do this, software that sees ``LOAD_ERRORS`` rise (ECO 1)
+should apply a core reset.
 
 ``ld_ready`` comes from a flop. Within a batch it stays 1. Before the first
 beat of a batch it is 1 only when the slice that the batch goes to is idle and

@@ -880,8 +880,9 @@ window with nothing to issue and nothing to pop, so the pass never ends. In
 A's seed 2, slice 4 stops at edge 5961 with ``entry_valid_q`` at
 ``0000000000101010``. A hole can also end a pass with stale entries left in
 the window, which then stall the slice's next batch, well formed or not.
-Well-formed streams never read an unwritten word, and a core reset clears
-the window. The released RTL without ECO 1 fails the same runs with the same
+Well-formed streams never read an unwritten word, since a batch of
+``2 * ceil(R / 8)`` beats writes every one of the ``ceil(R / 16)`` words
+that its first pass reads, and a core reset clears the window. The released RTL without ECO 1 fails the same runs with the same
 edges, since ECO 1 leaves the slices and the load distributor as they were.
 Taking a slot of an arriving word as valid only when the valid bits of that
 slot and of every lower slot are set (``incoming_valid``) passed the

@@ -109,19 +109,26 @@ each run from random flop and memory contents, `back_to_back` and
 ones.
 
 The cause is in the released slice, not in ECO 1 (*Fluting-SVR
-verification*, ECO 1). A batch with too few beats leaves words of the
-slice's vector memory unwritten that its first pass still reads. Where such
-a word holds power-up contents with holes in its valid bits, the issue
-window can neither issue nor pop, and the slice stops until a core reset.
-The same runs fail at RTL with random reset, and on the released RTL
-without ECO 1, while B passed by chance of its contents. Well-formed streams
-never read an unwritten word. The interface and the integration notes state
-the stall and its workaround (whole batches, or a core reset once
-`LOAD_ERRORS` rises). A one-line change to the issue window passed the
+verification*, ECO 1). A batch of fewer than ceil(R / 16) beats leaves
+words of the slice's selection vector unwritten that its first pass still
+reads. Where such a word holds power-up contents with holes in its valid
+bits, the issue window can neither issue nor pop, and the slice stops until
+a core reset. The same runs fail at RTL with random reset, and on the
+released RTL without ECO 1, while B passed by chance of its contents.
+Well-formed streams never read an unwritten word. `make
+check-short-batch-eco1-a` and `-b` (in CI, about 8 s each) run 63 batches
+from random contents with 16 seeds on each changed top's RTL: without a
+warm-up a slice stalls in every seed on both steppings, batches one beat
+short never stall, and after one whole batch of 1,024 rows to each slice no
+batch stalls, even after a core reset. A core reset alone is no warm-up.
+The interface and the integration notes state the stall and its
+workarounds (that warm-up after power-up, whole batches, or a core reset
+once `LOAD_ERRORS` rises). A one-line change to the issue window passed the
 failing runs in a scratch copy, but it changes the released slice, which
 would then need layout and sign-off again. It was not made.
 
-CI runs the ECO configurations' lock, design and bench checks (RTL). The
+CI runs the ECO configurations' lock, design and bench checks (RTL) and
+the short-batch check. The
 layouts, the frozen and goal checks, equivalence, gate simulation, mutants,
 coverage, timing, power, DRC and the own checks of the ECO tops run only in
 `make signoff`.
@@ -151,9 +158,13 @@ Open:
 - Release 1.3: top-a-eco1's gate simulation fails `back_to_back` and
   `row_counts` with random power-up contents (20 of 24 items), from the
   slice deadlock above, which every release has. Both runs are listed in
-  `signoff/pending`. Closing it needs the issue window changed in the
-  slice, and both levels of both steppings laid out, changed by ECO 1 and
-  signed off again.
+  `signoff/pending`. B's changed top stalls the same way at RTL (short-batch
+  check), although its gate simulation passed. Closing it needs the issue
+  window changed in the slice, and both levels of both steppings laid out,
+  changed by ECO 1 and signed off again, or a change of the top's load
+  distributor that completes a short batch to its count (not tried), which
+  ECO 1 was not to make since it changes what a malformed batch does at the
+  ports. Neither was made.
 - ECO 1's clock leaf rule let five leaves through unmeasured (a slice's
   clock pin, clock gates and tree buffers among their sinks), which costs A
   setup on four count flops (run record ECO 1, Clock leaves). Both tops
@@ -255,7 +266,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's unit tests, regenerates the test cases and compares them,
 runs `signoff run --only lock,design,bench` on both levels of both steppings
-and on both ECO 1 tops, the coverage check on both levels and the mutant check on both levels of A,
+and on both ECO 1 tops, the short-batch check of both ECO 1 tops with its
+self-test, the coverage check on both levels and the mutant check on both levels of A,
 takes the slice through global placement and scan stitching, proves that
 netlist equal to the RTL, runs `signoff run --early` on both levels, and
 checks the placed slice against its floorplan and scan targets, with that
