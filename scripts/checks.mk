@@ -102,7 +102,7 @@ own-checks-eco1-b:
 
 # Short load batches on the ECO 1 tops' RTL from random start contents: with
 # no warm-up some slice must stall, after one whole batch per slice none may
-.PHONY: check-short-batch-eco1-a check-short-batch-eco1-b check-short-batch-selftest
+.PHONY: check-short-batch-a check-short-batch-b check-short-batch-eco1-a check-short-batch-eco1-b check-short-batch-selftest
 SHORT_BATCH_SEEDS ?= 1-16
 SHORT_BATCH_JOBS ?= 3
 SHORT_BATCH_OPTIONS = --simulate '$(SIMULATE_RANDOM)' --random-start '$(RANDOM_START)' --seed-option '$(RANDOM_SEED)' \
@@ -111,6 +111,15 @@ SHORT_BATCH_OPTIONS = --simulate '$(SIMULATE_RANDOM)' --random-start '$(RANDOM_S
 check-short-batch-eco1-a check-short-batch-eco1-b: check-short-batch-eco1-%: sources-eco1-%
 	python3 scripts/check_short_batch.py --design designs/top-$*-eco1.json $(SHORT_BATCH_OPTIONS) \
 	  --work $(CHECKS_BUILD)/short-batch-eco1-$*
+
+# the released tops, which have the same slices
+check-short-batch-a:
+	python3 scripts/check_short_batch.py --design designs/top-a.json --revision 0 $(SHORT_BATCH_OPTIONS) \
+	  --work $(CHECKS_BUILD)/short-batch-a
+
+check-short-batch-b: sources-b
+	python3 scripts/check_short_batch.py --design designs/top-b.json --revision 0 $(SHORT_BATCH_OPTIONS) \
+	  --work $(CHECKS_BUILD)/short-batch-b
 
 check-short-batch-selftest: sources-eco1-a sources-eco1-b
 	python3 scripts/check_short_batch.py --design designs/top-a-eco1.json --cases cold $(SHORT_BATCH_OPTIONS) \

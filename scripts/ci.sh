@@ -35,7 +35,7 @@ for step in "$@"; do
     bench-top-b) check bench-top-b make sources-b ci-bench-top-b ;;
     bench-top-eco1-a) check bench-top-eco1-a make sources-eco1-a ci-bench-top-eco1-a ;;
     bench-top-eco1-b) check bench-top-eco1-b make sources-eco1-b ci-bench-top-eco1-b ;;
-    short-batch) check short-batch make check-short-batch-eco1-a check-short-batch-eco1-b ;;
+    short-batch) check short-batch make check-short-batch-a check-short-batch-b check-short-batch-eco1-a check-short-batch-eco1-b ;;
     short-batch-selftest) check short-batch-selftest make check-short-batch-selftest ;;
     coverage-slice) check coverage-slice signoff run signoff/slice.toml --only coverage --out build/ci/signoff-coverage-slice ;;
     coverage-top) check coverage-top signoff run signoff/top.toml --only coverage --out build/ci/signoff-coverage-top ;;
