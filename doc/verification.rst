@@ -997,6 +997,13 @@ check does not bound the wait for ``ld_ready`` other than by the
 10,000-cycle watchdog, uses one predicate only, and was not run at gate
 level.
 
+The same check runs on the released tops of both steppings, without ECO 1,
+where ``CONFIG[19:16]`` must read 0 (``make check-short-batch-a`` and
+``make check-short-batch-b``). In the run of commit b95fb78 every case
+gave the same result as on the changed tops, and every per-seed line was
+the same, so the stalls fell on the same slices and batches (log excerpt in
+``runs/short-batch.txt``). CI runs all four targets and the self-test.
+
 The mutant and coverage checks of the changed tops ran in sign-off's
 ``signoff run signoff/top-eco1.toml --only coverage,mutants`` for A and in
 the whole sign-off of top-b-eco1 for B. Both catch 28 of 30 mutants and 20

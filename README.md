@@ -115,12 +115,13 @@ reads. Where such a word holds power-up contents with holes in its valid
 bits, the issue window can neither issue nor pop, and the slice stops until
 a core reset. The same runs fail at RTL with random reset, and on the
 released RTL without ECO 1, while B passed by chance of its contents.
-Well-formed streams never read an unwritten word. `make
-check-short-batch-eco1-a` and `-b` (in CI, about 8 s each) run 63 batches
-from random contents with 16 seeds on each changed top's RTL: without a
-warm-up a slice stalls in every seed on both steppings, batches one beat
-short never stall, and after one whole batch of 1,024 rows to each slice no
-batch stalls, even after a core reset. A core reset alone is no warm-up.
+Well-formed streams never read an unwritten word. The short-batch check
+(`make check-short-batch-eco1-a`, `-eco1-b`, and `check-short-batch-a`,
+`-b` for the released tops, in CI at about 8 s each) runs 63 batches from
+random contents with 16 seeds on each top's RTL: without a warm-up a slice
+stalls in every seed on all four, batches one beat short never stall, and
+after one whole batch of 1,024 rows to each slice no batch stalls, even
+after a core reset. A core reset alone is no warm-up.
 The interface and the integration notes state the stall and its
 workarounds (that warm-up after power-up, whole batches, or a core reset
 once `LOAD_ERRORS` rises). A one-line change to the issue window passed the
