@@ -1,6 +1,7 @@
 # Fluting-SVR implementation flow
 
 include tools/tools.mk
+include tools/simulation.mk
 
 SLICE_BUILD ?= build/slice
 export SLICE_BUILD

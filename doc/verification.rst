@@ -899,7 +899,7 @@ batches are sent as fast as ``ld_ready`` takes them, with ``res_ready`` held
 at 1. Result values are not scored, since the rows of a malformed batch are
 undefined. Only the arrival of each batch's ``res_last`` is checked. The
 simulator builds the testbench once and runs it from random flop and memory
-contents (``RANDOM_START`` in ``tools/tools.mk``) with seeds 1 to 16.
+contents (``RANDOM_START`` in ``tools/simulation.mk``) with seeds 1 to 16.
 
 A batch's ``res_last`` must come within 276 cycles of the later of the edge
 that takes its last load beat and the previous batch's ``res_last``. That is

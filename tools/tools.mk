@@ -17,13 +17,6 @@ LAYOUT = $(LAYPNR) -exit
 # simulation: $(SIMULATE) -f FILES.f --top TB --seed N
 SIMULATE = $(POPPY) sim
 
-# simulation from random flop and memory contents, built once and run for
-# each seed: $(SIMULATE_RANDOM) -f FILES.f --top TB --Mdir DIR -o NAME, then
-# DIR/NAME $(RANDOM_START) $(RANDOM_SEED)N
-SIMULATE_RANDOM = $(POPPY) verilate --binary --x-initial unique --x-assign unique
-RANDOM_START = +verilator+rand+reset+2
-RANDOM_SEED = +verilator+seed+
-
 # equivalence: $(PROVE) JOB.yaml, run in the job's own folder
 PROVE = $(EQCHECK) --config
 
