@@ -366,10 +366,13 @@ clock. The table holds what the review showed.
        15 ps of hold slack at FF, and the changed leaves' sinks reported
        before and after. Shift-mode paths and the cut scan links are judged.
      - ECO sign-off of both steppings (both modes, both corners), flat
-       timing of both clusters, run record ECO 1's leaf table. Open: five
-       leaves whose other sinks are a slice's clock pin, clock gates or
-       tree buffers passed the rule unmeasured (run record ECO 1, Clock
-       leaves)
+       timing of both clusters, run record ECO 1's leaf table. Open: the
+       rule measured only a leaf's own flops. Measured at every endpoint
+       that they clock, five joined leaves (four on A, one on B) held 5.3
+       to 10.5 ps before the change and at least 7.1 ps after it. Two
+       stricter rules tried on A moved the count flops to leaves whose
+       clock slew at TT broke sign-off's 60 ps, so the change was kept as
+       a deviation (run record ECO 1, Clock leaves)
    * - ER-3
      - Branches off the west stage's QN nets load the bus into slices 0, 1,
        4 and 5, and the decoder paths from ``s_axil_araddr`` need hold delay

@@ -123,16 +123,54 @@ on the ECO's (hold at FF / setup at SS, ps)::
   B  clknet_leaf_84_clk  10 sinks  16.2 / 261.8  ->  13.2 / 265.7
   B  clknet_leaf_71_clk  12 sinks  16.7 / 100.1  ->  16.6 / 103.6
 
-Missed: the leaf rule measured a leaf by its sinks' D and SI pins, and five
-leaves have no such pin on a top-level flop beside the new ones. On A,
-``clknet_leaf_3_clk`` also clocks ``u_slice1``, and ``clknet_leaf_14``,
-``15`` and ``19`` also clock clock gates and tree buffers. On B,
-``clknet_leaf_13_clk`` is of the same kind. These leaves passed the rule
-without a measurement. Their shift is in sign-off's timing and in the flat
-timing above, which pass, and it costs setup: count_q[0] to [3] sit on
-``clknet_leaf_3_clk``, which arrives early with the slice's clock, and hold
-A's worst new setup path. The rule must leave such leaves out in a later
-change.
+Missed: the leaf rule measured a leaf by the D and SI pins of its own
+flops, but a new load delays every endpoint that the leaf clocks. On A,
+``clknet_leaf_3_clk`` also clocks ``u_slice1``, ``clknet_leaf_14``, ``15``
+and ``19`` clock only clock gates and tree buffers, and ``clknet_leaf_41``
+drives a tree buffer beside its flops. On B, ``clknet_leaf_13_clk`` clocks
+clock gates, and ``clknet_leaf_71`` drives a tree buffer. These leaves
+passed the rule without a measurement of those endpoints. The count flops
+``count_q[0]`` to ``[3]`` sit on ``clknet_leaf_3_clk``, which arrives early
+with the slice's clock, and hold A's worst new setup path.
+
+``scripts/eco1_leaves.tcl`` now also gives the worst hold at FF of every
+endpoint that a leaf's existing sinks clock: its own flops, the flops below
+clock gates and tree buffers, and the data inputs of slices and clock gates.
+On the leaves with other sinks than flops, before and after the change
+(ps)::
+
+  A  clknet_leaf_41_clk  34 flops, a tree buffer     5.3  ->   7.1
+  A  clknet_leaf_3_clk   u_slice1                   21.2  ->  22.9
+  A  clknet_leaf_15_clk  clock gates, tree buffers   7.4  ->   7.1
+  A  clknet_leaf_14_clk  clock gates, a tree buffer 10.5  ->   9.0
+  A  clknet_leaf_19_clk  clock gates                 9.7  ->   9.0
+  B  clknet_leaf_71_clk  11 flops, a tree buffer     7.8  ->   7.9
+  B  clknet_leaf_13_clk  clock gates                15.0  ->  13.3
+
+So five leaves (four on A, one on B) held endpoints with less than the
+plan's 15 ps before the change. The change moved those endpoints by -1.5 to
++1.8 ps, and none is under 7.1 ps after it. The other leaves clock only
+flops, and their figures equal those of the table above. Sign-off's hold
+at FF is the released tops' (+5.1 ps on A, +4.8 ps on B).
+
+Two changes of the rule were tried on A and not kept. Leaving out every
+leaf that clocks anything but flops, and every leaf of fewer than eight
+sinks, moves the count flops to flop-only leaves 43 to 67 um from their
+drivers. Without the bound of eight sinks, a first version put a flop on
+``clknet_leaf_60_clk``, whose one sink is a reset flop behind two delay
+buffers, and that flop's hold at FF fell from 18.0 to 0.0 ps in the ECO
+stage. With the bound, the layout (301 cells added, setup at SS +16.6 ps in
+the ECO stage) failed sign-off's clock check with a slew of 61.0 ps at TT on
+``count_q[10]``'s clock pin, against 60 ps, on 4 of 6,361 clock pins
+(``signoff run signoff/top-eco1.toml --record``). A second trial measured
+every endpoint in the ECO stage and put the count flops on leaves 34 to 58
+um away, where
+the clock slew at TT reached 63.5 ps (``scripts/eco1_clock_slew.tcl`` on the
+ECO stage's extraction, which gives 56.8 ps on A's kept layout and 38.0 ps
+on B's). No leaf near the count flops keeps 15 ps at every endpoint, and
+the farther ones break the slew limit, so the change stays as it was, and
+its five leaves stand as a deviation from the plan's rule (*Fluting-SVR
+design review*, ER-2).
 
 Picture
 -------

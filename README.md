@@ -166,11 +166,15 @@ Open:
   distributor that completes a short batch to its count (not tried), which
   ECO 1 was not to make since it changes what a malformed batch does at the
   ports. Neither was made.
-- ECO 1's clock leaf rule let five leaves through unmeasured (a slice's
-  clock pin, clock gates and tree buffers among their sinks), which costs A
-  setup on four count flops (run record ECO 1, Clock leaves). Both tops
-  still meet their limits. Changing it needs the ECO and its sign-off run
-  again.
+- ECO 1's clock leaf rule measured a leaf only by its own flops. Measured at
+  every endpoint that they clock (`scripts/eco1_leaves.tcl`), five of
+  the joined leaves (four on A, one on B) held 5.3 to 10.5 ps of hold at FF
+  before the change, under the plan's 15 ps, and at least 7.1 ps after it.
+  Two stricter rules tried on A moved the count flops to leaves 34 to 67 um
+  away, where the clock slew at TT reached 61 to 63.5 ps against sign-off's
+  60 ps, so the change was kept as it was (run record ECO 1, Clock leaves).
+  A's count flops on `clknet_leaf_3_clk` still hold its worst new setup
+  path. Both tops meet their limits.
 - The ECO plan's allowance was raised from 300 to 400 cells after the first
   layout needed 339.
 - B's top had 4,031 hold cells in release 1.0 (B-t3) and has 2,320 since
