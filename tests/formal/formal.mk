@@ -25,3 +25,14 @@ prove-load-errors-wrap: sources-eco1-a
 
 prove-load-errors-wrap-selftest: sources-eco1-a
 	python3 tests/formal/prove.py --rtl build/eco1/a/src/rtl --stepping a --work $(FORMAL_BUILD)/eco1 --timeout $(FORMAL_TIMEOUT) --bad load_errors_wrap
+
+# shape of the words written into the vector macros, whole slice of each stepping
+.PHONY: prove-vector-prefix prove-vector-prefix-selftest
+
+prove-vector-prefix: sources-b
+	python3 tests/formal/prove.py --rtl rtl --stepping a --work $(FORMAL_BUILD)/a --timeout $(FORMAL_TIMEOUT) vector_prefix
+	python3 tests/formal/prove.py --rtl $(B_SOURCES)/rtl --stepping b --work $(FORMAL_BUILD)/b --timeout $(FORMAL_TIMEOUT) vector_prefix
+
+prove-vector-prefix-selftest: sources-b
+	python3 tests/formal/prove.py --rtl rtl --stepping a --work $(FORMAL_BUILD)/a --timeout $(FORMAL_TIMEOUT) --bad vector_prefix
+	python3 tests/formal/prove.py --rtl $(B_SOURCES)/rtl --stepping b --work $(FORMAL_BUILD)/b --timeout $(FORMAL_TIMEOUT) --bad vector_prefix

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a mutated copy of one RTL module, renamed with the suffix _mutant."""
+"""Write a mutated copy of one RTL module, renamed with the suffix _mutant unless it replaces the module."""
 
 import argparse
 import re
@@ -31,10 +31,16 @@ MUTANTS = {
     "load_errors_saturate": ("svr_top_load_errors.sv",
                              "count_q <= count_q + 16'd1;",
                              "count_q <= count_q + 16'(count_q != 16'hFFFF);"),
+    "loader_slots_reversed": ("svr_slice_loader.sv",
+                              "assign row = {beat_count_q[5:0], 4'(slot)};",
+                              "assign row = {beat_count_q[5:0], 4'(SLOTS - 1 - slot)};"),
+    "compactor_slots_reversed": ("svr_slice_compactor.sv",
+                                 "older[slot] = 4'(slot) < fill_q;",
+                                 "older[slot] = 4'(SLOTS - 1 - slot) < fill_q;"),
 }
 
 
-def write_mutant(rtl, mutant, output):
+def write_mutant(rtl, mutant, output, rename=True):
     name, released, mutated = MUTANTS[mutant]
     source = rtl / name
     lines = source.read_text().splitlines(keepends=True)
@@ -46,9 +52,11 @@ def write_mutant(rtl, mutant, output):
     number = hits[0]
     lines[number] = lines[number].replace(released, mutated)
 
+    # A copy that keeps the name replaces the released file in a build.
     module = name[:-3]
     text = "".join(lines)
-    text, renamed = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
+    text, renamed = re.subn(rf"^module {module}\b", f"module {module}" + ("_mutant" if rename else ""), text,
+                            flags=re.M)
     if renamed != 1:
         sys.exit(f"mutate: no module {module} in {source}")
 

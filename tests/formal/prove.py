@@ -54,11 +54,20 @@ for slice_number in range(8):
         bad=["-D", "BAD"], gated="ab")
 
 # ECO 1's load error unit exists only in the patched sources, so its proof is
-# run by name from its own target. The count's flops start at any value,
-# which puts the wrap from 0xFFFF one batch away instead of 65,536.
+# run by name from its own target, as is the vector word proof below. The
+# count's flops start at any value, which puts the wrap from 0xFFFF one batch
+# away instead of 65,536.
 PROOFS["load_errors_wrap"] = dict(top="load_errors_wrap_check", rtl=["svr_top_load_errors.sv"],
                                   free_start=["u_errors.count_q"], bad_mutant="load_errors_saturate",
-                                  bad=["-D", "BAD"], eco=True)
+                                  bad=["-D", "BAD"], by_name=True)
+
+# The shape of every word written into the vector macros, on the whole slice.
+# Its bad inputs are mutants of the two units that write the macros. The slice
+# instantiates them, so each copy keeps the module's name and stands in for
+# the released file.
+PROOFS["vector_prefix"] = dict(top="vector_prefix_check", rtl=SLICE_RTL,
+                               bad_mutants=["loader_slots_reversed", "compactor_slots_reversed"],
+                               in_place=True, power_up=True, bmc=True, gated="ab", by_name=True)
 
 
 def read_open_list():
@@ -84,19 +93,26 @@ def run(command, log, timeout):
     return result.returncode
 
 
-def prove(name, args, bad):
+def prove(name, args, bad, bad_mutant=None):
     proof = PROOFS[name]
     top = proof["top"]
-    work = args.work / (name + ("_bad" if bad else ""))
+    work = args.work / (name + ("_bad" if bad else "") + (f"_{bad_mutant}" if bad_mutant else ""))
     work.mkdir(parents=True, exist_ok=True)
 
     # sources, with the mutated copy
     files = [HERE / "cells.sv", args.rtl / "svr_pkg.sv"] + [args.rtl / source for source in proof["rtl"]]
-    mutant = proof.get("bad_mutant") if bad and "bad_mutant" in proof else proof.get("mutant")
+    mutant = bad_mutant or (proof.get("bad_mutant") if bad and "bad_mutant" in proof else proof.get("mutant"))
     if mutant:
         target = work / f"{mutant}_mutant.sv"
-        print(f"  mutant {mutate.write_mutant(args.rtl, mutant, target)}", flush=True)
-        files.append(target)
+        in_place = proof.get("in_place", False)
+        print(f"  mutant {mutate.write_mutant(args.rtl, mutant, target, rename=not in_place)}", flush=True)
+        if in_place:
+            released = args.rtl / mutate.MUTANTS[mutant][0]
+            if released not in files:
+                return "ERROR", f"{released.name} is not among the sources", 0.0
+            files[files.index(released)] = target
+        else:
+            files.append(target)
     files += [HERE / model for model in proof.get("formal", [])] + [HERE / f"{top}.sv"]
 
     options = list(proof.get("defines", []))
@@ -112,7 +128,12 @@ def prove(name, args, bad):
              "flatten"]
     if proof.get("gated") == "ab" or proof.get("gated") == args.stepping:
         lines += ["clk2fflogic"]
-    lines += ["delete t:fakeram_256x64 t:fakeram7_64x256", "setundef -undriven -anyseq", "setundef -init -zero"]
+    lines += ["delete t:fakeram_256x64 t:fakeram7_64x256", "setundef -undriven -anyseq"]
+
+    # A power-up start leaves every flop without an init value free, and
+    # write_aiger then gives each such bit an input for its start.
+    if not proof.get("power_up"):
+        lines += ["setundef -init -zero"]
 
     # Flops that start at any value lose the zero start on every wire that
     # aliases them, and write_aiger then gives each bit an input for its start.
@@ -136,6 +157,11 @@ def prove(name, args, bad):
     remaining = max(10, args.timeout - (time.time() - start))
     engines = {"dprove": f"dprove -v -j -T {remaining:.0f}",
                "pdr": f"strash; scleanup; pdr -T {remaining:.0f}"}
+
+    # Bounded model checking finds deep counterexamples from a free start
+    # that neither engine above reached in the time.
+    if proof.get("bmc"):
+        engines["bmc3"] = f"strash; scleanup; bmc3 -T {remaining:.0f}"
     running = {}
     for engine, command in engines.items():
         log = open(work / f"abc_{engine}.log", "w")
@@ -196,7 +222,7 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--timeout", type=float, default=300, help="seconds for each proof")
     parser.add_argument("--bad", action="store_true", help="run each proof on its bad input, which must fail")
-    parser.add_argument("names", nargs="*", default=[name for name in PROOFS if not PROOFS[name].get("eco")])
+    parser.add_argument("names", nargs="*", default=[name for name in PROOFS if not PROOFS[name].get("by_name")])
     args = parser.parse_args()
     args.rtl = args.rtl.resolve()
     args.work = args.work.resolve()
@@ -209,10 +235,18 @@ def main():
         print(f"{'NO SUCH PROOF':20} {name:40} listed in open.txt", flush=True)
         counts["failed"] += 1
 
+    # a proof with several bad mutants runs once on each
+    runs = []
     for name in args.names:
-        if args.bad and not ("bad" in PROOFS[name] or "bad_mutant" in PROOFS[name]):
-            continue
-        verdict, note, spent = prove(name, args, args.bad)
+        if not args.bad:
+            runs.append((name, None))
+        elif "bad_mutants" in PROOFS[name]:
+            runs += [(name, mutant) for mutant in PROOFS[name]["bad_mutants"]]
+        elif "bad" in PROOFS[name] or "bad_mutant" in PROOFS[name]:
+            runs.append((name, None))
+
+    for name, bad_mutant in runs:
+        verdict, note, spent = prove(name, args, args.bad, bad_mutant)
         label = f"{name} stepping {args.stepping}" + (" bad input" if args.bad else "")
 
         # A listed case counts as open only when it fails again. One that is
