@@ -1004,6 +1004,28 @@ gave the same result as on the changed tops, and every per-seed line was
 the same, so the stalls fell on the same slices and batches (log excerpt in
 ``runs/short-batch.txt``). CI runs all four targets and the self-test.
 
+The warm-up rests on a property of the slice that the simulation cannot
+show for every input: every word that a slice writes into either vector
+macro has its valid slots as a run from slot 0, so a written word never
+holds a hole. We prove this on the whole slice of both steppings with
+``make prove-vector-prefix`` (described in *Survivor proofs*), which CI does
+not run, as it does not run the survivor proofs. Every flop of the slice starts
+at any value, as at power-up, and the writes at the macro pins (``ce_in``,
+``we_in`` and ``wd_in``) are judged from the edge after the first edge that
+sees the slice's reset. The memory macros are cut out, so their read data
+are free in every cycle, which stands for any power-up or stale contents.
+All slice inputs are free, including later core resets, and no protocol
+assumption is used. The property directed reachability engine proves it in
+8.0 s for A and 9.0 s for B, most of which builds the model (run of commit
+11d4926, run record *Vector prefix proof*). ``make
+prove-vector-prefix-selftest`` fails it on two mutants that number a word's
+slots from the top, in the load writer's identity word (frame 5) and in the
+compactor's flushed word (frame 27). The proof covers the shape of written
+words only. That the warm-up writes all 64 words of vector macro 0, and that
+a word without a hole cannot stall the issue window, still rest on the RTL
+and on the short-batch check, and the macros are taken to store the word
+that is written.
+
 The mutant and coverage checks of the changed tops ran in sign-off's
 ``signoff run signoff/top-eco1.toml --only coverage,mutants`` for A and in
 the whole sign-off of top-b-eco1 for B. Both catch 28 of 30 mutants and 20
