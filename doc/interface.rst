@@ -198,8 +198,9 @@ slice then sends no more results, and the load stream stops when that
 slice's turn comes. A batch one beat short, or long, never stalls.
 
 A core reset clears the stall but leaves the memory as it was, so a later
-short batch can stall again. Every word that the slice writes is safe, and
-the words are never cleared. One whole batch of 1,024 rows sent to each of
+short batch can stall again. Every word that the slice writes is safe (a
+run of valid slots from slot 0, proved for both steppings from any power-up
+state), and the words are never cleared. One whole batch of 1,024 rows sent to each of
 the eight slices after power-up (eight batches, whose results are
 discarded) therefore prevents the stall for good, across core resets
 (*Fluting-SVR verification*, ECO 1). Where

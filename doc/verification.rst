@@ -1008,8 +1008,8 @@ The warm-up rests on a property of the slice that the simulation cannot
 show for every input: every word that a slice writes into either vector
 macro has its valid slots as a run from slot 0, so a written word never
 holds a hole. We prove this on the whole slice of both steppings with
-``make prove-vector-prefix`` (described in *Survivor proofs*), which CI does
-not run, as it does not run the survivor proofs. Every flop of the slice starts
+``make prove-vector-prefix`` (described in *Survivor proofs*), which CI
+runs with its self-test. Every flop of the slice starts
 at any value, as at power-up, and the writes at the macro pins (``ce_in``,
 ``we_in`` and ``wd_in``) are judged from the edge after the first edge that
 sees the slice's reset. The memory macros are cut out, so their read data

@@ -37,6 +37,8 @@ for step in "$@"; do
     bench-top-eco1-b) check bench-top-eco1-b make sources-eco1-b ci-bench-top-eco1-b ;;
     short-batch) check short-batch make check-short-batch-a check-short-batch-b check-short-batch-eco1-a check-short-batch-eco1-b ;;
     short-batch-selftest) check short-batch-selftest make check-short-batch-selftest ;;
+    vector-prefix) check vector-prefix make prove-vector-prefix ;;
+    vector-prefix-selftest) check vector-prefix-selftest make prove-vector-prefix-selftest ;;
     coverage-slice) check coverage-slice signoff run signoff/slice.toml --only coverage --out build/ci/signoff-coverage-slice ;;
     coverage-top) check coverage-top signoff run signoff/top.toml --only coverage --out build/ci/signoff-coverage-top ;;
     mutants-top) check mutants-top signoff run signoff/top.toml --only mutants --out build/ci/signoff-mutants ;;
