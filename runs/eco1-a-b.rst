@@ -162,7 +162,9 @@ buffers, and that flop's hold at FF fell from 18.0 to 0.0 ps in the ECO
 stage. With the bound, the layout (301 cells added, setup at SS +16.6 ps in
 the ECO stage) failed sign-off's clock check with a slew of 61.0 ps at TT on
 ``count_q[10]``'s clock pin, against 60 ps, on 4 of 6,361 clock pins
-(``signoff run signoff/top-eco1.toml --record``). A second trial measured
+(``signoff run signoff/top-eco1.toml --record``), and its setup at SS and
+hold at FF were +17.2 ps and +4.3 ps against the kept layout's +18.4 ps and
++5.1 ps. A second trial measured
 every endpoint in the ECO stage and put the count flops on leaves 34 to 58
 um away, where
 the clock slew at TT reached 63.5 ps (``scripts/eco1_clock_slew.tcl`` on the

@@ -589,6 +589,18 @@ did not produce the figure.
      - 4,456.8
      - 8.7%
      - ECO 1 on the released tops; signoff-top-a-eco1.txt
+   * - top-a-eco1 leaf trial
+     - top
+     - sign-off (whole, --record), ECO 1 on tJ with flop-only leaves of eight sinks or more, not kept
+     - +17.2
+     - 0
+     - +4.3
+     - -
+     - 0
+     - 28,062
+     - 4,453
+     - 8.7%
+     - ECO 1 on the released tops, Clock leaves (clock slew 61.0 ps at TT against 60); signoff-top-a-eco1-leaf-trial.txt
    * - top-b-eco1
      - top, B
      - sign-off (whole, --record), ECO 1 on B-t5
