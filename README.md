@@ -52,6 +52,18 @@ Excerpts: `runs/release-1.3-candidate.txt`, `runs/own-checks-a.txt`,
 `runs/own-checks-eco1-b.txt`. What each release changed, and the known
 issue, are in *Fluting-SVR changes*.
 
+Since commit 185e326 the RTL, patches, bench, designs, constraints, flow
+scripts and sign-off configurations are unchanged apart from the two rows
+of `signoff/pending`, so the run's figures stand for the current commit.
+The released slices and tops were laid out again from scratch on
+2026-12-24, when a change to a file in every stage's key made the flow
+rerun, and `make check-a-unchanged` and `make check-b-unchanged` passed on
+the result. The ECO layouts in the build folder equal that run's DEF,
+netlist and GDS byte for byte. Added since: the short-batch
+check and the vector word proof behind the stall's workaround (below), and
+a measurement of ECO 1's clock leaves at every endpoint, with two stricter
+leaf rules tried and not kept.
+
 ### ECO 1
 
 ECO 1 adds to both steppings `LOAD_ERRORS` at 0x01C, a count
