@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Picture of a top-level DEF with a set of cells marked, drawn by ImageMagick."""
 import argparse
+import os
 import re
 import subprocess
 import sys
+import tempfile
 
 
 def macro_sizes(lefs):
@@ -85,10 +87,13 @@ def main():
     draw += [f"rectangle {l:.1f},{t:.1f} {r:.1f},{b:.1f}" for (l, t, r, b), _ in blocks]
     draw.append("fill #e00000 stroke #e00000 stroke-width 1")
     draw += [f"rectangle {l - 1:.1f},{t - 1:.1f} {r + 1:.1f},{b + 1:.1f}" for l, t, r, b in marks]
-    script = args.out + ".mvg"
-    with open(script, "w") as handle:
-        handle.write("\n".join(draw) + "\n")
-    subprocess.run(["magick", f"mvg:{script}", args.out], check=True)
+    # The drawing goes through a scratch file, and the PNG is written without
+    # date chunks, so that the same layout gives the same bytes.
+    with tempfile.TemporaryDirectory() as scratch:
+        script = os.path.join(scratch, "picture.mvg")
+        with open(script, "w") as handle:
+            handle.write("\n".join(draw) + "\n")
+        subprocess.run(["magick", f"mvg:{script}", "-define", "png:exclude-chunks=date,time", args.out], check=True)
     print(f"eco_image: {len(marks)} marked, {len(logic)} other cells, {len(blocks)} blocks, {args.out}")
 
 
