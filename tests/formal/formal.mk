@@ -36,3 +36,15 @@ prove-vector-prefix: sources-b
 prove-vector-prefix-selftest: sources-b
 	python3 tests/formal/prove.py --rtl rtl --stepping a --work $(FORMAL_BUILD)/a --timeout $(FORMAL_TIMEOUT) --bad vector_prefix
 	python3 tests/formal/prove.py --rtl $(B_SOURCES)/rtl --stepping b --work $(FORMAL_BUILD)/b --timeout $(FORMAL_TIMEOUT) --bad vector_prefix
+
+# issue window progress on arriving words without holes, and the load writer's
+# identity words in vector macro 0, each stepping
+.PHONY: prove-issue-progress prove-issue-progress-selftest
+
+prove-issue-progress: sources-b
+	python3 tests/formal/prove.py --rtl rtl --stepping a --work $(FORMAL_BUILD)/a --timeout $(FORMAL_TIMEOUT) issue_progress identity_words
+	python3 tests/formal/prove.py --rtl $(B_SOURCES)/rtl --stepping b --work $(FORMAL_BUILD)/b --timeout $(FORMAL_TIMEOUT) issue_progress identity_words
+
+prove-issue-progress-selftest: sources-b
+	python3 tests/formal/prove.py --rtl rtl --stepping a --work $(FORMAL_BUILD)/a --timeout $(FORMAL_TIMEOUT) --bad issue_progress identity_words
+	python3 tests/formal/prove.py --rtl $(B_SOURCES)/rtl --stepping b --work $(FORMAL_BUILD)/b --timeout $(FORMAL_TIMEOUT) --bad issue_progress identity_words

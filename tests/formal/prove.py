@@ -70,6 +70,21 @@ PROOFS["vector_prefix"] = dict(top="vector_prefix_check", rtl=SLICE_RTL,
                                in_place=True, power_up=True, bmc=True, gated="ab", by_name=True)
 
 
+# Progress of the issue window when every arriving word is a run of valid
+# slots from slot 0, from power-up after the first reset. The bad input drops
+# that shape and claims the progress alone, so its counterexample is a stall.
+PROOFS["issue_progress"] = dict(top="issue_progress_check", rtl=["svr_slice_issue.sv"],
+                                bad_variants={"stall": ["-D", "BAD"], "hang": ["-D", "BAD", "-D", "HANG"]},
+                                power_up=True, bmc=True, by_name=True)
+
+# The load writer's identity words at the pins of vector macro 0, with the
+# vector port's other requests free.
+PROOFS["identity_words"] = dict(top="identity_words_check",
+                                rtl=["svr_clock_gate.sv", "svr_slice_loader.sv", "svr_vector_ram.sv",
+                                     "svr_slice_vector_port.sv"],
+                                bad_mutants=["loader_slots_reversed", "loader_unclamped"],
+                                in_place=True, power_up=True, bmc=True, gated="ab", by_name=True)
+
 def read_open_list():
     listed = {}
     path = HERE / "open.txt"
@@ -93,10 +108,11 @@ def run(command, log, timeout):
     return result.returncode
 
 
-def prove(name, args, bad, bad_mutant=None):
+def prove(name, args, bad, bad_mutant=None, variant=None):
     proof = PROOFS[name]
     top = proof["top"]
-    work = args.work / (name + ("_bad" if bad else "") + (f"_{bad_mutant}" if bad_mutant else ""))
+    suffix = bad_mutant or variant
+    work = args.work / (name + ("_bad" if bad else "") + (f"_{suffix}" if suffix else ""))
     work.mkdir(parents=True, exist_ok=True)
 
     # sources, with the mutated copy
@@ -117,7 +133,7 @@ def prove(name, args, bad, bad_mutant=None):
 
     options = list(proof.get("defines", []))
     if bad:
-        options += proof.get("bad", [])
+        options += proof.get("bad", []) + proof.get("bad_variants", {}).get(variant, [])
     if args.stepping == "b":
         options += ["-D", "STEPPING_B"]
 
@@ -235,19 +251,22 @@ def main():
         print(f"{'NO SUCH PROOF':20} {name:40} listed in open.txt", flush=True)
         counts["failed"] += 1
 
-    # a proof with several bad mutants runs once on each
+    # a proof with several bad mutants or claims runs once on each
     runs = []
     for name in args.names:
         if not args.bad:
-            runs.append((name, None))
+            runs.append((name, None, None))
         elif "bad_mutants" in PROOFS[name]:
-            runs += [(name, mutant) for mutant in PROOFS[name]["bad_mutants"]]
+            runs += [(name, mutant, None) for mutant in PROOFS[name]["bad_mutants"]]
+        elif "bad_variants" in PROOFS[name]:
+            runs += [(name, None, variant) for variant in PROOFS[name]["bad_variants"]]
         elif "bad" in PROOFS[name] or "bad_mutant" in PROOFS[name]:
-            runs.append((name, None))
+            runs.append((name, None, None))
 
-    for name, bad_mutant in runs:
-        verdict, note, spent = prove(name, args, args.bad, bad_mutant)
-        label = f"{name} stepping {args.stepping}" + (" bad input" if args.bad else "")
+    for name, bad_mutant, variant in runs:
+        verdict, note, spent = prove(name, args, args.bad, bad_mutant, variant)
+        label = f"{name} stepping {args.stepping}" + (f" bad input ({variant})" if variant else
+                                                      " bad input" if args.bad else "")
 
         # A listed case counts as open only when it fails again. One that is
         # proved fails the run so that the list gets updated, and one left
