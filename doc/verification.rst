@@ -1022,9 +1022,95 @@ prove-vector-prefix-selftest`` fails it on two mutants that number a word's
 slots from the top, in the load writer's identity word (frame 5) and in the
 compactor's flushed word (frame 27). The proof covers the shape of written
 words only. That the warm-up writes all 64 words of vector macro 0, and that
-a word without a hole cannot stall the issue window, still rest on the RTL
-and on the short-batch check, and the macros are taken to store the word
-that is written.
+a word without a hole cannot stall the issue window, are proved below, and
+the macros are taken to store the word that is written.
+
+``make prove-issue-progress`` proves the other two facts on both steppings
+(B's issue unit, loader and vector port are A's files unchanged), from the
+same free start after the first reset. The issue window check
+(``issue_progress``) takes ``svr_slice_issue`` alone with ``reset``,
+``start``, ``start_words`` (0 to 127) and ``column_high`` free. Its one
+assumption is on ``read_data`` in the cycles where ``arrive_real_q`` is
+set: the check keeps only the run of valid slots from slot 0, and leaves
+every other bit and every other cycle free. Under it the engines prove the
+following claims in every cycle:
+
+- the window's valid entries are a run from entry 0, and ``fill_q`` marks
+  its length;
+- the head word's valid slots are a run from slot 0 (none when no head word
+  is held), and a spare word is a run too and is held only behind a head
+  word;
+- at most two words are held or in flight, and a fetch or arrival flagged
+  real is a fetch or arrival;
+- ``finished`` is set exactly when the pass is active, ``start`` is low and
+  no token, word or entry is left;
+- a measure of the work left, 17 for each step a word still has to take (5
+  as a token, 4 to 1 from fetch to head word) plus 1 for each window entry,
+  falls in every cycle with work left and ``start`` and ``reset`` low.
+
+A popped word gives up 17 and adds at most 16 entries, so every token, word
+move or issued entry lowers the measure, and it cannot stay high for ever. A
+pass that is not restarted therefore ends. From an idle unit a pass of ``S``
+words (1 to 64) has a measure of at most ``17 * (5 * S - 1)`` after its start
+edge, so ``finished`` rises at most 5,424 cycles after ``start`` for 64 words.
+That bound is loose, and the 276-cycle bound of the short-batch check still
+rests on simulation. The proof does not cover the row and bank of each issued
+entry, a restart during a pass, or the read timing. It takes the word that
+arrives two cycles after ``read`` to be the one written at that address, as
+the vector port's pin registers and the macro's registered output give it in
+the RTL. The fill, count and
+flag claims strengthen the induction. A scratch copy that claimed only the
+pass end and the measure took pdr 125 s, and dprove was undecided after
+180 s.
+
+The identity word check (``identity_words``) takes the load writer and the
+vector port, with the port's pass and drain requests and ``idle`` free. A
+batch's beats are counted as the load writer takes them, from the one that
+starts the batch, and ``R`` is ``ld_rows`` of the first beat clamped to
+1,024. Beat ``n`` below ``ceil(R / 16)`` must give, one edge later, a write
+at address ``n`` of vector macro 0 with identity word ``n`` at the pins
+(slot ``s`` valid with row ``16 * n + s`` when that row is below ``R``, zero
+otherwise), and the load writer raises ``identity_write`` on no other beat.
+A warm-up batch of 1,024 rows therefore writes words 0 to 63 with its first
+64 beats. Later writes into macro 0 come from passes, and their words hold
+no hole (``vector_prefix``). Beats past 256 are not judged, because a batch
+that long wraps the load writer's 8-bit beat count and writes its identity
+words again from address 0 (the first run, which judged them, failed at pdr
+frame 515). The check also claims that the load writer's beat count and held
+rows match its own while a batch is open, which the induction needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - check
+     - A
+     - B
+     - bad input (A and B)
+   * - ``issue_progress``
+     - proved, pdr 16.1 s
+     - proved, pdr 17.8 s
+     - arriving word kept whole: the stall claim fails at bmc3 frame 6, and
+       the hang claim at frame 6
+   * - ``identity_words``
+     - proved, pdr 8.3 s
+     - proved, pdr 10.7 s
+     - slot order reversed (dprove frame 5), ``ld_rows`` bit 10 dropped from
+       the clamp (frame 3)
+
+The times come from the run of commit 70281b0 (run record *Issue progress
+proof*), about 53 s for ``make prove-issue-progress`` and 18 s for ``make
+prove-issue-progress-selftest``. The self-test keeps each arriving word whole
+and claims only the measure (stall) or only that the pass ends when nothing
+moves (hang). In A's stall trace a pass of one word reads a word with valid
+slots 4 to 10 and 15, and the window then holds ``entry_valid_q`` =
+``1000011111110000`` with nothing to issue. ``finished`` tests entry 0 only,
+so that pass ends with eight entries left. In the hang trace the window holds
+``1011011011111110`` and a second word (``0000100001100100``) waits as the
+head word, which cannot be taken in, so ``finished`` stays low. That is the
+stall of the short-batch check. The hang trace starts a pass in two
+consecutive cycles, which the sequencer does not do, and a single start was
+not tried.
 
 The mutant and coverage checks of the changed tops ran in sign-off's
 ``signoff run signoff/top-eco1.toml --only coverage,mutants`` for A and in
