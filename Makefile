@@ -165,7 +165,7 @@ check-cases:
 	diff -r tests/cases $(CI_BUILD)/cases
 
 ci:
-	scripts/ci.sh model cases bench-slice bench-top bench-slice-b bench-top-b bench-top-eco1-a bench-top-eco1-b short-batch short-batch-selftest vector-prefix vector-prefix-selftest coverage-slice coverage-top mutants-top mutants-slice flow equivalence early-slice early-top floorplan floorplan-selftest
+	scripts/ci.sh model cases bench-slice bench-top bench-slice-b bench-top-b bench-top-eco1-a bench-top-eco1-b short-batch short-batch-selftest vector-prefix vector-prefix-selftest issue-progress issue-progress-selftest coverage-slice coverage-top mutants-top mutants-slice flow equivalence early-slice early-top floorplan floorplan-selftest
 
 # pictures for the documents, drawn from the final DEF of each level (the top's
 # as its floorplan of blocks and standard cells)

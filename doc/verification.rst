@@ -1100,7 +1100,7 @@ rows match its own while a batch is open, which the induction needs.
 
 The times come from the run of commit 70281b0 (run record *Issue progress
 proof*), about 53 s for ``make prove-issue-progress`` and 18 s for ``make
-prove-issue-progress-selftest``. The self-test keeps each arriving word whole
+prove-issue-progress-selftest``, and CI runs both. The self-test keeps each arriving word whole
 and claims only the measure (stall) or only that the pass ends when nothing
 moves (hang). In A's stall trace a pass of one word reads a word with valid
 slots 4 to 10 and 15, and the window then holds ``entry_valid_q`` =

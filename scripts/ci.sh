@@ -39,6 +39,8 @@ for step in "$@"; do
     short-batch-selftest) check short-batch-selftest make check-short-batch-selftest ;;
     vector-prefix) check vector-prefix make prove-vector-prefix ;;
     vector-prefix-selftest) check vector-prefix-selftest make prove-vector-prefix-selftest ;;
+    issue-progress) check issue-progress make prove-issue-progress ;;
+    issue-progress-selftest) check issue-progress-selftest make prove-issue-progress-selftest ;;
     coverage-slice) check coverage-slice signoff run signoff/slice.toml --only coverage --out build/ci/signoff-coverage-slice ;;
     coverage-top) check coverage-top signoff run signoff/top.toml --only coverage --out build/ci/signoff-coverage-top ;;
     mutants-top) check mutants-top signoff run signoff/top.toml --only mutants --out build/ci/signoff-mutants ;;

@@ -133,9 +133,14 @@ Well-formed streams never read an unwritten word. The short-batch check
 random contents with 16 seeds on each top's RTL: without a warm-up a slice
 stalls in every seed on all four, batches one beat short never stall, and
 after one whole batch of 1,024 rows to each slice no batch stalls, even
-after a core reset. A core reset alone is no warm-up. That a word the
-slice writes never holds such a hole is proved on the whole slice of both
-steppings from any power-up state (`make prove-vector-prefix`, in CI).
+after a core reset. A core reset alone is no warm-up. The warm-up's three
+facts are proved on both steppings from any power-up state after the first
+reset, with the memory macros taken to store what is written: a word that
+the slice writes never holds such a hole (`make prove-vector-prefix`), a
+1,024-row batch writes all 64 identity words, and a pass over words without
+holes always ends, within 5,424 cycles for 64 words (`make
+prove-issue-progress`). CI runs both with their self-tests, and with the
+no-hole assumption dropped the issue window proof fails on the stall.
 The interface and the integration notes state the stall and its
 workarounds (that warm-up after power-up, whole batches, or a core reset
 once `LOAD_ERRORS` rises). A one-line change to the issue window passed the
@@ -143,7 +148,7 @@ failing runs in a scratch copy, but it changes the released slice, which
 would then need layout and sign-off again. It was not made.
 
 CI runs the ECO configurations' lock, design and bench checks (RTL), the
-short-batch check and the vector word proof. The
+short-batch check and the proofs behind the warm-up. The
 layouts, the frozen and goal checks, equivalence, gate simulation, mutants,
 coverage, timing, power, DRC and the own checks of the ECO tops run only in
 `make signoff`.
@@ -167,8 +172,8 @@ time with bank conflicts and its check; the code words' reset cases
 (`doc/design_review.rst`); the top picture showing the floorplan, and
 `make prove-survivors` counting the expected-open case apart (18 proved, 1
 open per stepping); the short-batch stall's exact condition and a warm-up
-that prevents it, shown at RTL on all four tops and resting on a proved
-property of the slice; CI on a clean clone with an empty HOME (`ci: 18 passed, 0 failed` on commit dc9ab90).
+that prevents it, shown at RTL on all four tops and resting on proofs of
+the slice's vector words, identity words and issue window; CI on a clean clone with an empty HOME (`ci: 18 passed, 0 failed` on commit dc9ab90).
 
 Open:
 
@@ -288,7 +293,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's unit tests, regenerates the test cases and compares them,
 runs `signoff run --only lock,design,bench` on both levels of both steppings
 and on both ECO 1 tops, the short-batch check of all four tops and the
-proof of the slice's vector words, each with its self-test, the coverage
+proofs behind its warm-up, each with its self-test, the coverage
 check on both levels and the mutant check on both levels of A,
 takes the slice through global placement and scan stitching, proves that
 netlist equal to the RTL, runs `signoff run --early` on both levels, and
