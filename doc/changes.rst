@@ -90,6 +90,7 @@ when that slice's turn comes, until a core reset. Well-formed streams, and
 batches one beat short or long, are not affected. One whole batch of 1,024
 rows to each slice after power-up prevents the stall for good, and a core
 reset alone does not. The cause, the check that shows both at RTL on both
-steppings, and a fix in the slice are in *Fluting-SVR verification*, ECO 1.
+steppings, the proofs behind the warm-up, and a fix in the slice are in
+*Fluting-SVR verification*, ECO 1.
 The fix needs the slices laid out and signed off again and has not been
 made.
