@@ -173,7 +173,7 @@ time with bank conflicts and its check; the code words' reset cases
 `make prove-survivors` counting the expected-open case apart (18 proved, 1
 open per stepping); the short-batch stall's exact condition and a warm-up
 that prevents it, shown at RTL on all four tops and resting on proofs of
-the slice's vector words, identity words and issue window; CI on a clean clone with an empty HOME (`ci: 18 passed, 0 failed` on commit dc9ab90).
+the slice's vector words, identity words and issue window; CI on a clean clone with an empty HOME (`ci: 24 passed, 0 failed` on commit af72d01; later commits change documents only).
 
 Open:
 
