@@ -188,24 +188,33 @@ For example, a batch of 13 rows is four beats. Beat 2 carries columns 0 and
 A batch of another beat count is a protocol error. The batch still ends at
 ``ld_last``, and rows that were not sent take undefined values.
 
-Both steppings, with and without ECO 1, fall short of this for a batch of
-fewer than ``ceil(R / 16)`` beats, under about a quarter of its count (a single
-beat with ``ld_rows`` above 16, for example). Beat ``n`` also writes word
-``n`` of the identity selection vector, and the batch's first pass reads
-``ceil(R / 16)`` words of it. A word that nothing has written since power-up
-can hold a pattern on which the slice's issue window waits for ever. That
-slice then sends no more results, and the load stream stops when that
-slice's turn comes. A batch one beat short, or long, never stalls.
+At revision 1 (ECO 1, ``CONFIG[19:16]`` = 1) a short batch behaves the
+same. Its passes read words of the identity vector that the batch did not
+write, and each word counts up to its first empty slot. The batch ends at
+``ld_last``, its result beats can name rows that were never loaded, and the
+slice takes its next batch. A pass of the slice's issue window over ``S``
+words (1 to 64) ends at most ``16 * S + 16`` cycles after it starts, for any
+memory contents, which is 1,040 cycles for 64 words.
 
-A core reset clears the stall but leaves the memory as it was, so a later
-short batch can stall again. Every word that the slice writes is safe (a
-run of valid slots from slot 0, proved for both steppings from any power-up
-state), and the words are never cleared. One whole batch of 1,024 rows sent to each of
-the eight slices after power-up (eight batches, whose results are
-discarded) therefore prevents the stall for good, across core resets
-(*Fluting-SVR verification*, ECO 1). Where
-the chip does not do this, software that sees ``LOAD_ERRORS`` rise (ECO 1)
-should apply a core reset.
+The released parts (revision 0) of both steppings fall short of this for a
+batch of fewer than ``ceil(R / 16)`` beats, under about a quarter of its
+count (a single beat with ``ld_rows`` above 16, for example). Beat ``n``
+also writes word ``n`` of the identity selection vector, and the batch's
+first pass reads ``ceil(R / 16)`` words of it. A word that nothing has
+written since power-up can hold a pattern on which the slice's issue window
+waits for ever. That slice then sends no more results, and the load stream
+stops when that slice's turn comes. A batch one beat short, or long, never
+stalls.
+
+On those parts a core reset clears the stall but leaves the memory as it
+was, so a later short batch can stall again. Every word that the slice
+writes is safe (a run of valid slots from slot 0, proved for both steppings
+from any power-up state), and the words are never cleared. One whole batch
+of 1,024 rows sent to each of the eight slices after power-up (eight
+batches, whose results are discarded) therefore prevents the stall for
+good, across core resets (*Fluting-SVR verification*, ECO 1). Where the
+chip does not do this, software that sees the load stream stop should apply
+a core reset.
 
 ``ld_ready`` comes from a flop. Within a batch it stays 1. Before the first
 beat of a batch it is 1 only when the slice that the batch goes to is idle and
@@ -950,11 +959,11 @@ cycles 24 to 31).
 ECO 1
 -----
 
-ECO 1 is a late change of the top level, in both steppings, that lets
-integration see malformed load batches. It adds one register and a revision
-field. Everything else, a malformed batch's own behaviour included, is as
-described above: the batch still ends at ``ld_last``, its unsent rows take
-undefined values and its result beats are sent.
+ECO 1 is a late change, in both steppings, that lets integration see
+malformed load batches. It adds one register and a revision field at the
+top level, and inside the slice it lets a short batch end like any other
+(Load stream). A malformed batch still ends at ``ld_last``, its unsent rows
+take undefined values and its result beats are sent.
 
 .. list-table::
    :header-rows: 1

@@ -1040,6 +1040,76 @@ removed fill listed by name and reason), and goals for the cells added,
 moved and removed. The equivalence check compares the final netlist with
 the synthesis of the patched RTL.
 
+
+Slice change
+^^^^^^^^^^^^
+
+Release 1.3 adds one change inside the slice to ECO 1, at revision 1 of
+both steppings. A batch of fewer than ``ceil(R / 16)`` beats leaves words
+of the identity vector unwritten, and a word that holds a valid slot after
+an empty one (a hole) stops the issue window for ever (*Fluting-SVR
+interface*, Load stream). The window appends a word behind its valid
+entries and issues the leading run, so an empty entry at the head is never
+issued or shifted out.
+
+The window now takes a slot of the word that it reads as valid only when
+every slot below it in the word is valid too. In ``svr_slice_issue``,
+``incoming_valid[s]`` becomes ``arrive_real_q`` and the AND of the valid bits
+(bit 15) of slots 0 to ``s``. A word that the slice wrote has no hole, so
+nothing changes for it. In a word with a hole the rows after the hole are
+dropped, and the pass goes on. The result drain still reads the word as it
+is, so a short batch's result beats can name rows that were never loaded.
+The change is a patch in ``eco/`` on ``svr_slice_issue.sv``, applied with
+ECO 1's top patch to A's sources, and to B's after B's patches. B's issue
+unit is A's file unchanged.
+
+The AND of slots 0 to ``s`` sits between the vector read select and the
+window's word and spare registers (``word_valid_q``, ``spare_valid_q``). In
+the released netlists the read select is one ``AO32`` for each slot, whose
+output feeds the drain's ``next_valid_q`` and ``head_valid_q`` and the
+window. For some slots the window takes the select's output through a
+``NAND2`` with ``arrive_real_q``, for others through an inverter that it
+shares with the drain. These paths have at least 422 ps of setup slack at
+SS in A's released slice and 401 ps in B's, against 48.8 ps and 50.7 ps for
+the whole slice, and at least 106 ps and 80 ps of hold slack at FF (run
+record *Slice ECO paths*, read on runs c5 and B-s2). The change adds two
+gate levels, about 60 ps at SS, so it stays far off the critical path.
+
+The netlist change is written by hand in ASAP7 cells for each stepping
+(``eco/eco1-slice-a-netlist.v``, ``eco/eco1-slice-b-netlist.v``), because
+the window takes some slots at the other polarity and the two steppings
+differ there. A first level of ``AND2`` to ``AND4`` gates forms the groups
+of four slots and the runs inside each group, and a second level of
+``AND2`` to ``AND4`` (or ``NAND`` where the load takes the inverse) joins
+them, so no output is more than two gates from the selects. That is about
+25 cells a stepping. The window loads of the select, or of its shared
+inverter, move to the new outputs, and the drain's loads stay. The layout
+stage finds them by tracing each select's fan-out to the registers that it
+reaches, and stops if a load reaches both units.
+
+The change is made on each released slice's final database (runs c5 and
+B-s2) in a stage of its own. Each new cell goes into the fill sites nearest
+to the pins that it connects, which lie between the vector macros' read
+pins and the window's registers. Only fill is removed where a new cell
+goes. No cell moves, no register is added, and the clock tree is not
+touched. The new and changed nets are routed incrementally, and timing
+repair may size and buffer only the new cells and their nets. The plan
+allows 60 added cells a stepping, repair included. If the frozen placement
+cannot meet the slice's limits, the change moves onto the registered word,
+and re-placing inside the released floorplan is the last resort.
+
+The changed slice keeps its outline, pins, pin order and every port's
+timing arcs, so the changed tops take it as they took the released one.
+ECO 1's top stage runs again on the released top with the changed slice's
+abstract and timing views, and the top's GDS merge takes the changed
+slice's GDS. The flat timing of each changed cluster reads the changed
+slice's netlist and parasitics in all eight places. The top's placement and
+routing do not depend on the slice's inside, so any change in the top's
+ECO stage comes from the slice's timing views. Configurations
+``slice-a-eco1`` and ``slice-b-eco1`` sign off the changed slices with
+a frozen check against the released final layout, and their equivalence
+check compares the final netlist with the synthesis of the patched RTL.
+
 Verification
 ^^^^^^^^^^^^
 

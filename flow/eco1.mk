@@ -49,3 +49,11 @@ pictures-eco1:
 	      $$slice/abstract/svr_slice.lef \
 	    --marked build/eco1/$$stepping/top/reports/eco1_added.txt --out doc/images/top-eco1-$$stepping.png || exit 1; \
 	done
+
+# slack of the paths that the slice change lengthens, on a released slice
+.PHONY: eco1-slice-paths-a eco1-slice-paths-b
+eco1-slice-paths-a: final-slice
+	SLICE_BUILD=build/slice $(LAYOUT) scripts/eco1_slice_paths.tcl 2>&1 | sed -n '/^slot /,$$p'
+
+eco1-slice-paths-b: final-slice-b
+	SLICE_BUILD=build/b/slice $(LAYOUT) scripts/eco1_slice_paths.tcl 2>&1 | sed -n '/^slot /,$$p'
