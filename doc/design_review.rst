@@ -478,3 +478,127 @@ clock. The table holds what the review showed.
      - Hand-off views of the ECO tops are built by make, and the
        integration notes gain ECO 1.
      - ``make handoff-eco1-a`` and ``handoff-eco1-b``, integration notes
+
+Review of the slice change
+--------------------------
+
+The plan of the slice change (*Fluting-SVR specification*, ECO 1, Slice
+change) was worked through before its RTL by a reviewer who had no part in
+it, with the specification, the interface, the verification notes and the
+path report only. These held: a word whose valid slots run from slot 0 is
+unchanged by the AND, and every word that the slice writes is such a word,
+so stale words from earlier batches are unaffected; the AND sits before
+both the word and the spare register, which is where the issue window proof
+placed its assumption; later passes read compacted words without holes;
+slot 0 is unchanged; the slack figures; two levels of ``AND4`` at most; one
+netlist for each stepping; no register and no clock tree change; and the
+revision 0 text. The table holds what the review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-13
+     - The plan named no test of the change, and the short-batch check and
+       its self-test required the changed tops to stall, so both would fail
+       once the tops were fixed.
+     - high
+     - The check now requires no stall on the changed tops in every seed,
+       cold and after a core reset, and the stall on the released tops.
+       The self-test runs the changed-top check on a top without the slice
+       patch.
+     - ``make check-short-batch-eco1-a``, ``-eco1-b``, ``-a``, ``-b`` and
+       ``-selftest``; the bench's malformed-batch runs from random contents
+       (seeds 1 to 3 at least) on both changed tops; sign-off's gate
+       simulation of both changed tops
+   * - ER-14
+     - The issue window was proved to end only under an assumption that
+       keeps the run of valid slots from slot 0, which is the change itself.
+     - high
+     - The window proof runs on the changed unit with ``read_data`` free,
+       and its self-test keeps the released unit's stall as the case that
+       must fail.
+     - ``make prove-issue-progress`` and ``-selftest``
+   * - ER-15
+     - Under the empty program the drain sends the identity vector as it
+       stands, so a cold short batch's beats can carry empty slots between
+       valid ones, and it was not known whether ``res_last`` then comes at
+       the right beat.
+     - high
+     - The drain counts its beats from the batch's row count and ties bits
+       14 to 10, so ``res_last`` and the next batch do not depend on the
+       words. The interface states the beats' shape, and the short-batch
+       check runs the empty program cold.
+     - short-batch check, empty-program case
+   * - ER-16
+     - The bound of ``16 * S + 16`` cycles a pass was neither proved nor
+       measured, and ``S`` = 0 was not covered.
+     - medium
+     - The bench checks the bound on every pass of every slice.
+     - short-batch check and the changed tops' bench runs
+   * - ER-17
+     - The interface's pass timing and row order were stated without
+       qualification, and do not hold for a short batch at revision 1.
+     - medium
+     - Pass timing and the result stream are stated for well-formed
+       batches, and the interface gives a short batch's beats and bound.
+     - review of the text
+   * - ER-18
+     - Stale text: the specification still said the slices are not
+       touched, and the verification notes that the changed tops stall.
+     - medium
+     - Both are brought up to date. The top-only ECO 1 builds of release
+       1.3's first candidate were never released, so revision 1 names the
+       builds with the slice change only.
+     - review of the text
+   * - ER-19
+     - The path report covered only each slot's own select to the window,
+       not paths through the new gates or the drain's loads, and the plan
+       rounded 421.9 ps up.
+     - medium-low
+     - The stage reports setup and hold of every register that the selects
+       feed, before and after, and the figure is 421.9 ps.
+     - run record of the slice ECO
+   * - ER-20
+     - The gate structure left drive strengths, the inverse slots and the
+       fan-out of group 0 open, and read literally the rule that stops the
+       stage would fire on every slot that the window takes through a
+       shared inverter.
+     - low
+     - The plan names the cells and drive strengths and states how the
+       stage traces through a shared inverter.
+     - the slice ECO stage on both steppings
+   * - ER-21
+     - The fallbacks were not equivalent plans: an AND after the word
+       register is other RTL in the window's own loop, and re-placing voids
+       the frozen check.
+     - medium
+     - The plan says what each fallback would need. Neither was used.
+     - run record of the slice ECO
+   * - ER-22
+     - Nothing tested that the changed slice enters the tops unchanged at
+       its boundary.
+     - medium-low
+     - The changed slices' LEF is compared with the released one, their
+       timing views arc by arc, and the changed tops are signed off with
+       the changed slices' GDS, with their own checks.
+     - run record of the slice ECO; sign-off of both changed tops;
+       ``make own-checks-eco1-a`` and ``-b``
+   * - ER-23
+     - The plan gave no count of free sites where the cells go.
+     - low
+     - The stage places each cell into the nearest free run and stops if
+       there is none, and the run record gives the fill removed.
+     - the slice ECO stage
+   * - ER-24
+     - No mutant of the new logic was planned for.
+     - low
+     - Mutants and coverage are run on both changed slices, and each
+       survivor gets a test or a proof.
+     - sign-off's mutant and coverage checks of slice-a-eco1 and
+       slice-b-eco1

@@ -192,9 +192,11 @@ At revision 1 (ECO 1, ``CONFIG[19:16]`` = 1) a short batch behaves the
 same. Its passes read words of the identity vector that the batch did not
 write, and each word counts up to its first empty slot. The batch ends at
 ``ld_last``, its result beats can name rows that were never loaded, and the
-slice takes its next batch. A pass of the slice's issue window over ``S``
-words (1 to 64) ends at most ``16 * S + 16`` cycles after it starts, for any
-memory contents, which is 1,040 cycles for 64 words.
+slice takes its next batch. For any memory contents, the issue window
+signals the end of a pass over ``S`` words (1 to 64) at most ``16 * S + 16``
+cycles after the pass starts, which is 1,040 cycles for 64 words, because a
+word holds at most 16 rows and at least one row is issued in each cycle that
+has one. The pass then ends as any pass does.
 
 The released parts (revision 0) of both steppings fall short of this for a
 batch of fewer than ``ceil(R / 16)`` beats, under about a quarter of its
@@ -244,8 +246,12 @@ A valid slot reads ``{1'b1, 2'b00, slice[2:0], row[9:0]}``, an empty slot is
 ``16'h0000``.
 
 Each batch gives ``max(1, ceil(S / 8))`` beats, where ``S`` is the number of
-surviving rows. Surviving rows fill the slots in row order from slot 0 of the
-first beat, so only the last beat can have empty slots. ``res_last`` is 1 on
+surviving rows. Surviving rows of a well-formed batch fill the slots in row
+order from slot 0 of the first beat, so only the last beat can have empty
+slots. The beats of a short batch at revision 1 (see Load stream) can name
+rows in any order and more than once, and under the empty program, which
+sends the identity vector as it stands, can have empty slots between valid
+ones. Their number and ``res_last`` follow the same rule. ``res_last`` is 1 on
 the last beat of each batch. A batch without survivors gives one beat with
 eight empty slots and ``res_last`` = 1. Batches leave in the order in which
 they were loaded.
@@ -274,7 +280,10 @@ Pass timing
 -----------
 
 A slice runs one pass for each enabled predicate of a batch, in the order it
-holds, and then sends the batch's result beats. The input of a pass is the
+holds, and then sends the batch's result beats. This section holds for
+well-formed batches. A short batch at revision 1 reads words that can hold
+any rows in any banks, so its passes follow only the bound given under Load
+stream. The input of a pass is the
 rows of the batch that passed every earlier pass, in row order, and the
 first pass reads every row. So the input of a pass, and its time, depend
 only on the set of predicates that ran before it, not on their order.

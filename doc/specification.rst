@@ -921,8 +921,9 @@ made the way a block is changed close to tape-out. The RTL change is a patch
 in ``eco/`` that applies to A's sources and to B's after B's patches, and the
 layout change is made on the routed, filled top of each stepping (runs tJ
 and B-t5) with every placed cell, the clock trees, the outline and the pins
-kept. The slices are not touched, and the released steppings stay buildable
-and unchanged.
+kept. One change inside the slice is made the same way on the routed slice
+of each stepping (Slice change below). The released steppings stay
+buildable and unchanged.
 
 RTL
 ^^^
@@ -1069,23 +1070,35 @@ the released netlists the read select is one ``AO32`` for each slot, whose
 output feeds the drain's ``next_valid_q`` and ``head_valid_q`` and the
 window. For some slots the window takes the select's output through a
 ``NAND2`` with ``arrive_real_q``, for others through an inverter that it
-shares with the drain. These paths have at least 422 ps of setup slack at
-SS in A's released slice and 401 ps in B's, against 48.8 ps and 50.7 ps for
-the whole slice, and at least 106 ps and 80 ps of hold slack at FF (run
-record *Slice ECO paths*, read on runs c5 and B-s2). The change adds two
-gate levels, about 60 ps at SS, so it stays far off the critical path.
+shares with the drain. These paths have at least 421.9 ps of setup slack
+at SS in A's released slice and 401.4 ps in B's, against 48.8 ps and
+50.7 ps for the whole slice, and at least 106.6 ps and 80.0 ps of hold slack
+at FF (run record *Slice ECO paths*, read on runs c5 and B-s2). The change
+adds two gate levels, far less than that margin, and only adds to hold. The
+run record of the change gives the setup and hold of every register that
+the selects feed, before and after.
 
 The netlist change is written by hand in ASAP7 cells for each stepping
 (``eco/eco1-slice-a-netlist.v``, ``eco/eco1-slice-b-netlist.v``), because
 the window takes some slots at the other polarity and the two steppings
-differ there. A first level of ``AND2`` to ``AND4`` gates forms the groups
-of four slots and the runs inside each group, and a second level of
-``AND2`` to ``AND4`` (or ``NAND`` where the load takes the inverse) joins
-them, so no output is more than two gates from the selects. That is about
-25 cells a stepping. The window loads of the select, or of its shared
-inverter, move to the new outputs, and the drain's loads stay. The layout
-stage finds them by tracing each select's fan-out to the registers that it
-reaches, and stops if a load reaches both units.
+differ there. A first level forms the AND of each group of four slots
+(``AND4x2`` for groups 0 and 1, which feed up to 12 gates, ``AND4x1`` for
+group 2) and the runs inside groups 1 to 3 (``AND2x2`` to ``AND4x1``), and
+gives slots 1 to 3 directly. A second level joins the groups below a slot
+with the run in its own group (``AND2x2`` to ``AND4x1``). A slot whose
+window load takes the inverse gets the ``NAND`` of the same inputs
+(``NAND2x1``, ``NAND3x1``, ``NAND4xp75``), beside the true group output that
+later slots need. That is 25 cells in each stepping, and any buffer that
+repair adds comes on top of the two levels.
+
+The window's loads of a select move to the new outputs, and the drain's
+loads stay. The layout stage finds them by tracing the fan-out of each
+select's output to the registers that it reaches. A load that reaches only
+the window moves at true polarity, and an inverter whose loads reach both
+units is traced through, its window loads moving at the inverse. Any other
+load that reaches both units stops the stage, and so does a new net without
+exactly one driver, which catches a netlist written for the wrong
+polarity.
 
 The change is made on each released slice's final database (runs c5 and
 B-s2) in a stage of its own. Each new cell goes into the fill sites nearest
@@ -1095,8 +1108,11 @@ goes. No cell moves, no register is added, and the clock tree is not
 touched. The new and changed nets are routed incrementally, and timing
 repair may size and buffer only the new cells and their nets. The plan
 allows 60 added cells a stepping, repair included. If the frozen placement
-cannot meet the slice's limits, the change moves onto the registered word,
-and re-placing inside the released floorplan is the last resort.
+could not meet the slice's limits, the change would move onto the
+registered word. That is other RTL, in the window's own loop, and would need
+its own patch, proof, equivalence check and timing. Re-placing inside the
+released floorplan would be the last resort, and the frozen check would
+then keep only outline, pins and pin order.
 
 The changed slice keeps its outline, pins, pin order and every port's
 timing arcs, so the changed tops take it as they took the released one.
