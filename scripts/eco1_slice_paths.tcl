@@ -24,6 +24,7 @@ set worst_hold 1e9
 puts "slot  setup at SS (ps)  hold at FF (ps)  read select, window loads (+ on the select, - behind its inverter)"
 dict for {slot hookup} [eco1_slice_hookups $block 16] {
   lassign $hookup net loads
+  if {$slot == 0} continue
   set setup 1e9
   set hold 1e9
   set kinds {}

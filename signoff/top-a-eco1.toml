@@ -1,4 +1,4 @@
-# Stepping A of the top level with ECO 1, on the released layout and slices
+# Stepping A of the top level with ECO 1, on the released layout, with the changed slices
 include = ["signoff/top-a.power.toml"]
 
 [files]
@@ -8,9 +8,10 @@ gds = "build/eco1/a/top/final.gds"
 
 [[macro]]
 name = "svr_slice"
-lef = "build/slice/abstract/svr_slice.lef"
-gds = "build/slice/final.gds"
-lib = { slow = "build/slice/abstract/svr_slice_ss.lib", typical = "build/slice/abstract/svr_slice_tt.lib", fast = "build/slice/abstract/svr_slice_ff.lib" }
+lef = "build/eco1/a/slice/abstract/svr_slice.lef"
+gds = "build/eco1/a/slice/final.gds"
+lib = { slow = "build/eco1/a/slice/abstract/svr_slice_ss.lib", typical = "build/eco1/a/slice/abstract/svr_slice_tt.lib", fast = "build/eco1/a/slice/abstract/svr_slice_ff.lib" }
+report = "build/signoff/slice-a-eco1/report.json"
 
 [frozen]
 start = "build/top/final.def"

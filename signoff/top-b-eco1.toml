@@ -1,4 +1,4 @@
-# Stepping B of the top level with ECO 1, on the released layout and slices
+# Stepping B of the top level with ECO 1, on the released layout, with the changed slices
 include = ["signoff/top-a.power.toml"]
 
 [files]
@@ -8,9 +8,10 @@ gds = "build/eco1/b/top/final.gds"
 
 [[macro]]
 name = "svr_slice"
-lef = "build/b/slice/abstract/svr_slice.lef"
-gds = "build/b/slice/final.gds"
-lib = { slow = "build/b/slice/abstract/svr_slice_ss.lib", typical = "build/b/slice/abstract/svr_slice_tt.lib", fast = "build/b/slice/abstract/svr_slice_ff.lib" }
+lef = "build/eco1/b/slice/abstract/svr_slice.lef"
+gds = "build/eco1/b/slice/final.gds"
+lib = { slow = "build/eco1/b/slice/abstract/svr_slice_ss.lib", typical = "build/eco1/b/slice/abstract/svr_slice_tt.lib", fast = "build/eco1/b/slice/abstract/svr_slice_ff.lib" }
+report = "build/signoff/slice-b-eco1/report.json"
 
 [frozen]
 start = "build/b/top/final.def"

@@ -53,8 +53,7 @@ proc eco1_slice_hookups {block slots} {
     lappend macros $inst
   }
   set result {}
-  # Slot 0 has no bit before it, so its loads stay as they are.
-  for {set slot 1} {$slot < $slots} {incr slot} {
+  for {set slot 0} {$slot < $slots} {incr slot} {
     set bit [expr {16 * $slot + 15}]
     set selects {}
     foreach macro $macros {
@@ -72,6 +71,12 @@ proc eco1_slice_hookups {block slots} {
     set outputs [lmap iterm [$select getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
     if {[llength $outputs] != 1} { error "eco1 slice: read select [$select getName] has [llength $outputs] outputs" }
     set select_net [[lindex $outputs 0] getNet]
+
+    # Slot 0 has no slot below it, so its loads stay as they are.
+    if {$slot == 0} {
+      dict set result $slot [list $select_net {}]
+      continue
+    }
     set window {}
     set drain 0
     # loads of the select output, and behind an inverter that the drain and

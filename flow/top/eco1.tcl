@@ -1,10 +1,12 @@
 # ECO 1 on the released top's final layout
 source flow/top/setup.tcl
 source tools/eco_hooks.tcl
+source flow/eco_steps.tcl
 
 set start $::env(ECO_START)
 set netlist eco/eco1-netlist.v
 set rules $platform/rcx_patterns.rules
+set eco_prefix eco1
 file mkdir $build/reports
 
 # Paths from the inputs are repaired with the same hold margin as the top's
@@ -26,20 +28,6 @@ define_scenes
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc extract_and_read {name} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::build/$name.spef
-  read_spef $::build/$name.spef
-}
-
-proc is_fill {inst} {
-  string match FILLER* [[$inst getMaster] getName]
-}
-
-proc db_name {name} {
-  string map {[ \\[ ] \\]} $name
-}
-
 proc pin_net {inst_name pin} {
   set inst [$::block findInst [db_name $inst_name]]
   if {$inst eq "NULL"} { error "eco1: no instance $inst_name" }
@@ -48,30 +36,7 @@ proc pin_net {inst_name pin} {
   return $net
 }
 
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# start state
-# Fill stays in place unless a new cell needs its sites, and no placed cell
-# may move, so every fill cell is held while the router's edits run.
-set start_cells {}
-set start_status {}
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {[is_fill $inst]} {
-    $inst setPlacementStatus FIRM
-  } else {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-set start_length 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { incr start_length [$wire getLength] }
-}
+eco_hold_start
 extract_and_read eco1_start
 report_worst_slack -max
 report_worst_slack -min
@@ -119,42 +84,8 @@ for {set bit 0} {$bit <= 16} {incr bit} {
 }
 
 # netlist change
-set source [open $netlist]
-set text [read $source]
-close $source
-regsub -all {//[^\n]*} $text {} text
-set aliases {}
-foreach {- target value} [regexp -all -inline {assign\s+([^\s=]+)\s*=\s*([^\s;]+)\s*;} $text] {
-  dict set aliases $target $value
-}
-proc resolve {name} {
-  while {[dict exists $::aliases $name]} { set name [dict get $::aliases $name] }
-  return $name
-}
-proc eco_net {name} {
-  set name [resolve $name]
-  if {[dict exists $::hookup $name]} { return [dict get $::hookup $name] }
-  set db_net_name "eco1_net_[string map {[ _ ] {}} $name]"
-  set net [$::block findNet $db_net_name]
-  if {$net eq "NULL"} { set net [odb::dbNet_create $::block $db_net_name] }
-  return $net
-}
-
-set new_cells {}
-set flops {}
-set cell_pattern {\n\s*(\w+_ASAP7_75t_L)\s+(\\\S+|\w+)\s*\(([^;]*)\);}
-foreach {- master_name name pins} [regexp -all -inline $cell_pattern $text] {
-  set name [string trimleft $name \\]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} { error "eco1: no cell $master_name" }
-  set inst [odb::dbInst_create $block $master [db_name $name]]
-  foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
-    if {$net eq "clk"} continue
-    [$inst findITerm $pin] connect [eco_net $net]
-  }
-  lappend new_cells $inst
-  if {[string match SDFH* $master_name]} { lappend flops $inst }
-}
+set new_cells [eco_add_netlist $netlist]
+set flops [lmap inst $new_cells { if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue }]
 # The scan segment takes its input through a buffer of its own, so that
 # hold repair in shift mode can pad the new link.
 set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco1_scan_in_buf]
@@ -165,177 +96,15 @@ foreach {bit iterm} $read_pins {
 puts "eco1: [llength $new_cells] cells, [llength $flops] flops"
 
 # placement
-# Each new cell goes to the mean of the pins that it reaches, found by
-# relaxing the new cells against the fixed ones, and then to the nearest
-# run of fill sites that holds it.
-set is_new {}
-foreach inst $new_cells { dict set is_new [$inst getName] 1 }
-set position {}
-set fixed_sum {}
-foreach inst $new_cells {
-  set x 0.0; set y 0.0; set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {[dict exists $is_new [$other_inst getName]]} continue
-      lassign [center $other_inst] ox oy
-      set x [expr {$x + $ox}]; set y [expr {$y + $oy}]; incr count
-    }
-  }
-  dict set fixed_sum [$inst getName] [list $x $y $count]
-  dict set position [$inst getName] [expr {$count ? [list [expr {$x / $count}] [expr {$y / $count}]] : {}}]
-}
-set beside_source {}
-foreach inst $new_cells {
-  if {![regexp {^eco1_\w+_buf(_\d+)?$} [$inst getName]] || [$inst getName] eq "eco1_scan_in_buf"} continue
-  set input [[$inst findITerm A] getNet]
-  foreach iterm [$input getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set position [$inst getName] [center [$iterm getInst]]
-      dict set beside_source [$inst getName] 1
-    }
-  }
-}
-set known [lmap {name place} $position { if {$place eq {}} continue; set place }]
-set mean_x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap p $known {lindex $p 0}]] [llength $known]]
-set mean_y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap p $known {lindex $p 1}]] [llength $known]]
-dict for {name place} $position {
-  if {$place eq {}} { dict set position $name [list $mean_x $mean_y] }
-}
-for {set round 0} {$round < 40} {incr round} {
-  foreach inst $new_cells {
-    if {[dict exists $beside_source [$inst getName]]} continue
-    lassign [dict get $fixed_sum [$inst getName]] x y count
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      foreach other [$net getITerms] {
-        set other_name [[$other getInst] getName]
-        if {$other_name eq [$inst getName] || ![dict exists $is_new $other_name]} continue
-        lassign [dict get $position $other_name] ox oy
-        set x [expr {$x + $ox}]; set y [expr {$y + $oy}]; incr count
-      }
-    }
-    if {$count} { dict set position [$inst getName] [list [expr {$x / $count}] [expr {$y / $count}]] }
-  }
-}
-
-# free runs of sites in the rows around the new cells
-set ys [lmap {name place} $position {lindex $place 1}]
-set window_low [expr {[tcl::mathfunc::min {*}$ys] - 20 * $dbu}]
-set window_high [expr {[tcl::mathfunc::max {*}$ys] + 20 * $dbu}]
-# Rows beside the slices lie inside their halos, so only rows that keep
-# 5 um from every slice take new cells.
-set blocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend blocks [$inst getBBox] }
-}
-set halo [expr {5 * $dbu}]
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] < $window_low || [$box yMin] > $window_high} continue
-  set near 0
-  foreach block_box $blocks {
-    if {[$box xMax] > [$block_box xMin] - $halo && [$box xMin] < [$block_box xMax] + $halo
-        && [$box yMax] > [$block_box yMin] - $halo && [$box yMin] < [$block_box yMax] + $halo} { set near 1; break }
-  }
-  if {!$near} { lappend rows $row }
-}
-set row_blocked {}
-set row_fill {}
-foreach inst [$block getInsts] {
-  if {[dict exists $is_new [$inst getName]]} continue
-  set box [$inst getBBox]
-  if {[$box yMax] <= $window_low || [$box yMin] >= $window_high} continue
-  foreach row $rows {
-    set row_box [$row getBBox]
-    if {[$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
-    if {[is_fill $inst]} {
-      dict lappend row_fill [$row getName] $inst
-    } else {
-      dict lappend row_blocked [$row getName] [list [$box xMin] [$box xMax]]
-    }
-  }
-}
-
-proc free_spot {row width target_x} {
-  set site [$row getSite]
-  set step [$site getWidth]
-  set box [$row getBBox]
-  set blocked [lsort -integer -index 0 [expr {[dict exists $::row_blocked [$row getName]] ? [dict get $::row_blocked [$row getName]] : {}}]]
-  set best {}
-  set from [$box xMin]
-  foreach span [concat $blocked [list [list [$box xMax] [$box xMax]]]] {
-    lassign $span low high
-    if {$low - $from >= $width} {
-      set x [expr {max($from, min($low - $width, $target_x))}]
-      set x [expr {[$box xMin] + (($x - [$box xMin]) / $step) * $step}]
-      if {$x < $from} { incr x $step }
-      if {$x + $width <= $low && ($best eq {} || abs($x - $target_x) < abs([lindex $best 0] - $target_x))} {
-        set best [list $x [expr {abs($x - $target_x)}]]
-      }
-    }
-    set from [expr {max($from, $high)}]
-  }
-  return $best
-}
-
-set fill_removed {}
-set fill_added 0
-set fill_masters {}
-foreach name {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L} {
-  set master [[ord::get_db] findMaster $name]
-  dict set fill_masters [$master getWidth] $master
-}
-set order [lsort -decreasing -command {apply {{a b} {expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}}}} $new_cells]
-foreach inst $order {
-  lassign [dict get $position [$inst getName]] target_x target_y
-  set width [[$inst getMaster] getWidth]
-  set best {}
-  foreach row $rows {
-    set row_box [$row getBBox]
-    set dy [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $target_y)}]
-    set spot [free_spot $row $width [expr {round($target_x - $width / 2)}]]
-    if {$spot eq {}} continue
-    set cost [expr {[lindex $spot 1] + $dy}]
-    if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $row [lindex $spot 0]] }
-  }
-  if {$best eq {}} { error "eco1: no free sites for [$inst getName]" }
-  lassign $best - row x
-  set row_box [$row getBBox]
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x [$row_box yMin]
-  $inst setPlacementStatus PLACED
-  dict lappend row_blocked [$row getName] [list $x [expr {$x + $width}]]
-  puts "eco1: [$inst getName] at [expr {$x / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}] in [$row getName]"
-
-  # fill under the cell goes, and fill cut by its edges is laid again
-  set kept {}
-  foreach fill [expr {[dict exists $row_fill [$row getName]] ? [dict get $row_fill [$row getName]] : {}}] {
-    set box [$fill getBBox]
-    if {[$box xMax] <= $x || [$box xMin] >= $x + $width} { lappend kept $fill; continue }
-    set pieces {}
-    if {[$box xMin] < $x} { lappend pieces [$box xMin] [expr {$x - [$box xMin]}] }
-    if {[$box xMax] > $x + $width} { lappend pieces [expr {$x + $width}] [expr {[$box xMax] - $x - $width}] }
-    lappend fill_removed [list [$fill getName] [[$fill getMaster] getName] [$box xMin] [$box yMin]]
-    set fill_orient [$fill getOrient]
-    odb::dbInst_destroy $fill
-    foreach {piece_x piece_width} $pieces {
-      if {![dict exists $fill_masters $piece_width]} { error "eco1: no fill cell $piece_width wide" }
-      set piece [odb::dbInst_create $block [dict get $fill_masters $piece_width] eco1_fill_$fill_added]
-      incr fill_added
-      $piece setOrient $fill_orient
-      $piece setLocation $piece_x [$row_box yMin]
-      $piece setPlacementStatus FIRM
-      lappend kept $piece
-    }
-  }
-  dict set row_fill [$row getName] $kept
-}
-puts "eco1: [llength $fill_removed] fill cells removed, $fill_added laid again"
+# The west stage's buffers stay beside their flops. Rows beside the slices
+# lie inside their halos, so only rows that keep 5 um from every slice take
+# new cells.
+set beside_source [lmap inst $new_cells {
+  set name [$inst getName]
+  if {![regexp {^eco1_\w+_buf(_\d+)?$} $name] || $name eq "eco1_scan_in_buf"} continue
+  set name
+}]
+eco_place $new_cells $beside_source 5
 
 # clock leaves
 # Each flop joins the nearest ungated clk leaf that has room and whose own
@@ -429,7 +198,7 @@ set link {}
 foreach flop [lreverse $chain] {
   foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [dict exists $is_new [$inst getName]]} continue
+    if {[$iterm isOutputSignal] || [dict exists $::is_new [$inst getName]]} continue
     if {[$inst findITerm SI] eq "NULL"} continue
     lassign [center $inst] x y
     set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
@@ -462,84 +231,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end
 
-# timing repair on the new cells and nets only
-foreach inst [$block getInsts] {
-  if {![dict exists $is_new [$inst getName]] && ![is_fill $inst]} { $inst setDoNotTouch 1 }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![string match eco1_* [$net getName]]} { $net setDoNotTouch 1 }
-}
-unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_changed_timing 5 0 $rules
-
-# Fill that the repair narrowed under a new cell is taken out and laid again
-# at its new width, so that fill is only ever removed and added.
-foreach inst [$block getInsts] {
-  if {![is_fill $inst] || ![dict exists $start_cells [$inst getName]]} continue
-  set master [$inst getMaster]
-  if {[$master getName] eq [lindex [dict get $start_cells [$inst getName]] 2]} continue
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  odb::dbInst_destroy $inst
-  set piece [odb::dbInst_create $block $master eco1_fill_$fill_added]
-  incr fill_added
-  $piece setOrient $orient
-  $piece setLocation $x $y
-  $piece setPlacementStatus FIRM
-}
-extract_and_read eco1_repaired
-report_worst_slack -max
-report_worst_slack -min
-check_placement -verbose
-dict for {name status} $start_status {
-  [$block findInst $name] setPlacementStatus $status
-}
-
-write_db $build/eco1_edit.odb
-
-# what changed against the start
-# Only fill may go, and no start cell may move or change its size.
-set file [open $build/reports/eco1_changes.tsv w]
-set counts {added 0 added_fill 0 removed_fill 0 moved 0 removed 0 resized 0}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $start_cells $name]} {
-    dict incr counts [expr {[is_fill $inst] ? "added_fill" : "added"}]
-    puts $file "added\t$name\t$master\t[$inst getLocation]"
-    continue
-  }
-  lassign [dict get $start_cells $name] location orient start_master
-  if {$master ne $start_master} { dict incr counts resized; puts $file "resized\t$name\t$start_master\t$master" }
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { dict incr counts moved; puts $file "moved\t$name\t$location\t[$inst getLocation]" }
-}
-dict for {name cell} $start_cells {
-  if {[$block findInst $name] ne "NULL"} continue
-  set fill [string match FILLER* [lindex $cell 2]]
-  dict incr counts [expr {$fill ? "removed_fill" : "removed"}]
-  puts $file "removed\t$name\t[lindex $cell 2]\t[lindex $cell 0]"
-}
-close $file
-puts "eco1: changes $counts"
-if {[dict get $counts moved] || [dict get $counts removed] || [dict get $counts resized]} {
-  error "eco1: start cells moved, removed or resized"
-}
-
-# final views
-global_connect
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-drt::check_drc -output_file $build/reports/final.drc.rpt
-extract_and_read final
-
+# repair of the new cells and nets, and the final views
+set counts [eco_repair_and_finish {ss ff shift_ss shift_ff}]
 set out $build/reports/final
-foreach scene {ss ff shift_ss shift_ff} {
-  report_checks -scenes $scene -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out.setup_$scene.rpt
-  report_checks -scenes $scene -path_delay min -group_path_count 10 -format full_clock -digits 1 > $out.hold_$scene.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.electrical.rpt
 
 # the paths that the new cells make
 set new_pins {}
@@ -555,28 +249,16 @@ foreach scene {ss ff shift_ss shift_ff} {
   report_checks -scenes $scene -path_delay $delay -to [get_pins $new_pins] -group_path_count 400 -format end -digits 1 > $build/reports/eco1_paths_$scene.rpt
 }
 
-proc slack {scene delay} {
-  with_output_to_variable text { report_checks -scenes $scene -path_delay $delay -format slack_only }
-  set worst {}
-  foreach {line group value} [regexp -all -inline -line {^(\S+)\s+([-0-9.]+)$} $text] {
-    lappend worst $value
-  }
-  tcl::mathfunc::min {*}$worst
-}
-set length 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { incr length [$wire getLength] }
-}
+set length [wire_length]
 set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build/reports/final.drc.rpt]]]
 set electrical [llength [regexp -all -inline -line {VIOLATED} [exec cat $out.electrical.rpt]]]
 set summary [open $out.summary.rpt w]
 puts $summary "stage final of ECO 1, extracted wires, propagated clocks"
 foreach scene {ss ff shift_ss shift_ff} {
-  puts $summary [format "%s: setup wns %.1f ps, hold wns %.1f ps" $scene [slack $scene max] [slack $scene min]]
+  puts $summary [format "%s: setup wns %.1f ps, hold wns %.1f ps" $scene [scene_slack $scene max] [scene_slack $scene min]]
 }
 puts $summary [format "wire %.1f um (start %.1f um), router markers %d, pins over a slew, load or fanout limit %d" \
-  [expr {$length / double($dbu)}] [expr {$start_length / double($dbu)}] $markers $electrical]
+  [expr {$length / double($dbu)}] [expr {$::start_length / double($dbu)}] $markers $electrical]
 puts $summary "cells: [dict get $counts added] added, [dict get $counts added_fill] fill added, [dict get $counts removed_fill] fill removed, [dict get $counts moved] moved, [dict get $counts resized] resized"
 close $summary
 puts [exec cat $out.summary.rpt]
