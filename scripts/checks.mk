@@ -68,21 +68,26 @@ own-checks-selftest:
 	python3 tests/own_checks/run_cases.py $(CHECK_OPTIONS) --simulate '$(SIMULATE)' --threads $(CHECK_THREADS) \
 	  --work $(CHECKS_BUILD)/selftest
 
-# ECO 1 tops with the released slices, through a folder of links that
-# gives each check the layout of build/ and build/signoff it expects
-# $(call eco1_view,STEPPING,SLICE_BUILD)
+# ECO 1 slices and tops, through a folder of links that gives each check
+# the layout of build/ and build/signoff it expects
+# $(call eco1_view,STEPPING)
 define eco1_view
 	@mkdir -p build/eco1/$(1)/view/signoff
-	@ln -sfn $(abspath $(2)) build/eco1/$(1)/view/slice
+	@ln -sfn $(abspath build/eco1/$(1)/slice) build/eco1/$(1)/view/slice
 	@ln -sfn $(abspath build/eco1/$(1)/top) build/eco1/$(1)/view/top
-	@ln -sfn $(abspath build/signoff/slice-$(1)) build/eco1/$(1)/view/signoff/slice-$(1)
+	@ln -sfn $(abspath build/signoff/slice-$(1)-eco1) build/eco1/$(1)/view/signoff/slice-$(1)
 	@ln -sfn $(abspath build/signoff/top-$(1)-eco1) build/eco1/$(1)/view/signoff/top-$(1)
 endef
 
-.PHONY: own-checks-eco1-a own-checks-eco1-b $(foreach s,a b,check-scan-top-eco1-$(s) check-xprop-eco1-$(s) check-flat-timing-eco1-$(s))
+.PHONY: own-checks-eco1-a own-checks-eco1-b $(foreach s,a b,check-scan-slice-eco1-$(s) check-scan-top-eco1-$(s) check-xprop-eco1-$(s) check-flat-timing-eco1-$(s))
+
+check-scan-slice-eco1-a check-scan-slice-eco1-b: check-scan-slice-eco1-%:
+	$(call eco1_view,$*)
+	python3 scripts/check_scan.py --level slice --build build/eco1/$*/view $(CHECK_OPTIONS) --simulate '$(SIMULATE)' \
+	  --work $(CHECKS_BUILD)/scan-slice-eco1-$*
 
 check-scan-top-eco1-a check-scan-top-eco1-b: check-scan-top-eco1-%:
-	$(call eco1_view,$*,$(if $(filter b,$*),build/b/slice,build/slice))
+	$(call eco1_view,$*)
 	python3 scripts/check_scan.py --level top --build build/eco1/$*/view $(CHECK_OPTIONS) --simulate '$(SIMULATE)' \
 	  --work $(CHECKS_BUILD)/scan-top-eco1-$*
 
@@ -90,15 +95,15 @@ check-xprop-eco1-a check-xprop-eco1-b: check-xprop-eco1-%:
 	python3 scripts/check_xprop.py --design designs/top-$*-eco1.json --simulate '$(SIMULATE)' --work $(CHECKS_BUILD)/xprop-eco1-$*
 
 check-flat-timing-eco1-a check-flat-timing-eco1-b: check-flat-timing-eco1-%:
-	$(call eco1_view,$*,$(if $(filter b,$*),build/b/slice,build/slice))
+	$(call eco1_view,$*)
 	python3 scripts/check_flat_timing.py --stepping $* --build build/eco1/$*/view --signoff build/eco1/$*/view/signoff \
 	  $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/flat-timing-eco1-$*
 
 own-checks-eco1-a:
-	$(call run_checks,own-checks-eco1-a,check-scan-top-eco1-a check-xprop-eco1-a check-flat-timing-eco1-a)
+	$(call run_checks,own-checks-eco1-a,check-scan-slice-eco1-a check-scan-top-eco1-a check-xprop-eco1-a check-flat-timing-eco1-a)
 
 own-checks-eco1-b:
-	$(call run_checks,own-checks-eco1-b,check-scan-top-eco1-b check-xprop-eco1-b check-flat-timing-eco1-b)
+	$(call run_checks,own-checks-eco1-b,check-scan-slice-eco1-b check-scan-top-eco1-b check-xprop-eco1-b check-flat-timing-eco1-b)
 
 # Short load batches on the ECO 1 tops' RTL from random start contents: with
 # no warm-up some slice must stall, after one whole batch per slice none may
