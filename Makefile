@@ -123,7 +123,7 @@ include flow/eco1.mk
 CI_BUILD ?= build/ci
 SLICE_CI_STAGE := scan_stitch
 
-.PHONY: views-slice ci-equivalence ci-early-slice ci-early-top ci-bench-slice-b ci-bench-top-b ci-bench-top-eco1-a ci-bench-top-eco1-b check-floorplan check-floorplan-selftest check-cases ci
+.PHONY: views-slice ci-equivalence ci-early-slice ci-early-top ci-bench-slice-b ci-bench-top-b ci-bench-top-eco1-a ci-bench-top-eco1-b ci-bench-slice-eco1-a ci-bench-slice-eco1-b check-floorplan check-floorplan-selftest check-cases ci
 
 # DEF and netlist of the last CI stage, which the flow keeps only as .odb
 views-slice: scan-stitch-slice
@@ -159,13 +159,25 @@ ci-bench-top-eco1-a:
 ci-bench-top-eco1-b:
 	signoff run signoff/top-eco1.toml -D stepping=b --only lock,design,bench --out $(CI_BUILD)/signoff-top-eco1-b
 
+# the changed slices of ECO 1, on slice 0 of the changed tops' bench
+ci-bench-slice-eco1-a:
+	signoff run signoff/slice-eco1.toml --only lock,design,bench --out $(CI_BUILD)/signoff-slice-eco1-a
+
+ci-bench-slice-eco1-b:
+	signoff run signoff/slice-eco1.toml -D stepping=b --only lock,design,bench --out $(CI_BUILD)/signoff-slice-eco1-b
+
 check-cases:
 	rm -rf $(CI_BUILD)/cases
 	python3 model/gen_cases.py --out $(CI_BUILD)/cases --quiet
 	diff -r tests/cases $(CI_BUILD)/cases
 
+# Steps joined by '+' share build folders and run in turn; the chains run
+# side by side (CI_JOBS, 4 by default).
 ci:
-	scripts/ci.sh model cases bench-slice bench-top bench-slice-b bench-top-b bench-top-eco1-a bench-top-eco1-b short-batch short-batch-selftest vector-prefix vector-prefix-selftest issue-progress issue-progress-selftest coverage-slice coverage-top mutants-top mutants-slice flow equivalence early-slice early-top floorplan floorplan-selftest
+	scripts/ci.sh model+cases bench-slice bench-top bench-slice-b bench-top-b bench-top-eco1-a bench-top-eco1-b \
+	  bench-slice-eco1-a bench-slice-eco1-b short-batch+short-batch-selftest \
+	  vector-prefix+vector-prefix-selftest+issue-progress+issue-progress-selftest coverage-slice coverage-top \
+	  mutants-top mutants-slice flow+equivalence+early-slice+floorplan+floorplan-selftest+early-top
 
 # pictures for the documents, drawn from the final DEF of each level (the top's
 # as its floorplan of blocks and standard cells)
@@ -181,14 +193,15 @@ pictures:
 	LEFS="$(PICTURE_LEFS) $(SLICE_ABSTRACT)/svr_slice.lef" DEF=$(TOP_BUILD)/$(PICTURE_STAGE).def IMAGE=doc/images/top.png WIDTH=900 FLOORPLAN=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
-# whole sign-off of both levels of both steppings and of both tops with
-# ECO 1 from the RTL, then the project's own checks on each; every part runs,
-# and the target fails if any of them failed. The two slices run side by
-# side, then the two tops, then the two changed tops, whose
-# level check reads the slices' runs, then the own checks of both steppings,
-# whose flat timing reads the tops' parasitics, and last A's builds against
-# release 1.0's and B's against release 1.1's. Each run's output goes to
-# build/signoff/NAME.log and is printed when its group ends.
+# whole sign-off of both levels of both steppings, and of both steppings with
+# ECO 1, from the RTL, then the project's own checks on each; every part
+# runs, and the target fails if any of them failed. The slices run side by
+# side, released first, then the changed ones, whose frozen checks read the
+# released layouts. The tops run one at a time for memory, the changed ones
+# last, since their level check reads the changed slices' runs. Then come
+# the own checks, whose flat timing reads the tops' parasitics, and last A's
+# builds against release 1.0's and B's against release 1.1's. Each run's
+# output goes to build/signoff/NAME.log and is printed when its group ends.
 # SIGNOFF_FLAGS adds options to every run (--release, --record).
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = build/signoff
@@ -209,8 +222,8 @@ check-a-unchanged: final-top
 check-b-unchanged: final-top-b
 	@sha256sum --check --strict runs/b-builds-release-1.1.sha256 && echo "check-b-unchanged: B's builds equal release 1.1's"
 
-# The ECO 1 tops are signed off one at a time. Run side by side, one was
-# killed by the kernel for memory (15.5 GB resident, 47 GB in the machine).
+# A top's sign-off holds up to 15.5 GB, and three side by side were killed
+# by the kernel for memory (47 GB in the machine).
 .PHONY: signoff
 signoff: final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
@@ -218,14 +231,14 @@ signoff: final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b
 	$(call signoff_job,slice,-D stepping=b,slice-b) & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
 	cat $(SIGNOFF_LOGS)/slice-a.log $(SIGNOFF_LOGS)/slice-b.log; \
-	$(call signoff_job,top,,top-a) & a=$$!; \
-	$(call signoff_job,top,-D stepping=b,top-b) & b=$$!; \
+	$(call signoff_job,slice-eco1,,slice-a-eco1) & a=$$!; \
+	$(call signoff_job,slice-eco1,-D stepping=b,slice-b-eco1) & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
-	cat $(SIGNOFF_LOGS)/top-a.log $(SIGNOFF_LOGS)/top-b.log; \
-	$(call signoff_job,top-eco1,,top-a-eco1) || status=1; \
-	cat $(SIGNOFF_LOGS)/top-a-eco1.log; \
-	$(call signoff_job,top-eco1,-D stepping=b,top-b-eco1) || status=1; \
-	cat $(SIGNOFF_LOGS)/top-b-eco1.log; \
+	cat $(SIGNOFF_LOGS)/slice-a-eco1.log $(SIGNOFF_LOGS)/slice-b-eco1.log; \
+	$(call signoff_job,top,,top-a) || status=1; cat $(SIGNOFF_LOGS)/top-a.log; \
+	$(call signoff_job,top,-D stepping=b,top-b) || status=1; cat $(SIGNOFF_LOGS)/top-b.log; \
+	$(call signoff_job,top-eco1,,top-a-eco1) || status=1; cat $(SIGNOFF_LOGS)/top-a-eco1.log; \
+	$(call signoff_job,top-eco1,-D stepping=b,top-b-eco1) || status=1; cat $(SIGNOFF_LOGS)/top-b-eco1.log; \
 	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks-a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1 & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \

@@ -10,18 +10,19 @@ B_FOLDERS = RTL_DIR=$(B_SOURCES)/rtl SLICE_BUILD=build/b/slice TOP_BUILD=build/b
 
 # A fresh copy every time. The copy is only replaced when its content
 # changes, and the layout stages are keyed on content anyway. Patches must
-# apply with their context exact.
+# apply with their context exact. The copy is made in a folder of its own
+# process, so that two makes side by side cannot mix their copies.
 # $(call patched_sources,FOLDER,PATCHES)
 define patched_sources
-	@rm -rf $(1).new && mkdir -p $(1).new
-	@cp -r rtl tb $(1).new/
-	@for patch in $(2); do \
-	  patch -d $(1).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || { echo "$(1): $$patch does not apply"; exit 1; }; \
-	done
-	@if [ -d $(1) ] && diff -r -q $(1) $(1).new > /dev/null; then \
-	  rm -rf $(1).new; echo "$(1): up to date"; \
+	@copy=$(1).new.$$$$; rm -rf $$copy && mkdir -p $$copy && cp -r rtl tb $$copy/ && \
+	for patch in $(2); do \
+	  patch -d $$copy -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet < $$patch \
+	    || { echo "$(1): $$patch does not apply"; rm -rf $$copy; exit 1; }; \
+	done && \
+	if [ -d $(1) ] && diff -r -q $(1) $$copy > /dev/null; then \
+	  rm -rf $$copy; echo "$(1): up to date"; \
 	else \
-	  rm -rf $(1) && mv $(1).new $(1) && echo "$(1): $(words $(2)) patches applied"; \
+	  rm -rf $(1) && mv $$copy $(1) && echo "$(1): $(words $(2)) patches applied"; \
 	fi
 endef
 

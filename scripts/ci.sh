@@ -1,40 +1,40 @@
 #!/usr/bin/env bash
-# Runs every continuous-integration check, one after another, and prints the tally
+# Runs the continuous-integration checks and prints the tally. An argument
+# names a step, or several joined by '+' that share build folders and run in
+# that order; up to CI_JOBS arguments run side by side.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-mkdir -p build/ci
+jobs=${CI_JOBS:-4}
+results=build/ci/results
+rm -rf "$results"
+mkdir -p "$results"
 
 check() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
-  echo "== $name: $*"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo "pass $((SECONDS - start))" >"$results/$name"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 30 "$log" | sed 's/^/   | /'
+    echo "FAIL $((SECONDS - start))" >"$results/$name"
   fi
 }
 
-for step in "$@"; do
+run_step() {
+  local step=$1
   case $step in
     model) check model python3 -m unittest discover -s model ;;
     cases) check cases make check-cases ;;
     bench-slice) check bench-slice signoff run signoff/slice.toml --only lock,design,bench --out build/ci/signoff-slice ;;
     bench-top) check bench-top signoff run signoff/top.toml --only lock,design,bench --out build/ci/signoff-top ;;
-    bench-slice-b) check bench-slice-b make sources-b ci-bench-slice-b ;;
-    bench-top-b) check bench-top-b make sources-b ci-bench-top-b ;;
-    bench-top-eco1-a) check bench-top-eco1-a make sources-eco1-a ci-bench-top-eco1-a ;;
-    bench-top-eco1-b) check bench-top-eco1-b make sources-eco1-b ci-bench-top-eco1-b ;;
+    bench-slice-b) check bench-slice-b make ci-bench-slice-b ;;
+    bench-top-b) check bench-top-b make ci-bench-top-b ;;
+    bench-top-eco1-a) check bench-top-eco1-a make ci-bench-top-eco1-a ;;
+    bench-top-eco1-b) check bench-top-eco1-b make ci-bench-top-eco1-b ;;
+    bench-slice-eco1-a) check bench-slice-eco1-a make ci-bench-slice-eco1-a ;;
+    bench-slice-eco1-b) check bench-slice-eco1-b make ci-bench-slice-eco1-b ;;
     short-batch) check short-batch make check-short-batch-a check-short-batch-b check-short-batch-eco1-a check-short-batch-eco1-b ;;
     short-batch-selftest) check short-batch-selftest make check-short-batch-selftest ;;
     vector-prefix) check vector-prefix make prove-vector-prefix ;;
@@ -51,8 +51,44 @@ for step in "$@"; do
     early-top) check early-top make ci-early-top ;;
     floorplan) check floorplan make check-floorplan ;;
     floorplan-selftest) check floorplan-selftest make check-floorplan-selftest ;;
-    *) echo "unknown step $step"; failed=$((failed + 1)) ;;
+    *) echo "FAIL 0 unknown step" >"$results/$step" ;;
   esac
+}
+
+run_chain() {
+  local step
+  for step in ${1//+/ }; do
+    run_step "$step"
+  done
+}
+
+# Sources are patched once, ahead of the steps that read them.
+check sources make sources-b sources-eco1-a sources-eco1-b
+
+for chain in "$@"; do
+  while (($(jobs -rp | wc -l) >= jobs)); do
+    wait -n
+  done
+  run_chain "$chain" &
+done
+wait
+
+passed=0
+failed=0
+failures=()
+for chain in sources "$@"; do
+  for step in ${chain//+/ }; do
+    read -r verdict seconds rest <"$results/$step" 2>/dev/null || { verdict=FAIL; seconds=0; rest="no result"; }
+    if [[ $verdict == pass ]]; then
+      passed=$((passed + 1))
+      echo "== $step: pass ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$step")
+      echo "== $step: FAIL ($seconds s) $rest, last lines of build/ci/$step.log:"
+      tail -n 30 "build/ci/$step.log" 2>/dev/null | sed 's/^/   | /'
+    fi
+  done
 done
 
 echo
