@@ -40,6 +40,18 @@ final-slice-eco1-a: final-slice sources-eco1-a
 final-slice-eco1-b: final-slice-b sources-eco1-b
 	$(MAKE) --no-print-directory abstract-slice $(ECO1_SLICE_B_FOLDERS)
 
+# ECO 1's top and bench patches alone, so the released slice: the bad input
+# of the short-batch and random-start bench self-tests
+ECO1_TOP_PATCHES = $(filter-out eco/eco1-slice.patch,$(ECO1_PATCHES))
+
+.PHONY: sources-eco1-top-only-a sources-eco1-top-only-b
+
+sources-eco1-top-only-a:
+	$(call patched_sources,build/eco1-top-only/a/src,$(ECO1_TOP_PATCHES))
+
+sources-eco1-top-only-b:
+	$(call patched_sources,build/eco1-top-only/b/src,$(B_PATCHES) $(ECO1_TOP_PATCHES))
+
 # ECO 1 on a released top: the synthesis of the patched RTL, which the
 # equivalence check compares with, and the change made on the released
 # top's final database (ECO_START_BUILD) into a folder of its own

@@ -105,19 +105,20 @@ own-checks-eco1-a:
 own-checks-eco1-b:
 	$(call run_checks,own-checks-eco1-b,check-scan-slice-eco1-b check-scan-top-eco1-b check-xprop-eco1-b check-flat-timing-eco1-b)
 
-# Short load batches on the ECO 1 tops' RTL from random start contents: with
-# no warm-up some slice must stall, after one whole batch per slice none may
+# Short load batches on the RTL from random start contents. The changed tops
+# must never stall, and the released ones must stall without the warm-up and
+# not after it. Every issue window pass is held to its bound.
 .PHONY: check-short-batch-a check-short-batch-b check-short-batch-eco1-a check-short-batch-eco1-b check-short-batch-selftest
 SHORT_BATCH_SEEDS ?= 1-16
 SHORT_BATCH_JOBS ?= 3
-SHORT_BATCH_OPTIONS = --simulate '$(SIMULATE_RANDOM)' --random-start '$(RANDOM_START)' --seed-option '$(RANDOM_SEED)' \
-  --seeds $(SHORT_BATCH_SEEDS) --jobs $(SHORT_BATCH_JOBS)
+RANDOM_START_OPTIONS = --simulate '$(SIMULATE_RANDOM)' --random-start '$(RANDOM_START)' --seed-option '$(RANDOM_SEED)'
+SHORT_BATCH_OPTIONS = $(RANDOM_START_OPTIONS) --seeds $(SHORT_BATCH_SEEDS) --jobs $(SHORT_BATCH_JOBS)
 
 check-short-batch-eco1-a check-short-batch-eco1-b: check-short-batch-eco1-%: sources-eco1-%
 	python3 scripts/check_short_batch.py --design designs/top-$*-eco1.json $(SHORT_BATCH_OPTIONS) \
 	  --work $(CHECKS_BUILD)/short-batch-eco1-$*
 
-# the released tops, which have the same slices
+# the released tops, at revision 0
 check-short-batch-a:
 	python3 scripts/check_short_batch.py --design designs/top-a.json --revision 0 $(SHORT_BATCH_OPTIONS) \
 	  --work $(CHECKS_BUILD)/short-batch-a
@@ -126,8 +127,8 @@ check-short-batch-b: sources-b
 	python3 scripts/check_short_batch.py --design designs/top-b.json --revision 0 $(SHORT_BATCH_OPTIONS) \
 	  --work $(CHECKS_BUILD)/short-batch-b
 
-check-short-batch-selftest: sources-eco1-a sources-eco1-b
-	python3 scripts/check_short_batch.py --design designs/top-a-eco1.json --cases cold $(SHORT_BATCH_OPTIONS) \
-	  --work $(CHECKS_BUILD)/short-batch-selftest-a
-	python3 scripts/check_short_batch.py --design designs/top-b-eco1.json --cases cold $(SHORT_BATCH_OPTIONS) \
-	  --work $(CHECKS_BUILD)/short-batch-selftest-b
+# bad inputs: the changed tops on the released slice, a bound too tight and
+# zero start contents
+check-short-batch-selftest: sources-eco1-a sources-eco1-top-only-a sources-eco1-top-only-b
+	python3 tests/random_start/run_cases.py --group short-batch $(SHORT_BATCH_OPTIONS) \
+	  --work $(CHECKS_BUILD)/short-batch-selftest

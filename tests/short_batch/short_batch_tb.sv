@@ -1,4 +1,4 @@
-// Liveness of svr_top under load batches with too few beats, from random start contents
+// Liveness of svr_top under load batches with too few beats, and the time of each issue window pass
 `timescale 1ps/100fs
 
 module short_batch_tb;
@@ -13,6 +13,13 @@ module short_batch_tb;
   // of at most 128 + 9 cycles, then 127 more beats after the first.
   localparam int BOUND = 12 + 137 + 127;
   localparam int STALL_CYCLES = 10000;
+
+  // A pass of the issue window over S words ends at most 16 * S + 16 cycles
+  // after it starts. The window's pass end reaches the drain 5 cycles later,
+  // the 9 cycles of an ordered pass less its window's 4.
+  localparam int PASS_WORD_CYCLES = 16;
+  localparam int PASS_EXTRA_CYCLES = 16;
+  localparam int PASS_TO_DRAIN = 5;
 
   logic         clk = 1'b0;
   logic         reg_clk = 1'b0;
@@ -60,6 +67,29 @@ module short_batch_tb;
   initial begin
     $display("start slice 0 vector macro 0 word 1: %h", dut.u_slice0.u_vector.g_macro[0].u_ram.u_macro.memory[1]);
     $display("start slice 0 bank 0 word 1: %h", dut.u_slice0.u_crossbar.g_bank[0].u_ram.u_macro.memory[1]);
+  end
+
+  // With +full_words every word of vector macro 0 holds 16 valid rows of
+  // bank 0, so the window issues one row a cycle and a short batch's pass
+  // over S unwritten words comes closest to its bound. Written after the
+  // start contents are printed.
+  `define FILL_WORDS(slice) for (int word = 0; word < 64; word++) \
+    dut.u_slice``slice.u_vector.g_macro[0].u_ram.u_macro.memory[word] = full_word;
+
+  initial begin
+    logic [255:0] full_word;
+    for (int slot = 0; slot < 16; slot++) full_word[16 * slot +: 16] = {1'b1, 5'd0, 10'(8 * slot)};
+    #1;
+    if ($test$plusargs("full_words")) begin
+      `FILL_WORDS(0)
+      `FILL_WORDS(1)
+      `FILL_WORDS(2)
+      `FILL_WORDS(3)
+      `FILL_WORDS(4)
+      `FILL_WORDS(5)
+      `FILL_WORDS(6)
+      `FILL_WORDS(7)
+    end
   end
 
   // clocks
@@ -118,6 +148,11 @@ module short_batch_tb;
     return kept == 0 ? 1 : 2 * ((kept + 7) / 8);
   endfunction
 
+  function automatic int words_of(int rows);
+    int kept = rows > MAX_ROWS ? MAX_ROWS : rows;
+    return (kept + 15) / 16;
+  endfunction
+
   function automatic kind_t kind_of(int rows, int beats);
     int due = whole_beats(rows);
     if (beats == due) return WHOLE;
@@ -142,6 +177,7 @@ module short_batch_tb;
     int    beats;
     kind_t kind;
     longint loaded;
+    int bound;
   } batch_t;
 
   batch_t outstanding[$];
@@ -155,6 +191,18 @@ module short_batch_tb;
   int max_latency_short = 0;
   bit stalled = 1'b0;
   bit watching = 1'b0;
+  bit warmed = 1'b0;
+
+  // Before the warm-up a batch of fewer beats than the words that its pass
+  // reads can meet power-up contents, whose rows come in any order. Its pass
+  // is then held only to the window's bound, in place of the 137 cycles of
+  // an ordered pass.
+  function automatic int batch_bound(int rows, int beats);
+    int words = words_of(rows);
+    int unordered = 12 + PASS_WORD_CYCLES * words + PASS_EXTRA_CYCLES + PASS_TO_DRAIN + 127;
+    if (warmed || beats >= words || unordered < BOUND) return BOUND;
+    return unordered;
+  endfunction
 
   function automatic longint reference_edge(batch_t batch);
     return batch.loaded > previous_done ? batch.loaded : previous_done;
@@ -177,11 +225,11 @@ module short_batch_tb;
         if (batch.kind != WHOLE && latency > max_latency_short) max_latency_short = latency;
         $display("batch item %0d slice %0d rows %0d beats %0d (%s) loaded at edge %0d, res_last at edge %0d, %0d cycles",
                  batch.item, batch.slice, batch.rows, batch.beats, kind_name(batch.kind), batch.loaded, edges + 1, latency);
-        if (latency > BOUND) begin
+        if (latency > batch.bound) begin
           late++;
           $display("LATE item %0d slice %0d rows %0d beats %0d (%s): res_last %0d cycles after edge %0d, bound %0d",
                    batch.item, batch.slice, batch.rows, batch.beats, kind_name(batch.kind), latency,
-                   reference_edge(batch), BOUND);
+                   reference_edge(batch), batch.bound);
         end
         previous_done = edges + 1;
       end
@@ -197,6 +245,96 @@ module short_batch_tb;
       $display("STALL item %0d slice %0d rows %0d beats %0d (%s): no res_last in %0d cycles after edge %0d",
                batch.item, batch.slice, batch.rows, batch.beats, kind_name(batch.kind), STALL_CYCLES,
                reference_edge(batch));
+    end
+  end
+
+  // issue window passes
+  // A pass runs from the edge that takes the issue unit's start to the first
+  // edge that takes its pass_end. Each slice is watched from its first reset.
+  `define ISSUE(signal) {dut.u_slice7.u_issue.signal, dut.u_slice6.u_issue.signal, dut.u_slice5.u_issue.signal, \
+    dut.u_slice4.u_issue.signal, dut.u_slice3.u_issue.signal, dut.u_slice2.u_issue.signal, \
+    dut.u_slice1.u_issue.signal, dut.u_slice0.u_issue.signal}
+
+  wire [SLICES-1:0]      issue_reset = `ISSUE(reset);
+  wire [SLICES-1:0]      issue_start = `ISSUE(start);
+  wire [SLICES-1:0][6:0] issue_words = `ISSUE(start_words);
+  wire [SLICES-1:0]      issue_end = `ISSUE(pass_end);
+
+  // +pass_word_cycles and +pass_extra_cycles replace the bound's two terms,
+  // so that the self-test can make it too tight.
+  int word_cycles = PASS_WORD_CYCLES;
+  int extra_cycles = PASS_EXTRA_CYCLES;
+
+  bit [SLICES-1:0] issue_armed = '0;
+  bit [SLICES-1:0] pass_open = '0;
+  longint pass_started[SLICES];
+  int pass_words[SLICES];
+  int passes_on_slice[SLICES] = '{default: 0};
+  int passes = 0;
+  int empty_passes = 0;
+  int late_passes = 0;
+  int pass_faults = 0;
+  int longest_pass = 0;
+  int longest_pass_words = 0;
+  int nearest_slice = -1;
+  int nearest_words = 0;
+  int nearest_cycles = 0;
+
+  // An empty pass (S = 0) sends one token without a read and is held to the
+  // same formula, 16 cycles.
+  function automatic int pass_bound(int words);
+    return word_cycles * words + extra_cycles;
+  endfunction
+
+  // Closes a slice's pass at an edge, ended by pass_end or cut by another
+  // event, and returns whether it ran over the bound.
+  function automatic bit close_pass(int slice, longint at, string cut = "");
+    int words = pass_words[slice];
+    int cycles = int'(at - pass_started[slice]);
+    int bound = pass_bound(words);
+    pass_open[slice] = 1'b0;
+    if (cycles > bound) begin
+      late_passes++;
+      $display("LATE_PASS slice %0d words %0d cycles %0d bound %0d: %s, start at edge %0d", slice, words, cycles, bound,
+               cut == "" ? "ended" : cut, pass_started[slice]);
+    end
+    if (cut != "") return cycles > bound;
+    passes++;
+    passes_on_slice[slice]++;
+    if (words == 0) empty_passes++;
+    if (cycles > longest_pass) begin
+      longest_pass = cycles;
+      longest_pass_words = words;
+    end
+    if (nearest_slice < 0 || bound - cycles < pass_bound(nearest_words) - nearest_cycles) begin
+      nearest_slice = slice;
+      nearest_words = words;
+      nearest_cycles = cycles;
+    end
+    return cycles > bound;
+  endfunction
+
+  function automatic void pass_fault(int slice, longint at, string what);
+    pass_faults++;
+    $display("PASS_FAULT slice %0d: %s at edge %0d", slice, what, at);
+  endfunction
+
+  always @(negedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (issue_reset[slice]) begin
+        if (pass_open[slice]) void'(close_pass(slice, edges + 1, "cut by a core reset"));
+        issue_armed[slice] = 1'b1;
+      end else if (issue_armed[slice]) begin
+        if (issue_end[slice] && pass_open[slice]) void'(close_pass(slice, edges + 1));
+        else if (issue_end[slice]) pass_fault(slice, edges + 1, "pass_end with no pass");
+        if (issue_start[slice]) begin
+          if (pass_open[slice] && !close_pass(slice, edges + 1, "restarted"))
+            pass_fault(slice, edges + 1, $sformatf("start within a pass of %0d words", pass_words[slice]));
+          pass_open[slice] = 1'b1;
+          pass_started[slice] = edges + 1;
+          pass_words[slice] = int'(issue_words[slice]);
+        end
+      end
     end
   end
 
@@ -248,6 +386,7 @@ module short_batch_tb;
       batch.beats = beats;
       batch.kind = kind_of(rows, beats);
       batch.loaded = edges;
+      batch.bound = batch_bound(rows, beats);
       outstanding.push_back(batch);
       sent++;
       sent_kind[batch.kind]++;
@@ -331,6 +470,8 @@ module short_batch_tb;
     reset_before_series = $test$plusargs("reset_before_series");
     void'($value$plusargs("series=%s", series_name));
     void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("pass_word_cycles=%d", word_cycles));
+    void'($value$plusargs("pass_extra_cycles=%d", extra_cycles));
     if (series_name != "short" && series_name != "one_short") begin
       $display("ERROR unknown series %s", series_name);
       $finish;
@@ -371,6 +512,7 @@ module short_batch_tb;
       $display("WARMUP %0d whole batches of %0d rows, %0d results, longest %0d cycles, done at edge %0d, stalled %0d",
                SLICES, MAX_ROWS, results, max_latency, edges, stalled);
       if (stalled) core_reset("after a stall in the warm-up");
+      else warmed = 1'b1;
     end
     if (reset_before_series) core_reset("before the series");
 
@@ -391,14 +533,23 @@ module short_batch_tb;
     wait_results();
     if (stalled) core_reset("after a stall");
     repeat (20) @(posedge clk);
+    @(negedge clk);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (pass_open[slice] && !close_pass(slice, edges, "still open at the end of the run"))
+        pass_fault(slice, edges, $sformatf("pass of %0d words still open", pass_words[slice]));
+    end
 
     for (int slice = 0; slice < SLICES; slice++)
-      $display("SLICE %0d short %0d single-beat %0d one-short %0d", slice, short_on_slice[slice], single_on_slice[slice],
-               one_short_on_slice[slice]);
-    $display("SUMMARY series=%s warmup=%0d reset_before_series=%0d items=%0d sent=%0d whole=%0d one_short=%0d short=%0d long=%0d results=%0d stalls=%0d late=%0d resets=%0d dropped=%0d unexpected=%0d max_latency=%0d max_latency_whole=%0d max_latency_short=%0d bound=%0d edges=%0d",
+      $display("SLICE %0d short %0d single-beat %0d one-short %0d passes %0d", slice, short_on_slice[slice],
+               single_on_slice[slice], one_short_on_slice[slice], passes_on_slice[slice]);
+    if (nearest_slice >= 0)
+      $display("PASS_NEAREST slice %0d words %0d cycles %0d bound %0d", nearest_slice, nearest_words, nearest_cycles,
+               pass_bound(nearest_words));
+    $display("SUMMARY series=%s warmup=%0d reset_before_series=%0d items=%0d sent=%0d whole=%0d one_short=%0d short=%0d long=%0d results=%0d stalls=%0d late=%0d resets=%0d dropped=%0d unexpected=%0d max_latency=%0d max_latency_whole=%0d max_latency_short=%0d bound=%0d passes=%0d empty_passes=%0d late_passes=%0d pass_faults=%0d longest_pass=%0d longest_pass_words=%0d pass_word_cycles=%0d pass_extra_cycles=%0d edges=%0d",
              series_name, warmup, reset_before_series, series.size(), sent, sent_kind[WHOLE], sent_kind[ONE_SHORT],
              sent_kind[SHORT], sent_kind[LONG], results, stalls, late, resets, dropped, unexpected, max_latency,
-             max_latency_whole, max_latency_short, BOUND, edges);
+             max_latency_whole, max_latency_short, BOUND, passes, empty_passes, late_passes, pass_faults, longest_pass,
+             longest_pass_words, word_cycles, extra_cycles, edges);
     $finish;
   end
 

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Runs the short-batch check on bad inputs, each of which it must fail.
+
+A case is shown when the check exits 1 and prints every line of its evidence."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+TOP_ONLY = "build/eco1-top-only/{}/src"
+
+
+def short_batch_cases(args):
+    check = [sys.executable, "scripts/check_short_batch.py", "--simulate", args.simulate,
+             "--seed-option", args.seed_option, "--jobs", str(args.jobs)]
+    random = ["--random-start", args.random_start, "--seeds", args.seeds]
+    cases = []
+    for stepping in "ab":
+        name = f"top-{stepping}-eco1 without the slice fix"
+        cases.append((f"changed top {stepping.upper()} on the released slice", check + random + [
+            "--design", f"designs/top-{stepping}-eco1.json", "--sources", TOP_ONLY.format(stepping), "--name", name,
+            "--work", os.path.join(args.work, f"short-batch-top-only-{stepping}")], [
+            rf"^FAIL  short batch {name} cold: \d+ of \d+ seeds fail: stalls in [1-9]",
+            rf"^FAIL  short batch {name} cold-reset: \d+ of \d+ seeds fail: stalls in [1-9]",
+            r"pass over the bound on slice \d: \d+ words?, [\d,]+ cycles against [\d,]+ \(cut by a core reset"]))
+    cases.append(("pass bound of S cycles on the changed top A", check + random[:2] + [
+        "--seeds", "1-2", "--cases", "warm", "--pass-bound", "1,0", "--design", "designs/top-a-eco1.json",
+        "--work", os.path.join(args.work, "short-batch-tight")], [
+        r"^FAIL  short batch top-a-eco1 warm: 2 of 2 seeds fail: stalls in 0, late batches in 0, "
+        r"passes over the bound in 2",
+        r"pass over the bound on slice \d: 64 words, 132 cycles against 64 \(ended"]))
+    cases.append(("released top A from zero contents", check + [
+        "--random-start", "", "--seeds", args.seeds, "--cases", "cold", "--revision", "0",
+        "--design", "designs/top-a.json", "--work", os.path.join(args.work, "short-batch-zero")], [
+        r"^FAIL  short batch top-a cold: no stall in \d+ seeds, so the bench cannot show the fault",
+        r"^FAIL  short batch top-a random start: start words repeat between seeds or are zero"]))
+    return cases
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--group", choices=["short-batch"], required=True)
+    parser.add_argument("--simulate", required=True)
+    parser.add_argument("--random-start", required=True)
+    parser.add_argument("--seed-option", required=True)
+    parser.add_argument("--seeds", default="1-3")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    args.work = os.path.abspath(args.work)
+    os.makedirs(args.work, exist_ok=True)
+
+    cases = short_batch_cases(args)
+    shown = missed = 0
+    for name, command, evidence in cases:
+        result = subprocess.run(command, capture_output=True, text=True, cwd=REPO)
+        output = result.stdout + result.stderr
+        found = [re.search(pattern, output, re.M) for pattern in evidence]
+        ok = result.returncode == 1 and all(found)
+        shown += ok
+        missed += not ok
+        if ok:
+            detail = " | ".join(output[match.start():].splitlines()[0][:200] for match in found)
+        else:
+            absent = [pattern for pattern, match in zip(evidence, found) if not match]
+            detail = f"missing {absent}; last line: " + (output.strip().splitlines() or ["no output"])[-1][:200]
+        print(f"{'pass' if ok else 'FAIL'}  {name}: exit {result.returncode}, {detail}")
+    print(f"{args.group}-selftest: {shown} passed, {missed} failed")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
