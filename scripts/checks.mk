@@ -132,3 +132,18 @@ check-short-batch-b: sources-b
 check-short-batch-selftest: sources-eco1-a sources-eco1-top-only-a sources-eco1-top-only-b
 	python3 tests/random_start/run_cases.py --group short-batch $(SHORT_BATCH_OPTIONS) \
 	  --work $(CHECKS_BUILD)/short-batch-selftest
+
+# The main testbench's runs with malformed batches on the changed tops' RTL
+# from random start contents, as sign-off's gate simulation starts them
+.PHONY: check-bench-random-eco1-a check-bench-random-eco1-b check-bench-random-selftest
+BENCH_RANDOM_SEEDS ?= 1-3
+BENCH_RANDOM_JOBS ?= 4
+BENCH_RANDOM_OPTIONS = $(RANDOM_START_OPTIONS) --seeds $(BENCH_RANDOM_SEEDS) --jobs $(BENCH_RANDOM_JOBS)
+
+check-bench-random-eco1-a check-bench-random-eco1-b: check-bench-random-eco1-%: sources-eco1-%
+	python3 scripts/check_bench_random.py --design designs/top-$*-eco1.json $(BENCH_RANDOM_OPTIONS) \
+	  --work $(CHECKS_BUILD)/bench-random-eco1-$*
+
+check-bench-random-selftest: sources-eco1-a sources-eco1-top-only-a sources-eco1-top-only-b
+	python3 tests/random_start/run_cases.py --group bench-random $(BENCH_RANDOM_OPTIONS) \
+	  --work $(CHECKS_BUILD)/bench-random-selftest

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the short-batch check on bad inputs, each of which it must fail.
+"""Runs the short-batch and random-start bench checks on bad inputs, each of which they must fail.
 
 A case is shown when the check exits 1 and prints every line of its evidence."""
 
@@ -40,9 +40,31 @@ def short_batch_cases(args):
     return cases
 
 
+def bench_random_cases(args):
+    check = [sys.executable, "scripts/check_bench_random.py", "--simulate", args.simulate,
+             "--seed-option", args.seed_option, "--jobs", str(args.jobs)]
+    cases = []
+    for stepping, failing in (("a", r"test=phase,load_errors=edges,back_to_back seed 1.*row_counts"),
+                              ("b", r"test=inlist_reorder,entry_reset,load_errors=row_counts seed 1")):
+        name = f"top-{stepping}-eco1 without the slice fix"
+        cases.append((f"changed top {stepping.upper()} on the released slice", check + [
+            "--random-start", args.random_start, "--seeds", args.seeds, "--design", f"designs/top-{stepping}-eco1.json",
+            "--sources", TOP_ONLY.format(stepping), "--name", name,
+            "--work", os.path.join(args.work, f"bench-random-top-only-{stepping}")], [
+            rf"^FAIL  bench random {name}: \d+ of \d+ runs fail \(.*\): {failing}",
+            r"has sent no result beat \d+ cycles after its last load beat, over its bound of \d+ "
+            r"for passes of at most \d+ words?"]))
+    cases.append(("changed top A from zero contents", check + [
+        "--random-start", "", "--seeds", "1-2", "--design", "designs/top-a-eco1.json",
+        "--work", os.path.join(args.work, "bench-random-zero")], [
+        r"^PASS  bench random top-a-eco1: ",
+        r"^FAIL  bench random top-a-eco1 random start: res_data starts at zero"]))
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--group", choices=["short-batch"], required=True)
+    parser.add_argument("--group", choices=["short-batch", "bench-random"], required=True)
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--random-start", required=True)
     parser.add_argument("--seed-option", required=True)
@@ -53,7 +75,7 @@ def main():
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
 
-    cases = short_batch_cases(args)
+    cases = short_batch_cases(args) if args.group == "short-batch" else bench_random_cases(args)
     shown = missed = 0
     for name, command, evidence in cases:
         result = subprocess.run(command, capture_output=True, text=True, cwd=REPO)
