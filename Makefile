@@ -176,6 +176,7 @@ check-cases:
 ci:
 	scripts/ci.sh model+cases bench-slice bench-top bench-slice-b bench-top-b bench-top-eco1-a bench-top-eco1-b \
 	  bench-slice-eco1-a bench-slice-eco1-b short-batch+short-batch-selftest \
+	  bench-random+bench-random-selftest \
 	  vector-prefix+vector-prefix-selftest+issue-progress+issue-progress-selftest coverage-slice coverage-top \
 	  mutants-top mutants-slice flow+equivalence+early-slice+floorplan+floorplan-selftest+early-top
 

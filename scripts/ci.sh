@@ -37,6 +37,8 @@ run_step() {
     bench-slice-eco1-b) check bench-slice-eco1-b make ci-bench-slice-eco1-b ;;
     short-batch) check short-batch make check-short-batch-a check-short-batch-b check-short-batch-eco1-a check-short-batch-eco1-b ;;
     short-batch-selftest) check short-batch-selftest make check-short-batch-selftest ;;
+    bench-random) check bench-random make check-bench-random-eco1-a check-bench-random-eco1-b ;;
+    bench-random-selftest) check bench-random-selftest make check-bench-random-selftest ;;
     vector-prefix) check vector-prefix make prove-vector-prefix ;;
     vector-prefix-selftest) check vector-prefix-selftest make prove-vector-prefix-selftest ;;
     issue-progress) check issue-progress make prove-issue-progress ;;
