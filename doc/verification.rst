@@ -882,39 +882,79 @@ A's seed 2, slice 4 stops at edge 5961 with ``entry_valid_q`` at
 the window, which then stall the slice's next batch, well formed or not.
 Well-formed streams never read an unwritten word, since a batch of
 ``2 * ceil(R / 8)`` beats writes every one of the ``ceil(R / 16)`` words
-that its first pass reads, and a core reset clears the window. The released RTL without ECO 1 fails the same runs with the same
-edges, since ECO 1 leaves the slices and the load distributor as they were.
-Taking a slot of an arriving word as valid only when the valid bits of that
-slot and of every lower slot are set (``incoming_valid``) passed the
-failing runs in a scratch copy of the RTL. That change is in the
-released slice, so it needs the slices laid out and signed off again, and it
-was not made.
+that its first pass reads, and a core reset clears the window. The released
+RTL fails the same runs at the same edges as ECO 1's top patch alone, since
+that patch leaves the slices and the load distributor as they were.
 
-A project check of its own shows the stall at RTL on both changed tops and
-shows what prevents it: ``make check-short-batch-eco1-a`` and ``make
-check-short-batch-eco1-b``. Its testbench (``tests/short_batch``) drives
-svr_top's ports on the patched sources. Both resets are held for their
+The released parts keep this stall as a known issue, with the warm-up as
+its workaround (*Fluting-SVR interface*, Load stream). ECO 1's slice change
+takes a slot of an arriving word as valid only when the valid bits of that
+slot and of every lower slot are set (``incoming_valid``), so a word with a
+hole gives its leading run and the pass goes on (*Fluting-SVR
+specification*, Slice change). It is the patch ``eco/eco1-slice.patch``,
+which ``make sources-eco1-a`` and ``make sources-eco1-b`` apply with ECO 1's
+top and bench patches. The checks below run on those sources.
+
+Short batches
+^^^^^^^^^^^^^
+
+The short-batch check drives svr_top's ports from its own testbench
+(``tests/short_batch``) on each top's RTL. Both resets are held for their
 minimum time, one predicate is committed that passes every loaded row, and
 batches are sent as fast as ``ld_ready`` takes them, with ``res_ready`` held
 at 1. Result values are not scored, since the rows of a malformed batch are
-undefined. Only the arrival of each batch's ``res_last`` is checked. The
-simulator builds the testbench once and runs it from random flop and memory
-contents (``RANDOM_START`` in ``tools/simulation.mk``) with seeds 1 to 16.
+undefined. Only the arrival of each batch's ``res_last`` and the time of
+each issue window pass are checked. The simulator builds the testbench once
+and runs it from random flop and memory contents (``RANDOM_START`` in
+``tools/simulation.mk``) with seeds 1 to 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - top
+     - passes when
+   * - ``make check-short-batch-eco1-a``, ``-eco1-b``
+     - changed tops, ``CONFIG[19:16]`` = 1
+     - no batch stalls or comes late and no pass goes over its bound, in
+       every case and seed
+   * - ``make check-short-batch-a``, ``-b``
+     - released tops, ``CONFIG[19:16]`` = 0
+     - ``cold`` and ``cold-reset`` stall in at least one seed, and every
+       other case passes as on the changed tops
 
 A batch's ``res_last`` must come within 276 cycles of the later of the edge
 that takes its last load beat and the previous batch's ``res_last``. That is
 ``L`` (12 at most), one pass of at most 128 groups plus 9 cycles, and 127
 further beats after the first, since 1,024 survivors make 128 beats. A batch
 waiting behind the one before sends its first beat at most 4 cycles after
-that one's last, which gives 131 at most. After the warm-up every word of
-vector macro 0 holds identity rows in row order, so a short batch reads at
-most 1,024 rows in order and the same bound holds for it. A whole batch of
-1,024 rows on slice 2 or 6 with nothing ahead of it took exactly 276 cycles
-(``one-short`` and ``cold-zero`` below), so the bound leaves no margin for a
-slow batch. A batch whose ``res_last`` has not come after 10,000 cycles
-counts as a stalled batch. The testbench then applies a core reset, which
-drops that batch and the up to seven behind it, and goes on with the next
-batch of the series.
+that one's last, which gives 131 at most. A whole batch of 1,024 rows on
+slice 2 or 6 with nothing ahead of it takes exactly 276 cycles, so the bound
+leaves no margin for a slow batch. After the warm-up every word of vector
+macro 0 holds identity rows in row order, so a short batch reads at most
+1,024 rows in order and the same bound holds for it. Before the warm-up a
+batch of fewer beats than the ``ceil(R / 16)`` words of its pass can read
+words in any order, so it is held to ``12 + (16 * S + 16) + 5 + 127``
+cycles instead, 1,184 for 64 words. The 5 cycles run from the
+window's pass end to the next pass's start or the drain's start. They are
+the 9 cycles of an ordered pass less the 4 that its window takes beyond its
+groups, and a scratch copy of the testbench measured exactly 5 on both
+steppings. A batch whose
+``res_last`` has not come after 10,000 cycles counts as a stalled batch. The
+testbench then applies a core reset, which drops that batch and the up to
+seven behind it, and goes on with the next batch of the series.
+
+Every pass of every slice is timed inside the slice. A pass starts at the
+edge that takes ``start`` of the slice's issue unit, with ``start_words``
+as its ``S``, and ends at the first edge after it that takes ``pass_end``.
+It must end within ``16 * S + 16`` cycles (*Fluting-SVR interface*, Load
+stream). An empty pass (``S`` = 0) sends one token with no read, and we
+hold it to the same formula, 16 cycles. It took 5, as a pass over one row
+does. A pass over its bound fails the case with its slice, ``S`` and
+cycles, also when a core reset cuts it or the run ends first. A pass still
+open at the end of the run, a ``pass_end`` without a pass and a ``start``
+within a pass fail the case as well. Each slice is watched from its first reset, since its flops start
+at random values.
 
 The series has 63 batches: 36 short, 18 one beat short and 9 whole. The
 short ones are single beats with ``ld_rows`` of 17, 33, 100, 300, 500, 1,024
@@ -928,41 +968,84 @@ taken and discarded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 14 86
 
    * - case
      - run
-     - found on A and on B, seeds 1 to 16
    * - ``cold``
      - the series right after power-up
-     - a stall in every seed (table below)
    * - ``cold-reset``
      - the same after one more core reset
-     - the same stalls at the same batches in every seed
    * - ``one-short``
      - 54 batches, one beat short (36) or whole (18), right after power-up
-     - no stall, longest 276 cycles
    * - ``warm``
      - the series after the warm-up
-     - 63 of 63 batches within the bound in every seed, longest 229 cycles
    * - ``warm-reset``
      - the series after the warm-up and a core reset
-     - 63 of 63 batches within the bound in every seed, longest 252 cycles
-       (A) and 260 (B)
    * - ``cold-zero``
      - the series from zero contents, one run
-     - no stall, longest 276 cycles
+   * - ``cold-full``
+     - the series right after power-up, with every word of vector macro 0
+       set to 16 valid rows of bank 0 at time 1 ps
+
+Random words rarely hold more than a few valid slots before their first
+empty one, so their passes are short. ``cold-full`` gives the window the
+slowest words it can take, one row a cycle for 16 cycles a word, so a short
+batch's pass over unwritten words comes close to the bound. A single beat
+of 1,024 rows writes word 0 and reads 63 full words, which takes
+``63 * 16 + 2 + 4`` = 1,014 cycles against 1,040.
+
+The results of the run of commit 54e1bba, seeds 1 to 16 (run record
+*Short-batch check*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - case
+     - changed tops, A and B
+     - released tops, A and B
+   * - ``cold``
+     - no stall, longest batch 276 cycles, longest pass 132 to 135 cycles
+       over 64 words
+     - 4 or 5 stalls in every seed (table below), each with passes cut by
+       the core reset after 9,506 to 10,425 cycles
+   * - ``cold-reset``
+     - the same as ``cold``
+     - the same stalls at the same batches in every seed
+   * - ``one-short``
+     - no stall, longest batch 276 cycles, longest pass 132 cycles
+     - the same
+   * - ``warm``
+     - no stall, longest batch 229 cycles, longest pass 132 cycles
+     - the same
+   * - ``warm-reset``
+     - no stall, longest batch 252 cycles (A) and 260 (B)
+     - the same
+   * - ``cold-zero``
+     - no stall, longest batch 276 cycles
+     - the same
+   * - ``cold-full``
+     - no stall, short batches 892 to 920 cycles against 1,184, longest
+       pass 998 to 1,014 cycles over 64 words against 1,040
+     - the same, since full words have no hole
+
+In every run the empty pass took 5 of its 16 cycles, which is the least
+margin to the bound. The released window meets the bound on words without
+holes, and fails it only by stalling.
 
 Batches below count from 0 in the series, and the slice is the one the
 batch went to, that is the batches since the last core reset modulo 8. Each
 stall after the first came after the core reset that cleared the one before.
+The released tops of both steppings stall at the same batches seed by seed,
+because their memories start from the same words for a given seed.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - seeds
-     - stalls of ``cold``, slice at batch (rows in beats)
+     - stalls of ``cold`` on the released tops, slice at batch (rows in beats)
    * - 1 to 4, 8, 11 to 14
      - 3 at 3 (1,024 in 1), 2 at 14 (1,024 in 16), 2 at 25 (1,024 in 16),
        2 at 36 (1,024 in 1)
@@ -970,39 +1053,117 @@ stall after the first came after the core reset that cleared the one before.
      - 1 at 1 (100 in 1), 0 at 10 (1,024 in 2), 2 at 21 (500 in 1), 0 at 38
        (2,047 in 1), 2 at 49 (1,024 in 1)
 
-The two steppings stall at the same batches seed by seed, because their
-memories start from the same words for a given seed. B's changed top
-therefore has the same fault at RTL, although its gate simulation passes.
 A batch one beat short never stalled, as expected, because its beats
 (``2 * ceil(R / 8) - 1``) are never fewer than the ``ceil(R / 16)`` words
-that the pass reads. A core reset is not a warm-up. It clears the window, but the memory
-keeps its power-up contents, so the series stalls after it exactly as
-without it, and short batches stall again after the core reset that cleared
-a stall. A warm-up does survive a core reset, so it is needed once after
-power-up. In a scratch copy of the testbench that printed the windows at the
-stall, slice 3 of seed 1 held ``entry_valid_q`` = ``0000110111010010``, a
-hole at entry 0 as described above.
+that the pass reads. A core reset is not a warm-up. It clears the window,
+but the memory keeps its power-up contents, so the series stalls after it
+exactly as without it, and short batches stall again after the core reset
+that cleared a stall. A warm-up does survive a core reset, so it is needed
+once after power-up. In a scratch copy of the testbench that printed the
+windows at the stall, slice 3 of seed 1 held ``entry_valid_q`` =
+``0000110111010010``, a hole at entry 0 as described above.
 
-The check fails unless the ``cold`` case stalls in at least one seed and the
-start words of slice 0 (word 1 of vector macro 0 and of bank 0, printed at
-time 0) differ between seeds and read zero without random start. ``make
-check-short-batch-selftest`` runs the ``cold`` case alone on both tops and
-passes only when the stall is reported. With ``RANDOM_START`` left empty
-both targets fail, since no run stalls and the start words are zero. A run
-that cannot be built, run or parsed fails its case. The check takes about
-8 s for each stepping with three runs in parallel (7.9 s for A, 6.9 s for B
-and 8.3 s for the self-test, timed around make). The figures above come
-from the run of commit 7f2c045, log excerpt in ``runs/short-batch.txt``. The
-check does not bound the wait for ``ld_ready`` other than by the
-10,000-cycle watchdog, uses one predicate only, and was not run at gate
-level.
+Each check also fails unless the start words of slice 0 (word 1 of vector
+macro 0 and of bank 0, printed at time 0) differ between seeds and read
+zero without random start. A run that cannot be built, run or parsed fails
+its case, and so does a run whose pass monitor saw no pass.
+``make check-short-batch-selftest`` runs the checks on bad inputs, each of
+which must make them fail with the line given:
 
-The same check runs on the released tops of both steppings, without ECO 1,
-where ``CONFIG[19:16]`` must read 0 (``make check-short-batch-a`` and
-``make check-short-batch-b``). In the run of commit b95fb78 every case
-gave the same result as on the changed tops, and every per-seed line was
-the same, so the stalls fell on the same slices and batches (log excerpt in
-``runs/short-batch.txt``). CI runs all four targets and the self-test.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - result in the run of commit 54e1bba
+   * - the changed tops built with ECO 1's top and bench patches alone, that
+       is on the released slice (``make sources-eco1-top-only-a``, ``-b``,
+       in ``build/eco1-top-only``)
+     - ``cold`` and ``cold-reset`` fail on A and on B, with stalls and
+       passes over the bound in 16 of 16 seeds, for example slice 0 with 32
+       words cut after 9,769 cycles against 528
+   * - the changed top A with the bound at ``S`` cycles (``--pass-bound
+       1,0``), ``warm``, seeds 1 and 2
+     - fails with passes over the bound in both seeds, 64 words in 132
+       cycles against 64
+   * - the released top A from zero contents
+     - ``cold`` fails with no stall in 16 seeds, and the start words read
+       zero
+
+Over the same run ``scripts/ci.sh short-batch`` took 36 s for the four
+targets and the self-test 25 s, against 37 s and 9 s for the same steps on
+commit 860b2da, measured one after the other on this machine. The check
+uses one predicate only, does not bound the wait for ``ld_ready`` other than
+by the 10,000-cycle watchdog, and was not run at gate level. The slowest
+contents are shown for one pattern only. The bound on the window was not
+proved.
+
+Pass bound in the main testbench
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's testbench may not reach inside the design and runs on netlists
+as well, so ECO 1's bench patch checks the bound at the ports. Each enabled
+predicate runs one pass, and each pass of a batch reads at most the
+``ceil(R / 16)`` words of its first, because a word gives at most 16 rows.
+A malformed batch's first result beat must therefore come within ``L`` plus
+``16 * S + 16 + 5`` cycles for each enabled predicate after the edge that
+takes its last load beat, or within 4 cycles of the last beat of the batch
+before it. A batch that has sent nothing by then fails at once, with its
+slice, ``S``, cycles and bound. For example, a single beat with ``ld_rows``
+1,024 under ECO 1's two-predicate program on slice 5 must start its
+results within ``11 + 2 * (16 * 64 + 16 + 5)`` = 2,101 cycles. Well-formed
+batches keep their exact pass times, which lie far inside the bound. In the runs
+below no malformed batch came nearer its bound than 34 of 86 cycles, so the
+port-level bound only catches a gross slowdown or a stall. Sign-off's lock,
+design and bench checks pass both changed tops with it, 12 of 12 runs each
+(``make ci-bench-top-eco1-a``, ``-b``, on the sources of commit ab16edb).
+Built for random contents and run one at a time from zeros, the twelve
+runs of A took 13.6 to 16.0 s together in three repeats, against 14.1 to
+18.2 s with the bench before the change, so the cost is within the spread.
+
+Runs from random contents
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make check-bench-random-eco1-a`` and ``make check-bench-random-eco1-b``
+run the main testbench's runs with ``+load_errors`` at RTL from random flop
+and memory contents, as sign-off's gate simulation starts them. The
+simulator builds the bench with ``SIMULATE_RANDOM`` and runs every such
+plusargs line of the changed top's design file with seeds 1 to 3 and
+``+period_ns`` of its clock, nine lines on A and eight on B. A run passes
+when it ends in ``BENCH PASS``. The check also fails unless ``res_data``,
+which the bench prints before the first edge and which comes straight from
+flops, differs between seeds and is never zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of commit 54e1bba
+     - A
+     - B
+   * - changed top
+     - 27 of 27 runs pass, 10 s
+     - 24 of 24 runs pass, 15 s
+   * - changed top on the released slice
+     - ``back_to_back`` and ``row_counts`` fail in seeds 1 to 3
+     - ``row_counts`` fails in seeds 1 to 3
+   * - failures in seed 1
+     - in ``back_to_back`` batch 109 (``ld_rows`` 1,024 as 1 beat) on slice
+       5 has sent nothing after 2,102 cycles, bound 2,101, and in
+       ``row_counts`` batch 584 (``ld_rows`` 63 as 1 beat) on slice 0 after
+       182 cycles, bound 181
+     - in ``row_counts`` batch 59 (``ld_rows`` 511 as 1 beat) on slice 3 has
+       sent nothing after 1,079 cycles, bound 1,078
+
+On the released slice A fails the same two runs as sign-off's gate
+simulation did, and B, whose gate simulation passed, fails ``row_counts``
+at RTL. ``make check-bench-random-selftest`` runs the check on those two
+tops and from zero contents on A's changed top, which it must reject
+because ``res_data`` starts at zero. It passed 3 of 3 in the run above. CI
+runs both targets in 27 s and the self-test in 34 s. Gate-level runs of the
+changed tops with the slice change are left to sign-off.
+
+Proofs behind the warm-up
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The warm-up rests on a property of the slice that the simulation cannot
 show for every input: every word that a slice writes into either vector
@@ -1053,8 +1214,9 @@ move or issued entry lowers the measure, and it cannot stay high for ever. A
 pass that is not restarted therefore ends. From an idle unit a pass of ``S``
 words (1 to 64) has a measure of at most ``17 * (5 * S - 1)`` after its start
 edge, so ``finished`` rises at most 5,424 cycles after ``start`` for 64 words.
-That bound is loose, and the 276-cycle bound of the short-batch check still
-rests on simulation. The proof does not cover the row and bank of each issued
+That bound is loose, and the 276-cycle bound and the interface's
+``16 * S + 16`` cycles a pass rest on the short-batch check's simulation.
+The proof does not cover the row and bank of each issued
 entry, a restart during a pass, or the read timing. It takes the word that
 arrives two cycles after ``read`` to be the one written at that address, as
 the vector port's pin registers and the macro's registered output give it in
