@@ -128,12 +128,17 @@ bits, the issue window can neither issue nor pop, and the slice stops until
 a core reset. The same runs fail at RTL with random reset, and on the
 released RTL without ECO 1, while B passed by chance of its contents.
 Well-formed streams never read an unwritten word. The short-batch check
-(`make check-short-batch-eco1-a`, `-eco1-b`, and `check-short-batch-a`,
-`-b` for the released tops, in CI at about 8 s each) runs 63 batches from
-random contents with 16 seeds on each top's RTL: without a warm-up a slice
-stalls in every seed on all four, batches one beat short never stall, and
-after one whole batch of 1,024 rows to each slice no batch stalls, even
-after a core reset. A core reset alone is no warm-up. The warm-up's three
+(`make check-short-batch-a`, `-b` for the released tops, in CI at about
+9 s each) runs 63 batches from random contents with 16 seeds on each top's
+RTL: without a warm-up a slice stalls in every seed, batches one beat short
+never stall, and after one whole batch of 1,024 rows to each slice no batch
+stalls, even after a core reset. With ECO 1's slice change
+(`eco/eco1-slice.patch`) the changed tops (`make check-short-batch-eco1-a`,
+`-eco1-b`) stall in no seed, and every pass of the issue window ends within
+16 * S + 16 cycles. `make check-bench-random-eco1-a` and `-b` run the
+bench's malformed-batch runs from random contents, seeds 1 to 3, and pass
+on both changed tops, while A fails `back_to_back` and `row_counts` and B
+`row_counts` on the released slice (*Fluting-SVR verification*, ECO 1). A core reset alone is no warm-up. The warm-up's three
 facts are proved on both steppings from any power-up state after the first
 reset, with the memory macros taken to store what is written: a word that
 the slice writes never holds such a hole (`make prove-vector-prefix`), a
@@ -148,7 +153,8 @@ failing runs in a scratch copy, but it changes the released slice, which
 would then need layout and sign-off again. It was not made.
 
 CI runs the ECO configurations' lock, design and bench checks (RTL), the
-short-batch check and the proofs behind the warm-up. The
+short-batch check, the bench's runs from random contents, each with its
+self-test, and the proofs behind the warm-up. The
 layouts, the frozen and goal checks, equivalence, gate simulation, mutants,
 coverage, timing, power, DRC and the own checks of the ECO tops run only in
 `make signoff`.
@@ -292,8 +298,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's unit tests, regenerates the test cases and compares them,
 runs `signoff run --only lock,design,bench` on both levels of both steppings
-and on both ECO 1 tops, the short-batch check of all four tops and the
-proofs behind its warm-up, each with its self-test, the coverage
+and on both ECO 1 tops, the short-batch check of all four tops, the ECO 1
+tops' malformed-batch bench runs from random contents and the proofs behind
+the warm-up, each with its self-test, the coverage
 check on both levels and the mutant check on both levels of A,
 takes the slice through global placement and scan stitching, proves that
 netlist equal to the RTL, runs `signoff run --early` on both levels, and
