@@ -987,6 +987,9 @@ taken and discarded.
    * - ``cold-full``
      - the series right after power-up, with every word of vector macro 0
        set to 16 valid rows of bank 0 at time 1 ps
+   * - ``cold-empty``
+     - the series right after power-up under the empty program, so the
+       drain sends the identity vector as it stands and no pass runs
 
 Random words rarely hold more than a few valid slots before their first
 empty one, so their passes are short. ``cold-full`` gives the window the
@@ -1029,8 +1032,16 @@ The results of the run of commit 54e1bba, seeds 1 to 16 (run record
      - no stall, short batches 892 to 920 cycles against 1,184, longest
        pass 998 to 1,014 cycles over 64 words against 1,040
      - the same, since full words have no hole
+   * - ``cold-empty``
+     - no stall, and every batch sends ``max(1, ceil(R / 8))`` beats
+     - the same, since no pass runs
 
-In every run the empty pass took 5 of its 16 cycles, which is the least
+The ``cold-empty`` case was added after that run and ran at commit
+790d02b with the same seeds: it passed on all four tops, and the
+self-test's case that expects one beat more than ``R`` gives fails it.
+Under the empty program the drain counts its beats from ``R`` alone, so a
+short batch's words can only change which rows its beats name and where
+their empty slots fall. In every run the empty pass took 5 of its 16 cycles, which is the least
 margin to the bound. The released window meets the bound on words without
 holes, and fails it only by stalling.
 

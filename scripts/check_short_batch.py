@@ -27,11 +27,13 @@ CASES = {
     "warm-reset": (["+series=short", "+warmup", "+reset_before_series"], True),
     "cold-zero": (["+series=short"], False),
     "cold-full": (["+series=short", "+full_words"], True),
+    "cold-empty": (["+series=short", "+empty_program"], True),
 }
 
 SUMMARY = re.compile(r"^SUMMARY (.*)$", re.M)
 STALL = re.compile(r"^STALL item (\d+) slice (\d+) rows (\d+) beats (\d+) \((\S+)\): (.*)$", re.M)
 LATE = re.compile(r"^LATE .*$", re.M)
+BEATS = re.compile(r"^BEATS .*$", re.M)
 UNEXPECTED = re.compile(r"^UNEXPECTED .*$", re.M)
 WARMUP = re.compile(r"^WARMUP (\d+) whole batches of (\d+) rows, (\d+) results, longest (\d+) cycles, "
                     r"done at edge (\d+), stalled (\d+)$", re.M)
@@ -108,7 +110,7 @@ def simulate(args, binary, case, seed):
     plusargs, random_start = CASES[case]
     word_cycles, extra_cycles = args.pass_bound
     command = [binary] + plusargs + [f"+pass_word_cycles={word_cycles}", f"+pass_extra_cycles={extra_cycles}",
-                                     f"{args.seed_option}{seed}"]
+                                     f"+beat_offset={args.beat_offset}", f"{args.seed_option}{seed}"]
     if random_start:
         command += shlex.split(args.random_start)
     log_path = os.path.join(args.work, f"{case}-seed{seed}.log")
@@ -141,6 +143,7 @@ def parse(text, code, log_path):
                      for m in STALL.findall(text)]
     run["late"] = LATE.findall(text)
     run["unexpected"] = UNEXPECTED.findall(text)
+    run["beats"] = BEATS.findall(text)
     run["warmup"] = WARMUP.findall(text)
     run["slices"] = {int(m[0]): dict(short=int(m[1]), single=int(m[2]), one_short=int(m[3]), passes=int(m[4]))
                      for m in SLICE.findall(text)}
@@ -155,10 +158,16 @@ def parse(text, code, log_path):
     if figures.get("late_passes") != len(run["late_passes"]) or figures.get("pass_faults") != len(run["pass_faults"]) \
             or figures["stalls"] != len(run["stalls"]) or figures["late"] != len(run["late"]) \
             or figures["unexpected"] != len(run["unexpected"]) or len(run["slices"]) != SLICES \
+            or figures["beat_faults"] != len(run["beats"]) \
             or len(run["start"]) != 2 or run["registers"] is None:
         run["error"] = "the log does not agree with its summary line"
-    elif not figures["passes"] or not run["nearest"] \
-            or figures["passes"] != sum(slice["passes"] for slice in run["slices"].values()):
+    elif figures["passes"] != sum(slice["passes"] for slice in run["slices"].values()):
+        run["error"] = "the pass monitor's counts disagree"
+    elif figures["empty_program"]:
+        # The empty program runs no pass, so the run judges the drain alone.
+        if figures["passes"]:
+            run["error"] = f"the pass monitor counted {figures['passes']} passes under the empty program"
+    elif not figures["passes"] or not run["nearest"]:
         run["error"] = f"the pass monitor counted {figures['passes']} passes, so it cannot judge the bound"
     return run
 
@@ -179,6 +188,8 @@ def liveness_faults(run, warmup):
         faults.append(f"{figures['late']} batches later than their bound")
     if figures["unexpected"]:
         faults.append(f"{figures['unexpected']} result batches with none outstanding")
+    if figures["beat_faults"]:
+        faults.append(f"{figures['beat_faults']} batches with another beat count than R gives: {run['beats'][0]}")
     if not (figures["items"] == figures["sent"] == figures["results"]):
         faults.append(f"{figures['items']} batches in the series, {figures['sent']} sent, "
                       f"{figures['results']} results")
@@ -204,6 +215,8 @@ def stall_text(run):
 
 def pass_text(run):
     figures = run["figures"]
+    if figures["empty_program"]:
+        return "empty program, no pass, every batch's beat count as R gives"
     words = figures["longest_pass_words"]
     slice, near_words, cycles, bound = run["nearest"]
     longest_bound = figures["pass_word_cycles"] * words + figures["pass_extra_cycles"]
@@ -311,6 +324,8 @@ def main():
     parser.add_argument("--revision", type=int, default=1, help="CONFIG[19:16] that the top must read")
     parser.add_argument("--pass-bound", type=pass_bound, default=(16, 16), metavar="WORD,EXTRA",
                         help="cycles a pass of S words may take: WORD * S + EXTRA")
+    parser.add_argument("--beat-offset", type=int, default=0,
+                        help="added to the beat count that the empty program expects, for the self-test")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for the build and for each run")
     args = parser.parse_args()

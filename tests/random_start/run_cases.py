@@ -32,6 +32,12 @@ def short_batch_cases(args):
         r"^FAIL  short batch top-a-eco1 warm: 2 of 2 seeds fail: stalls in 0, late batches in 0, "
         r"passes over the bound in 2",
         r"pass over the bound on slice \d: 64 words, 132 cycles against 64 \(ended"]))
+    cases.append(("beat count one more than R gives under the empty program", check + random[:2] + [
+        "--seeds", "1-2", "--cases", "cold-empty", "--beat-offset", "1", "--design", "designs/top-a-eco1.json",
+        "--work", os.path.join(args.work, "short-batch-beats")], [
+        r"^FAIL  short batch top-a-eco1 cold-empty: 2 of 2 seeds fail",
+        r"batches with another beat count than R gives: BEATS item \d+ slice \d rows \d+ beats \d+: "
+        r"\d+ result beats, \d+ expected"]))
     cases.append(("released top A from zero contents", check + [
         "--random-start", "", "--seeds", args.seeds, "--cases", "cold", "--revision", "0",
         "--design", "designs/top-a.json", "--work", os.path.join(args.work, "short-batch-zero")], [

@@ -184,6 +184,10 @@ module short_batch_tb;
   longint previous_done = 0;
   int results = 0;
   int unexpected = 0;
+  int beat_faults = 0;
+  int beats_seen = 0;
+  int beat_offset = 0;
+  bit empty_program;
   int late = 0;
   int stalls = 0;
   int max_latency = 0;
@@ -212,7 +216,21 @@ module short_batch_tb;
   // takes them. Every port output comes from a flop, and the bench drives
   // only DRIVE_DELAY after a rising edge, so a task must not return on an edge.
   always @(negedge clk) begin
+    if (watching && res_valid === 1'b1 && res_ready === 1'b1) beats_seen++;
     if (watching && res_valid === 1'b1 && res_ready === 1'b1 && res_last === 1'b1) begin
+      // Under the empty program every row of a batch is a result, whatever
+      // the words hold, so its beat count follows from R alone.
+      if (empty_program && outstanding.size() != 0) begin
+        automatic int rows = outstanding[0].rows > MAX_ROWS ? MAX_ROWS : outstanding[0].rows;
+        automatic int expected = (rows == 0 ? 1 : (rows + 7) / 8) + beat_offset;
+        if (beats_seen != expected) begin
+          beat_faults++;
+          $display("BEATS item %0d slice %0d rows %0d beats %0d: %0d result beats, %0d expected",
+                   outstanding[0].item, outstanding[0].slice, outstanding[0].rows, outstanding[0].beats,
+                   beats_seen, expected);
+        end
+      end
+      beats_seen = 0;
       if (outstanding.size() == 0) begin
         unexpected++;
         $display("UNEXPECTED res_last at edge %0d with no batch outstanding", edges + 1);
@@ -467,6 +485,8 @@ module short_batch_tb;
 
   initial begin
     warmup = $test$plusargs("warmup");
+    empty_program = $test$plusargs("empty_program");
+    void'($value$plusargs("beat_offset=%d", beat_offset));
     reset_before_series = $test$plusargs("reset_before_series");
     void'($value$plusargs("series=%s", series_name));
     void'($value$plusargs("rounds=%d", rounds));
@@ -497,9 +517,11 @@ module short_batch_tb;
     register_read(12'h000, identity);
     register_read(12'h018, configuration);
     $display("registers ID %h CONFIG %h", identity, configuration);
-    register_write(12'h100, 32'h1);
-    register_write(12'h104, 32'd0);
-    register_write(12'h108, 32'd1000);
+    if (!empty_program) begin
+      register_write(12'h100, 32'h1);
+      register_write(12'h104, 32'd0);
+      register_write(12'h108, 32'd1000);
+    end
     register_write(12'h004, 32'h1);
 
     // warm-up
@@ -545,8 +567,8 @@ module short_batch_tb;
     if (nearest_slice >= 0)
       $display("PASS_NEAREST slice %0d words %0d cycles %0d bound %0d", nearest_slice, nearest_words, nearest_cycles,
                pass_bound(nearest_words));
-    $display("SUMMARY series=%s warmup=%0d reset_before_series=%0d items=%0d sent=%0d whole=%0d one_short=%0d short=%0d long=%0d results=%0d stalls=%0d late=%0d resets=%0d dropped=%0d unexpected=%0d max_latency=%0d max_latency_whole=%0d max_latency_short=%0d bound=%0d passes=%0d empty_passes=%0d late_passes=%0d pass_faults=%0d longest_pass=%0d longest_pass_words=%0d pass_word_cycles=%0d pass_extra_cycles=%0d edges=%0d",
-             series_name, warmup, reset_before_series, series.size(), sent, sent_kind[WHOLE], sent_kind[ONE_SHORT],
+    $display("SUMMARY series=%s warmup=%0d empty_program=%0d beat_faults=%0d reset_before_series=%0d items=%0d sent=%0d whole=%0d one_short=%0d short=%0d long=%0d results=%0d stalls=%0d late=%0d resets=%0d dropped=%0d unexpected=%0d max_latency=%0d max_latency_whole=%0d max_latency_short=%0d bound=%0d passes=%0d empty_passes=%0d late_passes=%0d pass_faults=%0d longest_pass=%0d longest_pass_words=%0d pass_word_cycles=%0d pass_extra_cycles=%0d edges=%0d",
+             series_name, warmup, empty_program, beat_faults, reset_before_series, series.size(), sent, sent_kind[WHOLE], sent_kind[ONE_SHORT],
              sent_kind[SHORT], sent_kind[LONG], results, stalls, late, resets, dropped, unexpected, max_latency,
              max_latency_whole, max_latency_short, BOUND, passes, empty_passes, late_passes, pass_faults, longest_pass,
              longest_pass_words, word_cycles, extra_cycles, edges);
