@@ -15,6 +15,22 @@ slice-a,setup_slack_ns,0.0551
 slice-a,synth_cells,16491
 slice-a,timed_endpoints,19120
 slice-a,wire_length_um,231560
+slice-a-eco1,bench_lanes,8
+slice-a-eco1,bench_load_cycles,256
+slice-a-eco1,bench_pass_cycles,128
+slice-a-eco1,bench_turnaround_cycles,10
+slice-a-eco1,cell_area_um2,2878.09
+slice-a-eco1,core_area_um2,14808.6
+slice-a-eco1,die_area_um2,15078.1
+slice-a-eco1,excepted_endpoints,0
+slice-a-eco1,exceptions,2
+slice-a-eco1,hold_slack_ns,0.012068
+slice-a-eco1,period_ns,0.889
+slice-a-eco1,power_mw,55.8268
+slice-a-eco1,setup_slack_ns,0.0551
+slice-a-eco1,synth_cells,16473
+slice-a-eco1,timed_endpoints,19120
+slice-a-eco1,wire_length_um,231656
 slice-b,bench_inlist_pass_cycles,128
 slice-b,bench_lanes,8
 slice-b,bench_load_cycles,256
@@ -32,6 +48,23 @@ slice-b,setup_slack_ns,0.053071
 slice-b,synth_cells,18015
 slice-b,timed_endpoints,19988
 slice-b,wire_length_um,250865
+slice-b-eco1,bench_inlist_pass_cycles,128
+slice-b-eco1,bench_lanes,8
+slice-b-eco1,bench_load_cycles,256
+slice-b-eco1,bench_pass_cycles,128
+slice-b-eco1,bench_turnaround_cycles,10
+slice-b-eco1,cell_area_um2,3119.57
+slice-b-eco1,core_area_um2,14808.6
+slice-b-eco1,die_area_um2,15078.1
+slice-b-eco1,excepted_endpoints,0
+slice-b-eco1,exceptions,2
+slice-b-eco1,hold_slack_ns,0.012094
+slice-b-eco1,period_ns,0.889
+slice-b-eco1,power_mw,55.9437
+slice-b-eco1,setup_slack_ns,0.050776
+slice-b-eco1,synth_cells,17982
+slice-b-eco1,timed_endpoints,19988
+slice-b-eco1,wire_length_um,251079
 top-a,bench_lanes,8
 top-a,bench_load_cycles,256
 top-a,bench_pass_cycles,128
