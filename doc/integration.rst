@@ -461,14 +461,22 @@ ECO 1
 ECO 1 adds ``LOAD_ERRORS`` at 0x01C, the number of malformed load batches
 since the core reset, and a revision field ``CONFIG[19:16]`` that reads 1
 (*Fluting-SVR interface*, ECO 1). Software tells a part with ECO 1 from a
-released one by that field, which reads 0 on both released steppings. The
-change was made on the routed tops of both steppings with every placed cell,
-the clock trees, the outline and the pins kept, and the slices are the
-released ones, so the floorplan, pins, bumps and slice views of the chip stay
-as they are. Its hand-off comes from ``make handoff-eco1-a`` and
-``make handoff-eco1-b``, with the same files as the released hand-offs.
-Both built their 26 views from the layouts below, and each of their 12 SDC
-files passed its check.
+released one by that field, which reads 0 on both released steppings. Inside
+each slice, a load batch of fewer than ``ceil(R / 16)`` beats no longer
+stalls the issue window, so revision 1 needs no warm-up (*Fluting-SVR
+interface*, Load stream). Such a batch ends at ``ld_last`` like any other,
+and its result beats can name rows that were never loaded.
+
+Both changes were made on the routed layouts with every placed cell, the
+clock trees, the outline and the pins kept: the slice change on the final
+slices of both steppings (runs c5 and B-s2, 25 cells each), and the top
+change on the final tops (runs tJ and B-t5) with the changed slices placed
+where the released ones were. The floorplan, pins, bumps and the slices'
+abstracts stay as they are, and the slices' timing views differ from the
+released ones by at most 0.21 ps on A and 3.2 ps on B (run record *ECO 1 on
+the released slices*). The hand-off comes from ``make handoff-eco1-a`` and
+``make handoff-eco1-b``, with the same files as the released hand-offs, the
+changed slices' views among them.
 
 .. list-table::
    :header-rows: 1
@@ -476,32 +484,26 @@ files passed its check.
    * - what changes for integration
      - A with ECO 1
      - B with ECO 1
+   * - cells added to each slice (fill aside)
+     - 25
+     - 25
    * - cells added to the top (fill aside)
      - 339
      - 282
    * - scan chain 17 (``clk``, top level)
      - 843 flops (817 before), polarity kept
      - 888 flops (862 before), polarity kept
-   * - flat timing, functional: setup at SS / hold at FF
-     - +7.6 ps / +5.3 ps
-     - +8.0 ps / +4.8 ps
-   * - flat timing, shift: setup at SS / hold at FF
-     - +5,134.5 ps / +5.3 ps
-     - +5,135.4 ps / +4.8 ps
 
-The figures come from ``make final-top-eco1-a`` and ``final-top-eco1-b``
-at commit 693dc7e and the project's own checks of those layouts
-(``make own-checks-eco1-a``, ``own-checks-eco1-b``), whose flat timing
-read the parasitics that the ECO stage extracted. The scan test
-patterns must follow chain 17's new length. Everything else in this
-document holds for the parts with ECO 1.
+The scan test patterns must follow chain 17's new length. The slices'
+chains keep their lengths. Everything else in this document holds for the
+parts with ECO 1.
 
-Every release and ECO 1 share one known issue. A load batch of fewer than
-``ceil(R / 16)`` beats can stall the slice that takes it until the next
-core reset, where that slice's memory still holds power-up contents, and
-the load stream stops when that slice's turn comes (*Fluting-SVR
-interface*, Load stream). A batch one beat short or long never stalls. The
-chip should send one whole batch of 1,024 rows to each slice after power-up
-(eight batches, results discarded), which prevents the stall across later
-core resets. A core reset alone does not. Otherwise the chip must send
-whole batches, or apply a core reset once ``LOAD_ERRORS`` rises.
+The released parts (revision 0) keep one known issue. A load batch of fewer
+than ``ceil(R / 16)`` beats can stall the slice that takes it until the next
+core reset, where that slice's memory still holds power-up contents, and the
+load stream stops when that slice's turn comes. A batch one beat short or
+long never stalls. On those parts the chip should send one whole batch of
+1,024 rows to each slice after power-up (eight batches, results
+discarded), which prevents the stall across later core resets. A core reset
+alone does not. Otherwise the chip must send whole batches, or apply a core
+reset once the load stream stops.
