@@ -37,6 +37,13 @@ MUTANTS = {
     "compactor_slots_reversed": ("svr_slice_compactor.sv",
                                  "older[slot] = 4'(slot) < fill_q;",
                                  "older[slot] = 4'(SLOTS - 1 - slot) < fill_q;"),
+    # ECO 1's slot chain in the issue window, on the changed sources only
+    "issue_chain_cut": ("svr_slice_issue.sv",
+                        "assign leading_valid[slot] = leading_valid[slot-1] & read_data[16*slot + 15];",
+                        "assign leading_valid[slot] = (slot == 8 || leading_valid[slot-1]) & read_data[16*slot + 15];"),
+    "issue_first_forced": ("svr_slice_issue.sv",
+                           "assign leading_valid[slot] = read_data[15];",
+                           "assign leading_valid[slot] = 1'b1;"),
 }
 
 

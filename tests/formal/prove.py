@@ -70,12 +70,18 @@ PROOFS["vector_prefix"] = dict(top="vector_prefix_check", rtl=SLICE_RTL,
                                in_place=True, power_up=True, bmc=True, gated="ab", by_name=True)
 
 
-# Progress of the issue window when every arriving word is a run of valid
-# slots from slot 0, from power-up after the first reset. The bad input drops
-# that shape and claims the progress alone, so its counterexample is a stall.
+# Progress and pass time of the changed issue window (ECO 1) for any word the
+# macro returns, from power-up after the first reset. Its bad inputs are the
+# released unit, which a word with a hole stalls, under the whole claim and
+# under the measure or the pass end alone, a pass time one cycle short, and
+# mutants of the new slot chain.
 PROOFS["issue_progress"] = dict(top="issue_progress_check", rtl=["svr_slice_issue.sv"],
-                                bad_variants={"stall": ["-D", "BAD"], "hang": ["-D", "BAD", "-D", "HANG"]},
-                                power_up=True, bmc=True, by_name=True)
+                                bad_variants={"released": dict(released=True),
+                                              "released, stall": dict(released=True, defines=["-D", "STALL"]),
+                                              "released, hang": dict(released=True, defines=["-D", "HANG"]),
+                                              "one cycle short": dict(defines=["-D", "TIGHT"])},
+                                bad_mutants=["issue_chain_cut", "issue_first_forced"],
+                                in_place=True, power_up=True, bmc=True, by_name=True)
 
 # The load writer's identity words at the pins of vector macro 0, with the
 # vector port's other requests free.
@@ -111,19 +117,27 @@ def run(command, log, timeout):
 def prove(name, args, bad, bad_mutant=None, variant=None):
     proof = PROOFS[name]
     top = proof["top"]
-    suffix = bad_mutant or variant
+    suffix = bad_mutant or (variant.replace(",", "").replace(" ", "_") if variant else None)
     work = args.work / (name + ("_bad" if bad else "") + (f"_{suffix}" if suffix else ""))
     work.mkdir(parents=True, exist_ok=True)
 
+    # A variant can take its sources from the released parts instead.
+    shape = proof.get("bad_variants", {}).get(variant, {}) if bad else {}
+    rtl = args.rtl
+    if shape.get("released"):
+        if args.released is None:
+            return "ERROR", "the released sources were not given (--released)", 0.0
+        rtl = args.released
+
     # sources, with the mutated copy
-    files = [HERE / "cells.sv", args.rtl / "svr_pkg.sv"] + [args.rtl / source for source in proof["rtl"]]
+    files = [HERE / "cells.sv", rtl / "svr_pkg.sv"] + [rtl / source for source in proof["rtl"]]
     mutant = bad_mutant or (proof.get("bad_mutant") if bad and "bad_mutant" in proof else proof.get("mutant"))
     if mutant:
         target = work / f"{mutant}_mutant.sv"
         in_place = proof.get("in_place", False)
-        print(f"  mutant {mutate.write_mutant(args.rtl, mutant, target, rename=not in_place)}", flush=True)
+        print(f"  mutant {mutate.write_mutant(rtl, mutant, target, rename=not in_place)}", flush=True)
         if in_place:
-            released = args.rtl / mutate.MUTANTS[mutant][0]
+            released = rtl / mutate.MUTANTS[mutant][0]
             if released not in files:
                 return "ERROR", f"{released.name} is not among the sources", 0.0
             files[files.index(released)] = target
@@ -133,7 +147,7 @@ def prove(name, args, bad, bad_mutant=None, variant=None):
 
     options = list(proof.get("defines", []))
     if bad:
-        options += proof.get("bad", []) + proof.get("bad_variants", {}).get(variant, [])
+        options += proof.get("bad", []) + shape.get("defines", [])
     if args.stepping == "b":
         options += ["-D", "STEPPING_B"]
 
@@ -234,6 +248,7 @@ def read_verdict(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", type=Path, required=True)
+    parser.add_argument("--released", type=Path, help="released RTL, for bad inputs that take the released unit")
     parser.add_argument("--stepping", choices=["a", "b"], required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--timeout", type=float, default=300, help="seconds for each proof")
@@ -241,6 +256,7 @@ def main():
     parser.add_argument("names", nargs="*", default=[name for name in PROOFS if not PROOFS[name].get("by_name")])
     args = parser.parse_args()
     args.rtl = args.rtl.resolve()
+    args.released = args.released.resolve() if args.released else None
     args.work = args.work.resolve()
 
     listed = read_open_list()
@@ -254,13 +270,13 @@ def main():
     # a proof with several bad mutants or claims runs once on each
     runs = []
     for name in args.names:
+        proof = PROOFS[name]
         if not args.bad:
             runs.append((name, None, None))
-        elif "bad_mutants" in PROOFS[name]:
-            runs += [(name, mutant, None) for mutant in PROOFS[name]["bad_mutants"]]
-        elif "bad_variants" in PROOFS[name]:
-            runs += [(name, None, variant) for variant in PROOFS[name]["bad_variants"]]
-        elif "bad" in PROOFS[name] or "bad_mutant" in PROOFS[name]:
+        elif "bad_mutants" in proof or "bad_variants" in proof:
+            runs += [(name, None, variant) for variant in proof.get("bad_variants", {})]
+            runs += [(name, mutant, None) for mutant in proof.get("bad_mutants", [])]
+        elif "bad" in proof or "bad_mutant" in proof:
             runs.append((name, None, None))
 
     for name, bad_mutant, variant in runs:
