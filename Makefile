@@ -177,7 +177,8 @@ ci:
 	scripts/ci.sh model+cases bench-slice bench-top bench-slice-b bench-top-b bench-top-eco1-a bench-top-eco1-b \
 	  bench-slice-eco1-a bench-slice-eco1-b short-batch+short-batch-selftest \
 	  bench-random+bench-random-selftest \
-	  vector-prefix+vector-prefix-selftest+issue-progress+issue-progress-selftest coverage-slice coverage-top \
+	  vector-prefix+vector-prefix-selftest+issue-progress+issue-progress-selftest+slice-eco1-proofs+slice-eco1-proofs-selftest \
+	  coverage-slice coverage-top \
 	  mutants-top mutants-slice flow+equivalence+early-slice+floorplan+floorplan-selftest+early-top
 
 # pictures for the documents, drawn from the final DEF of each level (the top's

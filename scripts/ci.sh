@@ -41,8 +41,10 @@ run_step() {
     bench-random-selftest) check bench-random-selftest make check-bench-random-selftest ;;
     vector-prefix) check vector-prefix make prove-vector-prefix ;;
     vector-prefix-selftest) check vector-prefix-selftest make prove-vector-prefix-selftest ;;
-    issue-progress) check issue-progress make prove-issue-progress ;;
-    issue-progress-selftest) check issue-progress-selftest make prove-issue-progress-selftest ;;
+    issue-progress) check issue-progress make -j2 -Otarget prove-issue-progress ;;
+    issue-progress-selftest) check issue-progress-selftest make -j2 -Otarget prove-issue-progress-selftest ;;
+    slice-eco1-proofs) check slice-eco1-proofs make -j2 -Otarget prove-slice-eco1 ;;
+    slice-eco1-proofs-selftest) check slice-eco1-proofs-selftest make -j2 -Otarget prove-slice-eco1-selftest ;;
     coverage-slice) check coverage-slice signoff run signoff/slice.toml --only coverage --out build/ci/signoff-coverage-slice ;;
     coverage-top) check coverage-top signoff run signoff/top.toml --only coverage --out build/ci/signoff-coverage-top ;;
     mutants-top) check mutants-top signoff run signoff/top.toml --only mutants --out build/ci/signoff-mutants ;;
