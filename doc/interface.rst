@@ -196,7 +196,8 @@ slice takes its next batch. For any memory contents, the issue window
 signals the end of a pass over ``S`` words (1 to 64) at most ``16 * S + 16``
 cycles after the pass starts, which is 1,040 cycles for 64 words, because a
 word holds at most 16 rows and at least one row is issued in each cycle that
-has one. The pass then ends as any pass does.
+has one. The pass then ends as any pass does. The bound is proved for the
+issue window of both steppings (*Fluting-SVR verification*, Slice change).
 
 The released parts (revision 0) of both steppings fall short of this for a
 batch of fewer than ``ceil(R / 16)`` beats, under about a quarter of its

@@ -1199,42 +1199,24 @@ the macros are taken to store the word that is written.
 
 ``make prove-issue-progress`` proves the other two facts on both steppings
 (B's issue unit, loader and vector port are A's files unchanged), from the
-same free start after the first reset. The issue window check
-(``issue_progress``) takes ``svr_slice_issue`` alone with ``reset``,
-``start``, ``start_words`` (0 to 127) and ``column_high`` free. Its one
-assumption is on ``read_data`` in the cycles where ``arrive_real_q`` is
-set: the check keeps only the run of valid slots from slot 0, and leaves
-every other bit and every other cycle free. Under it the engines prove the
-following claims in every cycle:
+same free start after the first reset. The identity word check below runs on
+the released load writer. The issue window check (``issue_progress``) runs on
+ECO 1's changed issue unit with the macro's words entirely free, and is
+described with the slice change (Slice change, below). It covers the
+released unit for the warm-up too. The two units differ only in the slots
+that they take from an arriving word, and from a word without a hole both
+take exactly its valid slots. After a warm-up every word that a pass reads
+has no hole, so the released window then moves as the changed one does and
+every pass ends.
 
-- the window's valid entries are a run from entry 0, and ``fill_q`` marks
-  its length;
-- the head word's valid slots are a run from slot 0 (none when no head word
-  is held), and a spare word is a run too and is held only behind a head
-  word;
-- at most two words are held or in flight, and a fetch or arrival flagged
-  real is a fetch or arrival;
-- ``finished`` is set exactly when the pass is active, ``start`` is low and
-  no token, word or entry is left;
-- a measure of the work left, 17 for each step a word still has to take (5
-  as a token, 4 to 1 from fetch to head word) plus 1 for each window entry,
-  falls in every cycle with work left and ``start`` and ``reset`` low.
-
-A popped word gives up 17 and adds at most 16 entries, so every token, word
-move or issued entry lowers the measure, and it cannot stay high for ever. A
-pass that is not restarted therefore ends. From an idle unit a pass of ``S``
-words (1 to 64) has a measure of at most ``17 * (5 * S - 1)`` after its start
-edge, so ``finished`` rises at most 5,424 cycles after ``start`` for 64 words.
-That bound is loose, and the 276-cycle bound and the interface's
-``16 * S + 16`` cycles a pass rest on the short-batch check's simulation.
-The proof does not cover the row and bank of each issued
-entry, a restart during a pass, or the read timing. It takes the word that
-arrives two cycles after ``read`` to be the one written at that address, as
-the vector port's pin registers and the macro's registered output give it in
-the RTL. The fill, count and
-flag claims strengthen the induction. A scratch copy that claimed only the
-pass end and the measure took pdr 125 s, and dprove was undecided after
-180 s.
+Up to commit 70281b0 the check ran on the released unit with one assumption
+instead: in the cycles where ``arrive_real_q`` is set it kept only the run of
+valid slots from slot 0 of ``read_data``. Under it pdr proved the window and
+queue shapes and a coarser measure of the work left (17 for each step a word
+still had to take, 1 for each entry) in 16.1 s for A and 17.8 s for B (run
+record *Issue progress proof*). A scratch copy of the present check with that
+assumption put back, run on A's released unit, proved every claim including
+the pass time (dprove, 61.3 s on commit ff85c30). The copy is not kept.
 
 The identity word check (``identity_words``) takes the load writer and the
 vector port, with the port's pass and drain requests and ``idle`` free. A
@@ -1252,38 +1234,10 @@ words again from address 0 (the first run, which judged them, failed at pdr
 frame 515). The check also claims that the load writer's beat count and held
 rows match its own while a batch is open, which the induction needs.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - check
-     - A
-     - B
-     - bad input (A and B)
-   * - ``issue_progress``
-     - proved, pdr 16.1 s
-     - proved, pdr 17.8 s
-     - arriving word kept whole: the stall claim fails at bmc3 frame 6, and
-       the hang claim at frame 6
-   * - ``identity_words``
-     - proved, pdr 8.3 s
-     - proved, pdr 10.7 s
-     - slot order reversed (dprove frame 5), ``ld_rows`` bit 10 dropped from
-       the clamp (frame 3)
-
-The times come from the run of commit 70281b0 (run record *Issue progress
-proof*), about 53 s for ``make prove-issue-progress`` and 18 s for ``make
-prove-issue-progress-selftest``, and CI runs both. The self-test keeps each arriving word whole
-and claims only the measure (stall) or only that the pass ends when nothing
-moves (hang). In A's stall trace a pass of one word reads a word with valid
-slots 4 to 10 and 15, and the window then holds ``entry_valid_q`` =
-``1000011111110000`` with nothing to issue. ``finished`` tests entry 0 only,
-so that pass ends with eight entries left. In the hang trace the window holds
-``1011011011111110`` and a second word (``0000100001100100``) waits as the
-head word, which cannot be taken in, so ``finished`` stays low. That is the
-stall of the short-batch check. The hang trace starts a pass in two
-consecutive cycles, which the sequencer does not do, and a single start was
-not tried.
+The check passes on both steppings (pdr, 8.0 s for A and 7.9 s for B, run of commit ff85c30,
+run record *Slice ECO proofs*), and its self-test fails it on the slot order
+reversed (dprove frame 5) and on ``ld_rows`` bit 10 dropped from the clamp
+(frame 3).
 
 The mutant and coverage checks of the changed tops ran in sign-off's
 ``signoff run signoff/top-eco1.toml --only coverage,mutants`` for A and in
@@ -1295,6 +1249,177 @@ writer's clamp and the issue unit's fetch flag, the same mutants that
 ``make prove-survivors`` proves to leave the ports unchanged (Mutants,
 above). Lines are covered 928 of 929 in A, the one left the sort unit's
 line that the released top leaves too, and 99.9% in B.
+
+Slice change
+^^^^^^^^^^^^
+
+At revision 1 the issue window takes the slots of an arriving word only up
+to its first empty one (*Fluting-SVR specification*, Slice change). The
+proof ``issue_progress`` (``make prove-issue-progress``) shows on both
+steppings that no memory contents can then stall the window, and that a
+pass keeps to the interface's bound. It takes ``svr_slice_issue`` from
+ECO 1's sources alone, with ``reset``, ``start``, ``start_words`` (0 to 127),
+``column_high`` and ``read_data`` free in every cycle, so the macro's words
+are any words at all. Every flop of the unit starts at any value, as at
+power-up. The claims are judged from the edge after the first edge that sees
+``reset`` high, and later resets, starts and restarts stay free. In every
+cycle:
+
+- an arriving word is taken up to its first empty slot (for valid bits
+  ``v``, the slots ``v & ~(v + 1)``), and no slot is taken in other cycles;
+- the window's valid entries are a run from entry 0, and ``fill_q`` marks
+  its length;
+- the head word's valid slots are a run from slot 0 (none when no head word
+  is held), and a spare word is a run too and is held only behind a head
+  word;
+- at most two words are held or in flight, and a fetch or arrival flagged
+  real is a fetch or arrival;
+- ``finished`` is set exactly when the pass is active, ``start`` is low and
+  no token, word or entry is left;
+- a measure of the work left falls in every cycle with work left and
+  ``start`` and ``reset`` low;
+- a pass started on an idle unit never has more work left than its budget,
+  and has none once the budget is spent.
+
+The measure counts the cycles that the work left can still take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - weight
+   * - word not yet in the window (token, fetch, arrival, spare or head
+       word)
+     - 16
+   * - window entry
+     - 1
+   * - possible bubble: each cycle that the next word still needs to reach
+       the head (3 as a token, 2 at fetch, 1 at arrival), less one for every
+       8 entries, or part of 8, left in the window
+     - 1
+
+A window with an entry at its head issues at least that entry. A popped word
+gives up 16 and adds at most 16 entries, and it issues at least one of them
+unless it is empty. A cycle with nothing to issue moves the next word one
+step closer. So the measure falls by at least one in every cycle of a pass.
+A pass of ``S`` words that starts on an idle unit holds ``S - 1`` tokens and
+one fetch after its start edge, a measure of ``16 * S + 2``. The check's
+budget starts there (``16 * max(S, 1) + 2``, since an empty pass sends one
+token) and falls by one each cycle. With work left in no cycle after the
+budget is spent, ``pass_end`` rises at most ``16 * max(S, 1) + 3`` edges
+after the edge that takes ``start``. For 64 words that is 1,027 cycles,
+within the interface's ``16 * S + 16`` (1,040). The bound is reached: with
+the budget one cycle smaller, a pass of one word whose 16 slots all name
+row 0 issues one entry a cycle and still holds one entry when the budget is
+spent. A reset or another start ends the timing of a pass. In the slice a
+pass starts only after the one before has ended, and the unit is empty once
+``finished`` rises, but the proof does not include the sequencer and so does
+not show that.
+
+Both steppings are proved by dprove in 47 to 48 s, run side by side (run of
+commit ff85c30, run record *Slice ECO proofs*). The model has 674 inputs,
+411 latches and 11,080 AND nodes. Without the two budget claims the check
+closes in 5.5 s (pdr, scratch copy), and the claim that the work left stays
+within the budget, alone, was undecided after 300 s. The self-test fails the
+check on each of its bad inputs, on both steppings at the same frames:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - claims
+     - fails at frame
+   * - released unit (``rtl``, ``build/b/src/rtl``)
+     - all
+     - 3
+   * - released unit
+     - measure alone (stall)
+     - 6
+   * - released unit
+     - pass end alone (hang)
+     - 6
+   * - changed unit, budget one cycle smaller
+     - no work left after the budget
+     - 19
+   * - chain cut at slot 8 (``issue_chain_cut``)
+     - all
+     - 3
+   * - slot 0 taken as valid (``issue_first_forced``)
+     - all
+     - 3
+
+We replayed A's traces from the bounded model checker in a VCD (valid bits
+below are slot 15 first, frames from the reset). In the first, a word whose
+only valid slot is slot 8 arrives at frame 3 and the released unit takes
+slot 8. In the stall trace a pass of one word reads valid slots 2 to 7 and
+10 to 15, and from frame 5 the window holds ``1111110011111100`` with entry
+0 empty. It issues nothing while an empty word from a restart is popped,
+and the measure stays at 28. In the hang trace the window holds
+``0000000000000010`` from frame 5, and ``finished`` stays low. Both traces
+restart the pass during it, which the sequencer does not do. With the chain
+cut at slot 8 the stall and hang claims alone fail at frame 6 as well (bmc3,
+by hand). With slot 0 taken as valid they held for 14 frames (bmc3, 60 s),
+since that mutant makes no hole, and only the first claim catches it.
+
+The other proofs that read the issue unit run again on ECO 1's sources with
+``make prove-slice-eco1``: the fetch flag survivor (``issue_fetch``), the
+two whole-slice links of the sequencer survivors' proofs (``slice_quiet``,
+``slice_busy``) and the vector word shape (``vector_prefix``). All four are
+proved on both steppings, and ``make prove-slice-eco1-selftest`` fails all
+five bad inputs of each. All 19 proofs of ``make prove-survivors`` were also
+run once on the changed sources of both steppings, with the counts of the
+released sources: 18 proved and 1 open, and 18 caught by the self-test.
+``make prove-survivors`` and ``make prove-vector-prefix`` on the released
+sources, and their self-tests, keep their counts (18 proved, 1 open and 18
+caught; 1 proved and 2 caught, for each stepping).
+
+Sign-off's mutant and coverage checks of the changed slices
+(``slice-a-eco1`` and ``slice-b-eco1``, ``--only mutants`` and ``--only
+coverage``, on commit 860b2da with ``eco/eco1-slice.patch`` applied, run
+record *Slice ECO mutants*) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - A
+     - B
+   * - mutants, all modules
+     - 30 of 30 (two equivalent)
+     - 30 of 30 (two equivalent)
+   * - mutants, control logic
+     - 18 of 20
+     - 18 of 20
+   * - coverage, lines
+     - 415 of 415
+     - 432 of 432
+   * - coverage, branches
+     - 165 of 165
+     - 167 of 167
+
+The mutant counts are those of the released slices, and B's coverage is that
+of ``slice-b`` (Mutants and Stepping B, above).
+The two survivors in each stepping are the released slice's: the sequencer's
+report flag reset value inverted (``svr_slice_sequencer.sv`` line 220 in A,
+263 in B) and the select of table entry 7 stuck at 1 (line 84, 93). The
+proofs that cover them in the released slice (Mutants) hold for the changed
+slice as above. The equivalent mutants are a clock gate enable of the
+crossbar held at 1 and ``fill_q[4]`` held at 0 in the window's tail
+placement.
+
+No mutant of either draw falls on the new lines of ``svr_slice_issue.sv``.
+They are covered as lines, but no bench run reads a word with a hole,
+because the bench starts from zero memory contents and every word that it
+reads is either written by the slice, which writes no hole, or zero. Both
+mutants of the self-test, put by hand into a copy of A's changed sources,
+pass every bench run of ``top-a-eco1`` (``--only bench``, 16 of 16 items),
+so the new logic rests on the proof. The short-batch check, which starts from
+random contents, finds no stall with the change: ``make
+check-short-batch-eco1-a`` and ``-b`` run the ``cold`` and ``cold-reset``
+cases without a stall in any of the 16 seeds. Those cases still require a
+stall, so both targets and ``make check-short-batch-selftest`` now fail, and
+their expectation for revision 1 is not changed here. The check's other
+cases pass.
 
 Project checks
 --------------

@@ -143,9 +143,13 @@ facts are proved on both steppings from any power-up state after the first
 reset, with the memory macros taken to store what is written: a word that
 the slice writes never holds such a hole (`make prove-vector-prefix`), a
 1,024-row batch writes all 64 identity words, and a pass over words without
-holes always ends, within 5,424 cycles for 64 words (`make
-prove-issue-progress`). CI runs both with their self-tests, and with the
-no-hole assumption dropped the issue window proof fails on the stall.
+holes always ends (`make prove-issue-progress`). CI runs both with their
+self-tests. Release 1.3's slice change takes each read word only up to its
+first empty slot. On the changed issue unit of both steppings, with the
+memory's words entirely free, a pass ends within 16 * S + 3 cycles, and the
+same proof fails on the released unit, whose window stalls (`make
+prove-issue-progress`; `make prove-slice-eco1` runs the other proofs that
+read the issue unit on the changed sources).
 The interface and the integration notes state the stall and its
 workarounds (that warm-up after power-up, whole batches, or a core reset
 once `LOAD_ERRORS` rises). A one-line change to the issue window passed the
@@ -299,8 +303,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's unit tests, regenerates the test cases and compares them,
 runs `signoff run --only lock,design,bench` on both levels of both steppings
 and on both ECO 1 tops, the short-batch check of all four tops, the ECO 1
-tops' malformed-batch bench runs from random contents and the proofs behind
-the warm-up, each with its self-test, the coverage
+tops' malformed-batch bench runs from random contents, the proofs behind
+the warm-up and those of the slice change, each with its self-test, the coverage
 check on both levels and the mutant check on both levels of A,
 takes the slice through global placement and scan stitching, proves that
 netlist equal to the RTL, runs `signoff run --early` on both levels, and
