@@ -539,8 +539,12 @@ revision 0 text. The table holds what the review showed.
      - The bound of ``16 * S + 16`` cycles a pass was neither proved nor
        measured, and ``S`` = 0 was not covered.
      - medium
-     - The bench checks the bound on every pass of every slice.
-     - short-batch check and the changed tops' bench runs
+     - The short-batch bench checks the bound on every pass of every
+       slice, empty passes included, and the main bench holds each
+       malformed batch's first result beat to it. The window proof shows
+       ``16 * max(S, 1) + 3`` cycles on the changed unit.
+     - short-batch check (``cold-full`` comes to 1,014 of 1,040 cycles);
+       the changed tops' bench runs; ``make prove-issue-progress``
    * - ER-17
      - The interface's pass timing and row order were stated without
        qualification, and do not hold for a short batch at revision 1.
@@ -598,7 +602,12 @@ revision 0 text. The table holds what the review showed.
    * - ER-24
      - No mutant of the new logic was planned for.
      - low
-     - Mutants and coverage are run on both changed slices, and each
-       survivor gets a test or a proof.
+     - Mutants and coverage are run on both changed slices. No drawn
+       mutant falls on the new lines, and the two survivors are the
+       released slice's, whose proofs hold on the changed sources. Two
+       mutants of the new chain made by hand pass the bench, which never
+       reads a word with a hole from zero contents, and the window proof's
+       self-test fails both.
      - sign-off's mutant and coverage checks of slice-a-eco1 and
-       slice-b-eco1
+       slice-b-eco1; ``make prove-issue-progress-selftest`` and
+       ``make prove-slice-eco1``
