@@ -135,8 +135,8 @@ top-b-eco1,hold_slack_ns,0.004837
 top-b-eco1,max_delays_ns,2.667
 top-b-eco1,pass_throughput,1024
 top-b-eco1,period_ns,0.889
-top-b-eco1,power_mw,465.619
+top-b-eco1,power_mw,465.348
 top-b-eco1,setup_slack_ns,0.013915
-top-b-eco1,synth_cells,20314
+top-b-eco1,synth_cells,20450
 top-b-eco1,timed_endpoints,39290
 top-b-eco1,wire_length_um,640186
