@@ -96,9 +96,9 @@ top-a-eco1,hold_slack_ns,0.005093
 top-a-eco1,max_delays_ns,2.667
 top-a-eco1,pass_throughput,1024
 top-a-eco1,period_ns,0.889
-top-a-eco1,power_mw,463.096
+top-a-eco1,power_mw,462.852
 top-a-eco1,setup_slack_ns,0.018417
-top-a-eco1,synth_cells,18536
+top-a-eco1,synth_cells,18084
 top-a-eco1,timed_endpoints,35814
 top-a-eco1,wire_length_um,626599
 top-b,bench_inlist_pass_cycles,128
