@@ -588,7 +588,7 @@ did not produce the figure.
      - 28,100
      - 4,456.8
      - 8.7%
-     - ECO 1 on the released tops; signoff-top-a-eco1.txt
+     - ECO 1 on the released tops (with the released slices; the excerpt now holds the run with the changed slices)
    * - top-a-eco1 leaf trial
      - top
      - sign-off (whole, --record), ECO 1 on tJ with flop-only leaves of eight sinks or more, not kept
@@ -612,4 +612,52 @@ did not produce the figure.
      - 30,841
      - 5,010.6
      - 9.8%
-     - ECO 1 on the released tops; signoff-top-b-eco1.txt
+     - ECO 1 on the released tops (with the released slices; the excerpt now holds the run with the changed slices)
+   * - slice-a-eco1
+     - slice
+     - sign-off (whole, --record), ECO 1 on c5
+     - +55.1
+     - 0
+     - +12.1
+     - -
+     - 0
+     - 19,823
+     - 2,878.1
+     - 47.3%
+     - ECO 1 on the released slices; signoff-slice-a-eco1.txt
+   * - slice-b-eco1
+     - slice, B
+     - sign-off (whole, --record), ECO 1 on B-s2
+     - +50.8
+     - 0
+     - +12.1
+     - -
+     - 0
+     - 22,364
+     - 3,119.6
+     - 51.3%
+     - ECO 1 on the released slices; signoff-slice-b-eco1.txt
+   * - top-a-eco1, changed slices
+     - top
+     - sign-off (whole, --record), ECO 1 on tJ with the changed slices
+     - +18.4
+     - 0
+     - +5.1
+     - -
+     - 0
+     - 28,100
+     - 4,456.8
+     - 8.7%
+     - ECO 1 on the released slices; signoff-top-a-eco1.txt
+   * - top-b-eco1, changed slices
+     - top, B
+     - sign-off (whole, --record), ECO 1 on B-t5 with the changed slices
+     - +13.9
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 30,841
+     - 5,010.6
+     - 9.8%
+     - ECO 1 on the released slices; signoff-top-b-eco1.txt
