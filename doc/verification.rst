@@ -1416,10 +1416,15 @@ pass every bench run of ``top-a-eco1`` (``--only bench``, 16 of 16 items),
 so the new logic rests on the proof. The short-batch check, which starts from
 random contents, finds no stall with the change: ``make
 check-short-batch-eco1-a`` and ``-b`` run the ``cold`` and ``cold-reset``
-cases without a stall in any of the 16 seeds. Those cases still require a
-stall, so both targets and ``make check-short-batch-selftest`` now fail, and
-their expectation for revision 1 is not changed here. The check's other
-cases pass.
+cases without a stall in any of the 16 seeds, which their revision 1 rules
+require (Short batches, above). Run by hand on copies of A's changed
+sources at commit 46eaba6 (``scripts/check_short_batch.py --sources``),
+the check fails the chain cut at slot 8 in ``cold`` and ``cold-reset`` (16
+of 16 seeds stall) and passes slot 0 forced valid in every case. That
+mutant only lets a word whose slot 0 is empty count a row from it, which
+breaks the interface's rule that a word counts up to its first empty slot
+but never stops a pass, and the short-batch check does not judge which rows
+a short batch's beats name. It rests on the proof alone.
 
 Project checks
 --------------
