@@ -22,7 +22,7 @@ note=${4:-}
 runs=$(dirname "$0")/../runs
 run="make signoff SIGNOFF_FLAGS=--release in a clean clone of commit $commit with an empty build folder"
 
-designs="slice-a slice-b top-a top-b top-a-eco1 top-b-eco1"
+designs="slice-a slice-b slice-a-eco1 slice-b-eco1 top-a top-b top-a-eco1 top-b-eco1"
 checks="a b eco1-a eco1-b"
 for name in $designs; do
 	grep -q "^SIGNOFF " "$logs/$name.log" || { echo "$0: $logs/$name.log has no SIGNOFF line" >&2; exit 1; }
@@ -65,7 +65,7 @@ for stepping in $checks; do
 	case $stepping in
 	a) target=own-checks what="stepping A" ;;
 	b) target=own-checks-b what="stepping B" ;;
-	*) target=own-checks-$stepping what="the ECO 1 top of stepping $(echo ${stepping#eco1-} | tr ab AB)" ;;
+	*) target=own-checks-$stepping what="the ECO 1 slice and top of stepping $(echo ${stepping#eco1-} | tr ab AB)" ;;
 	esac
 	{
 		echo "Project checks (make $target) of $what in the release run: $run;"
