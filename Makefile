@@ -197,8 +197,9 @@ pictures:
 
 # whole sign-off of both levels of both steppings, and of both steppings with
 # ECO 1, from the RTL, then the project's own checks on each; every part
-# runs, and the target fails if any of them failed. The four slices run side
-# by side. The tops run one at a time for memory, the changed ones
+# runs, and the target fails if any of them failed. The slices run two at a
+# time, released first, since four side by side and a hand-off build were
+# killed by the kernel for memory. The tops run one at a time, the changed ones
 # last, since their level check reads the changed slices' runs. Then come
 # the own checks, whose flat timing reads the tops' parasitics, and last A's
 # builds against release 1.0's and B's against release 1.1's. Each run's
@@ -230,10 +231,11 @@ signoff: final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(call signoff_job,slice,,slice-a) & a=$$!; \
 	$(call signoff_job,slice,-D stepping=b,slice-b) & b=$$!; \
-	$(call signoff_job,slice-eco1,,slice-a-eco1) & c=$$!; \
-	$(call signoff_job,slice-eco1,-D stepping=b,slice-b-eco1) & d=$$!; \
-	for job in $$a $$b $$c $$d; do wait $$job || status=1; done; \
+	wait $$a || status=1; wait $$b || status=1; \
 	cat $(SIGNOFF_LOGS)/slice-a.log $(SIGNOFF_LOGS)/slice-b.log; \
+	$(call signoff_job,slice-eco1,,slice-a-eco1) & a=$$!; \
+	$(call signoff_job,slice-eco1,-D stepping=b,slice-b-eco1) & b=$$!; \
+	wait $$a || status=1; wait $$b || status=1; \
 	cat $(SIGNOFF_LOGS)/slice-a-eco1.log $(SIGNOFF_LOGS)/slice-b-eco1.log; \
 	$(call signoff_job,top,,top-a) || status=1; cat $(SIGNOFF_LOGS)/top-a.log; \
 	$(call signoff_job,top,-D stepping=b,top-b) || status=1; cat $(SIGNOFF_LOGS)/top-b.log; \

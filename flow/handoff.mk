@@ -5,6 +5,7 @@ ifeq ($(filter a b eco1-a eco1-b,$(STEPPING)),)
 $(error STEPPING is a, b, eco1-a or eco1-b, not '$(STEPPING)')
 endif
 HANDOFF_TOP ?= final-top
+HANDOFF_SLICE ?= final-slice
 
 # B's build folders, unless they are given
 ifeq ($(STEPPING),b)
@@ -67,7 +68,7 @@ endef
 .PHONY: handoff handoff-a handoff-b handoff-eco1-a handoff-eco1-b
 
 handoff: export HANDOFF_FILES = $(HANDOFF_LIST)
-handoff: final-slice abstract-slice $(HANDOFF_TOP)
+handoff: $(HANDOFF_SLICE) abstract-slice $(HANDOFF_TOP)
 	@missing=; for file in $(HANDOFF_INPUTS); do test -s $$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff $(STEPPING): missing or empty:$$missing"; exit 1; fi
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
@@ -140,9 +141,9 @@ handoff-a:
 handoff-b: sources-b
 	$(MAKE) handoff STEPPING=b $(B_FOLDERS)
 
-# the changed tops of ECO 1, with the released slices
-handoff-eco1-a: sources-eco1-a
-	$(MAKE) handoff STEPPING=eco1-a HANDOFF_TOP=eco1-top $(ECO1_A_FOLDERS)
+# the changed slices and tops of ECO 1
+handoff-eco1-a: final-slice final-top sources-eco1-a
+	$(MAKE) handoff STEPPING=eco1-a HANDOFF_SLICE=eco1-slice HANDOFF_TOP=eco1-top $(ECO1_A_FOLDERS)
 
-handoff-eco1-b: sources-eco1-b
-	$(MAKE) handoff STEPPING=eco1-b HANDOFF_TOP=eco1-top $(ECO1_B_FOLDERS)
+handoff-eco1-b: final-slice-b final-top-b sources-eco1-b
+	$(MAKE) handoff STEPPING=eco1-b HANDOFF_SLICE=eco1-slice HANDOFF_TOP=eco1-top $(ECO1_B_FOLDERS)
