@@ -313,18 +313,21 @@ check's own self-test. The last line reads `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels of both steppings from the RTL to GDS
 (A into `build/slice` and `build/top`, B into `build/b`) and makes ECO 1 on
-both tops (`build/eco1`). It runs the sign-off command on all six
-(`SIGNOFF_FLAGS=--release` for a release, `--record` to renew
-`runs/signoff.csv`; the two do not combine), the two ECO tops one after the
-other, and then the project's own checks of each stepping and of each ECO
-top (`make own-checks`, `make own-checks-b`, `make own-checks-eco1-a`,
-`make own-checks-eco1-b`: scan shift through every chain, unknown control outputs
-after reset, flat timing across the hierarchy in both modes at SS and FF, and
-the size check: cells against the plan, utilization, SLVT share, clock
+both slices and both tops (`build/eco1`). It runs the sign-off command on
+all eight (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew
+`runs/signoff.csv`; the two do not combine), the slices two at a time and
+the tops one after the other, and then the project's own checks of each
+stepping and of each ECO 1 stepping (`make own-checks`, `make
+own-checks-b`, `make own-checks-eco1-a`, `make own-checks-eco1-b`: scan
+shift through every chain, unknown control outputs after reset, flat
+timing across the hierarchy in both modes at SS and FF, and, for the
+released steppings, the size check: cells against the plan, utilization, SLVT share, clock
 delays and port-register skew). Each stage is redone only when the content
 of its inputs has changed. `make handoff-a` and `make handoff-b` write the
 hand-off views of each stepping into `build/handoff/a` and `build/handoff/b`
-(see `doc/integration.rst`, Hand-off views). `make pictures` draws the
+(see `doc/integration.rst`, Hand-off views), and `make handoff-eco1-a` and
+`make handoff-eco1-b` those of ECO 1. `make pictures` and `make
+pictures-eco1` draw the
 pictures above from the final layouts. `scripts/release_excerpt.sh LOGS
 COMMIT RELEASE` writes the excerpts kept in `runs/` (`release-N.txt` and
 `own-checks-*.txt`) from the logs of a `make signoff`
