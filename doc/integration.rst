@@ -476,7 +476,9 @@ abstracts stay as they are, and the slices' timing views differ from the
 released ones by at most 0.21 ps on A and 3.2 ps on B (run record *ECO 1 on
 the released slices*). The hand-off comes from ``make handoff-eco1-a`` and
 ``make handoff-eco1-b``, with the same files as the released hand-offs, the
-changed slices' views among them.
+changed slices' views among them. At commit aa1e5dd both built their 26
+views, the slice GDS and netlist equal to the changed slices' own, and each
+of their 12 SDC files passed its check.
 
 .. list-table::
    :header-rows: 1
