@@ -33,55 +33,63 @@ the pin edge at the bottom.
 
 ## Status
 
-Release 1.2 (commit 3aaabf5) is the current release of both steppings.
-Release 1.3, which adds ECO 1, is not made. The release run of commit
-185e326 (`make signoff SIGNOFF_FLAGS=--release` in a clean clone with an
-empty build folder) gave SIGNOFF PASS on slice-a, top-a, slice-b, top-b and
-top-b-eco1, but top-a-eco1 failed its gate simulation on two bench runs
-that were added after ECO 1's record runs. They show a slice deadlock that
-every release has (below). Both are listed in `signoff/pending` since commit
-9d87bd9, after the run. A sign-off of top-a-eco1 with `--release` and
-those rows, in the same clone at commit dc9ab90, still ends in SIGNOFF FAIL
-on the gate simulation alone, since `--release` lets nothing stay open
-(`runs/signoff-top-a-eco1-listed.txt`). Everything else in the run passed: top-a-eco1's
-other 30 checks with its record check, the project's own checks of both
-steppings and of both ECO tops, and `make check-a-unchanged` and `make
-check-b-unchanged` (A's builds equal release 1.0's and B's release 1.1's).
-Excerpts: `runs/release-1.3-candidate.txt`, `runs/own-checks-a.txt`,
-`runs/own-checks-b.txt`, `runs/own-checks-eco1-a.txt` and
-`runs/own-checks-eco1-b.txt`. What each release changed, and the known
-issue, are in *Fluting-SVR changes*.
+Release 1.3 (commit aa1e5dd) is the current release of both steppings,
+each as released before (revision 0) and with ECO 1 (revision 1). Its
+release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone with
+an empty build folder, gave SIGNOFF PASS on slice-a, slice-b, slice-a-eco1,
+slice-b-eco1, top-a, top-b, top-a-eco1 and top-b-eco1, with the slices two
+at a time and the tops one at a time. The project's own checks of both
+steppings and of both ECO 1 steppings passed, and `make check-a-unchanged`
+and `make check-b-unchanged` showed A's builds equal to release 1.0's and
+B's to release 1.1's. Excerpts: `runs/release-1.3.txt`,
+`runs/own-checks-a.txt`, `runs/own-checks-b.txt`,
+`runs/own-checks-eco1-a.txt` and `runs/own-checks-eco1-b.txt`. What each
+release changed, and the known issue of revision 0, are in *Fluting-SVR
+changes*.
 
-Since commit 185e326 the RTL, patches, bench, designs, constraints, flow
-scripts and sign-off configurations are unchanged apart from the two rows
-of `signoff/pending`, so the run's figures stand for the current commit.
-The released slices and tops were laid out again from scratch on
-2026-12-24, when a change to a file in every stage's key made the flow
-rerun, and `make check-a-unchanged` and `make check-b-unchanged` passed on
-the result. The ECO layouts in the build folder equal that run's DEF,
-netlist and GDS byte for byte. Added since: the short-batch
-check and the vector word proof behind the stall's workaround (below), and
-a measurement of ECO 1's clock leaves at every endpoint, with two stricter
-leaf rules tried and not kept.
+The record runs of the four ECO 1 configurations (`--record`, rows in
+`runs/signoff.csv`, excerpts `runs/signoff-*-eco1.txt`) ran on the same
+layouts before the release run, whose record checks found their figures
+within 2%. `signoff/pending` is empty. CI on a clean clone with an empty
+HOME: ci: 31 passed, 0 failed in 13 min 15 s on commit 3a6c856, whose CI steps and their inputs are those of the release commit.
 
 ### ECO 1
 
-ECO 1 adds to both steppings `LOAD_ERRORS` at 0x01C, a count
-of malformed load batches, and a revision field in `CONFIG[19:16]` that reads
-1 (*Fluting-SVR interface*, ECO 1). It was made as a late change on the
-routed tops of release 1.2 (runs tJ and B-t5), with every placed cell, the
-clock trees, the outline and the pins kept and the released slices
-(*Fluting-SVR specification*, ECO 1). The released tops stay as they were
-and stay buildable. The RTL and the bench's cases are the patches
-`eco/eco1-rtl.patch` and `eco/eco1-bench.patch`, which apply to A's sources
-and to B's after B's patches. The layout change is the hand-written netlist
-`eco/eco1-netlist.v`, which `flow/top/eco1.tcl` makes on each released top
-(`make final-top-eco1-a`, `make final-top-eco1-b`). Each changed top has its
-own sign-off configuration (`signoff/top-eco1.toml`, with `-D stepping=b`
-for B) with the top level's limits, a frozen check of pins, pin order,
-outline, placement and clock tree against the released final layout (the
-26 new flops excepted from the clock tree, with their reason), and the
-plan's cell goals: no cell moved, removed or resized, at most 400 added.
+ECO 1 adds to both steppings `LOAD_ERRORS` at 0x01C, a count of malformed
+load batches, and a revision field in `CONFIG[19:16]` that reads 1, and it
+lets a slice take a load batch of fewer than ceil(R / 16) beats without
+stalling (*Fluting-SVR interface*, Load stream and ECO 1). It was made as a
+late change on the routed layouts of release 1.2, with every placed cell,
+the clock trees, the outlines and the pins kept (*Fluting-SVR
+specification*, ECO 1):
+
+- in each slice (runs c5 and B-s2), the issue window counts a read word's
+  slots only up to the first empty one, so a word that a short batch left
+  with power-up contents can no longer stop a pass. The RTL is
+  `eco/eco1-slice.patch`, the layout change the hand-written netlists
+  `eco/eco1-slice-a-netlist.v` and `-b-netlist.v` (25 cells each), which
+  `flow/slice/eco1.tcl` makes on each released slice (`make
+  final-slice-eco1-a`, `-b`);
+- at the top (runs tJ and B-t5), the load error count and the revision field,
+  `eco/eco1-rtl.patch` with the netlist `eco/eco1-netlist.v`, made by
+  `flow/top/eco1.tcl` with the changed slices' views in place of the
+  released ones (`make final-top-eco1-a`, `-b`).
+
+The patches apply to A's sources and to B's after B's patches. The two ECO
+stages share their placement into fill, fill handling, repair, final views
+and change count (`flow/eco_steps.tcl`). The released slices and tops stay
+as they were and stay buildable. Each changed level has its own sign-off
+configuration (`signoff/slice-eco1.toml`, `signoff/top-eco1.toml`, with
+`-D stepping=b` for B) with the level's limits, a frozen check of pins, pin
+order, outline, placement and clock tree against the released final layout,
+and the plan's cell goals: no cell moved, removed or resized, at most 60
+added to a slice and 400 to a top.
+
+![slice of A with ECO 1](doc/images/slice-eco1-a.png)
+
+Stepping A's slice with the 25 cells of the change in red, below the
+channel between the two vector memories (the outlined blocks), next to the
+read selects and the window's word register.
 
 ![top of A with ECO 1](doc/images/top-eco1-a.png)
 
@@ -90,85 +98,82 @@ count along the upper edge of the spine, between the west stage's row flops
 and the read data flops, and the word decoders with their hold cells beside
 the AXI address pins at the top edge.
 
-| ECO 1, release run of commit 185e326 | A | B |
+| ECO 1, release run of commit aa1e5dd | A | B |
 |---|---|---|
-| sign-off with `--release` | SIGNOFF FAIL: gate simulation 20 of 24 (listed), the other 30 checks pass | SIGNOFF PASS, 31 checks |
-| setup slack at SS / hold slack at FF | +18.4 ps / +5.1 ps | +13.9 ps / +4.8 ps |
-| cells added (plan at most 400), moved, removed, resized | 339, 0, 0, 0 | 282, 0, 0, 0 |
-| frozen: pins, pin order, outline, placement, clock tree | PASS | PASS |
-| power, estimate | 463.1 mW | 465.6 mW |
-| flat timing with the released slices: setup at SS / hold at FF | +9.1 ps / +5.1 ps | +8.0 ps / +4.8 ps |
+| slice sign-off with `--release` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| slice: setup at SS / hold at FF | +55.1 ps / +12.1 ps (as released) | +50.8 ps / +12.1 ps (+53.1 / +12.1 released) |
+| slice: cells added, moved, removed, resized | 25, 0, 0, 0 | 25, 0, 0, 0 |
+| top sign-off with `--release` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| flat timing with the changed slices: setup at SS / hold at FF | +8.7 ps / +5.1 ps | +7.7 ps / +4.8 ps |
 | flat timing in shift mode: setup at SS / hold at FF | +5,136.0 ps / +5.1 ps | +5,135.4 ps / +4.8 ps |
-| mutants, control mutants, lines covered | 28 of 30, 20 of 20, 928 of 929 | 28 of 30, 20 of 20, 961 of 962 |
+| top: setup at SS / hold at FF | +18.4 ps / +5.1 ps | +13.9 ps / +4.8 ps |
+| top: cells added (plan at most 400), moved, removed, resized | 339, 0, 0, 0 | 282, 0, 0, 0 |
+| gate simulation from random contents, top | 24 of 24 | 24 of 24 |
+| frozen: pins, pin order, outline, placement, clock tree | PASS at both levels | PASS at both levels |
+| power, estimate, top | 462.9 mW | 465.3 mW |
 | scan chain 17 | 843 flops (817 before) | 888 flops (862 before) |
 
-The run record (`runs/eco1-a-b.rst`) gives the cells added and removed, the
-nets rerouted, the paths of the new logic with their slack, and the figures
-before and after. The hand-off views of both changed tops come from
-`make handoff-eco1-a` and `make handoff-eco1-b` (26 views each, all 12 SDC
-files passing their check, built at commit 86b3660 from layouts whose DEF,
-GDS and netlist the release run rebuilt byte for byte).
+The run records (`runs/eco1-slice-a-b.rst`, `runs/eco1-a-b.rst`) give the
+cells added and removed, the paths of the new logic with their slack, and
+the figures before and after. The changed slices keep the released LEF
+byte for byte, and their timing views differ by at most 0.21 ps (A) and
+3.2 ps (B) (`make check-eco1-slice-views`, with a self-test). The hand-off
+views of both changed slices and tops come from `make handoff-eco1-a` and
+`make handoff-eco1-b`.
 
-The count's wrap at 2^16 is proved (`make prove-load-errors-wrap`). The
-bench runs every case of the plan's review (`doc/design_review.rst`, ER-1 to
-ER-12), including the cases for ER-4 to ER-8 that were added after the
-record runs: four single-beat malformed batches back to back, overruns of
-514 to 1,100 beats, 22 row counts, beats held through a copy, a core reset
-swept around `ld_last` and a matching continuation. They pass in RTL on both
-steppings and at gate level on B. At gate level on A, where sign-off starts
-each run from random flop and memory contents, `back_to_back` and
-`row_counts` fail with each of the three random seeds, and pass from all
-ones.
+Verification of the slice change:
 
-The cause is in the released slice, not in ECO 1 (*Fluting-SVR
-verification*, ECO 1). A batch of fewer than ceil(R / 16) beats leaves
-words of the slice's selection vector unwritten that its first pass still
-reads. Where such a word holds power-up contents with holes in its valid
-bits, the issue window can neither issue nor pop, and the slice stops until
-a core reset. The same runs fail at RTL with random reset, and on the
-released RTL without ECO 1, while B passed by chance of its contents.
-Well-formed streams never read an unwritten word. The short-batch check
-(`make check-short-batch-a`, `-b` for the released tops, in CI at about
-9 s each) runs 63 batches from random contents with 16 seeds on each top's
-RTL: without a warm-up a slice stalls in every seed, batches one beat short
-never stall, and after one whole batch of 1,024 rows to each slice no batch
-stalls, even after a core reset. With ECO 1's slice change
-(`eco/eco1-slice.patch`) the changed tops (`make check-short-batch-eco1-a`,
-`-eco1-b`) stall in no seed, and every pass of the issue window ends within
-16 * S + 16 cycles. `make check-bench-random-eco1-a` and `-b` run the
-bench's malformed-batch runs from random contents, seeds 1 to 3, and pass
-on both changed tops, while A fails `back_to_back` and `row_counts` and B
-`row_counts` on the released slice (*Fluting-SVR verification*, ECO 1). A core reset alone is no warm-up. The warm-up's three
-facts are proved on both steppings from any power-up state after the first
-reset, with the memory macros taken to store what is written: a word that
-the slice writes never holds such a hole (`make prove-vector-prefix`), a
-1,024-row batch writes all 64 identity words, and a pass over words without
-holes always ends (`make prove-issue-progress`). CI runs both with their
-self-tests. Release 1.3's slice change takes each read word only up to its
-first empty slot. On the changed issue unit of both steppings, with the
-memory's words entirely free, a pass ends within 16 * S + 3 cycles, and the
-same proof fails on the released unit, whose window stalls (`make
-prove-issue-progress`; `make prove-slice-eco1` runs the other proofs that
-read the issue unit on the changed sources).
-The interface and the integration notes state the stall and its
-workarounds (that warm-up after power-up, whole batches, or a core reset
-once `LOAD_ERRORS` rises). A one-line change to the issue window passed the
-failing runs in a scratch copy, but it changes the released slice, which
-would then need layout and sign-off again. It was not made.
+- The short-batch check (`make check-short-batch-eco1-a`, `-eco1-b`) runs
+  63 batches from random flop and memory contents with 16 seeds on each
+  changed top's RTL, cold, after a core reset, with full single-bank words
+  and under the empty program: no batch stalls, and every pass of the issue
+  window ends within 16 * S + 16 cycles (longest 1,014 of 1,040). On the
+  released tops (`make check-short-batch-a`, `-b`) a slice still stalls in
+  every seed without the warm-up.
+- `make check-bench-random-eco1-a` and `-b` run the bench's malformed-batch
+  runs from random contents, seeds 1 to 3, and pass on both changed tops;
+  on the released slice A fails `back_to_back` and `row_counts`, as
+  sign-off's gate simulation of release 1.3's first candidate did.
+- `make prove-issue-progress` proves on the changed issue window of both
+  steppings, with its read data free in every cycle and any start state,
+  that every pass ends, within 16 * max(S, 1) + 3 cycles. Its self-test
+  fails the same claims on the released window (stall and hang at frame 6),
+  on a bound one cycle short and on two mutants of the new chain. `make
+  prove-slice-eco1` proves the other four proofs that read the issue unit on
+  the changed sources.
+- The changed slices' mutant checks catch 30 of 30 mutants and 18 of 20
+  control mutants (the released slice's two survivors, whose proofs hold on
+  the changed sources) and cover every line and branch.
+
+The count's wrap at 2^16 is proved (`make prove-load-errors-wrap`), and the
+bench runs every case of the plan reviews (`doc/design_review.rst`, ER-1 to
+ER-24).
 
 CI runs the ECO configurations' lock, design and bench checks (RTL), the
-short-batch check, the bench's runs from random contents, each with its
-self-test, and the proofs behind the warm-up. The
-layouts, the frozen and goal checks, equivalence, gate simulation, mutants,
-coverage, timing, power, DRC and the own checks of the ECO tops run only in
-`make signoff`.
+short-batch check, the bench's runs from random contents and the proofs,
+each with its self-test. The layouts, the frozen and goal checks,
+equivalence, gate simulation, mutants and coverage of the changed levels,
+timing, power, DRC and the own checks of the ECO levels run only in `make
+signoff`.
+
+Released parts (revision 0) keep the short-batch stall as a known issue:
+a load batch of fewer than ceil(R / 16) beats can stop a slice whose vector
+memory still holds power-up contents, until a core reset. One whole batch of
+1,024 rows to each slice after power-up prevents it for good, and a core
+reset alone does not (*Fluting-SVR changes*, Known issues). The warm-up's
+facts are proved for the released slices from any power-up state after the
+first reset: a word that the slice writes has no hole (`make
+prove-vector-prefix`) and a 1,024-row batch writes all 64 identity words;
+that the released window ends a pass over such words now rests on the
+changed window's proof, since the two take the same slots of words without
+holes.
 
 ### Closed and open
 
 Closed: the RTL, bench and model of both steppings (B as the patches in
 `eco/`) and of ECO 1; both levels of both steppings from RTL to GDS and
-their sign-off; ECO 1 on both tops, with B's changed top signed off in the
-release run; B's slice utilization
+their sign-off; ECO 1 on both slices and both tops, each signed off, with the short-batch
+stall removed at its cause in the slice; B's slice utilization
 (47.9% against 48%, with a margin of 7.2 um2); the top's static drop (1.55%
 on VDD and 1.41% on VSS against 2%, 1.85% with A's slice's 0.30% and 1.92%
 with B's 0.37%, after a grid redesign from the drop's breakdown, runs tD and
@@ -183,20 +188,10 @@ time with bank conflicts and its check; the code words' reset cases
 `make prove-survivors` counting the expected-open case apart (18 proved, 1
 open per stepping); the short-batch stall's exact condition and a warm-up
 that prevents it, shown at RTL on all four tops and resting on proofs of
-the slice's vector words, identity words and issue window; CI on a clean clone with an empty HOME (`ci: 24 passed, 0 failed` on commit af72d01; later commits change documents only).
+the slice's vector words, identity words and issue window; CI on a clean clone with an empty HOME (ci: 31 passed, 0 failed in 13 min 15 s on commit 3a6c856, whose CI steps and their inputs are those of the release commit).
 
 Open:
 
-- Release 1.3: top-a-eco1's gate simulation fails `back_to_back` and
-  `row_counts` with random power-up contents (20 of 24 items), from the
-  slice deadlock above, which every release has. Both runs are listed in
-  `signoff/pending`. B's changed top stalls the same way at RTL (short-batch
-  check), although its gate simulation passed. Closing it needs the issue
-  window changed in the slice, and both levels of both steppings laid out,
-  changed by ECO 1 and signed off again, or a change of the top's load
-  distributor that completes a short batch to its count (not tried), which
-  ECO 1 was not to make since it changes what a malformed batch does at the
-  ports. Neither was made.
 - ECO 1's clock leaf rule measured a leaf only by its own flops. Measured at
   every endpoint that they clock (`scripts/eco1_leaves.tcl`), five of
   the joined leaves (four on A, one on B) held 5.3 to 10.5 ps of hold at FF
@@ -232,18 +227,27 @@ Open:
   know are held to the range over all orders.
 - B's slice keeps 7.2 um2 under its bound, less than the spread of about
   15 um2 that synthesis gave between small changes of B's slice logic, so
-  any later change there needs the size check again.
+  any later change there needs the size check again. ECO 1 adds 2.52 um2 of
+  cells to each slice after routing. The own size check judges placement
+  and was not run on the changed slices; sign-off's size check passed.
+- The pass bound at revision 1 is proved on the issue window alone and
+  checked in RTL simulation, not at gate level. Slot 0 forced valid, a
+  mutant of the new chain, passes every simulation and rests on the proof.
+- In B's changed slice sign-off finds 2.3 ps less setup on an input path
+  that does not pass through the new cells, because the register whose
+  clock arrival its input delay counts from moved 2.5 ps later. Why was not
+  traced (run record ECO 1 on the released slices).
 
 Release 1.2 (commit 3aaabf5) changed the verification only, and its RTL and
 layouts are those of release 1.1. Its notes are in *Fluting-SVR changes*.
 
 ## Targets and results
 
-Figures come from the release run of commit 185e326 (Status): the whole
+Figures come from the release run of commit aa1e5dd (Status): the whole
 sign-off runs slice-a, top-a, slice-b and top-b with `--release`
-(`runs/release-1.3-candidate.txt`; rows in `runs/signoff.csv` from the record runs of
+(`runs/release-1.3.txt`; rows in `runs/signoff.csv` from the record runs of
 the same layouts, whose figures the release run's record checks found
-unmoved, excerpts in `runs/signoff-*.txt`) and the project's own
+within 2%, excerpts in `runs/signoff-*.txt`) and the project's own
 checks on the same databases with the release run's parasitics
 (`runs/own-checks-a.txt`, `runs/own-checks-b.txt`). The layouts are those of
 runs c5 and tJ (A, as in release 1.0) and B-s2 and B-t5 (B), which the
@@ -269,7 +273,7 @@ the own flat timing check's.
 | turnaround at most 12 cycles | | 10 | | | 10 | |
 | load of a 1,024-row batch at most 256 cycles | | 256 | | | 256 | |
 | outline, pins and pin order of B equal to A's | | | | frozen check PASS | frozen check PASS | |
-| sign-off with `--release` | SIGNOFF FAIL: gate simulation 20 of 24 (listed), the other 30 checks pass | SIGNOFF PASS, 31 checks | | SIGNOFF PASS | SIGNOFF PASS | |
+| sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS | | SIGNOFF PASS | SIGNOFF PASS | |
 
 ## Documents
 
