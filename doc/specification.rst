@@ -1161,3 +1161,234 @@ cases are:
 The bench also runs on each stepping's final netlist (the sign-off's gate
 simulation). The mutant and coverage checks are run on the changed top of
 both steppings, and each surviving mutant gets a test or a proof.
+
+Low-power build of stepping B
+-----------------------------
+
+Release 1.4 builds stepping B at revision 1 a second time, from its RTL,
+for power. The build is called B-LP and is signed off as ``slice-b-lp`` and
+``top-b-lp``. It is B with ECO 1 as seen from outside: the same ports,
+register map, ``ID`` and ``CONFIG`` (revision 1), the same result beats and
+the same load and pass cycle counts. It runs the bench runs of
+``top-b-eco1`` and ``slice-b-eco1`` unchanged, and its power comes from the
+same workload run and window. A, B as released and both ECO 1 builds stay
+as they are. The targets are 10% below release 1.3's B at revision 1: at
+most 50.3 mW for the slice and 418.8 mW for the top.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+The tables come from release 1.3's sign-off runs of ``slice-b-eco1`` and
+``top-b-eco1`` (commit aa1e5dd), split by ``scripts/power_breakdown.py``
+from each run's instance power and workload activity. Cells with a name of
+the RTL go to their unit. A cell that synthesis or repair named goes to the
+unit of the first named cells in its fan-out, and repair, port and hold
+buffers keep rows of their own. Power rests on typical-only memory views
+and the stated macro powers, so every figure is an estimate.
+
+Slice, 55.94 mW, by kind (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - internal
+     - switching
+     - leakage
+     - total
+     - share
+   * - memories (view)
+     - 30.27
+     - 0.05
+     - 1.29
+     - 31.61
+     - 56.5%
+   * - memories (stated, 1.5 and 2.5 mW a macro)
+     -
+     -
+     -
+     - 17.00
+     - 30.4%
+   * - sequential
+     - 2.70
+     - 0.16
+     - 0.01
+     - 2.87
+     - 5.1%
+   * - clock network
+     - 1.21
+     - 1.60
+     - 0.01
+     - 2.83
+     - 5.1%
+   * - port buffers
+     - 0.13
+     - 0.73
+     - 0.00
+     - 0.86
+     - 1.5%
+   * - logic
+     - 0.12
+     - 0.33
+     - 0.01
+     - 0.47
+     - 0.8%
+   * - repair buffers
+     - 0.05
+     - 0.23
+     - 0.01
+     - 0.29
+     - 0.5%
+   * - hold buffers
+     - 0.01
+     - 0.02
+     - 0.00
+     - 0.03
+     - 0.1%
+
+By unit, the bank memories take 25.26 mW, the vector memories 6.35 mW,
+the clock tree 2.83 mW, the issue window 1.26 mW, the port buffers
+0.86 mW, the crossbar (stage X) 0.48 mW, the drain 0.38 mW, the bank read
+path (stage R) 0.36 mW, the loader 0.30 mW, the compactor 0.22 mW, the
+vector path's registers 0.10 mW, the sequencer 0.08 mW and the lanes
+0.05 mW. Of the clock tree, the leaf buffers take 1.69 mW, the roots of
+the gated branches 0.30 mW, the memory branch 0.28 mW, the 326 clock gates
+0.24 mW and the upper levels 0.30 mW.
+
+Nearly all of a memory's view power is its clock pin: 1.345 pJ on each
+edge, enabled or not, which is 3.03 mW a macro at 1.125 GHz. The ten
+clock pins take 30.26 mW, 54% of the slice. Under the workload a bank is
+enabled in 26.4% to 27.0% of cycles (loads and pass reads), and the vector
+memories in 10.3% and 6.9%.
+
+Registers that are clocked while they hold their value are few, because
+the wide groups are behind clock gates already. Counting a register whose
+clock runs every cycle and whose output changes on fewer than one edge in
+a hundred, the issue window has 124 of 951 (0.17 mW), the sequencer 51
+(0.07 mW), the drain 29 (0.04 mW) and the rest 29 (0.04 mW), 0.32 mW in
+all. Data that is thrown away costs little too. The lanes' values and the
+bank halves are loaded only for a valid lane and a bank that was read, so
+empty slots and loads do not reach the lanes (0.05 mW). The one waste of
+cells is in the vector words: bits 14 to 10 of each slot are written as 0
+and never read, and their 160 memory pins each take a tie cell.
+
+Top, 465.35 mW: the eight slices 447.55 mW (their own runs), and the top's
+own cells 17.80 mW. By kind, the top's cells are port and load-stream
+buffers 6.41 mW, registers 5.13 mW, clock network 4.40 mW, logic 1.47 mW
+and hold and repair buffers 0.39 mW. By unit, the load distributor with
+the repeaters that feed it takes 5.85 mW, the repeaters on the slices'
+load buses 4.17 mW, the clock tree 4.40 mW, the program distributor
+1.47 mW, the reorder unit 1.15 mW and the result merge 0.60 mW. The
+program's and the reorder unit's registers are clocked while they hold
+(1,039 of 1,044 and 788 of 1,462, 2.5 mW).
+
+Measures
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - expected saving
+     - area at placement
+     - critical paths
+     - taken
+   * - M1: each memory's clock through a clock gate opened by its enable
+     - 23.3 mW a slice (17.7 banks, 5.5 vector), 186 mW at the top
+     - +10 ``ICGx1``, +2.6 um2
+     - the gate's enable is the memory's enable, a register or one ``OR2``
+       behind one, with hundreds of ps to spare; the gates stand on the
+       memory branch, which is balanced again
+     - yes
+   * - M2: the memory branch drives the gates, not the memory pins
+     - about 0.1 mW (smaller group drivers)
+     - none (clock tree cells)
+     - memory clock lead kept at about 35 ps at FF
+     - yes
+   * - M3: bits 14 to 10 of each vector slot repeat row bits 4 to 0
+     - none (adds under 0.01 mW on the memories' write pins)
+     - -160 tie cells, -7.0 um2
+     - none, the row bits already drive those memories
+     - yes
+   * - gate the issue window's holding registers
+     - at most 0.17 mW
+     - gates and enables, more than the margin allows
+     - enables on the window's loop
+     - no
+   * - gate the top's program and reorder registers
+     - at most 2.5 mW (0.5% of the top)
+     - top rebuilt from RTL
+     - none
+     - no
+   * - threshold voltage swap towards LVT
+     - under 0.04 mW (all standard-cell leakage at TT)
+     - none
+     - every path
+     - no
+
+M1 is the measure. The memory model and the kit's view both act only on
+an enabled edge, and the design reads a memory's data only in the cycle
+after an enabled read (see Memories), so an edge that the gate holds back
+changes nothing that is read. With ``scan_en`` high the gates pass every
+edge, as every clock gate of the design does. The gate sits in the memory
+wrapper (``svr_bank_ram``, ``svr_vector_ram``), so each memory keeps its own
+enable and wrapper, and ``svr_slice_vector_port`` gains the ``scan_en``
+input for its two wrappers.
+
+The slice has no cell area to spare. Release 1.1's slice of B used 2,910.5
+of the 2,917.7 um2 that 48% allows at placement, and the synthesis of B at
+revision 1 from its RTL placed at 2,911.0 um2 in the committed flow (47.9%).
+M1 adds 2.6 um2 and M3 takes 7.0 um2 out, -4.4 um2 in the synthesized
+netlist. Placement's timing-driven repair then adds between 160 and 172
+um2 to any of these netlists, and the own size check on the placed design
+decides.
+
+Flow
+^^^^
+
+B-LP is laid out whole from its RTL in A's floorplan, with the committed
+scripts into folders of its own (``build/lp``). The outline, pins, pin
+order and memory placement are A's, by the same floorplan script. At the
+clock tree stage, a memory whose clock pin is driven by a gate has its gate
+moved next to that pin, and the gate's clock input, not the memory's,
+joins the memory branch. The branch keeps its trunk, repeater and hub; each
+group of gates gets a ``BUFx4f`` where a memory pin needed a ``BUFx12f`` or
+``BUFx16f``, since a gate's clock input is about a fiftieth of a memory's.
+The lead loop still measures at the memory pins, behind the gates, and
+keeps them about 35 ps ahead of the mean register arrival at FF. Sizing
+and threshold voltage stay with the committed flow (LVT first, SLVT where
+repair needs it, well under 25%).
+
+The top takes B-LP's slice views on revision 1's routed top
+(``top-b-eco1``'s final database), with a confined repair. The slice keeps
+its outline, pins and pin order, and its abstract LEF is A's, so the top's
+placement and routing do not depend on the slice's inside. Only the slice's
+timing views change: its arcs and the latency that the top balances
+against. A rebuilt top would place and balance ``reg_clk`` against ``clk``
+again, which run B-t3 showed to move differently at SS and FF, for no gain
+in power, since the top's own cells are 3.8% of its power. The repair may
+add and size buffers on the nets that meet the slices' pins, and nothing
+else moves.
+
+Verification and sign-off
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench, its patches and the cases are locked for this build. B-LP's
+slice and top run exactly the bench runs of ``slice-b-eco1`` and
+``top-b-eco1``, on RTL and on the final netlists, from the same sources
+with one more patch (``eco/lp-slice.patch``, applied after B's and
+ECO 1's). Configurations ``slice-b-lp`` and ``top-b-lp`` include the locked
+limits, keep the frozen check of outline, pins and pin order against A's
+final layouts at both levels, and carry the power targets as goals
+(``power_mw`` at most 50.3 mW and 418.8 mW). Sign-off proves the memory
+gates, as every clock gate, and the equivalence check compares each final
+netlist with the synthesis of the patched RTL.
+
+The project's own checks run on B-LP as on the other builds: the scan
+shift through every chain, the four-state reset simulation, flat timing
+across the hierarchy in both modes at SS and FF, and the size check
+(cells, utilization at placement, SLVT share, clock delays and
+port-register skew). The memory enables are already covered by the bench,
+which scores every result against the model, and a gate held closed on an
+enabled edge would lose a load or a read. A mutant of the new wrappers
+that holds a gate closed, or opens it a cycle late, must fail the bench.

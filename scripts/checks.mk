@@ -147,3 +147,23 @@ check-bench-random-eco1-a check-bench-random-eco1-b: check-bench-random-eco1-%: 
 check-bench-random-selftest: sources-eco1-a sources-eco1-top-only-a sources-eco1-top-only-b
 	python3 tests/random_start/run_cases.py --group bench-random $(BENCH_RANDOM_OPTIONS) \
 	  --work $(CHECKS_BUILD)/bench-random-selftest
+
+# Power of a sign-off run by kind and by unit (SIGNOFF_RUN = build/signoff/NAME).
+# The slices' stated macro power is 8 x 1.5 + 2 x 2.5 mW.
+SIGNOFF_RUN ?= build/signoff/slice-b-eco1
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown:
+	@case $(notdir $(SIGNOFF_RUN)) in \
+	  slice-*) python3 scripts/power_breakdown.py $(SIGNOFF_RUN) --level slice --stated 17.0 ;; \
+	  *) python3 scripts/power_breakdown.py $(SIGNOFF_RUN) --level top ;; \
+	esac
+
+# A run whose instance table lost rows, and a wrong stated power, must fail.
+power-breakdown-selftest:
+	@rm -rf build/power-selftest && mkdir -p build/power-selftest/power
+	@cp -r $(SIGNOFF_RUN)/report.json $(SIGNOFF_RUN)/activity $(SIGNOFF_RUN)/layout build/power-selftest/
+	@head -n 20000 $(SIGNOFF_RUN)/power/instances.tsv > build/power-selftest/power/instances.tsv
+	@if python3 scripts/power_breakdown.py build/power-selftest --level slice --stated 17.0 > /dev/null 2>&1; then \
+	  echo "FAIL  a truncated instance table passed"; exit 1; else echo "PASS  a truncated instance table fails"; fi
+	@if python3 scripts/power_breakdown.py $(SIGNOFF_RUN) --level slice --stated 16.0 > /dev/null 2>&1; then \
+	  echo "FAIL  a wrong stated power passed"; exit 1; else echo "PASS  a wrong stated power fails"; fi
