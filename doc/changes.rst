@@ -38,6 +38,34 @@ team that takes the block.
        with every placed cell, the clock trees, the outlines and the pins
        kept. Releases 1.0 to 1.2 stay buildable and unchanged.
 
+Release run of 1.3
+------------------
+
+Release 1.3 ships both steppings in two revisions, as released before
+(revision 0) and with ECO 1 (revision 1). Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit aa1e5dd with an empty
+build folder, gave SIGNOFF PASS on slice-a, slice-b, slice-a-eco1,
+slice-b-eco1, top-a, top-b, top-a-eco1 and top-b-eco1. The slices ran two at
+a time and the tops one at a time. The project's own checks of both
+steppings and of both ECO 1 steppings passed, and ``make check-a-unchanged``
+and ``make check-b-unchanged`` found A's builds equal to release 1.0's and
+B's to release 1.1's. The excerpts are ``runs/release-1.3.txt``,
+``runs/own-checks-a.txt``, ``runs/own-checks-b.txt``,
+``runs/own-checks-eco1-a.txt`` and ``runs/own-checks-eco1-b.txt``.
+
+The record runs of the four ECO 1 configurations (``--record``, rows in
+``runs/signoff.csv``, excerpts ``runs/signoff-*-eco1.txt``) ran on the same
+layouts before the release run, and the release run's record checks found
+their figures within 2%. ``signoff/pending`` is empty. An earlier candidate,
+commit 185e326, was not released because top-a-eco1 failed its gate
+simulation on two bench runs (``runs/release-1.3-candidate.txt``). The
+cause was the short-batch stall (Known issues, below), which ECO 1's slice
+change then removed.
+
+CI on a clean clone with an empty HOME gave ``ci: 31 passed, 0 failed`` in
+13 min 15 s on commit 3a6c856, whose CI steps and their inputs are those of
+the release commit.
+
 ECO 1 in release 1.3
 --------------------
 
@@ -52,10 +80,26 @@ needs no warm-up. Such a batch still ends at ``ld_last`` and sends its result
 beats, which can name rows that were never loaded. Nothing else changes at
 the ports.
 
-The slice change was made on the final slices of release 1.2 (runs c5 and
-B-s2), and the top change on its final tops (runs tJ and B-t5) with the
-changed slices in the released ones' places. For integration it means the
-following.
+The way both changes were made is set out in *Fluting-SVR specification*,
+ECO 1. The slice change is the RTL patch
+``eco/eco1-slice.patch`` and the hand-written netlists
+``eco/eco1-slice-a-netlist.v`` and ``eco/eco1-slice-b-netlist.v`` (25 cells
+each), which ``flow/slice/eco1.tcl`` adds to the final slices (runs c5 and
+B-s2, ``make final-slice-eco1-a`` and ``-b``). The top change is
+``eco/eco1-rtl.patch`` with the netlist ``eco/eco1-netlist.v``, which
+``flow/top/eco1.tcl`` adds to the final tops (runs tJ and B-t5, ``make
+final-top-eco1-a`` and ``-b``) with the changed slices' views in place of
+the released ones. The patches apply to A's sources, and to B's after B's
+patches. The two ECO stages share their placement into fill, fill handling,
+repair, final views and change count (``flow/eco_steps.tcl``).
+
+Each changed level is signed off by a configuration of its own
+(``signoff/slice-eco1.toml`` and ``signoff/top-eco1.toml``, with ``-D
+stepping=b`` for B). It holds the level's limits, a frozen check of pins,
+pin order, outline, placement and clock tree against the released final
+layout, and the plan's cell goals. No cell may be moved, removed or
+resized, and at most 60 cells may be added to a slice and 400 to a top. For
+integration ECO 1 means the following.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +110,8 @@ following.
    * - cells added to each slice, fill aside (none moved, removed or resized)
      - 25
      - 25
-   * - cells added to the top, fill aside (none moved, removed or resized)
+   * - cells added to the top, fill aside (none moved, removed or resized,
+       plan at most 400)
      - 339
      - 282
    * - scan chain 17 (``clk``, top level)
@@ -78,6 +123,21 @@ following.
    * - top sign-off: setup at SS / hold at FF
      - +18.4 ps / +5.1 ps
      - +13.9 ps / +4.8 ps
+   * - sign-off with ``--release``: slice / top
+     - SIGNOFF PASS, 30 / 31 checks
+     - SIGNOFF PASS, 30 / 31 checks
+   * - frozen check: pins, pin order, outline, placement, clock tree
+     - PASS at both levels
+     - PASS at both levels
+   * - flat timing with the changed slices: setup at SS / hold at FF
+     - +8.7 ps / +5.1 ps
+     - +7.7 ps / +4.8 ps
+   * - flat timing in shift mode: setup at SS / hold at FF
+     - +5,136.0 ps / +5.1 ps
+     - +5,135.4 ps / +4.8 ps
+   * - gate simulation of the top from random contents
+     - 24 of 24
+     - 24 of 24
    * - power estimate of the top (sign-off)
      - 462.9 mW (462.7 before)
      - 465.3 mW (465.2 before)
@@ -85,12 +145,96 @@ following.
      - ``make handoff-eco1-a``
      - ``make handoff-eco1-b``
 
-The figures are those of release 1.3's run (run records *ECO 1 on the
-released slices* and *ECO 1 on the released tops*). Port budgets, clocks,
-resets, pins, the floorplan and the slices' abstracts are those of release
-1.2, and the slices' timing views differ from release 1.2's by at most
-0.21 ps (A) and 3.2 ps (B). Scan test patterns must follow chain 17's new
-length.
+The figures are those of release 1.3's run. The run records *ECO 1 on the
+released slices* and *ECO 1 on the released tops* give the cells added and
+removed, the paths of the new logic with their slack, and the figures
+before and after. Port budgets, clocks, resets, pins and the floorplan are
+those of release 1.2. The slices' LEF abstracts are release 1.2's byte for
+byte, and their timing views differ from release 1.2's by at most 0.21 ps
+(A) and 3.2 ps (B), as ``make check-eco1-slice-views`` shows (it has a
+self-test). Scan test patterns must follow chain 17's new length.
+
+Closed and open at release 1.3
+------------------------------
+
+Closed are the RTL, bench and model of both steppings (B as the patches in
+``eco/``) and of ECO 1, both levels of both steppings from RTL to GDS with
+their sign-off, and ECO 1 on both slices and both tops, each signed off,
+with the short-batch stall removed at its cause in the slice. The following
+were also closed on the way:
+
+- B's slice utilization, 47.9% against 48%, with a margin of 7.2 um2
+- the top's static drop, 1.55% on VDD and 1.41% on VSS against 2%, and
+  1.85% with A's slice (0.30%) and 1.92% with B's (0.37%), after the grid
+  was redesigned from the drop's breakdown (runs tD and tE, run record *Top
+  grid from the drop's breakdown*)
+- hold, fixed at its causes (run record *Hold at its cause*)
+- B's flat hold and setup at the ports, by a larger hold margin on the
+  paths from the inputs in the top's repair (runs tI, tJ, B-t2 and B-t3) and
+  by the setup ECO stage (runs B-t4 and B-t5)
+- the clusters' sizes against the plan, and B in A's frozen outlines, pins
+  and pin order
+- the hand-off views of both steppings and of both ECO 1 tops
+- the pass time with bank conflicts and its check
+- the code words' reset cases (*Fluting-SVR verification*, Resets)
+- every finding of the plan reviews (*Fluting-SVR design review*)
+- the top picture, which shows the floorplan
+- ``make prove-survivors``, which counts the expected-open case apart (18
+  proved and 1 open for each stepping)
+- the short-batch stall's exact condition and a warm-up that prevents it,
+  shown at RTL on all four tops and resting on proofs of the slice's vector
+  words, identity words and issue window
+- CI on a clean clone with an empty HOME (Release run of 1.3)
+
+Open at release 1.3:
+
+- ECO 1's clock leaf rule measured a leaf only by its own flops. Measured at
+  every endpoint that they clock (``scripts/eco1_leaves.tcl``), five of the
+  joined leaves (four on A, one on B) held 5.3 to 10.5 ps of hold at FF
+  before the change, under the plan's 15 ps, and at least 7.1 ps after it.
+  Two stricter rules were tried on A. They moved the count flops to leaves
+  34 to 67 um away, where the clock slew at TT reached 61 to 63.5 ps against
+  sign-off's 60 ps, so the change was kept as it was (run record *ECO 1 on
+  the released tops*, Clock leaves). A's count flops on
+  ``clknet_leaf_3_clk`` still hold its worst new setup path. Both tops meet
+  their limits.
+- The ECO plan's allowance was raised from 300 to 400 cells after the first
+  layout needed 339.
+- B's top had 4,031 hold cells in release 1.0 (B-t3) and has 2,320 since
+  release 1.1 (B-t5), against A's 2,287. The excess came from the reg_clk
+  balance, which left reg_clk 18.3 ps early at FF in B-t3, because the gap
+  between the trees scaled differently between corners from the delay
+  buffers that close it. In B-t5 the gap scales as the buffers do, and the
+  balance ends within 1.1 ps at both corners. The clock trees and the
+  crossing were not changed. A trial on B-t3 with one more balance buffer
+  saved 73 hold cells for 15 ps of setup on the crossing, and the balance
+  stays exposed to such a gap (run record *B's slice within 48% and B's top
+  at release 1.1*, Hold cells).
+- The sign-off's mutant check still lists survivors, two in each top's draw
+  and two in each slice's, because its own proof does not decide them. The
+  project's proofs of them start from all flops at zero, as the sign-off's
+  proof does, not from an arbitrary power-up state. They are composed from
+  proofs of single units whose assumptions other proofs discharge
+  (*Fluting-SVR verification*, Mutants). The report flag's mutant is proved
+  in the form that the slice's draw takes, in all eight slices. In one slice
+  alone it moves the reorder unit's arbiter and its proof fails (listed in
+  ``tests/formal/open.txt``), a case that no draw makes.
+- The bench holds a batch behind the batch before it only to at most 4
+  cycles after that batch's last beat. The design reaches this, but it was
+  measured, not proved. Batches whose predicate order the bench cannot know
+  are held to the range over all orders.
+- B's slice keeps 7.2 um2 under its bound, less than the spread of about
+  15 um2 that synthesis gave between small changes of B's slice logic, so
+  any later change there needs the size check again. ECO 1 adds 2.52 um2 of
+  cells to each slice after routing. The own size check judges placement
+  and was not run on the changed slices. Sign-off's size check passed.
+- The pass bound at revision 1 is proved on the issue window alone and
+  checked in RTL simulation, not at gate level. Slot 0 forced valid, a
+  mutant of the new chain, passes every simulation and rests on the proof.
+- In B's changed slice, sign-off finds 2.3 ps less setup on an input path
+  that does not pass through the new cells, because the register whose
+  clock arrival its input delay counts from moved 2.5 ps later. Why was not
+  traced (run record *ECO 1 on the released slices*).
 
 Known issues
 ------------

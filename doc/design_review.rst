@@ -1,5 +1,5 @@
-Design review
-=============
+Fluting-SVR design review
+=========================
 
 The plan was reviewed against the requirements before design work started,
 and a second set of cases was worked through it later. Each row is a case that

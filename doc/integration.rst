@@ -13,7 +13,8 @@ them and which views it receives.
 Both steppings are signed off at both levels (the whole sign-off runs
 slice-a, top-a, slice-b and top-b end in SIGNOFF PASS), B's outlines, pins
 and pin order equal A's, and the project's own checks of both steppings pass,
-flat timing across the hierarchy included (see the README's status).
+flat timing across the hierarchy included (*Fluting-SVR changes*, Release
+run of 1.3).
 
 Placement and pins
 ------------------

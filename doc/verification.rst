@@ -1,5 +1,5 @@
-Verification
-============
+Fluting-SVR verification
+========================
 
 The cluster is verified at the top level by one self-checking testbench,
 written from the interface and specification documents, and by a reference
@@ -1166,8 +1166,8 @@ flops, differs between seeds and is never zero.
        sent nothing after 1,079 cycles, bound 1,078
 
 On the released slice A fails the same two runs as sign-off's gate
-simulation did, and B, whose gate simulation passed, fails ``row_counts``
-at RTL. ``make check-bench-random-selftest`` runs the check on those two
+simulation of release 1.3's first candidate (commit 185e326) did, and B,
+whose gate simulation passed, fails ``row_counts`` at RTL. ``make check-bench-random-selftest`` runs the check on those two
 tops and from zero contents on A's changed top, which it must reject
 because ``res_data`` starts at zero. It passed 3 of 3 in the run above. CI
 runs both targets in 27 s and the self-test in 34 s. Gate-level runs of the
@@ -1512,6 +1512,57 @@ which in B-t4 was ``rst_n`` (a path with 721.9 ps of slack, whose group comes
 first) for a miss on ``res_ready``. It now names the path with the least
 slack. The self-test has no case for the name, and the fix was seen on
 B-t4's failing report only.
+
+CI and sign-off
+---------------
+
+CI runs ``make ci`` through ``.ci/run``. It runs:
+
+- the model's unit tests, and the test cases regenerated and compared
+- ``signoff run --only lock,design,bench`` on both levels of both steppings
+  and on both ECO 1 tops
+- the short-batch check of all four tops and the ECO 1 tops'
+  malformed-batch bench runs from random contents, each with its self-test
+- the proofs behind the warm-up and those of the slice change, each with
+  its self-test
+- the coverage check on both levels, and the mutant check on both levels
+  of A
+- the slice through global placement and scan stitching, with that netlist
+  proved equal to the RTL, and ``signoff run --early`` on both levels
+- the floorplan and scan check of the placed slice, with its self-test
+
+The last line reads ``ci: N passed, N failed``. The bench runs every case
+of the plan reviews (*Fluting-SVR design review*, ER-1 to ER-24).
+
+Of ECO 1, CI thus runs the lock, design and bench checks at RTL, the
+short-batch check, the bench's runs from random contents and the proofs.
+The layouts, the frozen and goal checks, equivalence, gate simulation,
+mutants and coverage of the changed levels, timing, power, DRC and the
+own checks of the ECO levels run only in ``make signoff``.
+
+``make signoff`` rebuilds both levels of both steppings from the RTL to GDS
+(A into ``build/slice`` and ``build/top``, B into ``build/b``) and makes
+ECO 1 on both slices and both tops (``build/eco1``). It runs the sign-off
+command on all eight configurations, with ``SIGNOFF_FLAGS=--release`` for a
+release or ``--record`` to renew ``runs/signoff.csv``. The two flags do not
+combine. The slices run two at a time, because four side by side next to a
+hand-off build lost three runs to the kernel's out-of-memory killer, and
+the tops run one after the other. Then come the project's own checks of
+each stepping and of each ECO 1 stepping (``make own-checks``, ``make
+own-checks-b``, ``make own-checks-eco1-a``, ``make own-checks-eco1-b``).
+They shift through every chain, look for unknown control outputs after
+reset and time the cluster flat in both modes at SS and FF, and for the
+released steppings they run the size check as well (Project checks,
+above). Each stage is redone only when the content of its inputs has
+changed. Last, ``make check-a-unchanged`` and ``make check-b-unchanged``
+compare A's netlists, DEF and GDS with those of release 1.0, and B's with
+those of release 1.1.
+
+``scripts/release_excerpt.sh LOGS COMMIT RELEASE`` writes the excerpts kept
+in ``runs/`` (``release-N.txt`` and ``own-checks-*.txt``) from the logs of a
+``make signoff`` run. ``make prove-survivors`` runs its proofs (Mutants,
+above) on both steppings' RTL in about five minutes, and ``make
+prove-survivors-selftest`` shows each proof failing on a bad input.
 
 Not covered
 -----------

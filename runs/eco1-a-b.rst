@@ -178,7 +178,16 @@ Picture
 -------
 
 ``make pictures-eco1`` draws each changed top with the added cells in red
-(``doc/images/top-eco1-a.png``, ``top-eco1-b.png``). The logic lies along
-the upper edge of the spine from the west stage's row flops to the read
-data flops, and the word decoders and their hold cells lie at the top edge
-beside ``s_axil_araddr``.
+(``doc/images/top-eco1-a.png``, ``top-eco1-b.png``).
+
+.. image:: ../doc/images/top-eco1-a.png
+   :width: 45%
+
+.. image:: ../doc/images/top-eco1-b.png
+   :width: 45%
+
+In A (left) the beat check and count lie along the upper edge of the spine,
+between the west stage's row flops and the read data flops, and the word
+decoders with their hold cells lie at the top edge beside the AXI address
+pins (``s_axil_araddr``). B's added cells (right) lie along the same stretch
+of the spine. At this scale no added cell of B shows at the top edge.

@@ -175,6 +175,20 @@ not compared. A copy with one pin renamed fails the comparison
 run again with the changed slices' views, gave the same DEF as with the
 released views, byte for byte.
 
+Pictures
+--------
+
+``make pictures`` draws A's released slice (100.4 x 150.1 um) from the
+final layout of run c5, and ``make pictures-eco1`` draws the changed slices.
+
+.. image:: ../doc/images/slice.png
+   :width: 45%
+
+The released slice holds the eight banks in facing pairs at the top, the
+crossbar and lanes between the pairs, the two vector macros with the issue
+unit and the compactor between them, and the port registers along the pin
+edge at the bottom.
+
 .. image:: ../doc/images/slice-eco1-a.png
    :width: 45%
 
