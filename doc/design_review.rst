@@ -611,3 +611,112 @@ revision 0 text. The table holds what the review showed.
      - sign-off's mutant and coverage checks of slice-a-eco1 and
        slice-b-eco1; ``make prove-issue-progress-selftest`` and
        ``make prove-slice-eco1``
+
+Review of the low-power build
+-----------------------------
+
+The plan of B's low-power build (*Fluting-SVR specification*, Low-power
+build of stepping B) was worked through before its RTL by a reviewer who
+had no part in it, with the documents, the locked limits and the power
+breakdown of release 1.3 only. These held: every figure of the breakdown
+against its generated table; the memories' clock energy (1.345 pJ on each
+edge, no enable condition, 3.03 mW a macro); the saving of M1 (17.7 mW for
+the banks, 5.5 mW for the vector memories, about 32.7 mW left in the slice
+and 279 mW at the top); the stated macro power as a fixed part; the area
+sums of M1 and M3; M3's effect at the ports and on power; the enable timing
+of the gates; that an edge held back changes nothing that is read; hold at
+the memory pins at FF with a 35 ps lead; and scan shift and capture with
+the gates on ``scan_en``. The table holds what the review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-25
+     - An ``ICGx1`` cannot drive a memory's clock pin. The pin is 25 fF
+       against 2.3 fF at the gate's input (a tenth, not a fiftieth), and
+       the gate alone gives a rise transition of 187 ps at TT (limit 60 ps)
+       and 66 ps of delay at FF. The wrapper fixes ``ICGx1``, and the
+       locked bench has a model of that cell only.
+     - high
+     - Each gate drives its memory through a ``BUFx12f`` placed beside it,
+       which the clock tree stage inserts; the hub drives the gates.
+     - the clock tree stage's memory report; sign-off's clock slew check
+       of slice-b-lp
+   * - ER-26
+     - The gates make the memory branch about 57 ps later at FF, so the
+       lead loop holds the registers back by as much. With the top's clock
+       tree frozen, the top's launch registers then clock before the
+       slice's, the slice's 40 ps minimum input delay is short by about
+       50 ps, slice outputs launch about 91 ps later at SS against the
+       top's +13.9 ps, and the flat path from ``res_ready`` to
+       ``u_merge.second_valid_q`` (+7.7 ps) falls to about -71 ps, which
+       a repair confined to the slices' pins cannot reach.
+     - high
+     - The buffer of ER-25 takes back most of the branch delay. The slice
+       is laid out whole, and its register tree came out 24 ps later at
+       FF than B's all the same, so the top is laid out whole from its RTL
+       too, and its tree meets the new slice latency. The balance of
+       ``reg_clk`` against ``clk`` is checked at both corners by flat
+       timing.
+     - sign-off of top-b-lp; ``make own-checks-lp`` (flat timing at SS
+       and FF in both modes)
+   * - ER-27
+     - The area bound is not assured: 2,911.0 - 4.4 + 12 = 2,918.6 um2
+       (48.02%) if placement's repair draws the high end of its range, and
+       the figures named no run.
+     - medium
+     - The figures name their runs (B-s2, the revision 1 trial B-r1 and
+       B-LP). B-LP placed at 2,917.6 um2 (48.0%), 0.1 um2 under the bound.
+       A miss would be listed in the pending items with its figure.
+     - ``make check-size-lp``
+   * - ER-28
+     - M3 breaks the identity word proof, which expects ``{1, 5'b0, row}``
+       at vector memory 0 (beat 0 slot 1 writes 0x8401, not 0x8001), and
+       its harness lacks the vector port's new ``scan_en``. The plan left
+       out the revision 1 proofs on B-LP's sources.
+     - medium
+     - The identity word proof expects the repeated row bits on B-LP's
+       sources, and the vector prefix, identity word and issue progress
+       proofs run on them, each with its self-test.
+     - ``make prove-lp`` and ``make prove-lp-selftest``
+   * - ER-29
+     - A gate held open is invisible to every planned check: one bank gate
+       with its enable tied to 1 costs 2.2 mW and changes nothing, and
+       seven such gates still pass the 50.3 mW goal. Sign-off's mutants of
+       that kind survive, and the locked bench cannot gain a test.
+     - medium
+     - A check reads sign-off's workload activity and holds each memory's
+       clock pin to the edges on which its enable is high, within 1% of
+       the clock. Its self-test fails release 1.3's ungated slice.
+     - ``make check-memory-clocks-lp`` and its self-test
+   * - ER-30
+     - Nothing checks that nothing else moves at the top, since top-b-lp
+       freezes only outline, pins and pin order against A.
+     - low
+     - The top is laid out whole (ER-26), so there is no confined repair
+       to hold, and the frozen check keeps A's outline, pins and pin
+       order, as for top-b.
+     - sign-off's frozen check of top-b-lp
+   * - ER-31
+     - The two power targets disagree: a slice at 50.3 mW gives a top of
+       8 x 50.3 + 17.8 = 420.2 mW.
+     - low
+     - The targets stay as set, 10% below each level's figure. B-LP is
+       far below both, and each level is judged on its own goal.
+     - sign-off goals of slice-b-lp and top-b-lp
+   * - ER-32
+     - The scan chains of the rebuilt slice are stitched again by location,
+       so chain lengths and polarities, and with them those of the top's
+       chains, can differ from B's, and no hand-off of B-LP was planned.
+     - low
+     - The scan check's chain lengths of B-LP are recorded beside B's,
+       and ``make handoff-lp`` builds B-LP's views; the integration notes
+       give its chains.
+     - ``make check-scan-slice-lp``, ``check-scan-top-lp``; ``make
+       handoff-lp``

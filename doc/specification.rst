@@ -842,7 +842,7 @@ slice logic has to be weighed against that margin.
 The targets stay 48% at placement for the slice and 222,000 cells for the
 cluster, and the project's size check holds B's placed slice and B's cluster
 to them. A miss would be entered in the pending sign-off items
-(``signoff/pending``) with its figure and cause and reported in *Fluting-SVR
+(``tb/pending``) with its figure and cause and reported in *Fluting-SVR
 integration*, Stepping A and B, and the planned figure would not be changed.
 
 Verification of B
@@ -1300,8 +1300,10 @@ Measures
        behind one, with hundreds of ps to spare; the gates stand on the
        memory branch, which is balanced again
      - yes
-   * - M2: the memory branch drives the gates, not the memory pins
-     - about 0.1 mW (smaller group drivers)
+   * - M2: the memory branch drives the gates, and each gate its memory
+       through a buffer that runs only on enabled edges
+     - the branch's last level toggles at the enable rate (part of
+       0.28 mW)
      - none (clock tree cells)
      - memory clock lead kept at about 35 ps at FF
      - yes
@@ -1326,22 +1328,26 @@ Measures
      - every path
      - no
 
-M1 is the measure. The memory model and the kit's view both act only on
-an enabled edge, and the design reads a memory's data only in the cycle
-after an enabled read (see Memories), so an edge that the gate holds back
-changes nothing that is read. With ``scan_en`` high the gates pass every
+M1 is the measure. On an edge without enable a memory stores nothing, and
+its read data is unknown in the model until the next enabled read. The
+design reads a memory's data only in the cycle after an enabled read (see
+Memories), so an edge that the gate holds back changes nothing that is
+read, and the read data simply holds. With ``scan_en`` high the gates pass every
 edge, as every clock gate of the design does. The gate sits in the memory
 wrapper (``svr_bank_ram``, ``svr_vector_ram``), so each memory keeps its own
 enable and wrapper, and ``svr_slice_vector_port`` gains the ``scan_en``
 input for its two wrappers.
 
-The slice has no cell area to spare. Release 1.1's slice of B used 2,910.5
-of the 2,917.7 um2 that 48% allows at placement, and the synthesis of B at
-revision 1 from its RTL placed at 2,911.0 um2 in the committed flow (47.9%).
-M1 adds 2.6 um2 and M3 takes 7.0 um2 out, -4.4 um2 in the synthesized
-netlist. Placement's timing-driven repair then adds between 160 and 172
-um2 to any of these netlists, and the own size check on the placed design
-decides.
+The slice has no cell area to spare. Release 1.1's slice of B (run B-s2)
+used 2,910.5 of the 2,917.7 um2 that 48% allows at placement, and B at
+revision 1 synthesized from its RTL placed at 2,911.0 um2 in the committed
+flow (47.9%, trial B-r1). M1 adds 2.6 um2 and M3 takes 7.0 um2 out,
+-4.4 um2 in the synthesized netlist. Placement's timing-driven repair adds
+between 160 and 172 um2 to these netlists (B-r1, B-LP and a first B-LP
+trial without M3 that placed at 2,925.2 um2, 48.1%), which is more than
+the margin, so the own size check on the placed design decides. B-LP
+placed at 2,917.6 um2 (48.0%). A miss would be listed in the pending items
+with its figure, and the measures would not be dropped for it.
 
 Flow
 ^^^^
@@ -1351,24 +1357,27 @@ scripts into folders of its own (``build/lp``). The outline, pins, pin
 order and memory placement are A's, by the same floorplan script. At the
 clock tree stage, a memory whose clock pin is driven by a gate has its gate
 moved next to that pin, and the gate's clock input, not the memory's,
-joins the memory branch. The branch keeps its trunk, repeater and hub; each
-group of gates gets a ``BUFx4f`` where a memory pin needed a ``BUFx12f`` or
-``BUFx16f``, since a gate's clock input is about a fiftieth of a memory's.
-The lead loop still measures at the memory pins, behind the gates, and
-keeps them about 35 ps ahead of the mean register arrival at FF. Sizing
+joins the memory branch. An ``ICGx1`` alone gives 66 ps of delay at FF and
+187 ps of transition at TT into a memory's 25 fF pin, so each gate drives
+its memory through a ``BUFx12f`` beside it. The gates' inputs are a tenth
+of a memory pin, so the hub drives the ten gates directly, where it drove
+a buffer for each facing pair of banks and each vector memory. The lead
+loop still measures at the memory pins, behind the gates, and keeps them
+about 35 ps ahead of the mean register arrival at FF. Sizing
 and threshold voltage stay with the committed flow (LVT first, SLVT where
 repair needs it, well under 25%).
 
-The top takes B-LP's slice views on revision 1's routed top
-(``top-b-eco1``'s final database), with a confined repair. The slice keeps
-its outline, pins and pin order, and its abstract LEF is A's, so the top's
-placement and routing do not depend on the slice's inside. Only the slice's
-timing views change: its arcs and the latency that the top balances
-against. A rebuilt top would place and balance ``reg_clk`` against ``clk``
-again, which run B-t3 showed to move differently at SS and FF, for no gain
-in power, since the top's own cells are 3.8% of its power. The repair may
-add and size buffers on the nets that meet the slices' pins, and nothing
-else moves.
+The top is laid out whole from B's RTL at revision 1, on B-LP's slice
+views, with the committed top flow (release 1.1's B top and ECO 1's top
+change). The plan first took revision 1's routed top with a repair
+confined to the slices' pins, since the abstract LEF is A's and the top's
+own cells are 3.8% of its power. The slice's clock latency moves with its
+tree, though (ER-26): B-LP's register tree came out 24 ps later at FF and
+about 45 ps later at SS than B's, which a frozen top tree cannot meet. The
+top's own tree then balances against the new latency. The balance of
+``reg_clk`` against ``clk``, which run B-t3 showed to move differently at SS
+and FF when closed by delay buffers, is judged at both corners by sign-off
+and by the flat timing check.
 
 Verification and sign-off
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1388,7 +1397,10 @@ The project's own checks run on B-LP as on the other builds: the scan
 shift through every chain, the four-state reset simulation, flat timing
 across the hierarchy in both modes at SS and FF, and the size check
 (cells, utilization at placement, SLVT share, clock delays and
-port-register skew). The memory enables are already covered by the bench,
-which scores every result against the model, and a gate held closed on an
-enabled edge would lose a load or a read. A mutant of the new wrappers
-that holds a gate closed, or opens it a cycle late, must fail the bench.
+port-register skew). A gate held closed on an enabled edge would lose a
+load or a read, which the bench scores against the model. A gate held
+open changes no result, only power, so a check of its own reads sign-off's
+workload activity and holds each memory's clock pin to the cycles in which
+its enable is high, within 1% of the clock rate. The revision 1 proofs
+(vector prefix, identity words, issue progress) run on B-LP's sources, the
+identity words with bits 14 to 10 repeating the row bits.
