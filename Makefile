@@ -119,6 +119,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/eco1.mk
+include flow/lp.mk
 
 CI_BUILD ?= build/ci
 SLICE_CI_STAGE := scan_stitch
@@ -195,14 +196,15 @@ pictures:
 	LEFS="$(PICTURE_LEFS) $(SLICE_ABSTRACT)/svr_slice.lef" DEF=$(TOP_BUILD)/$(PICTURE_STAGE).def IMAGE=doc/images/top.png WIDTH=900 FLOORPLAN=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
-# whole sign-off of both levels of both steppings, and of both steppings with
-# ECO 1, from the RTL, then the project's own checks on each; every part
-# runs, and the target fails if any of them failed. The slices run two at a
-# time, released first, since four side by side and a hand-off build were
-# killed by the kernel for memory. The tops run one at a time, the changed ones
-# last, since their level check reads the changed slices' runs. Then come
-# the own checks, whose flat timing reads the tops' parasitics, and last A's
-# builds against release 1.0's and B's against release 1.1's. Each run's
+# whole sign-off of both levels of both steppings, of both steppings with
+# ECO 1 and of B's low-power build, from the RTL, then the project's own
+# checks on each; every part runs, and the target fails if any of them
+# failed. The slices run two at a time, released first, since four side by
+# side and a hand-off build were killed by the kernel for memory. The tops
+# run one at a time, the changed ones last, since their level check reads
+# the changed slices' runs. Then come the own checks, whose flat timing
+# reads the tops' parasitics, and last A's builds against release 1.0's,
+# B's against release 1.1's and ECO 1's against release 1.3's. Each run's
 # output goes to build/signoff/NAME.log and is printed when its group ends.
 # SIGNOFF_FLAGS adds options to every run (--release, --record).
 SIGNOFF_FLAGS ?=
@@ -224,10 +226,16 @@ check-a-unchanged: final-top
 check-b-unchanged: final-top-b
 	@sha256sum --check --strict runs/b-builds-release-1.1.sha256 && echo "check-b-unchanged: B's builds equal release 1.1's"
 
+# ECO 1's slices and tops of both steppings against those of a clean clone of
+# release 1.3 (runs/eco1-builds-release-1.3.sha256, written the same way).
+.PHONY: check-eco1-unchanged
+check-eco1-unchanged: final-top-eco1-a final-top-eco1-b
+	@sha256sum --check --strict runs/eco1-builds-release-1.3.sha256 && echo "check-eco1-unchanged: ECO 1's builds equal release 1.3's"
+
 # A top's sign-off holds up to 15.5 GB, and three side by side were killed
 # by the kernel for memory (47 GB in the machine).
 .PHONY: signoff
-signoff: final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b
+signoff: final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b final-top-lp
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(call signoff_job,slice,,slice-a) & a=$$!; \
 	$(call signoff_job,slice,-D stepping=b,slice-b) & b=$$!; \
@@ -237,10 +245,12 @@ signoff: final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b
 	$(call signoff_job,slice-eco1,-D stepping=b,slice-b-eco1) & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
 	cat $(SIGNOFF_LOGS)/slice-a-eco1.log $(SIGNOFF_LOGS)/slice-b-eco1.log; \
+	$(call signoff_job,slice-b-lp,,slice-b-lp) || status=1; cat $(SIGNOFF_LOGS)/slice-b-lp.log; \
 	$(call signoff_job,top,,top-a) || status=1; cat $(SIGNOFF_LOGS)/top-a.log; \
 	$(call signoff_job,top,-D stepping=b,top-b) || status=1; cat $(SIGNOFF_LOGS)/top-b.log; \
 	$(call signoff_job,top-eco1,,top-a-eco1) || status=1; cat $(SIGNOFF_LOGS)/top-a-eco1.log; \
 	$(call signoff_job,top-eco1,-D stepping=b,top-b-eco1) || status=1; cat $(SIGNOFF_LOGS)/top-b-eco1.log; \
+	$(call signoff_job,top-b-lp,,top-b-lp) || status=1; cat $(SIGNOFF_LOGS)/top-b-lp.log; \
 	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks-a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1 & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
@@ -249,9 +259,13 @@ signoff: final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b
 	$(MAKE) --no-print-directory own-checks-eco1-b > $(SIGNOFF_LOGS)/own-checks-eco1-b.log 2>&1 & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
 	cat $(SIGNOFF_LOGS)/own-checks-eco1-a.log $(SIGNOFF_LOGS)/own-checks-eco1-b.log; \
+	$(MAKE) --no-print-directory own-checks-lp > $(SIGNOFF_LOGS)/own-checks-lp.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/own-checks-lp.log; \
 	$(MAKE) --no-print-directory check-a-unchanged > $(SIGNOFF_LOGS)/a-unchanged.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/a-unchanged.log; \
 	$(MAKE) --no-print-directory check-b-unchanged > $(SIGNOFF_LOGS)/b-unchanged.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/b-unchanged.log; \
+	$(MAKE) --no-print-directory check-eco1-unchanged > $(SIGNOFF_LOGS)/eco1-unchanged.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/eco1-unchanged.log; \
 	exit $$status
 include tests/formal/formal.mk

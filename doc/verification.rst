@@ -1498,7 +1498,7 @@ utilization bound at 49.1%, which the pending list then held open
 (``own-size-b:slice_utilization``), so the check ended ``OPEN``. On release
 1.1's B-s2 and B-t5 it passes 11 of 11 items, with the slice at 47.9% and
 the cluster at 209,271 cells (8 x 22,339 + 30,559), and the pending list
-(``tb/pending`` then, ``signoff/pending`` since) is empty. The self-test shows the cluster item failing against a target
+(``tb/pending`` then, ``signoff/pending`` later) was empty. The list is ``tb/pending`` again since the bench was locked for the low-power build. The self-test shows the cluster item failing against a target
 of one cell. Its two cases of pending rows, a row on the cluster item (which
 passes) and a row on no item, fail as they should. The whole self-test
 (``make own-checks-selftest``) passed 20 of 20 cases on A's databases of runs

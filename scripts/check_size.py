@@ -24,6 +24,9 @@ STEPPINGS = {
     "b": {"folders": {"slice": "b/slice", "top": "b/top"}, "signoff": {"slice": "slice-b", "top": "top-b"},
           "cells": {"slice": 26000, "top": 30000}, "cluster_target": 222000,
           "utilization_target": None, "utilization_bound": 48.0},
+    "lp": {"folders": {"slice": "lp/slice", "top": "lp/top"}, "signoff": {"slice": "slice-b-lp", "top": "top-b-lp"},
+           "cells": {"slice": 26000, "top": 30000}, "cluster_target": 222000,
+           "utilization_target": None, "utilization_bound": 48.0},
 }
 SLVT_BOUND = 25.0
 PORT_SKEW_BOUND = 30.0
@@ -242,7 +245,7 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
     parser.add_argument("--cluster-target", type=int, help="cells, in place of the stepping's own")
-    parser.add_argument("--pending", default=os.path.join(REPO, "signoff", "pending"),
+    parser.add_argument("--pending", default=os.path.join(REPO, "tb", "pending"),
                         help="pending list, whose own-size-STEPPING:ITEM rows hold items open")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)

@@ -167,3 +167,31 @@ power-breakdown-selftest:
 	  echo "FAIL  a truncated instance table passed"; exit 1; else echo "PASS  a truncated instance table fails"; fi
 	@if python3 scripts/power_breakdown.py $(SIGNOFF_RUN) --level slice --stated 16.0 > /dev/null 2>&1; then \
 	  echo "FAIL  a wrong stated power passed"; exit 1; else echo "PASS  a wrong stated power fails"; fi
+
+# Low-power build of B, from build/lp and its sign-off runs
+.PHONY: check-scan-slice-lp check-scan-top-lp check-xprop-lp check-flat-timing-lp check-size-lp own-checks-lp
+check-scan-slice-lp:
+	python3 scripts/check_scan.py --level slice --build build/lp $(CHECK_OPTIONS) --simulate '$(SIMULATE)' \
+	  --work $(CHECKS_BUILD)/scan-slice-lp
+
+check-scan-top-lp:
+	python3 scripts/check_scan.py --level top --build build/lp $(CHECK_OPTIONS) --simulate '$(SIMULATE)' \
+	  --work $(CHECKS_BUILD)/scan-top-lp
+
+check-xprop-lp:
+	python3 scripts/check_xprop.py --design designs/top-b-lp.json --simulate '$(SIMULATE)' --work $(CHECKS_BUILD)/xprop-lp
+
+check-flat-timing-lp:
+	@mkdir -p build/lp/view/signoff
+	@ln -sfn $(abspath build/lp/slice) build/lp/view/slice
+	@ln -sfn $(abspath build/lp/top) build/lp/view/top
+	@ln -sfn $(abspath build/signoff/slice-b-lp) build/lp/view/signoff/slice-b
+	@ln -sfn $(abspath build/signoff/top-b-lp) build/lp/view/signoff/top-b
+	python3 scripts/check_flat_timing.py --stepping b --build build/lp/view --signoff build/lp/view/signoff \
+	  $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/flat-timing-lp
+
+check-size-lp:
+	python3 scripts/check_size.py --stepping lp $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/size-lp
+
+own-checks-lp:
+	$(call run_checks,own-checks-lp,check-scan-slice-lp check-scan-top-lp check-xprop-lp check-flat-timing-lp check-size-lp)

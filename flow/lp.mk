@@ -1,0 +1,22 @@
+# Low-power build of stepping B at revision 1: B's and ECO 1's sources with
+# the memory clock gates, laid out whole from the RTL in A's floorplan
+
+LP_PATCHES = $(B_PATCHES) $(ECO1_PATCHES) eco/lp-slice.patch
+LP_FOLDERS = RTL_DIR=build/lp/src/rtl SLICE_BUILD=build/lp/slice TOP_BUILD=build/lp/top SLICE_ABSTRACT=build/lp/slice/abstract
+
+.PHONY: sources-lp place-slice-lp final-slice-lp
+
+sources-lp:
+	$(call patched_sources,build/lp/src,$(LP_PATCHES))
+
+place-slice-lp: sources-lp
+	$(MAKE) --no-print-directory place-slice $(LP_FOLDERS)
+
+final-slice-lp: sources-lp
+	$(MAKE) --no-print-directory final-slice $(LP_FOLDERS)
+
+# The top is laid out whole from the RTL too, since its clock tree must meet
+# the new slice's clock latency.
+.PHONY: final-top-lp
+final-top-lp: final-slice-lp
+	$(MAKE) --no-print-directory final-top $(LP_FOLDERS)
