@@ -37,12 +37,29 @@ detailed_placement
 estimate_parasitics -placement
 
 # memories off the clock
+# Where a memory has a clock gate of its own, the gate is the branch's sink
+# and is placed at the memory's clock pin.
 set memory_pins {}
+set branch_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   lappend memory_pins $pin
-  $pin disconnect
+  set sink $pin
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+      set sink [$gate findITerm CLK]
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set box [$inst getBBox]
+      set toward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+      set row [expr {round(($pin_y - 2 * $dbu) / (0.27 * $dbu))}]
+      $gate setLocation [expr {$pin_x + $toward * 2 * $dbu}] [expr {round($row * 0.27 * $dbu)}]
+      $gate setPlacementStatus PLACED
+    }
+  }
+  lappend branch_pins $sink
+  $sink disconnect
 }
 
 # register tree
@@ -119,7 +136,7 @@ proc branch_buffer {cell loads place name} {
 
 # Pins closer than 20 um share a buffer.
 set groups {}
-foreach pin $memory_pins {
+foreach pin $branch_pins {
   set joined 0
   for {set index 0} {$index < [llength $groups]} {incr index} {
     lassign [pin_place $pin] x y
@@ -138,7 +155,7 @@ lassign [$port getFirstPinLocation] found port_x port_y
 set port_place [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) + 2.0}]]
 
 set branch_cells {}
-foreach pin $memory_pins { $pin connect [$port getNet] }
+foreach pin $branch_pins { $pin connect [$port getNet] }
 set group_inputs {}
 set number 0
 # Every memory's clock pin is at its top corner. The drivers stand 4 um
@@ -146,14 +163,25 @@ set number 0
 # memories, where a BUFx16f broke the 1% limit of static drop. A single
 # memory takes a smaller cell.
 set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $dbu}]
-foreach members $groups {
-  lassign [centre_of $members] x y
-  set x [expr {$x + ($x < $die_centre ? 4.0 : -4.0)}]
-  set y [expr {$y - 4.0}]
-  set cell [expr {[llength $members] > 1 ? "BUFx16f_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]
-  set driver [branch_buffer $cell $members [list $x $y] memory_clock_$number]
-  lappend group_inputs [$driver findITerm A]
-  incr number
+if {$branch_pins ne $memory_pins} {
+  # A gate alone took 68 ps at FF to drive a memory's clock pin, so each
+  # gate drives its memory through a buffer of its own, and the hub drives
+  # the gates' small inputs directly.
+  foreach pin $memory_pins gate_pin $branch_pins {
+    branch_buffer BUFx12f_ASAP7_75t_SL [list $pin] [pin_place $gate_pin] memory_clock_$number
+    incr number
+  }
+  set group_inputs $branch_pins
+} else {
+  foreach members $groups {
+    lassign [centre_of $members] x y
+    set x [expr {$x + ($x < $die_centre ? 4.0 : -4.0)}]
+    set y [expr {$y - 4.0}]
+    set cell [expr {[llength $members] > 1 ? "BUFx16f_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]
+    set driver [branch_buffer $cell $members [list $x $y] memory_clock_$number]
+    lappend group_inputs [$driver findITerm A]
+    incr number
+  }
 }
 set hub_place [centre_of $group_inputs]
 set hub [branch_buffer BUFx16f_ASAP7_75t_SL $group_inputs $hub_place memory_hub]

@@ -80,6 +80,23 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
       }
     }
   }
+  # Repair can share the buffer behind the last flop between scan_out and
+  # logic. The tail is then the first buffer on the way that serves
+  # scan_out alone.
+  set shared [list $net]
+  while {$tail eq "" && [llength $shared]} {
+    set shared [lassign $shared current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+      set next [output_net [$iterm getInst]]
+      if {$next eq "NULL"} continue
+      if {[reaches $next [$scan_out getNet]]} {
+        set tail $iterm
+        break
+      }
+      lappend shared $next
+    }
+  }
   if {$tail eq ""} { error "scan_order: chain $chain does not end at scan_out\[$chain\]" }
   lappend tails $tail
 }
