@@ -194,4 +194,20 @@ check-size-lp:
 	python3 scripts/check_size.py --stepping lp $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/size-lp
 
 own-checks-lp:
-	$(call run_checks,own-checks-lp,check-scan-slice-lp check-scan-top-lp check-xprop-lp check-flat-timing-lp check-size-lp)
+	$(call run_checks,own-checks-lp,check-scan-slice-lp check-scan-top-lp check-xprop-lp check-flat-timing-lp check-size-lp \
+	  check-memory-clocks-lp)
+
+# B-LP's memory clocks against their enables, on the workload of its
+# sign-off run; the self-test holds one bank's gate open in a copy.
+.PHONY: check-memory-clocks-lp check-memory-clocks-lp-selftest
+check-memory-clocks-lp:
+	python3 scripts/check_memory_clocks.py build/signoff/slice-b-lp/activity/activity.tcl
+
+check-memory-clocks-lp-selftest:
+	@mkdir -p build/own_checks/memory-clocks
+	@sed -E 's/^(set "::so::activity\(u_crossbar\.g_bank\\\[3\\\]\.u_ram\.u_macro\.clk\)") \{[^}]*\}/\1 {2.2497e+09 0.49942}/' \
+	  build/signoff/slice-b-lp/activity/activity.tcl > build/own_checks/memory-clocks/open_gate.tcl
+	@if cmp -s build/signoff/slice-b-lp/activity/activity.tcl build/own_checks/memory-clocks/open_gate.tcl; then \
+	  echo "FAIL  the bad input was not made"; exit 1; fi
+	@if python3 scripts/check_memory_clocks.py build/own_checks/memory-clocks/open_gate.tcl > /dev/null; then \
+	  echo "FAIL  a gate held open passed"; exit 1; else echo "PASS  a gate held open fails"; fi
