@@ -82,3 +82,16 @@ prove-slice-eco1-selftest: prove-slice-eco1-selftest-a prove-slice-eco1-selftest
 
 prove-slice-eco1-selftest-a prove-slice-eco1-selftest-b: prove-slice-eco1-selftest-%: sources-eco1-%
 	python3 tests/formal/prove.py --rtl build/eco1/$*/src/rtl --stepping $* --work $(FORMAL_BUILD)/eco1/$* --timeout $(FORMAL_TIMEOUT) --bad $(SLICE_ECO1_PROOFS)
+
+# The revision 1 proofs on B-LP's sources. identity_words expects the
+# repeated row bits there, and its self-test also runs B's expectation on
+# them, which must fail. B's sources give issue_progress its released unit.
+LP_PROOFS = vector_prefix identity_words issue_progress
+
+.PHONY: prove-lp prove-lp-selftest
+
+prove-lp: sources-lp
+	python3 tests/formal/prove.py --rtl build/lp/src/rtl --stepping lp --work $(FORMAL_BUILD)/lp --timeout $(FORMAL_TIMEOUT) $(LP_PROOFS)
+
+prove-lp-selftest: sources-b sources-lp
+	python3 tests/formal/prove.py --rtl build/lp/src/rtl --released $(B_SOURCES)/rtl --stepping lp --work $(FORMAL_BUILD)/lp --timeout $(FORMAL_TIMEOUT) --bad $(LP_PROOFS)

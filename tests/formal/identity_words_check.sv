@@ -40,7 +40,11 @@ module identity_words_check
   );
 
   svr_slice_vector_port u_vector (
-    .clk, .reset, .current, .identity_write, .identity_address, .identity_valid, .identity_row, .pass_read,
+    .clk, .reset,
+`ifdef LOW_POWER
+    .scan_en,
+`endif
+    .current, .identity_write, .identity_address, .identity_valid, .identity_row, .pass_read,
     .pass_read_address, .pass_busy, .pass_write, .pass_write_address, .pass_write_valid, .pass_write_row,
     .drain_read, .drain_address, .read_data()
   );
@@ -77,7 +81,14 @@ module identity_words_check
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       word_row[slot] = {beat, 4'(slot)};
+
+      // B-LP's port repeats row bits 4 to 0 in bits 14 to 10. The loader
+      // gives an empty slot row 0, so its word stays 0 there too.
+`ifdef LOW_POWER
+      word[16*slot +: 16] = word_row[slot] < 13'(rows) ? {1'b1, word_row[slot][4:0], word_row[slot][9:0]} : 16'd0;
+`else
       word[16*slot +: 16] = word_row[slot] < 13'(rows) ? {1'b1, 5'b0, word_row[slot][9:0]} : 16'd0;
+`endif
     end
   end
 

@@ -16,6 +16,12 @@ SLICE_RTL = ["svr_clock_gate.sv", "svr_reset_sync.sv", "svr_bank_ram.sv", "svr_v
              "svr_slice_crossbar.sv", "svr_slice_lane.sv", "svr_slice_compactor.sv", "svr_slice_drain.sv",
              "svr_slice.sv"]
 
+# Defines of each stepping. B-LP is stepping B at revision 1 with a clock
+# gate in front of every memory (eco/lp-slice.patch).
+STEPPING_DEFINES = {"a": [], "b": ["STEPPING_B"], "lp": ["STEPPING_B", "LOW_POWER"]}
+
+MEMORY_WRAPPERS = {"svr_bank_ram.sv", "svr_vector_ram.sv"}
+
 # Each proof names its wrapper, the RTL and formal models it reads, the
 # survivor it carries and its bad input: another mutant, or defines that drop
 # an assumption or tighten the claim. Clock gates need the sampled-clock model
@@ -84,10 +90,12 @@ PROOFS["issue_progress"] = dict(top="issue_progress_check", rtl=["svr_slice_issu
                                 in_place=True, power_up=True, bmc=True, by_name=True)
 
 # The load writer's identity words at the pins of vector macro 0, with the
-# vector port's other requests free.
+# vector port's other requests free. On B-LP's sources the check without
+# LOW_POWER expects B's words, whose bits 14 to 10 are zero, and must fail.
 PROOFS["identity_words"] = dict(top="identity_words_check",
                                 rtl=["svr_clock_gate.sv", "svr_slice_loader.sv", "svr_vector_ram.sv",
                                      "svr_slice_vector_port.sv"],
+                                bad_variants={"bits 14 to 10 zero": dict(steppings=["lp"], without=["LOW_POWER"])},
                                 bad_mutants=["loader_slots_reversed", "loader_unclamped"],
                                 in_place=True, power_up=True, bmc=True, gated="ab", by_name=True)
 
@@ -148,15 +156,20 @@ def prove(name, args, bad, bad_mutant=None, variant=None):
     options = list(proof.get("defines", []))
     if bad:
         options += proof.get("bad", []) + shape.get("defines", [])
-    if args.stepping == "b":
-        options += ["-D", "STEPPING_B"]
+    for define in STEPPING_DEFINES[args.stepping]:
+        if define not in shape.get("without", []):
+            options += ["-D", define]
 
     # AIGER from a start of zeros, clock gates as latches on the sampled clock
     script = work / "model.ys"
     lines = [f"read_slang {' '.join(options)} {' '.join(str(f) for f in files)} --top {top}",
              f"prep -top {top}",
              "flatten"]
-    if proof.get("gated") == "ab" or proof.get("gated") == args.stepping:
+    # B-LP keeps B's gates and adds one in every memory wrapper.
+    sampled = proof.get("gated") in ("ab", args.stepping)
+    if args.stepping == "lp":
+        sampled = proof.get("gated") in ("ab", "b") or bool(MEMORY_WRAPPERS & set(proof["rtl"]))
+    if sampled:
         lines += ["clk2fflogic"]
     lines += ["delete t:fakeram_256x64 t:fakeram7_64x256", "setundef -undriven -anyseq"]
 
@@ -249,7 +262,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", type=Path, required=True)
     parser.add_argument("--released", type=Path, help="released RTL, for bad inputs that take the released unit")
-    parser.add_argument("--stepping", choices=["a", "b"], required=True)
+    parser.add_argument("--stepping", choices=sorted(STEPPING_DEFINES), required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--timeout", type=float, default=300, help="seconds for each proof")
     parser.add_argument("--bad", action="store_true", help="run each proof on its bad input, which must fail")
@@ -274,7 +287,8 @@ def main():
         if not args.bad:
             runs.append((name, None, None))
         elif "bad_mutants" in proof or "bad_variants" in proof:
-            runs += [(name, None, variant) for variant in proof.get("bad_variants", {})]
+            runs += [(name, None, variant) for variant, shape in proof.get("bad_variants", {}).items()
+                     if args.stepping in shape.get("steppings", [args.stepping])]
             runs += [(name, mutant, None) for mutant in proof.get("bad_mutants", [])]
         elif "bad" in proof or "bad_mutant" in proof:
             runs.append((name, None, None))
