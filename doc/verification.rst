@@ -1373,6 +1373,40 @@ released sources: 18 proved and 1 open, and 18 caught by the self-test.
 sources, and their self-tests, keep their counts (18 proved, 1 open and 18
 caught; 1 proved and 2 caught, for each stepping).
 
+B-LP, the low-power build of stepping B at revision 1, changes what the
+vector port writes: bits 14 to 10 of a slot repeat row bits 4 to 0, so slot
+1 of beat 0 is written as 0x8401 instead of 0x8001. An empty slot still
+writes 0, because the load writer gives it row 0. On B-LP's sources the
+identity word check therefore expects the repeated bits, and its harness
+connects the port's new ``scan_en``. The memory clock gates are modelled on
+the sampled clock like every other gate, and the memories stay cut out.
+``make prove-lp`` runs ``vector_prefix``, ``identity_words`` and
+``issue_progress`` on ``build/lp/src``, and ``make prove-lp-selftest`` runs
+their bad inputs there, with one more: the identity word check with A's and
+B's expectation (bits 14 to 10 zero), which must fail on the new port. Both
+targets were run on commit 6dac388 and ended with ``3 proved, 0 open
+(listed), 0 failed`` and ``11 caught, 0 not caught``. ``make
+prove-issue-progress``, ``make prove-vector-prefix`` and their self-tests
+ran on A and B at the same time and kept their verdicts, which also makes
+the times below longer than on an idle machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof on B-LP
+     - result
+     - bad inputs
+   * - ``vector_prefix``
+     - proved, pdr, 10.4 s
+     - both fail (bmc3 frames 5 and 27)
+   * - ``identity_words``
+     - proved, pdr, 11.7 s
+     - all three fail: bits 14 to 10 zero (dprove frame 5), slot order
+       reversed (frame 5), clamp bit dropped (frame 3)
+   * - ``issue_progress``
+     - proved, dprove, 73.1 s
+     - all six fail (frames 3 to 19)
+
 Sign-off's mutant and coverage checks of the changed slices
 (``slice-a-eco1`` and ``slice-b-eco1``, ``--only mutants`` and ``--only
 coverage``, on commit 860b2da with ``eco/eco1-slice.patch`` applied, run
