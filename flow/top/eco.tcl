@@ -7,6 +7,8 @@ source flow/top/setup.tcl
 # and the final extraction may take back about 2 ps. A layout above the
 # margin leaves this stage unchanged.
 set ::input_hold_margin 10
+# A build may set its own margins in a settings file of its own.
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} { source $::env(TOP_SETTINGS) }
 set setup_margin 15
 
 add_fast_corner

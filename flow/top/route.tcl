@@ -5,6 +5,8 @@ source flow/top/setup.tcl
 # (constraints/top_func.sdc, "Minimum input delay"). Flat timing of B missed
 # hold by 6.9 ps on such paths where the top's own report gave +4.1 ps.
 set ::input_hold_margin 10
+# A build may set its own margins in a settings file of its own.
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} { source $::env(TOP_SETTINGS) }
 
 # slow and fast corners, both modes
 add_fast_corner

@@ -97,7 +97,11 @@ place-top: report-top
 
 # clock trees to GDS
 # From the trees on, both corners' views of the slice are read.
-TOP_TIMED_INPUTS = $(TOP_LAYOUT_INPUTS) $(SLICE_ABSTRACT)/svr_slice_ff.lib
+# TOP_SETTINGS names a file of margins that a build sets apart from the
+# stages' own, and is part of their keys.
+TOP_SETTINGS ?=
+export TOP_SETTINGS
+TOP_TIMED_INPUTS = $(TOP_LAYOUT_INPUTS) $(SLICE_ABSTRACT)/svr_slice_ff.lib $(TOP_SETTINGS)
 
 cts-top: place-top
 	$(call keyed_stage,$(TOP_BUILD),cts,$(TOP_TIMED_INPUTS) flow/top/cts.tcl flow/top/scan_order.tcl,$(TOP_BUILD)/detail_place.key,$(TOP_BUILD)/cts.odb,\
