@@ -124,7 +124,7 @@ include flow/lp.mk
 CI_BUILD ?= build/ci
 SLICE_CI_STAGE := scan_stitch
 
-.PHONY: views-slice ci-equivalence ci-early-slice ci-early-top ci-bench-slice-b ci-bench-top-b ci-bench-top-eco1-a ci-bench-top-eco1-b ci-bench-slice-eco1-a ci-bench-slice-eco1-b check-floorplan check-floorplan-selftest check-cases ci
+.PHONY: views-slice ci-equivalence ci-early-slice ci-early-top ci-bench-slice-b ci-bench-top-b ci-bench-top-eco1-a ci-bench-top-eco1-b ci-bench-slice-eco1-a ci-bench-slice-eco1-b ci-bench-slice-lp ci-bench-top-lp check-floorplan check-floorplan-selftest check-cases ci
 
 # DEF and netlist of the last CI stage, which the flow keeps only as .odb
 views-slice: scan-stitch-slice
@@ -167,6 +167,13 @@ ci-bench-slice-eco1-a:
 ci-bench-slice-eco1-b:
 	signoff run signoff/slice-eco1.toml -D stepping=b --only lock,design,bench --out $(CI_BUILD)/signoff-slice-eco1-b
 
+# B's low-power build
+ci-bench-slice-lp:
+	signoff run signoff/slice-b-lp.toml --only lock,design,bench --out $(CI_BUILD)/signoff-slice-b-lp
+
+ci-bench-top-lp:
+	signoff run signoff/top-b-lp.toml --only lock,design,bench --out $(CI_BUILD)/signoff-top-b-lp
+
 check-cases:
 	rm -rf $(CI_BUILD)/cases
 	python3 model/gen_cases.py --out $(CI_BUILD)/cases --quiet
@@ -176,10 +183,10 @@ check-cases:
 # side by side (CI_JOBS, 4 by default).
 ci:
 	scripts/ci.sh model+cases bench-slice bench-top bench-slice-b bench-top-b bench-top-eco1-a bench-top-eco1-b \
-	  bench-slice-eco1-a bench-slice-eco1-b short-batch+short-batch-selftest \
+	  bench-slice-eco1-a bench-slice-eco1-b bench-slice-lp bench-top-lp short-batch+short-batch-selftest \
 	  bench-random+bench-random-selftest \
 	  vector-prefix+vector-prefix-selftest+issue-progress+issue-progress-selftest+slice-eco1-proofs+slice-eco1-proofs-selftest \
-	  coverage-slice coverage-top \
+	  lp-proofs+lp-proofs-selftest coverage-slice coverage-top \
 	  mutants-top mutants-slice flow+equivalence+early-slice+floorplan+floorplan-selftest+early-top
 
 # pictures for the documents, drawn from the final DEF of each level (the top's

@@ -1,8 +1,8 @@
 # Hand-off views of one stepping, included by the Makefile after the other rules
 
 STEPPING ?= a
-ifeq ($(filter a b eco1-a eco1-b,$(STEPPING)),)
-$(error STEPPING is a, b, eco1-a or eco1-b, not '$(STEPPING)')
+ifeq ($(filter a b eco1-a eco1-b lp,$(STEPPING)),)
+$(error STEPPING is a, b, eco1-a, eco1-b or lp, not '$(STEPPING)')
 endif
 HANDOFF_TOP ?= final-top
 HANDOFF_SLICE ?= final-slice
@@ -65,7 +65,7 @@ svr_top_shift_tt.sdc top constraints in scan shift mode, port delays resolved at
 svr_top_shift_ff.sdc top constraints in scan shift mode, port delays resolved at FF
 endef
 
-.PHONY: handoff handoff-a handoff-b handoff-eco1-a handoff-eco1-b
+.PHONY: handoff handoff-a handoff-b handoff-eco1-a handoff-eco1-b handoff-lp
 
 handoff: export HANDOFF_FILES = $(HANDOFF_LIST)
 handoff: $(HANDOFF_SLICE) abstract-slice $(HANDOFF_TOP)
@@ -147,3 +147,7 @@ handoff-eco1-a: final-slice final-top sources-eco1-a
 
 handoff-eco1-b: final-slice-b final-top-b sources-eco1-b
 	$(MAKE) handoff STEPPING=eco1-b HANDOFF_SLICE=eco1-slice HANDOFF_TOP=eco1-top $(ECO1_B_FOLDERS)
+
+# B's low-power build, both levels laid out whole
+handoff-lp: sources-lp
+	$(MAKE) handoff STEPPING=lp $(LP_FOLDERS)

@@ -35,6 +35,8 @@ run_step() {
     bench-top-eco1-b) check bench-top-eco1-b make ci-bench-top-eco1-b ;;
     bench-slice-eco1-a) check bench-slice-eco1-a make ci-bench-slice-eco1-a ;;
     bench-slice-eco1-b) check bench-slice-eco1-b make ci-bench-slice-eco1-b ;;
+    bench-slice-lp) check bench-slice-lp make ci-bench-slice-lp ;;
+    bench-top-lp) check bench-top-lp make ci-bench-top-lp ;;
     short-batch) check short-batch make check-short-batch-a check-short-batch-b check-short-batch-eco1-a check-short-batch-eco1-b ;;
     short-batch-selftest) check short-batch-selftest make check-short-batch-selftest ;;
     bench-random) check bench-random make check-bench-random-eco1-a check-bench-random-eco1-b ;;
@@ -45,6 +47,8 @@ run_step() {
     issue-progress-selftest) check issue-progress-selftest make -j2 -Otarget prove-issue-progress-selftest ;;
     slice-eco1-proofs) check slice-eco1-proofs make -j2 -Otarget prove-slice-eco1 ;;
     slice-eco1-proofs-selftest) check slice-eco1-proofs-selftest make -j2 -Otarget prove-slice-eco1-selftest ;;
+    lp-proofs) check lp-proofs make prove-lp ;;
+    lp-proofs-selftest) check lp-proofs-selftest make prove-lp-selftest ;;
     coverage-slice) check coverage-slice signoff run signoff/slice.toml --only coverage --out build/ci/signoff-coverage-slice ;;
     coverage-top) check coverage-top signoff run signoff/top.toml --only coverage --out build/ci/signoff-coverage-top ;;
     mutants-top) check mutants-top signoff run signoff/top.toml --only mutants --out build/ci/signoff-mutants ;;
@@ -67,7 +71,7 @@ run_chain() {
 }
 
 # Sources are patched once, ahead of the steps that read them.
-check sources make sources-b sources-eco1-a sources-eco1-b
+check sources make sources-b sources-eco1-a sources-eco1-b sources-lp
 
 for chain in "$@"; do
   while (($(jobs -rp | wc -l) >= jobs)); do
