@@ -65,6 +65,23 @@ slice-b-eco1,setup_slack_ns,0.050776
 slice-b-eco1,synth_cells,17982
 slice-b-eco1,timed_endpoints,19988
 slice-b-eco1,wire_length_um,251079
+slice-b-lp,bench_inlist_pass_cycles,128
+slice-b-lp,bench_lanes,8
+slice-b-lp,bench_load_cycles,256
+slice-b-lp,bench_pass_cycles,128
+slice-b-lp,bench_turnaround_cycles,10
+slice-b-lp,cell_area_um2,3139.57
+slice-b-lp,core_area_um2,14808.6
+slice-b-lp,die_area_um2,15078.1
+slice-b-lp,excepted_endpoints,0
+slice-b-lp,exceptions,2
+slice-b-lp,hold_slack_ns,0.01202
+slice-b-lp,period_ns,0.889
+slice-b-lp,power_mw,32.3266
+slice-b-lp,setup_slack_ns,0.040104
+slice-b-lp,synth_cells,18062
+slice-b-lp,timed_endpoints,20328
+slice-b-lp,wire_length_um,250375
 top-a,bench_lanes,8
 top-a,bench_load_cycles,256
 top-a,bench_pass_cycles,128
@@ -140,3 +157,23 @@ top-b-eco1,setup_slack_ns,0.013915
 top-b-eco1,synth_cells,20450
 top-b-eco1,timed_endpoints,39290
 top-b-eco1,wire_length_um,640186
+top-b-lp,bench_inlist_pass_cycles,128
+top-b-lp,bench_lanes,8
+top-b-lp,bench_load_cycles,256
+top-b-lp,bench_pass_cycles,128
+top-b-lp,bench_turnaround_cycles,10
+top-b-lp,cell_area_um2,5119.55
+top-b-lp,core_area_um2,171755
+top-b-lp,die_area_um2,172656
+top-b-lp,excepted_endpoints,4
+top-b-lp,exceptions,6
+top-b-lp,hold_slack_ns,0.004471
+top-b-lp,inlist_pass_throughput,1024
+top-b-lp,max_delays_ns,2.667
+top-b-lp,pass_throughput,1024
+top-b-lp,period_ns,0.889
+top-b-lp,power_mw,275.82
+top-b-lp,setup_slack_ns,0.02086
+top-b-lp,synth_cells,20313
+top-b-lp,timed_endpoints,39300
+top-b-lp,wire_length_um,637994

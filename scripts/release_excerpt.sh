@@ -7,6 +7,7 @@
 #   runs/own-checks-b.txt  top: every result line but the per-chain ones, and
 #   runs/own-checks-eco1-a.txt  where the parasitics of the flat timing check
 #   runs/own-checks-eco1-b.txt  came from
+#   runs/own-checks-lp.txt
 # Usage: scripts/release_excerpt.sh LOGS COMMIT RELEASE [NOTE]
 #   LOGS    the run's build/signoff folder
 #   COMMIT  the commit that the run's clone held
@@ -22,8 +23,8 @@ note=${4:-}
 runs=$(dirname "$0")/../runs
 run="make signoff SIGNOFF_FLAGS=--release in a clean clone of commit $commit with an empty build folder"
 
-designs="slice-a slice-b slice-a-eco1 slice-b-eco1 top-a top-b top-a-eco1 top-b-eco1"
-checks="a b eco1-a eco1-b"
+designs="slice-a slice-b slice-a-eco1 slice-b-eco1 slice-b-lp top-a top-b top-a-eco1 top-b-eco1 top-b-lp"
+checks="a b eco1-a eco1-b lp"
 for name in $designs; do
 	grep -q "^SIGNOFF " "$logs/$name.log" || { echo "$0: $logs/$name.log has no SIGNOFF line" >&2; exit 1; }
 done
@@ -31,6 +32,8 @@ grep -q "^check-a-unchanged: " "$logs/a-unchanged.log" ||
 	{ echo "$0: $logs/a-unchanged.log has no verdict" >&2; exit 1; }
 grep -q "^check-b-unchanged: " "$logs/b-unchanged.log" ||
 	{ echo "$0: $logs/b-unchanged.log has no verdict" >&2; exit 1; }
+grep -q "^check-eco1-unchanged: " "$logs/eco1-unchanged.log" ||
+	{ echo "$0: $logs/eco1-unchanged.log has no verdict" >&2; exit 1; }
 for stepping in $checks; do
 	grep -q "^[A-Z]*  own-checks" "$logs/own-checks-$stepping.log" ||
 		{ echo "$0: $logs/own-checks-$stepping.log has no own-checks line" >&2; exit 1; }
@@ -59,12 +62,16 @@ clone=$(sed -n 's|^slice final: parasitics extracted by the sign-off run (\(.*\)
 	echo
 	echo "== B's builds against release 1.1's"
 	grep -E '(: OK|: FAILED.*|^check-b-unchanged: .*|^sha256sum: .*)$' "$logs/b-unchanged.log"
+	echo
+	echo "== ECO 1's builds against release 1.3's"
+	grep -E '(: OK|: FAILED.*|^check-eco1-unchanged: .*|^sha256sum: .*)$' "$logs/eco1-unchanged.log"
 } > "$runs/release-$release.txt"
 
 for stepping in $checks; do
 	case $stepping in
 	a) target=own-checks what="stepping A" ;;
 	b) target=own-checks-b what="stepping B" ;;
+	lp) target=own-checks-lp what="B's low-power build" ;;
 	*) target=own-checks-$stepping what="the ECO 1 slice and top of stepping $(echo ${stepping#eco1-} | tr ab AB)" ;;
 	esac
 	{
