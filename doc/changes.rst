@@ -233,8 +233,43 @@ Open at release 1.3:
   mutant of the new chain, passes every simulation and rests on the proof.
 - In B's changed slice, sign-off finds 2.3 ps less setup on an input path
   that does not pass through the new cells, because the register whose
-  clock arrival its input delay counts from moved 2.5 ps later. Why was not
-  traced (run record *ECO 1 on the released slices*).
+  clock arrival its input delay counts from moved 2.5 ps later. This was
+  traced after the release (run record *ECO 1 on the released slices*,
+  Reference register of B's input budget): the pick of that register is a
+  tie within 9 fs at SS, which the ECO's new wires beside clock wires
+  flipped, and 2.27 of the 2.3 ps are the change of reference.
+
+Low-power build of B (for release 1.4)
+--------------------------------------
+
+B-LP is stepping B at revision 1 built again for power, with the same
+ports, registers, ``ID`` and revision as B with ECO 1 (*Fluting-SVR
+specification*, Low-power build of stepping B). Each memory in the slice
+now has a clock gate opened by its enable, and bits 14 to 10 of each vector
+slot, never read, repeat row bits so that they need no tie cells
+(``eco/lp-slice.patch``, after B's and ECO 1's patches). Both levels are
+laid out whole from that RTL in A's outlines, pins and pin order
+(``make final-top-lp``), and signed off as ``slice-b-lp`` and
+``top-b-lp``. The bench, its patches and the cases are locked for this
+build and unchanged. A, B and the ECO 1 builds are unchanged byte for byte
+(``make check-a-unchanged``, ``check-b-unchanged``,
+``check-eco1-unchanged``).
+
+On the sign-off workload the slice draws 32.33 mW against 55.94 mW
+(-42.2%) and the top 275.8 mW against 465.3 mW (-40.7%), both far under the
+targets of 50.3 and 418.8 mW (record runs at commit a2f6769, run record
+*B-LP: power of stepping B at revision 1*). The figures rest on
+typical-only memory views and stated memory powers and are estimates.
+
+Open with B-LP:
+
+- ``reg_clk`` is balanced against ``clk`` to 20.3 ps late at SS and
+  21.5 ps early at FF in B-LP's top, where B-t5 balanced to within 1.1 ps,
+  and the top holds 4,175 hold buffers against B-t5's 2,320. Timing holds
+  at both corners, but this is the exposure that B-t3 showed.
+- Flat hold at FF is +0.7 ps, from ``res_ready`` to the result merge.
+- B-LP's slice uses 2,917.6 of the 2,917.7 um2 that 48% allows at
+  placement.
 
 Known issues
 ------------

@@ -501,6 +501,76 @@ The scan test patterns must follow chain 17's new length. The slices'
 chains keep their lengths. Everything else in this document holds for the
 parts with ECO 1.
 
+Low-power build of B
+--------------------
+
+B-LP is stepping B at revision 1 built again for power (*Fluting-SVR
+specification*, Low-power build of stepping B). Each memory in the slices
+is clocked only on cycles in which it is enabled. Software sees the same
+part as B with ECO 1: ``ID`` reads ``SVRB``, ``CONFIG[19:16]`` reads 1, and
+the register map, result beats and cycle counts are those of B at
+revision 1. B-LP keeps A's outlines, pins, pin order and bumps, so the
+chip's floorplan does not change, and its hand-off comes from ``make
+handoff-lp`` with the same 26 files. Both levels were laid out whole, so
+every view differs from B's, the slice's clock latency included (below),
+and the scan chains have new lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A (release 1.0)
+     - B with ECO 1 (release 1.3)
+     - B-LP
+   * - power on the sign-off workload: slice / top (estimates)
+     - 55.86 mW / 462.7 mW
+     - 55.94 mW / 465.3 mW
+     - 32.33 mW / 275.8 mW
+   * - static drop, worst rail: slice / top
+     - 0.30% / 1.55%
+     - 0.37% / 1.55%
+     - 0.24% / 0.89%
+   * - slice utilization at placement (B at most 48%)
+     - 44.6%
+     - 47.9%
+     - 48.0%
+   * - slice setup at SS / hold at FF
+     - +55.1 ps / +12.1 ps
+     - +50.8 ps / +12.1 ps
+     - +40.1 ps / +12.0 ps
+   * - top setup at SS / hold at FF
+     - +18.4 ps / +5.1 ps
+     - +13.9 ps / +4.8 ps
+     - +20.9 ps / +4.5 ps
+   * - flat, functional mode: setup at SS / hold at FF
+     - +9.8 ps / +5.1 ps
+     - +7.7 ps / +4.8 ps
+     - +20.8 ps / +0.7 ps
+   * - SLVT share: slice / top / cluster
+     - 4.3% / 10.8% / 5.3%
+     - 7.8% / 10.7% / 8.2%
+     - 8.9% / 10.6% / 9.1%
+   * - placed cells: slice / top / cluster
+     - 19,798 / 27,761 / 186,145
+     - 22,364 / 30,841 / 209,753
+     - 22,557 / 32,639 / 213,095
+   * - slice register clock latency at SS (sign-off)
+     -
+     - 220.5 ps
+     - 262.1 ps
+
+B's figures with ECO 1 are release 1.3's sign-off runs of slice-b-eco1 and
+top-b-eco1, and its cells are B's placed cells plus those that ECO 1 added
+(25 a slice, 282 at the top). B-LP's come from its record runs at commit
+a2f6769, on the layouts that commit 8081b2f builds (``runs/signoff-slice-b-lp.txt``, ``runs/signoff-top-b-lp.txt``)
+and ``make own-checks-lp``.
+
+B-LP's scan chains, for the test patterns: the slice's eight chains hold
+536 and 537 flops in turn, as B's do, and the top's chains 0 to 15 hold
+2,144 and 2,148 flops; chains 16 to 21 hold 866, 866, 867, 866, 866 and 867 flops and chains 22
+and 23 hold 988 flops each, where B with ECO 1 has 862 to 888 in chains
+16 to 21.
+
 The released parts (revision 0) keep one known issue. A load batch of fewer
 than ``ceil(R / 16)`` beats can stall the slice that takes it until the next
 core reset, where that slice's memory still holds power-up contents, and the

@@ -1377,7 +1377,10 @@ about 45 ps later at SS than B's, which a frozen top tree cannot meet. The
 top's own tree then balances against the new latency. The balance of
 ``reg_clk`` against ``clk``, which run B-t3 showed to move differently at SS
 and FF when closed by delay buffers, is judged at both corners by sign-off
-and by the flat timing check.
+and by the flat timing check. Both pass, but B-LP's gap scales less between
+the corners than B's, and the committed balance leaves ``reg_clk`` 20 ps
+late at SS and 22 ps early at FF (run record *B-LP: power of stepping B at
+revision 1*). That stays open.
 
 Verification and sign-off
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -1483,6 +1483,23 @@ that shows it failing on a bad copy:
 
 ``make own-checks-b`` runs the same five checks on stepping B, built in
 ``build/b``, with B's sign-off runs (``make check-scan-slice-b`` and so on).
+``make own-checks-lp`` runs them on B-LP (``build/lp``, with B's plan and
+bounds in the size check), and one more that only B-LP needs: each memory's
+clock pin must rise on the cycles in which its enable is high and on no
+others, within 1% of the clock rate, read from the workload activity of
+slice-b-lp's sign-off run (``scripts/check_memory_clocks.py``). A gate held
+open changes no result, only power, so the bench cannot see it. ``make
+check-memory-clocks-lp-selftest`` holds one bank's gate open in a copy of
+the activity, which must fail, and did on the record run. On release 1.3's
+slice-b-eco1, whose memories have no gate, the check fails all ten
+memories (a clock edge on every cycle against enables of 6.9% to 27.0%).
+On B-LP's record runs ``make own-checks-lp`` passed 6 of 6, with flat hold
+at FF +0.7 ps from ``res_ready``, the thinnest figure of the build.
+
+``make power-breakdown SIGNOFF_RUN=build/signoff/NAME`` splits a sign-off
+run's power by kind and by unit (``scripts/power_breakdown.py``); its
+self-test fails a truncated instance table and a wrong stated memory
+power.
 
 Flat timing and the size check take each level's parasitics from its
 sign-off run when that run read the same layout, that is when the DEF the
@@ -1532,7 +1549,11 @@ utilization bound at 49.1%, which the pending list then held open
 (``own-size-b:slice_utilization``), so the check ended ``OPEN``. On release
 1.1's B-s2 and B-t5 it passes 11 of 11 items, with the slice at 47.9% and
 the cluster at 209,271 cells (8 x 22,339 + 30,559), and the pending list
-(``tb/pending`` then, ``signoff/pending`` later) was empty. The list is ``tb/pending`` again since the bench was locked for the low-power build. The self-test shows the cluster item failing against a target
+(``tb/pending`` then, ``signoff/pending`` later) was empty. The list is
+``tb/pending`` again since the bench was locked for the low-power build.
+On B-LP it passes 11 of 11, with the slice at 48.0% (2,917.6 um2, 0.1 um2
+under the bound) and the cluster at 213,095 cells (8 x 22,557 + 32,639).
+The self-test shows the cluster item failing against a target
 of one cell. Its two cases of pending rows, a row on the cluster item (which
 passes) and a row on no item, fail as they should. The whole self-test
 (``make own-checks-selftest``) passed 20 of 20 cases on A's databases of runs
@@ -1559,6 +1580,8 @@ CI runs ``make ci`` through ``.ci/run``. It runs:
   malformed-batch bench runs from random contents, each with its self-test
 - the proofs behind the warm-up and those of the slice change, each with
   its self-test
+- ``signoff run --only lock,design,bench`` on both levels of B-LP, and the
+  revision 1 proofs on B-LP's sources with their self-test
 - the coverage check on both levels, and the mutant check on both levels
   of A
 - the slice through global placement and scan stitching, with that netlist
@@ -1566,7 +1589,9 @@ CI runs ``make ci`` through ``.ci/run``. It runs:
 - the floorplan and scan check of the placed slice, with its self-test
 
 The last line reads ``ci: N passed, N failed``. The bench runs every case
-of the plan reviews (*Fluting-SVR design review*, ER-1 to ER-24).
+of the plan reviews (*Fluting-SVR design review*, ER-1 to ER-24). On a
+clean clone with an empty HOME, commit a2f6769 gave ``ci: 35 passed, 0
+failed`` in 11 min 11 s.
 
 Of ECO 1, CI thus runs the lock, design and bench checks at RTL, the
 short-batch check, the bench's runs from random contents and the proofs.
@@ -1575,22 +1600,25 @@ mutants and coverage of the changed levels, timing, power, DRC and the
 own checks of the ECO levels run only in ``make signoff``.
 
 ``make signoff`` rebuilds both levels of both steppings from the RTL to GDS
-(A into ``build/slice`` and ``build/top``, B into ``build/b``) and makes
-ECO 1 on both slices and both tops (``build/eco1``). It runs the sign-off
-command on all eight configurations, with ``SIGNOFF_FLAGS=--release`` for a
+(A into ``build/slice`` and ``build/top``, B into ``build/b``), makes
+ECO 1 on both slices and both tops (``build/eco1``) and lays out B-LP whole
+(``build/lp``). It runs the sign-off command on all ten configurations, with ``SIGNOFF_FLAGS=--release`` for a
 release or ``--record`` to renew ``runs/signoff.csv``. The two flags do not
 combine. The slices run two at a time, because four side by side next to a
 hand-off build lost three runs to the kernel's out-of-memory killer, and
 the tops run one after the other. Then come the project's own checks of
-each stepping and of each ECO 1 stepping (``make own-checks``, ``make
-own-checks-b``, ``make own-checks-eco1-a``, ``make own-checks-eco1-b``).
+each stepping, of each ECO 1 stepping and of B-LP (``make own-checks``,
+``make own-checks-b``, ``make own-checks-eco1-a``, ``make
+own-checks-eco1-b``, ``make own-checks-lp``).
 They shift through every chain, look for unknown control outputs after
 reset and time the cluster flat in both modes at SS and FF, and for the
 released steppings they run the size check as well (Project checks,
 above). Each stage is redone only when the content of its inputs has
-changed. Last, ``make check-a-unchanged`` and ``make check-b-unchanged``
-compare A's netlists, DEF and GDS with those of release 1.0, and B's with
-those of release 1.1.
+changed. Last, ``make check-a-unchanged``, ``make check-b-unchanged`` and
+``make check-eco1-unchanged`` compare A's netlists, DEF and GDS with those
+of release 1.0, B's with those of release 1.1, and those of the four ECO 1
+builds with release 1.3's (``runs/eco1-builds-release-1.3.sha256``, written
+by ``sha256sum`` from the build folder of release 1.3's release run).
 
 ``scripts/release_excerpt.sh LOGS COMMIT RELEASE`` writes the excerpts kept
 in ``runs/`` (``release-N.txt`` and ``own-checks-*.txt``) from the logs of a

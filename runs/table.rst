@@ -661,3 +661,77 @@ did not produce the figure.
      - 5,010.6
      - 9.8%
      - ECO 1 on the released slices; signoff-top-b-eco1.txt
+   * - B-r1
+     - slice, B
+     - detailed placement, revision 1 from its RTL (trial)
+     - -31.8
+     - -42.8
+     - -2.1
+     - -
+     - -
+     - 21,001
+     - 2,911.0
+     - 47.9%
+     - B-LP: power of stepping B at revision 1 (b-lp-power.rst)
+   * - B-LP0
+     - slice, B-LP
+     - detailed placement, memory gates only
+     - -156.5
+     - -3,500.3
+     - -2.3
+     - -
+     - -
+     - 21,348
+     - 2,925.2
+     - 48.1%
+     - b-lp-power.rst
+   * - B-LP1
+     - slice, B-LP
+     - detailed placement with the repeated row bits; clock tree stage
+       stopped in scan reordering, then the gates drove the memories alone
+     - -7.3
+     - -9.9
+     - -2.3
+     - -
+     - -
+     - 21,170
+     - 2,917.6
+     - 48.0%
+     - b-lp-power.rst
+   * - B-LP
+     - slice, B-LP
+     - sign-off (whole, --record), B-LP1's placement with a buffer behind
+       each memory gate
+     - +40.1
+     - 0
+     - +12.0
+     - -
+     - 0
+     - 22,557
+     - 3,139.6
+     - 51.7%
+     - b-lp-power.rst; signoff-slice-b-lp.txt
+   * - B-LP top 1
+     - top, B-LP
+     - sign-off (whole, --record); flat hold at FF -5.0 ps
+     - +21.3
+     - 0
+     - +3.8
+     - -
+     - 0
+     - 32,931
+     - 5,111.7
+     - 10.0%
+     - b-lp-power.rst
+   * - B-LP top
+     - top, B-LP
+     - sign-off (whole, --record), input paths repaired to 20 ps of hold
+     - +20.9
+     - 0
+     - +4.5
+     - -
+     - 0
+     - 32,639
+     - 5,119.5
+     - 10.0%
+     - b-lp-power.rst; signoff-top-b-lp.txt
