@@ -270,6 +270,10 @@ Open with B-LP:
 - Flat hold at FF is +0.7 ps, from ``res_ready`` to the result merge.
 - B-LP's slice uses 2,917.6 of the 2,917.7 um2 that 48% allows at
   placement.
+- B-LP's top places 32,639 cells against the plan's 30,000 for a top
+  (+8.8%, B-t5 +1.9%), most of them hold buffers from the balance above.
+  The size check judges the cluster, which stays 8,905 cells under its
+  222,000, and reports the level figures against the plan.
 
 Known issues
 ------------

@@ -107,8 +107,9 @@ Open, each given in full in the same section:
 - the pass bound at revision 1 is proved on the issue window and checked at
   RTL, not at gate level
 - B-LP: reg_clk balanced to 20 ps late at SS and 22 ps early at FF (4,175
-  hold buffers at the top), flat hold at FF +0.7 ps, slice 0.1 um2 under
-  its size bound (*Fluting-SVR changes*, Low-power build of B)
+  hold buffers at the top, whose 32,639 cells exceed the plan's 30,000 for
+  a top while the cluster meets its target), flat hold at FF +0.7 ps, slice
+  0.1 um2 under its size bound (*Fluting-SVR changes*, Low-power build of B)
 - release 1.4 with B-LP, and its release run
 
 ## Building and testing
