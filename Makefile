@@ -239,10 +239,21 @@ check-b-unchanged: final-top-b
 check-eco1-unchanged: final-top-eco1-a final-top-eco1-b
 	@sha256sum --check --strict runs/eco1-builds-release-1.3.sha256 && echo "check-eco1-unchanged: ECO 1's builds equal release 1.3's"
 
+# A whole run writes about 40 GB into build/. A first release run of 1.4
+# lost its last sign-off and every check after it when the disk filled, so
+# the run does not start with less than SIGNOFF_DISK_GB free.
+SIGNOFF_DISK_GB ?= 45
+.PHONY: signoff-disk
+signoff-disk:
+	@mkdir -p build; free=$$(df -P -BG build/ | awk 'NR == 2 {sub("G", "", $$4); print $$4}'); \
+	if [ -z "$$free" ] || [ $$free -lt $(SIGNOFF_DISK_GB) ]; then \
+	  echo "signoff: $${free:-unknown} GB free under build/, at least $(SIGNOFF_DISK_GB) GB needed"; exit 1; fi; \
+	echo "signoff: $$free GB free under build/"
+
 # A top's sign-off holds up to 15.5 GB, and three side by side were killed
 # by the kernel for memory (47 GB in the machine).
 .PHONY: signoff
-signoff: final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b final-top-lp
+signoff: signoff-disk final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b final-top-lp
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(call signoff_job,slice,,slice-a) & a=$$!; \
 	$(call signoff_job,slice,-D stepping=b,slice-b) & b=$$!; \

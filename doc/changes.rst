@@ -261,6 +261,17 @@ targets of 50.3 and 418.8 mW (record runs at commit a2f6769, run record
 *B-LP: power of stepping B at revision 1*). The figures rest on
 typical-only memory views and stated memory powers and are estimates.
 
+A first release run of 1.4 (``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of commit a2f6769 with an empty build folder) gave SIGNOFF PASS
+on nine of the ten configurations: slice-a, slice-b, slice-a-eco1,
+slice-b-eco1, slice-b-lp, top-a, top-b, top-a-eco1 and top-b-eco1. The
+machine's disk then filled while top-b-lp wrote its layout export, so
+top-b-lp ended in errors and the own checks and the three unchanged checks
+that follow wrote nothing (``runs/release-1.4-attempt.txt``). It is not a
+release. ``make signoff`` now stops before it starts when less than 45 GB
+are free under ``build/`` (``make signoff-disk``). Release 1.4 needs the
+whole run again.
+
 Open with B-LP:
 
 - ``reg_clk`` is balanced against ``clk`` to 20.3 ps late at SS and

@@ -61,7 +61,9 @@ in release 1.3.
 B-LP, record runs of commit a2f6769 (`runs/signoff-slice-b-lp.txt`,
 `runs/signoff-top-b-lp.txt`, `make own-checks-lp`; run record
 *B-LP: power of stepping B at revision 1*). Release 1.4, which is to ship
-it, has not been made yet.
+it, has not been made yet: its first release run, on commit a2f6769, passed
+nine of the ten sign-offs and then lost top-b-lp and every later check to a
+full disk (*Fluting-SVR changes*, Low-power build of B).
 
 | target (the specification's) | slice B-LP | top B-LP | cluster B-LP |
 |---|---|---|---|
@@ -110,7 +112,7 @@ Open, each given in full in the same section:
   hold buffers at the top, whose 32,639 cells exceed the plan's 30,000 for
   a top while the cluster meets its target), flat hold at FF +0.7 ps, slice
   0.1 um2 under its size bound (*Fluting-SVR changes*, Low-power build of B)
-- release 1.4 with B-LP, and its release run
+- release 1.4 with B-LP: its release run must be made again
 
 ## Building and testing
 
