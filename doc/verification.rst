@@ -1591,7 +1591,7 @@ CI runs ``make ci`` through ``.ci/run``. It runs:
 The last line reads ``ci: N passed, N failed``. The bench runs every case
 of the plan reviews (*Fluting-SVR design review*, ER-1 to ER-24). On a
 clean clone with an empty HOME, commit a2f6769 gave ``ci: 35 passed, 0
-failed`` in 11 min 11 s.
+failed`` in 11 min 11 s, and commit 8a690ee the same in 9 min 11 s.
 
 Of ECO 1, CI thus runs the lock, design and bench checks at RTL, the
 short-batch check, the bench's runs from random contents and the proofs.

@@ -129,8 +129,8 @@ It runs the model's unit tests, sign-off's RTL checks, the short-batch check,
 the proofs and the coverage and mutant checks, and takes the slice through
 placement and an early sign-off (*Fluting-SVR verification*, CI and
 sign-off). The last line reads `ci: N passed, N failed`. On a clean clone
-with an empty HOME it read `ci: 35 passed, 0 failed` after 11 min 11 s on
-commit a2f6769.
+with an empty HOME it read `ci: 35 passed, 0 failed` after 9 min 11 s on
+commit 8a690ee (11 min 11 s on a2f6769, the commit of the release run).
 
 `make signoff` rebuilds every level from the RTL, makes ECO 1, lays out
 B-LP, signs off all ten configurations (`SIGNOFF_FLAGS=--release` for a
