@@ -120,6 +120,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/eco1.mk
 include flow/lp.mk
+include flow/eco2.mk
 
 CI_BUILD ?= build/ci
 SLICE_CI_STAGE := scan_stitch
