@@ -1,0 +1,88 @@
+{
+  "top": "svr_top",
+  "files": [
+    "build/eco2/lp/src/rtl/svr_pkg.sv",
+    "build/eco2/lp/src/rtl/svr_clock_gate.sv",
+    "build/eco2/lp/src/rtl/svr_reset_sync.sv",
+    "build/eco2/lp/src/rtl/svr_bank_ram.sv",
+    "build/eco2/lp/src/rtl/svr_vector_ram.sv",
+    "build/eco2/lp/src/rtl/svr_slice_*.sv",
+    "build/eco2/lp/src/rtl/svr_slice.sv",
+    "build/eco2/lp/src/rtl/svr_top_*.sv",
+    "build/eco2/lp/src/rtl/svr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "svr_tb",
+    "files": [
+      "build/eco2/lp/src/tb/models/*.sv",
+      "build/eco2/lp/src/tb/svr_tb_pkg.sv",
+      "build/eco2/lp/src/tb/svr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +load_errors=lengths",
+      "+test=stall,rows +load_errors=neighbours,held",
+      "+test=commit,phase +load_errors=edges,back_to_back",
+      "+test=reorder",
+      "+test=copy,core_reset,reg_reset,both_resets +load_errors=reset_sweep",
+      "+test=random,inlist_both_resets +seed=1",
+      "+test=random,inlist_both_resets +seed=2",
+      "+test=inlist,a_program +load_errors=overruns",
+      "+test=inlist_reorder,entry_reset +load_errors=row_counts,long_batches",
+      "+test=inlist_commit,code_write_reset,code_commit_reset +load_errors=reg_reset",
+      "+test=inlist_reset",
+      "+test=workload_inlist +load_errors=core_reset,continuation"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/svr_model.py",
+  "macros": [
+    "svr_slice",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
