@@ -76,7 +76,7 @@ Resets
      - pin path in functional mode
    * - ``rst_n``
      - ``clk``
-     - 4 ``clk`` cycles
+     - 5 ``clk`` cycles
      - at most 889 ps to the first synchronizer flop, no hold check
    * - ``reg_rst_n``
      - ``reg_clk``
@@ -86,8 +86,9 @@ Resets
 Both resets may be asserted asynchronously and independently. Each is
 sampled by a two-flop synchronizer of its own domain for assertion and
 release alike. The core reset then passes a registered reset tree of three
-stages into the slices, so it acts from its pin on the fifth ``clk`` edge at
-the latest. ``ld_ready`` is low from the third edge, before a reset of
+stages into the slices, so it acts at the sixth ``clk`` edge counted from the
+first that samples the pin low, which is the first or the second edge after
+the fall. ``ld_ready`` is low from the third such edge, before a reset of
 minimum length can end, and after the reset it rises only once the program
 has been copied into every slice. What each reset clears is listed in
 *Fluting-SVR interface*, Resets. In shift mode the two reset pins are timed

@@ -224,19 +224,29 @@ beat of a batch it is 1 only when the slice that the batch goes to is idle and
 holds the current program. The resets take it to 0 as they reach the load
 distributor:
 
-- a core reset at the third ``clk`` edge after ``rst_n`` falls (its
-  synchronizer's output), before a reset of minimum length ends, until the
-  program has been copied into every slice after the reset ends;
+- a core reset at the third ``clk`` edge counted from the first that
+  samples ``rst_n`` low (its synchronizer's output), before a reset of
+  minimum length ends, until the program has been copied into every slice
+  after the reset ends;
 - a register reset at the first ``clk`` edge after its synchronizer has
-  passed it (the second ``reg_clk`` edge after ``reg_rst_n`` falls), until
-  the synchronizer passes the release, even within a batch.
+  passed it (the second ``reg_clk`` edge counted from the first that samples
+  ``reg_rst_n`` low), until the synchronizer passes the release, even within
+  a batch.
 
-A beat accepted at any of the first three ``clk`` edges after ``rst_n``
-falls belongs to a batch that the reset drops. The third is the edge at which
-``ld_ready`` goes to 0, so a beat can still be accepted there.
+The first edge that samples a reset pin low is the first or the second edge
+after the pin falls, because a fall inside the first synchronizer flop's
+setup or hold window can be missed by the first. Edge counts from a reset
+pin in this document start at that edge.
+
+A beat accepted at any of the first three ``clk`` edges counted from the
+first that samples ``rst_n`` low belongs to a batch that the reset drops. The
+third is the edge at which ``ld_ready`` goes to 0, so a beat can still be
+accepted there.
 
 Batch ``k`` after a core reset goes to slice ``k mod 8``. The stream waits
-while that slice is busy, even if another slice is idle.
+while that slice is busy, even if another slice is idle. A first beat that
+waits for its slice is taken at the latest at the edge that takes the last
+result beat of the slice's batch before it, unless a table copy is due.
 
 Result stream
 -------------
@@ -354,9 +364,9 @@ program runs no pass. For example, a one-row batch on slice 0 under two
 predicates that pass its row gives its result beat 11 + 10 + 10 = 31 cycles
 after its load beat.
 
-The beat comes at exactly that time unless the batch loaded before it is
-still sending. It then comes at most 4 cycles after the edge that takes the
-last beat of that batch. ``res_ready`` delays a batch only in this way,
+The beat comes at exactly that time unless that time is less than 4 cycles
+after the edge that takes the last beat of the batch loaded before it. It
+then comes at most 4 cycles after that edge. ``res_ready`` delays a batch only in this way,
 because the result merge holds only the beats of the batches ahead of it.
 
 A commit or a core reset sets the order to the enabled predicates by rising
@@ -461,7 +471,17 @@ response is OKAY. Byte strobes apply to every writable register.
 the running design until a commit. Reads return the shadow values.
 
 ``ORDER``, ``BATCHES`` and ``SORTS`` are core-clock state and are read as
-they stand at the ``reg_clk`` edge that accepts the read address.
+they stand at the ``reg_clk`` edge that accepts the read address. A batch
+counts in ``BATCHES`` once its last result beat has left its slice, so a read
+can count a batch whose beats the port has not yet taken, and a read accepted
+8 or more ``clk`` cycles after the edge that takes a batch's last beat counts
+it.
+
+Read data is offered in the ``reg_clk`` cycle after the edge that accepts the
+read address, and a write response in the cycle after the edge that accepts
+the later of the write's address and data. A write to ``COMMIT`` is answered
+in the cycle after the first ``reg_clk`` edge that follows the core's take,
+within 28 ``clk`` cycles of the write (36 in stepping B).
 
 Commit
 ------
@@ -472,7 +492,9 @@ response is held until the core has taken the committed program, which it
 does at the first ``clk`` edge when no table copy is running (24 ``clk``
 cycles at most). While a commit is pending, ``STATUS[0]`` reads 1 and no
 further write is accepted (``s_axil_awready`` and ``s_axil_wready`` stay 0).
-Reads go on.
+Reads go on. Pending starts at the edge that accepts the write and ends one
+``reg_clk`` edge after ``s_axil_bvalid`` rises, whether or not the response
+has been taken.
 
 When the core takes a commit, in one ``clk`` cycle:
 
@@ -532,9 +554,10 @@ orders the enabled predicates by
   the snapshot.
 
 The result is always a permutation of the enabled predicates. It is applied
-as the new order when the sort ends (a few cycles for two predicates and
-about 110 ``clk`` cycles for eight), or at the first edge after that when no table copy runs, and every
-slice is then marked as holding a stale table. A window that fills while a
+as the new order when the sort ends, or at the first edge after that when
+no table copy runs, and every slice is then marked as holding a stale table.
+The sort ends at most 130 ``clk`` cycles after the edge that takes the 16th
+batch's last result beat. A window that fills while a
 sort runs starts no sort and its counts are discarded.
 
 For example, with predicate 0 at cost 1 rejecting 50% of its rows and
@@ -559,7 +582,7 @@ reset from the last stage of that tree, on the same edge as the slices.
      - what it clears
      - what it leaves
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 5 ``clk`` cycles
      - slices, load distributor, result merge, active program, order,
        reorder counts, ``BATCHES``, ``SORTS``
      - shadow and committed program, AXI4-Lite port
@@ -571,7 +594,9 @@ reset from the last stage of that tree, on the same edge as the slices.
 A core reset alone drops every batch in flight and every result beat not yet
 accepted. After it ends, the core takes the committed program as if it had
 been committed, copies it into all eight slices, and only then raises
-``ld_ready``. ``res_valid`` is 0 from the core reset's assertion at the top
+``ld_ready``. The core takes the committed program as it stands at the sixth
+``clk`` edge counted from the first that samples ``rst_n`` high, and a first
+beat can be taken from the 33rd such edge (the 41st in stepping B). ``res_valid`` is 0 from the core reset's assertion at the top
 level until a new batch gives results.
 
 A register reset alone leaves the core running its active program. A commit
@@ -585,6 +610,9 @@ No port accepts a transfer while the logic behind it is in reset:
 ``ld_ready`` falls two edges before the core logic enters reset (see Load
 stream), and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are
 0 from the edge at which the register reset leaves its synchronizer.
+``s_axil_bvalid`` and ``s_axil_rvalid`` fall one edge later, so a waiting
+response can still be taken at the first three ``reg_clk`` edges that sample
+``reg_rst_n`` low.
 
 Where requests meet
 -------------------

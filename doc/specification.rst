@@ -332,11 +332,12 @@ left off the scan chains.
 The core reset then passes a reset tree of two registered stages at the top
 level and the slice's port register, three stages in all. The top level's
 core logic takes its reset from a third stage at the top level, so it leaves
-reset on the same edge as the slices. A core reset acts from its pin on the
-fifth ``clk`` edge at the latest, and the minimum low time of 4 cycles keeps
-every core flop in reset for at least one edge. The ``ld_ready`` flop is the
-exception: it takes the synchronizer's output, so it is low from the third
-edge, before a reset of minimum length can end. Otherwise a beat offered as
+reset on the same edge as the slices. A core reset acts at the sixth ``clk``
+edge counted from the first that samples the pin low. The minimum low time
+of 5 cycles lets at least four edges sample the pin low, which keeps
+``ld_ready`` at 0 until the program unit is in reset. The ``ld_ready`` flop
+takes the synchronizer's output, so it is low from the third such edge,
+before a reset of minimum length can end. Otherwise a beat offered as
 the pin rises could be taken just before the load distributor enters reset,
 and lost. The register reset has no tree.
 

@@ -358,9 +358,10 @@ Resets
 ^^^^^^
 
 Every run begins with both pins low for the first ten ``clk`` edges, released
-together. The tests below apply further resets, each at its minimum length
-(4 ``clk`` cycles for ``rst_n`` and 4 ``reg_clk`` cycles for ``reg_rst_n``,
-*Fluting-SVR interface*, Resets). A's tests run in A's runs with A's
+together. The tests below apply further resets. A core reset lasts 4 ``clk``
+cycles, so four edges sample it, the fewest that the minimum low time of 5
+cycles leaves to a pin asserted asynchronously (*Fluting-SVR interface*,
+Resets). A register reset lasts its minimum of 4 ``reg_clk`` cycles. A's tests run in A's runs with A's
 programs and, unchanged, in B's runs. ``phase`` and ``copy`` apply no reset
 of their own.
 
@@ -695,7 +696,7 @@ that (``ECO1_CLEAR_EDGES`` in ``svr_tb_eco1.svh``).
 The ``reset_sweep`` case shows where the port stops taking beats and when
 the count clears. The port took the last beat up to ``f + 2``, the edge at
 which the flop behind ``ld_ready`` clears (Load stream's third ``clk`` edge
-after ``rst_n`` falls). A batch that ended at ``f`` to ``f + 2`` was counted
+counted from the first that samples ``rst_n`` low). A batch that ended at ``f`` to ``f + 2`` was counted
 at the next edge and read with the old count until the clear. Both
 steppings read the same, with the count before the reset at 1:
 
