@@ -15,3 +15,61 @@ sources-eco2-b:
 sources-eco2-lp:
 	$(call patched_sources,build/eco2/lp/src,$(LP_PATCHES) $(ECO2_PATCHES))
 
+# ECO 2 on a slice's final layout (ECO_SLICE_START) into a folder of its
+# own, with the synthesis of the patched RTL that the equivalence check
+# compares with. The stage is keyed as the slice's finish, so that the
+# abstract takes it as it takes a slice that was laid out whole.
+ECO2_SLICE_A_FOLDERS = RTL_DIR=build/eco2/a/src/rtl SLICE_BUILD=build/eco2/a/slice SLICE_ABSTRACT=build/eco2/a/slice/abstract \
+  SLICE_ABSTRACT_FROM=eco2-slice ECO_SLICE_START=build/eco1/a/slice
+ECO2_SLICE_B_FOLDERS = RTL_DIR=build/eco2/b/src/rtl SLICE_BUILD=build/eco2/b/slice SLICE_ABSTRACT=build/eco2/b/slice/abstract \
+  SLICE_ABSTRACT_FROM=eco2-slice ECO_SLICE_START=build/eco1/b/slice
+ECO2_SLICE_LP_FOLDERS = RTL_DIR=build/eco2/lp/src/rtl SLICE_BUILD=build/eco2/lp/slice SLICE_ABSTRACT=build/eco2/lp/slice/abstract \
+  SLICE_ABSTRACT_FROM=eco2-slice ECO_SLICE_START=build/lp/slice
+
+.PHONY: eco2-slice final-slice-eco2-a final-slice-eco2-b final-slice-eco2-lp
+
+eco2-slice: synth-slice
+	$(call keyed_stage,$(SLICE_BUILD),finish,$(LAYOUT_INPUTS) tools/eco_hooks.tcl flow/eco_steps.tcl flow/slice/eco2.tcl \
+	  eco/eco2-slice-netlist.v,$(ECO_SLICE_START)/finish.key,$(SLICE_BUILD)/final.def,\
+	  ECO_START=$(ECO_SLICE_START)/final.odb $(LAYOUT) flow/slice/eco2.tcl)
+	$(call keyed_stage,$(SLICE_BUILD),gds,scripts/merge_gds.py,$(SLICE_BUILD)/finish.key,$(SLICE_BUILD)/final.gds,\
+	  $(PYTHON_EXE) scripts/merge_gds.py --def $(SLICE_BUILD)/final.def --out $(SLICE_BUILD)/final.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEFS) --gds $(SLICE_GDS))
+	@cat $(SLICE_BUILD)/reports/final.summary.rpt
+
+final-slice-eco2-a: final-slice-eco1-a sources-eco2-a
+	$(MAKE) --no-print-directory abstract-slice $(ECO2_SLICE_A_FOLDERS)
+
+final-slice-eco2-b: final-slice-eco1-b sources-eco2-b
+	$(MAKE) --no-print-directory abstract-slice $(ECO2_SLICE_B_FOLDERS)
+
+final-slice-eco2-lp: final-slice-lp sources-eco2-lp
+	$(MAKE) --no-print-directory abstract-slice $(ECO2_SLICE_LP_FOLDERS)
+
+# The tops keep their layout, since the slice keeps its abstract. Their
+# final views are copied from the top that they start from (ECO_TOP_START),
+# and the GDS is merged again with the changed slice.
+ECO2_TOP_FILES = final.odb final.def final.v
+ECO2_A_FOLDERS = $(ECO2_SLICE_A_FOLDERS) TOP_BUILD=build/eco2/a/top ECO_TOP_START=build/eco1/a/top
+ECO2_B_FOLDERS = $(ECO2_SLICE_B_FOLDERS) TOP_BUILD=build/eco2/b/top ECO_TOP_START=build/eco1/b/top
+ECO2_LP_FOLDERS = $(ECO2_SLICE_LP_FOLDERS) TOP_BUILD=build/eco2/lp/top ECO_TOP_START=build/lp/top
+ECO_TOP_START ?= build/eco1/a/top
+
+.PHONY: eco2-top final-top-eco2-a final-top-eco2-b final-top-eco2-lp
+
+eco2-top:
+	$(call keyed_stage,$(TOP_BUILD),finish,$(addprefix $(ECO_TOP_START)/,$(ECO2_TOP_FILES)),,$(TOP_BUILD)/final.def,\
+	  cp $(addprefix $(ECO_TOP_START)/,$(ECO2_TOP_FILES)) $(TOP_BUILD)/)
+	$(call keyed_stage,$(TOP_BUILD),gds,scripts/merge_top_gds.py,$(TOP_BUILD)/finish.key $(SLICE_BUILD)/gds.key,$(TOP_BUILD)/final.gds,\
+	  $(PYTHON_EXE) scripts/merge_top_gds.py --def $(TOP_BUILD)/final.def --out $(TOP_BUILD)/final.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) \
+	  --block svr_slice $(SLICE_BUILD)/final.gds --allow-empty 'fakeram')
+
+final-top-eco2-a: final-top-eco1-a final-slice-eco2-a
+	$(MAKE) --no-print-directory eco2-top $(ECO2_A_FOLDERS)
+
+final-top-eco2-b: final-top-eco1-b final-slice-eco2-b
+	$(MAKE) --no-print-directory eco2-top $(ECO2_B_FOLDERS)
+
+final-top-eco2-lp: final-top-lp final-slice-eco2-lp
+	$(MAKE) --no-print-directory eco2-top $(ECO2_LP_FOLDERS)
