@@ -254,7 +254,8 @@ signoff-disk:
 # A top's sign-off holds up to 15.5 GB, and three side by side were killed
 # by the kernel for memory (47 GB in the machine).
 .PHONY: signoff
-signoff: signoff-disk final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b final-top-lp
+signoff: signoff-disk final-slice final-top final-top-b final-top-eco1-a final-top-eco1-b final-top-lp \
+  final-top-eco2-a final-top-eco2-b final-top-eco2-lp
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(call signoff_job,slice,,slice-a) & a=$$!; \
 	$(call signoff_job,slice,-D stepping=b,slice-b) & b=$$!; \
@@ -270,6 +271,14 @@ signoff: signoff-disk final-slice final-top final-top-b final-top-eco1-a final-t
 	$(call signoff_job,top-eco1,,top-a-eco1) || status=1; cat $(SIGNOFF_LOGS)/top-a-eco1.log; \
 	$(call signoff_job,top-eco1,-D stepping=b,top-b-eco1) || status=1; cat $(SIGNOFF_LOGS)/top-b-eco1.log; \
 	$(call signoff_job,top-b-lp,,top-b-lp) || status=1; cat $(SIGNOFF_LOGS)/top-b-lp.log; \
+	$(call signoff_job,slice-eco2,,slice-a-eco2) & a=$$!; \
+	$(call signoff_job,slice-eco2,-D stepping=b,slice-b-eco2) & b=$$!; \
+	wait $$a || status=1; wait $$b || status=1; \
+	cat $(SIGNOFF_LOGS)/slice-a-eco2.log $(SIGNOFF_LOGS)/slice-b-eco2.log; \
+	$(call signoff_job,slice-b-lp-eco2,,slice-b-lp-eco2) || status=1; cat $(SIGNOFF_LOGS)/slice-b-lp-eco2.log; \
+	$(call signoff_job,top-eco2,,top-a-eco2) || status=1; cat $(SIGNOFF_LOGS)/top-a-eco2.log; \
+	$(call signoff_job,top-eco2,-D stepping=b,top-b-eco2) || status=1; cat $(SIGNOFF_LOGS)/top-b-eco2.log; \
+	$(call signoff_job,top-b-lp-eco2,,top-b-lp-eco2) || status=1; cat $(SIGNOFF_LOGS)/top-b-lp-eco2.log; \
 	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks-a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_LOGS)/own-checks-b.log 2>&1 & b=$$!; \
 	wait $$a || status=1; wait $$b || status=1; \
@@ -280,6 +289,12 @@ signoff: signoff-disk final-slice final-top final-top-b final-top-eco1-a final-t
 	cat $(SIGNOFF_LOGS)/own-checks-eco1-a.log $(SIGNOFF_LOGS)/own-checks-eco1-b.log; \
 	$(MAKE) --no-print-directory own-checks-lp > $(SIGNOFF_LOGS)/own-checks-lp.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/own-checks-lp.log; \
+	$(MAKE) --no-print-directory own-checks-eco2-a > $(SIGNOFF_LOGS)/own-checks-eco2-a.log 2>&1 & a=$$!; \
+	$(MAKE) --no-print-directory own-checks-eco2-b > $(SIGNOFF_LOGS)/own-checks-eco2-b.log 2>&1 & b=$$!; \
+	wait $$a || status=1; wait $$b || status=1; \
+	cat $(SIGNOFF_LOGS)/own-checks-eco2-a.log $(SIGNOFF_LOGS)/own-checks-eco2-b.log; \
+	$(MAKE) --no-print-directory own-checks-eco2-lp > $(SIGNOFF_LOGS)/own-checks-eco2-lp.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/own-checks-eco2-lp.log; \
 	$(MAKE) --no-print-directory check-a-unchanged > $(SIGNOFF_LOGS)/a-unchanged.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/a-unchanged.log; \
 	$(MAKE) --no-print-directory check-b-unchanged > $(SIGNOFF_LOGS)/b-unchanged.log 2>&1 || status=1; \

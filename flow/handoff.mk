@@ -1,8 +1,8 @@
 # Hand-off views of one stepping, included by the Makefile after the other rules
 
 STEPPING ?= a
-ifeq ($(filter a b eco1-a eco1-b lp,$(STEPPING)),)
-$(error STEPPING is a, b, eco1-a, eco1-b or lp, not '$(STEPPING)')
+ifeq ($(filter a b eco1-a eco1-b lp eco2-a eco2-b eco2-lp,$(STEPPING)),)
+$(error STEPPING is a, b, eco1-a, eco1-b, lp, eco2-a, eco2-b or eco2-lp, not '$(STEPPING)')
 endif
 HANDOFF_TOP ?= final-top
 HANDOFF_SLICE ?= final-slice
@@ -65,7 +65,7 @@ svr_top_shift_tt.sdc top constraints in scan shift mode, port delays resolved at
 svr_top_shift_ff.sdc top constraints in scan shift mode, port delays resolved at FF
 endef
 
-.PHONY: handoff handoff-a handoff-b handoff-eco1-a handoff-eco1-b handoff-lp
+.PHONY: handoff handoff-a handoff-b handoff-eco1-a handoff-eco1-b handoff-lp handoff-eco2-a handoff-eco2-b handoff-eco2-lp
 
 handoff: export HANDOFF_FILES = $(HANDOFF_LIST)
 handoff: $(HANDOFF_SLICE) abstract-slice $(HANDOFF_TOP)
@@ -151,3 +151,13 @@ handoff-eco1-b: final-slice-b final-top-b sources-eco1-b
 # B's low-power build, both levels laid out whole
 handoff-lp: sources-lp
 	$(MAKE) handoff STEPPING=lp $(LP_FOLDERS)
+
+# the slices of ECO 2 and the tops that take them
+handoff-eco2-a: final-top-eco2-a
+	$(MAKE) handoff STEPPING=eco2-a HANDOFF_SLICE=eco2-slice HANDOFF_TOP=eco2-top $(ECO2_A_FOLDERS)
+
+handoff-eco2-b: final-top-eco2-b
+	$(MAKE) handoff STEPPING=eco2-b HANDOFF_SLICE=eco2-slice HANDOFF_TOP=eco2-top $(ECO2_B_FOLDERS)
+
+handoff-eco2-lp: final-top-eco2-lp
+	$(MAKE) handoff STEPPING=eco2-lp HANDOFF_SLICE=eco2-slice HANDOFF_TOP=eco2-top $(ECO2_LP_FOLDERS)

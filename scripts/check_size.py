@@ -28,6 +28,16 @@ STEPPINGS = {
            "cells": {"slice": 26000, "top": 30000}, "cluster_target": 222000,
            "utilization_target": None, "utilization_bound": 48.0},
 }
+# ECO 2 adds cells to routed layouts, so utilization stays that of the
+# placement that the ECO started from.
+for name, start, plan in (("a-eco2", {"slice": "slice", "top": "top"}, "a"),
+                          ("b-eco2", {"slice": "b/slice", "top": "b/top"}, "b"),
+                          ("lp-eco2", {"slice": "lp/slice", "top": "lp/top"}, "lp")):
+    folder = name.split("-")[0]
+    signoff = {"a": "a-eco2", "b": "b-eco2", "lp": "b-lp-eco2"}[folder]
+    STEPPINGS[name] = dict(STEPPINGS[plan], placed=start,
+                           folders={"slice": f"eco2/{folder}/slice", "top": f"eco2/{folder}/top"},
+                           signoff={"slice": f"slice-{signoff}", "top": f"top-{signoff}"})
 SLVT_BOUND = 25.0
 PORT_SKEW_BOUND = 30.0
 INTERFACES = {
@@ -147,7 +157,7 @@ def spef_for(args, level, corner, database):
 
 def check_level(report, args, level, stage):
     build = os.path.join(args.build, args.plan["folders"][level])
-    placed = os.path.join(build, "detail_place.odb")
+    placed = os.path.join(args.build, args.plan.get("placed", args.plan["folders"])[level], "detail_place.odb")
     database = os.path.join(build, f"{stage}.odb")
     for path in (placed, database):
         if not os.path.exists(path):

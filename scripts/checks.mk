@@ -211,3 +211,53 @@ check-memory-clocks-lp-selftest:
 	  echo "FAIL  the bad input was not made"; exit 1; fi
 	@if python3 scripts/check_memory_clocks.py build/own_checks/memory-clocks/open_gate.tcl > /dev/null; then \
 	  echo "FAIL  a gate held open passed"; exit 1; else echo "PASS  a gate held open fails"; fi
+
+# ECO 2's builds, each from build/eco2 and its sign-off runs
+ECO2_STEPPING = $(if $(filter lp,$(1)),b,$(1))
+ECO2_RUN = $(if $(filter lp,$(1)),b-lp-eco2,$(1)-eco2)
+
+# $(call eco2_view,BUILD)
+define eco2_view
+	@mkdir -p build/eco2/$(1)/view/signoff
+	@ln -sfn $(abspath build/eco2/$(1)/slice) build/eco2/$(1)/view/slice
+	@ln -sfn $(abspath build/eco2/$(1)/top) build/eco2/$(1)/view/top
+	@ln -sfn $(abspath build/signoff/slice-$(call ECO2_RUN,$(1))) build/eco2/$(1)/view/signoff/slice-$(call ECO2_STEPPING,$(1))
+	@ln -sfn $(abspath build/signoff/top-$(call ECO2_RUN,$(1))) build/eco2/$(1)/view/signoff/top-$(call ECO2_STEPPING,$(1))
+endef
+
+ECO2_BUILDS = a b lp
+.PHONY: $(foreach b,$(ECO2_BUILDS),own-checks-eco2-$(b) check-scan-slice-eco2-$(b) check-scan-top-eco2-$(b) \
+  check-xprop-eco2-$(b) check-flat-timing-eco2-$(b) check-size-eco2-$(b)) check-memory-clocks-eco2-lp
+
+$(addprefix check-scan-slice-eco2-,$(ECO2_BUILDS)): check-scan-slice-eco2-%:
+	$(call eco2_view,$*)
+	python3 scripts/check_scan.py --level slice --build build/eco2/$*/view $(CHECK_OPTIONS) --simulate '$(SIMULATE)' \
+	  --work $(CHECKS_BUILD)/scan-slice-eco2-$*
+
+$(addprefix check-scan-top-eco2-,$(ECO2_BUILDS)): check-scan-top-eco2-%:
+	$(call eco2_view,$*)
+	python3 scripts/check_scan.py --level top --build build/eco2/$*/view $(CHECK_OPTIONS) --simulate '$(SIMULATE)' \
+	  --work $(CHECKS_BUILD)/scan-top-eco2-$*
+
+$(addprefix check-xprop-eco2-,$(ECO2_BUILDS)): check-xprop-eco2-%:
+	python3 scripts/check_xprop.py --design designs/top-$(call ECO2_RUN,$*).json --simulate '$(SIMULATE)' \
+	  --work $(CHECKS_BUILD)/xprop-eco2-$*
+
+$(addprefix check-flat-timing-eco2-,$(ECO2_BUILDS)): check-flat-timing-eco2-%:
+	$(call eco2_view,$*)
+	python3 scripts/check_flat_timing.py --stepping $(call ECO2_STEPPING,$*) --build build/eco2/$*/view \
+	  --signoff build/eco2/$*/view/signoff $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/flat-timing-eco2-$*
+
+$(addprefix check-size-eco2-,$(ECO2_BUILDS)): check-size-eco2-%:
+	python3 scripts/check_size.py --stepping $*-eco2 $(CHECK_OPTIONS) --threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/size-eco2-$*
+
+check-memory-clocks-eco2-lp:
+	python3 scripts/check_memory_clocks.py build/signoff/slice-b-lp-eco2/activity/activity.tcl
+
+own-checks-eco2-a own-checks-eco2-b: own-checks-eco2-%:
+	$(call run_checks,own-checks-eco2-$*,check-scan-slice-eco2-$* check-scan-top-eco2-$* check-xprop-eco2-$* \
+	  check-flat-timing-eco2-$* check-size-eco2-$*)
+
+own-checks-eco2-lp:
+	$(call run_checks,own-checks-eco2-lp,check-scan-slice-eco2-lp check-scan-top-eco2-lp check-xprop-eco2-lp \
+	  check-flat-timing-eco2-lp check-size-eco2-lp check-memory-clocks-eco2-lp)
