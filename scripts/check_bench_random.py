@@ -19,7 +19,15 @@ START = re.compile(r"^ECO 1: res_data at start ([0-9a-fA-F]+)$", re.M)
 TIMED = re.compile(r"ECO 1: (\d+) malformed batches timed, nearest the bound (.*) with (\d+) of (\d+) cycles$", re.M)
 
 
-def design_runs(design_path, selection):
+def load_error_cases(plusargs):
+    """The cases that a run line's +load_errors list names."""
+    for word in plusargs.split():
+        if word.startswith("+load_errors="):
+            return word[len("+load_errors="):].split(",")
+    return []
+
+
+def design_runs(design_path, selection, case=None):
     try:
         design = json.load(open(design_path))
         plusargs = design["bench"]["plusargs"]
@@ -28,8 +36,10 @@ def design_runs(design_path, selection):
     except (OSError, ValueError, KeyError, IndexError) as error:
         raise CannotRun(f"cannot read the bench runs from {design_path}: {error}")
     runs = [line for line in plusargs if selection == "all" or "+load_errors=" in line]
+    if case:
+        runs = [line for line in runs if case in load_error_cases(line)]
     if not runs:
-        raise CannotRun(f"{design_path} has no bench run with +load_errors")
+        raise CannotRun(f"{design_path} has no bench run with +load_errors" + (f" naming {case}" if case else ""))
     return top, period, runs
 
 
@@ -61,6 +71,8 @@ def simulate(args, binary, plusargs, seed, period):
         run["error"] = f"exit {code}: {tail}"
     elif len(run["start"]) != 1:
         run["error"] = f"{len(run['start'])} lines of res_data at start, one expected"
+    elif args.case and not re.search(rf"\] load_errors case {re.escape(args.case)}$", text, re.M):
+        run["error"] = f"the bench passed without running the case {args.case}"
     else:
         run["error"] = None
     return run
@@ -86,6 +98,7 @@ def main():
     random_start_arguments(parser)
     parser.add_argument("--runs", choices=["load_errors", "all"], default="load_errors",
                         help="the design's bench runs with +load_errors, or all of them")
+    parser.add_argument("--case", help="only the runs whose +load_errors list names this case")
     parser.add_argument("--seeds", default="1-3")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the build and for each run")
@@ -96,7 +109,7 @@ def main():
     start = time.time()
 
     try:
-        top, period, selected = design_runs(args.design, args.runs)
+        top, period, selected = design_runs(args.design, args.runs, args.case)
         files = source_files(args.design, args.sources, bench=("",))
         binary = build(args.simulate, files, top, args.work, args.timeout)
     except CannotRun as error:
