@@ -121,6 +121,7 @@ include flow/eco.mk
 include flow/eco1.mk
 include flow/lp.mk
 include flow/eco2.mk
+include flow/eco2-bench.mk
 
 CI_BUILD ?= build/ci
 SLICE_CI_STAGE := scan_stitch

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the short-batch and random-start bench checks on bad inputs, each of which they must fail.
+"""Runs the short-batch, random-start bench and long-batch checks on bad inputs, each of which they must fail.
 
 A case is shown when the check exits 1 and prints every line of its evidence."""
 
@@ -11,6 +11,7 @@ import sys
 
 REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 TOP_ONLY = "build/eco1-top-only/{}/src"
+BENCH_ONLY = "build/eco2-bench-only/{}/src"
 
 
 def short_batch_cases(args):
@@ -68,9 +69,37 @@ def bench_random_cases(args):
     return cases
 
 
+def seed_list(text):
+    seeds = []
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        seeds += range(int(first), int(last or first) + 1)
+    return seeds
+
+
+def long_batch_cases(args):
+    """ECO 2's long_batches case on the unmended builds with its bench: every seed must fail on the rows of the
+    first long batch, whose last eight beats wrote bank words 0 to 7 over rows 0 to 31."""
+    check = [sys.executable, "scripts/check_bench_random.py", "--simulate", args.simulate,
+             "--seed-option", args.seed_option, "--jobs", str(args.jobs), "--random-start", args.random_start,
+             "--seeds", args.seeds, "--case", "long_batches"]
+    rows = r"\(ld_rows 1024 as 264 beats, the last 8 all ones, slice 0, 1024 rows, first beat at edge \d+\) beat 0: " \
+        r"expected s0:r0 s0:r1 s0:r2 s0:r3 s0:r4 s0:r5 s0:r6 s0:r7 last 0, seen s0:r32 s0:r33 "
+    cases = []
+    for build, design in (("a", "top-a-eco2"), ("b", "top-b-eco2"), ("lp", "top-b-lp-eco2")):
+        name = f"{design} without the mend"
+        cases.append((f"{design}'s bench on the unmended build", check + [
+            "--design", f"designs/{design}.json", "--sources", BENCH_ONLY.format(build), "--name", name,
+            "--work", os.path.join(args.work, f"long-batches-{build}")], [
+            rf"^FAIL  bench random {name}: (\d+) of \1 runs? fail"] + [
+            rf"^  \+.* seed {seed}: FAIL, exit \d+: BENCH FAIL at [\d.]+ ns \(clk edge \d+\): batch \d+ {rows}"
+            for seed in seed_list(args.seeds)]))
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--group", choices=["short-batch", "bench-random"], required=True)
+    parser.add_argument("--group", choices=["short-batch", "bench-random", "long-batches"], required=True)
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--random-start", required=True)
     parser.add_argument("--seed-option", required=True)
@@ -81,7 +110,8 @@ def main():
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
 
-    cases = short_batch_cases(args) if args.group == "short-batch" else bench_random_cases(args)
+    groups = {"short-batch": short_batch_cases, "bench-random": bench_random_cases, "long-batches": long_batch_cases}
+    cases = groups[args.group](args)
     shown = missed = 0
     for name, command, evidence in cases:
         result = subprocess.run(command, capture_output=True, text=True, cwd=REPO)
