@@ -115,6 +115,22 @@ set count_clock [pin_net {u_loader.beat_count_q[7]$_DFFE_PP_} CLK]
 [$full_flop findITerm CLK] connect $count_clock
 puts "eco2: [llength $new_cells] cells, full flag clocked from [$count_clock getName]"
 
+# placement
+# The flop is placed by its clock net alone, among the sinks of a gate that
+# may have no buffer of its own, so that its clock arrives with theirs. The
+# placement reads signal nets only, so the clock net counts as one meanwhile.
+set full_pins {}
+foreach pin {D QN} {
+  set iterm [$full_flop findITerm $pin]
+  lappend full_pins $iterm [$iterm getNet]
+  $iterm disconnect
+}
+set clock_type [$count_clock getSigType]
+$count_clock setSigType SIGNAL
+eco_place $new_cells {} 0
+$count_clock setSigType $clock_type
+foreach {iterm net} $full_pins { $iterm connect $net }
+
 # Every net of the change has one driver and a load.
 foreach net [$block getNets] {
   if {![string match eco2_net_* [$net getName]]} continue
@@ -125,9 +141,6 @@ foreach net [$block getNets] {
   }
   if {$drivers != 1 || $loads == 0} { error "eco2: net [$net getName] has $drivers drivers and $loads loads" }
 }
-
-# placement
-eco_place $new_cells {} 0
 
 # scan link
 # The flop goes into the chain in front of the nearest scan flop on its own
