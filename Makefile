@@ -186,6 +186,8 @@ check-cases:
 ci:
 	scripts/ci.sh model+cases bench-slice bench-top bench-slice-b bench-top-b bench-top-eco1-a bench-top-eco1-b \
 	  bench-slice-eco1-a bench-slice-eco1-b bench-slice-lp bench-top-lp short-batch+short-batch-selftest \
+	  bench-slice-eco2-a bench-slice-eco2-b bench-slice-eco2-lp bench-top-eco2-a bench-top-eco2-b bench-top-eco2-lp \
+	  long-batches+long-batches-selftest \
 	  bench-random+bench-random-selftest \
 	  vector-prefix+vector-prefix-selftest+issue-progress+issue-progress-selftest+slice-eco1-proofs+slice-eco1-proofs-selftest \
 	  lp-proofs+lp-proofs-selftest coverage-slice coverage-top \

@@ -73,3 +73,27 @@ final-top-eco2-b: final-top-eco1-b final-slice-eco2-b
 
 final-top-eco2-lp: final-top-lp final-slice-eco2-lp
 	$(MAKE) --no-print-directory eco2-top $(ECO2_LP_FOLDERS)
+
+# Each changed slice keeps the abstract of the slice that it starts from and
+# every pin and arc of its timing views; the report gives the largest change
+# of a value.
+.PHONY: check-eco2-slice-views
+check-eco2-slice-views:
+	@for pair in a:eco1/a b:eco1/b lp:lp; do \
+	  build=$${pair%%:*}; start=build/$${pair#*:}/slice; \
+	  cmp $$start/abstract/svr_slice.lef build/eco2/$$build/slice/abstract/svr_slice.lef \
+	    && echo "PASS  $$build: abstract LEF equals that of $$start" || exit 1; \
+	  for corner in ss tt ff; do \
+	    printf "$$build $$corner: "; \
+	    $(PYTHON_EXE) scripts/compare_liberty.py $$start/abstract/svr_slice_$$corner.lib \
+	      build/eco2/$$build/slice/abstract/svr_slice_$$corner.lib || exit 1; \
+	  done; \
+	done
+
+# CI: ECO 2's lock, design and bench at both levels
+ECO2_CI_BENCHES = slice-eco2-a slice-eco2-b slice-eco2-lp top-eco2-a top-eco2-b top-eco2-lp
+.PHONY: $(addprefix ci-bench-,$(ECO2_CI_BENCHES))
+
+$(addprefix ci-bench-,$(ECO2_CI_BENCHES)): ci-bench-%:
+	signoff run signoff/$(if $(filter %-lp,$*),$(firstword $(subst -, ,$*))-b-lp-eco2.toml,$(firstword $(subst -, ,$*))-eco2.toml) \
+	  $(if $(filter %-b,$*),-D stepping=b) --only lock,design,bench --out $(CI_BUILD)/signoff-$*

@@ -37,6 +37,10 @@ run_step() {
     bench-slice-eco1-b) check bench-slice-eco1-b make ci-bench-slice-eco1-b ;;
     bench-slice-lp) check bench-slice-lp make ci-bench-slice-lp ;;
     bench-top-lp) check bench-top-lp make ci-bench-top-lp ;;
+    bench-slice-eco2-a|bench-slice-eco2-b|bench-slice-eco2-lp|bench-top-eco2-a|bench-top-eco2-b|bench-top-eco2-lp)
+      check "$step" make "ci-$step" ;;
+    long-batches) check long-batches make check-long-batches ;;
+    long-batches-selftest) check long-batches-selftest make check-long-batches-selftest ;;
     short-batch) check short-batch make check-short-batch-a check-short-batch-b check-short-batch-eco1-a check-short-batch-eco1-b ;;
     short-batch-selftest) check short-batch-selftest make check-short-batch-selftest ;;
     bench-random) check bench-random make check-bench-random-eco1-a check-bench-random-eco1-b ;;
@@ -71,7 +75,8 @@ run_chain() {
 }
 
 # Sources are patched once, ahead of the steps that read them.
-check sources make sources-b sources-eco1-a sources-eco1-b sources-lp
+check sources make sources-b sources-eco1-a sources-eco1-b sources-lp sources-eco2-a sources-eco2-b sources-eco2-lp \
+  sources-eco2-bench-only-a sources-eco2-bench-only-b sources-eco2-bench-only-lp
 
 for chain in "$@"; do
   while (($(jobs -rp | wc -l) >= jobs)); do
