@@ -31,6 +31,22 @@ slice-a-eco1,setup_slack_ns,0.0551
 slice-a-eco1,synth_cells,16473
 slice-a-eco1,timed_endpoints,19120
 slice-a-eco1,wire_length_um,231656
+slice-a-eco2,bench_lanes,8
+slice-a-eco2,bench_load_cycles,256
+slice-a-eco2,bench_pass_cycles,128
+slice-a-eco2,bench_turnaround_cycles,10
+slice-a-eco2,cell_area_um2,2879.94
+slice-a-eco2,core_area_um2,14808.6
+slice-a-eco2,die_area_um2,15078.1
+slice-a-eco2,excepted_endpoints,0
+slice-a-eco2,exceptions,2
+slice-a-eco2,hold_slack_ns,0.012068
+slice-a-eco2,period_ns,0.889
+slice-a-eco2,power_mw,55.8281
+slice-a-eco2,setup_slack_ns,0.055244
+slice-a-eco2,synth_cells,16462
+slice-a-eco2,timed_endpoints,19124
+slice-a-eco2,wire_length_um,232298
 slice-b,bench_inlist_pass_cycles,128
 slice-b,bench_lanes,8
 slice-b,bench_load_cycles,256
@@ -65,6 +81,23 @@ slice-b-eco1,setup_slack_ns,0.050776
 slice-b-eco1,synth_cells,17982
 slice-b-eco1,timed_endpoints,19988
 slice-b-eco1,wire_length_um,251079
+slice-b-eco2,bench_inlist_pass_cycles,128
+slice-b-eco2,bench_lanes,8
+slice-b-eco2,bench_load_cycles,256
+slice-b-eco2,bench_pass_cycles,128
+slice-b-eco2,bench_turnaround_cycles,10
+slice-b-eco2,cell_area_um2,3121.42
+slice-b-eco2,core_area_um2,14808.6
+slice-b-eco2,die_area_um2,15078.1
+slice-b-eco2,excepted_endpoints,0
+slice-b-eco2,exceptions,2
+slice-b-eco2,hold_slack_ns,0.012094
+slice-b-eco2,period_ns,0.889
+slice-b-eco2,power_mw,55.9451
+slice-b-eco2,setup_slack_ns,0.051699
+slice-b-eco2,synth_cells,17958
+slice-b-eco2,timed_endpoints,19992
+slice-b-eco2,wire_length_um,251812
 slice-b-lp,bench_inlist_pass_cycles,128
 slice-b-lp,bench_lanes,8
 slice-b-lp,bench_load_cycles,256
@@ -82,6 +115,23 @@ slice-b-lp,setup_slack_ns,0.040104
 slice-b-lp,synth_cells,18062
 slice-b-lp,timed_endpoints,20328
 slice-b-lp,wire_length_um,250375
+slice-b-lp-eco2,bench_inlist_pass_cycles,128
+slice-b-lp-eco2,bench_lanes,8
+slice-b-lp-eco2,bench_load_cycles,256
+slice-b-lp-eco2,bench_pass_cycles,128
+slice-b-lp-eco2,bench_turnaround_cycles,10
+slice-b-lp-eco2,cell_area_um2,3141.42
+slice-b-lp-eco2,core_area_um2,14808.6
+slice-b-lp-eco2,die_area_um2,15078.1
+slice-b-lp-eco2,excepted_endpoints,0
+slice-b-lp-eco2,exceptions,2
+slice-b-lp-eco2,hold_slack_ns,0.01202
+slice-b-lp-eco2,period_ns,0.889
+slice-b-lp-eco2,power_mw,32.3276
+slice-b-lp-eco2,setup_slack_ns,0.040397
+slice-b-lp-eco2,synth_cells,18319
+slice-b-lp-eco2,timed_endpoints,20332
+slice-b-lp-eco2,wire_length_um,251024
 top-a,bench_lanes,8
 top-a,bench_load_cycles,256
 top-a,bench_pass_cycles,128
