@@ -581,3 +581,55 @@ long never stalls. On those parts the chip should send one whole batch of
 discarded), which prevents the stall across later core resets. A core reset
 alone does not. Otherwise the chip must send whole batches, or apply a core
 reset once the load stream stops.
+
+ECO 2
+-----
+
+ECO 2 mends the slice's load writer, so that a load batch of more than 256
+beats keeps every row that it sent (*Fluting-SVR interface*, Load stream).
+It is made on the routed slices of A and B at revision 1 and of B-LP, 15
+cells each, with every placed cell, the clock tree, the outline and the pins
+kept, and each top keeps its layout and takes the changed slice. Nothing
+changes at the ports, in the registers or in the timing of a well-formed
+stream, and ``CONFIG`` reads as before, so software cannot tell a build with
+ECO 2 from one without. The hand-offs come from ``make handoff-eco2-a``,
+``-b`` and ``-lp``, with the same 26 files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what changes for integration
+     - A at revision 1
+     - B at revision 1
+     - B-LP
+   * - cells added to each slice (fill aside)
+     - 15
+     - 15
+     - 15
+   * - slice scan chain 5
+     - 511 flops (510 before), polarity flipped
+     - 538 flops (537 before), polarity flipped
+     - 538 flops (537 before), polarity flipped
+   * - top scan chains 5 and 13
+     - 2,044 flops each (2,040 before), polarity kept
+     - 2,152 flops each (2,148 before), polarity kept
+     - 2,152 flops each (2,148 before), polarity kept
+   * - slice abstract
+     - unchanged
+     - unchanged
+     - unchanged
+   * - largest change of a slice timing view at SS
+     - 2.9 ps
+     - 4.5 ps
+     - 2.2 ps
+
+The scan test patterns must follow the new chain lengths. Everything else in
+this document holds for the builds with ECO 2, with the figures of run
+record *ECO 2: the load writer on the revision 1 and B-LP slices*.
+
+The builds without ECO 2 keep the fault as a known issue: revision 0 of
+both steppings, and the revision 1 and B-LP builds of releases 1.3 and 1.4.
+There, beat ``256 + k`` of a batch of more than 256 beats is written over
+the rows of beat ``k``, and the batch's results miss its first rows. A chip
+that sends only well-formed batches is not affected. ``LOAD_ERRORS`` counts
+such a batch at revision 1, so software can discard its results.

@@ -186,7 +186,13 @@ For example, a batch of 13 rows is four beats. Beat 2 carries columns 0 and
 1 of rows 8 to 15, and rows 13 to 15 are ignored.
 
 A batch of another beat count is a protocol error. The batch still ends at
-``ld_last``, and rows that were not sent take undefined values.
+``ld_last``, and rows that were not sent take undefined values. A batch of
+more than 256 beats keeps every row that it sent in builds with ECO 2. In
+the builds without it (revision 0 of both steppings, and the revision 1 and
+B-LP builds of releases 1.3 and 1.4) beat ``256 + k`` of such a batch is
+written over the rows of beat ``k``, so the batch loses its first rows. The
+two cannot be told apart by any register (*Fluting-SVR integration*,
+ECO 2).
 
 At revision 1 (ECO 1, ``CONFIG[19:16]`` = 1) a short batch behaves the
 same. Its passes read words of the identity vector that the batch did not

@@ -213,12 +213,20 @@ window issues one row per cycle.
 Load writer and result drain
 ----------------------------
 
-The load writer registers the load bus at the slice port. Beat ``n`` of the
-batch is written at address ``n`` of all eight banks. For each ``n`` below
-``ceil(R / 16)`` the identity word ``n`` (rows ``16n`` to ``16n + 15``, valid
-where the row is below ``R``) is registered at vector macro 0 in the same
-cycle and written at address ``n`` in the next. The first pass starts in the cycle after the last beat has
-been written.
+The load writer registers the load bus at the slice port. Beats 0 to 255 of
+a batch are written, beat ``n`` at address ``n`` of all eight banks. For each
+``n`` below ``ceil(R / 16)`` the identity word ``n`` (rows ``16n`` to
+``16n + 15``, valid where the row is below ``R``) is registered at vector
+macro 0 in the same cycle and written at address ``n`` in the next. The first
+pass starts in the cycle after the last beat has been written.
+
+A batch of more than 256 beats is a protocol error. With ECO 2 its beats from
+256 on write no bank, so every row that it sent keeps its value, and beat
+``256 + n``, for ``n`` below ``ceil(R / 16)``, writes identity word ``n``
+again with the value that it holds. Without ECO 2 (revision 0 of both
+steppings, and the revision 1 and B-LP builds of releases 1.3 and 1.4) the
+beat count wraps, and beat ``256 + k`` is written over the words of beat
+``k``.
 
 The result drain reads the final vector one word at a time, keeps up to two
 words, and sends each word as two result beats of eight slots, one beat per
@@ -1386,8 +1394,7 @@ revision 1*). That stays open.
 Verification and sign-off
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The bench, its patches and the cases are locked for this build. B-LP's
-slice and top run exactly the bench runs of ``slice-b-eco1`` and
+B-LP's slice and top run exactly the bench runs of ``slice-b-eco1`` and
 ``top-b-eco1``, on RTL and on the final netlists, from the same sources
 with one more patch (``eco/lp-slice.patch``, applied after B's and
 ECO 1's). Configurations ``slice-b-lp`` and ``top-b-lp`` include the locked
@@ -1408,3 +1415,76 @@ workload activity and holds each memory's clock pin to the cycles in which
 its enable is high, within 1% of the clock rate. The revision 1 proofs
 (vector prefix, identity words, issue progress) run on B-LP's sources, the
 identity words with bits 14 to 10 repeating the row bits.
+
+ECO 2
+-----
+
+ECO 2 mends the load writer, so that a batch of more than 256 beats keeps
+every row that it sent (Load writer and result drain). Before it, the beat
+count wrapped, and beat ``256 + k`` of such a batch was written over the
+bank words of beat ``k``. A batch of 1,024 rows sent as 264 beats lost rows
+0 to 31, and one of 1,000 rows as 258 beats lost rows 0 to 7. ECO 2 is made
+on the routed slice of every build that takes it: A and B at revision 1
+(ECO 1's slices) and B-LP's slice. Each top keeps its layout and takes the
+changed slice. The revision 0 builds of both steppings stay as released and
+keep the fault as a known issue, as do the revision 1 and B-LP builds of
+releases 1.3 and 1.4. ``CONFIG`` does not change, so software cannot tell a
+build with ECO 2 from one without.
+
+RTL
+^^^
+
+``eco/eco2-slice.patch`` applies after ECO 1's patches, and after B's and
+B-LP's where they apply. The load writer gains one flop, ``full_q``. A taken
+beat that is not the last sets it when the beat count reads 255, the last
+beat clears it, and the core reset clears it. Every taken beat still drives
+the banks' enables and addresses (``bank_select``), but only a beat taken
+while ``full_q`` is 0 writes them (``bank_write``). The identity vector is
+left as it was, so beat ``256 + n`` of a longer batch, for ``n`` below
+``ceil(R / 16)``, writes identity word ``n`` again with its own value.
+Synthesis clocks ``full_q`` from the clock gate that it infers for the beat
+count, which opens on a taken beat or the reset, so the next state is
+``~reset & ~last & (full | count == 255)`` with no hold term.
+
+Netlist change
+^^^^^^^^^^^^^^
+
+``eco/eco2-slice-netlist.v`` holds 15 cells, the same in every build: the
+flop as an ``SDFH`` scan flop under the name that synthesis gives it, two
+``NOR4`` on the beat count's ``QN`` pins, two ``NAND2``, an ``AND3`` with the
+last beat's flop and the low-active reset, a buffer on the flag, and an
+``AND2`` in front of each bank's ``we_in`` that gates the existing write
+enable with the flag. The hookups are found by instance and pin name. The
+reset is taken from the leaf of the slice's reset tree that is nearest the
+last beat's flop and has the low-active polarity. The flop joins the clock
+net of the beat count, behind its clock gate, and is placed among that
+net's sinks, because in B the gate drives its flops without a buffer.
+
+The cells go into fill next to the pins that they reach, the changed nets
+are routed incrementally, and timing repair may touch only the new cells
+and nets. The paths that the change makes or lengthens are the beat count
+to ``full_q`` and ``full_q`` to the eight write enables (one ``clk`` period
+each), and the existing write enable, which passes one more gate. The flop
+joins the scan chain in front of the nearest scan flop on its clock net,
+with that flop's scan enable, so that chain grows by one flop and its
+polarity flips. The scan check traces the chains from the netlist.
+
+Sign-off
+^^^^^^^^
+
+Each changed slice has its own configuration (``slice-a-eco2``,
+``slice-b-eco2``, ``slice-b-lp-eco2``) with the slice limits and a frozen
+check against the layout that ECO 2 starts from: pins, pin order, outline,
+placement and clock tree, with ``full_q`` listed. The goals allow 30 cells
+added and none moved, removed or resized, and B-LP keeps its power goal.
+Each top (``top-a-eco2``, ``top-b-eco2``, ``top-b-lp-eco2``) is the top's
+final layout, frozen whole, with the changed slice's abstract, views and
+GDS. The abstract of each changed slice equals the one it replaces (``make
+check-eco2-slice-views``). The equivalence check compares each final netlist
+with the synthesis of the patched RTL. The bench gains a case,
+``long_batches`` (``eco/eco2-bench.patch``), which sends the two batches
+above, each followed by well-formed batches, and scores every row that they
+sent. It runs in the changed builds' bench runs, and ``make
+check-long-batches-selftest`` shows it failing on the builds without the
+mend.
+
