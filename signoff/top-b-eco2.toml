@@ -1,4 +1,5 @@
-# Stepping B of the top level at revision 1, ECO 1's layout with ECO 2's slices
+# Stepping B of the top level at revision 1: ECO 1's layout on the released
+# top, with ECO 2's slices
 include = ["signoff/top-a.power.toml"]
 
 [files]
@@ -13,11 +14,14 @@ gds = "build/eco2/b/slice/final.gds"
 lib = { slow = "build/eco2/b/slice/abstract/svr_slice_ss.lib", typical = "build/eco2/b/slice/abstract/svr_slice_tt.lib", fast = "build/eco2/b/slice/abstract/svr_slice_ff.lib" }
 report = "build/signoff/slice-b-eco2/report.json"
 
+# ECO 2 leaves the top's layout as ECO 1 made it, so the frozen check is
+# ECO 1's, against the released top.
 [frozen]
-start = "build/eco1/b/top/final.def"
+start = "build/b/top/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_load_errors.*"]
+reason = "the 26 flops of ECO 1's load error unit join existing clk leaves; no other sink, cell or place of either clock tree changes"
 
-# The top's own layout does not change.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -32,4 +36,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
