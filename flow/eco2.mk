@@ -97,3 +97,15 @@ ECO2_CI_BENCHES = slice-eco2-a slice-eco2-b slice-eco2-lp top-eco2-a top-eco2-b 
 $(addprefix ci-bench-,$(ECO2_CI_BENCHES)): ci-bench-%:
 	signoff run signoff/$(if $(filter %-lp,$*),$(firstword $(subst -, ,$*))-b-lp-eco2.toml,$(firstword $(subst -, ,$*))-eco2.toml) \
 	  $(if $(filter %-b,$*),-D stepping=b) --only lock,design,bench --out $(CI_BUILD)/signoff-$*
+
+# pictures of the changed slices with the cells that ECO 2 added in red
+.PHONY: pictures-eco2
+pictures-eco2:
+	@for build in a b lp; do \
+	  folder=build/eco2/$$build/slice; \
+	  awk -F'\t' '$$1 == "added" && $$3 !~ /^FILLER/ {print $$2}' $$folder/reports/eco2_changes.tsv > $$folder/reports/eco2_added.txt; \
+	  test -s $$folder/reports/eco2_added.txt || { echo "pictures-eco2: no added cell in $$folder"; exit 1; }; \
+	  $(PYTHON_EXE) scripts/eco_image.py --def $$folder/final.def --lef $(ECO1_PICTURE_LEFS) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	    --marked $$folder/reports/eco2_added.txt --out doc/images/slice-eco2-$$build.png || exit 1; \
+	done
