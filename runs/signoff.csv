@@ -168,6 +168,24 @@ top-a-eco1,setup_slack_ns,0.018417
 top-a-eco1,synth_cells,18084
 top-a-eco1,timed_endpoints,35814
 top-a-eco1,wire_length_um,626599
+top-a-eco2,bench_lanes,8
+top-a-eco2,bench_load_cycles,256
+top-a-eco2,bench_pass_cycles,128
+top-a-eco2,bench_turnaround_cycles,10
+top-a-eco2,cell_area_um2,4456.77
+top-a-eco2,core_area_um2,171755
+top-a-eco2,die_area_um2,172656
+top-a-eco2,excepted_endpoints,4
+top-a-eco2,exceptions,6
+top-a-eco2,hold_slack_ns,0.005093
+top-a-eco2,max_delays_ns,2.667
+top-a-eco2,pass_throughput,1024
+top-a-eco2,period_ns,0.889
+top-a-eco2,power_mw,462.863
+top-a-eco2,setup_slack_ns,0.018417
+top-a-eco2,synth_cells,18084
+top-a-eco2,timed_endpoints,35814
+top-a-eco2,wire_length_um,626599
 top-b,bench_inlist_pass_cycles,128
 top-b,bench_lanes,8
 top-b,bench_load_cycles,256
@@ -207,6 +225,25 @@ top-b-eco1,setup_slack_ns,0.013915
 top-b-eco1,synth_cells,20450
 top-b-eco1,timed_endpoints,39290
 top-b-eco1,wire_length_um,640186
+top-b-eco2,bench_inlist_pass_cycles,128
+top-b-eco2,bench_lanes,8
+top-b-eco2,bench_load_cycles,256
+top-b-eco2,bench_pass_cycles,128
+top-b-eco2,bench_turnaround_cycles,10
+top-b-eco2,cell_area_um2,5010.56
+top-b-eco2,core_area_um2,171755
+top-b-eco2,die_area_um2,172656
+top-b-eco2,excepted_endpoints,4
+top-b-eco2,exceptions,6
+top-b-eco2,hold_slack_ns,0.004837
+top-b-eco2,max_delays_ns,2.667
+top-b-eco2,pass_throughput,1024
+top-b-eco2,period_ns,0.889
+top-b-eco2,power_mw,465.359
+top-b-eco2,setup_slack_ns,0.013915
+top-b-eco2,synth_cells,20450
+top-b-eco2,timed_endpoints,39290
+top-b-eco2,wire_length_um,640186
 top-b-lp,bench_inlist_pass_cycles,128
 top-b-lp,bench_lanes,8
 top-b-lp,bench_load_cycles,256
