@@ -243,10 +243,12 @@ check-b-unchanged: final-top-b
 check-eco1-unchanged: final-top-eco1-a final-top-eco1-b
 	@sha256sum --check --strict runs/eco1-builds-release-1.3.sha256 && echo "check-eco1-unchanged: ECO 1's builds equal release 1.3's"
 
-# A whole run writes about 40 GB into build/. A first release run of 1.4
-# lost its last sign-off and every check after it when the disk filled, so
-# the run does not start with less than SIGNOFF_DISK_GB free.
-SIGNOFF_DISK_GB ?= 45
+# A whole run writes about 60 GB into build/ (40 GB for the ten
+# configurations before ECO 2, and 21 GB for ECO 2's builds and six
+# sign-offs). A first release run of 1.4 lost its last sign-off and every
+# check after it when the disk filled, so the run does not start with less
+# than SIGNOFF_DISK_GB free.
+SIGNOFF_DISK_GB ?= 65
 .PHONY: signoff-disk
 signoff-disk:
 	@mkdir -p build; free=$$(df -P -BG build/ | awk 'NR == 2 {sub("G", "", $$4); print $$4}'); \

@@ -268,9 +268,16 @@ slice-b-eco1, slice-b-lp, top-a, top-b, top-a-eco1 and top-b-eco1. The
 machine's disk then filled while top-b-lp wrote its layout export, so
 top-b-lp ended in errors and the own checks and the three unchanged checks
 that follow wrote nothing (``runs/release-1.4-attempt.txt``). It is not a
-release. ``make signoff`` now stops before it starts when less than 45 GB
-are free under ``build/`` (``make signoff-disk``). Release 1.4 needs the
-whole run again.
+release. ``make signoff`` now stops before it starts when less than
+``SIGNOFF_DISK_GB`` are free under ``build/`` (``make signoff-disk``), 45 GB
+at commit 878059c and 65 GB with ECO 2's six builds.
+
+A second release run of 1.4, on commit 878059c, gave SIGNOFF PASS on the
+five slices and top-a. The kernel's out-of-memory killer then ended
+top-b's sign-off (a 12.7 GB process) while record runs of ECO 2 and a CI
+run ran beside it, and the run was stopped
+(``runs/release-1.4-attempt-2.txt``). It is not a release either. A
+release run needs the machine to itself.
 
 Open with B-LP:
 
@@ -286,6 +293,26 @@ Open with B-LP:
   The size check judges the cluster, which stays 8,905 cells under its
   222,000, and reports the level figures against the plan.
 
+ECO 2 (after release 1.4)
+-------------------------
+
+ECO 2 mends the load writer of the slice (*Fluting-SVR specification*,
+ECO 2). A batch of more than 256 beats wrote beat ``256 + k`` over the rows
+of beat ``k``, so such a batch lost its first rows. With ECO 2 its beats
+from 256 on write no bank, and every row that it sent reaches the result.
+It is made on the routed slices of A and B at revision 1 and of B-LP, 15
+cells each with nothing moved, removed or resized (``eco/eco2-slice.patch``,
+``eco/eco2-slice-netlist.v``, ``flow/slice/eco2.tcl``, ``make
+final-slice-eco2-a``, ``-b``, ``-lp``). The tops keep their layouts and take
+the changed slices (``make final-top-eco2-a``, ``-b``, ``-lp``). Each build
+has its own sign-off configuration (``slice-a-eco2``, ``slice-b-eco2``,
+``slice-b-lp-eco2``, ``top-a-eco2``, ``top-b-eco2``, ``top-b-lp-eco2``),
+the slices with a frozen check against the layout that ECO 2 starts from,
+and
+the bench gains the case ``long_batches``, which fails on every build
+without the mend. The figures are in run record *ECO 2: the load writer on
+the revision 1 and B-LP slices*.
+
 Known issues
 ------------
 
@@ -300,3 +327,12 @@ and batches one beat short or long, are not affected. One whole batch of
 core reset alone does not. The cause, the check that shows both at RTL on
 both steppings and the proofs behind the warm-up are in *Fluting-SVR
 verification*, ECO 1. Release 1.3 removes the stall.
+
+In every build without ECO 2 (releases 1.0 to 1.4: revision 0 of both
+steppings, and revision 1 and B-LP as released in 1.3 and 1.4), a load
+batch of more than 256 beats is written over its own first rows (beat
+``256 + k`` over the rows of beat ``k``), and its results miss them. Such a
+batch is a protocol error, and well-formed streams are not affected. At
+revision 1 ``LOAD_ERRORS`` counts it. No register tells a build with ECO 2
+from one without (*Fluting-SVR integration*, ECO 2).
+

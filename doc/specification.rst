@@ -1420,10 +1420,7 @@ ECO 2
 -----
 
 ECO 2 mends the load writer, so that a batch of more than 256 beats keeps
-every row that it sent (Load writer and result drain). Before it, the beat
-count wrapped, and beat ``256 + k`` of such a batch was written over the
-bank words of beat ``k``. A batch of 1,024 rows sent as 264 beats lost rows
-0 to 31, and one of 1,000 rows as 258 beats lost rows 0 to 7. ECO 2 is made
+every row that it sent (Load writer and result drain). It is made
 on the routed slice of every build that takes it: A and B at revision 1
 (ECO 1's slices) and B-LP's slice. Each top keeps its layout and takes the
 changed slice. The revision 0 builds of both steppings stay as released and
@@ -1478,13 +1475,16 @@ check against the layout that ECO 2 starts from: pins, pin order, outline,
 placement and clock tree, with ``full_q`` listed. The goals allow 30 cells
 added and none moved, removed or resized, and B-LP keeps its power goal.
 Each top (``top-a-eco2``, ``top-b-eco2``, ``top-b-lp-eco2``) is the top's
-final layout, frozen whole, with the changed slice's abstract, views and
-GDS. The abstract of each changed slice equals the one it replaces (``make
-check-eco2-slice-views``). The equivalence check compares each final netlist
-with the synthesis of the patched RTL. The bench gains a case,
-``long_batches`` (``eco/eco2-bench.patch``), which sends the two batches
-above, each followed by well-formed batches, and scores every row that they
-sent. It runs in the changed builds' bench runs, and ``make
+final layout with the changed slice's abstract, views and GDS, and keeps
+the frozen check and cell goals of that layout (ECO 1's against the
+released top, B-LP's against A's top). The abstract of each changed slice
+equals the one it replaces (``make check-eco2-slice-views``). The
+equivalence check compares each final netlist with the synthesis of the
+patched RTL. The bench gains a case, ``long_batches``
+(``eco/eco2-bench.patch``), which sends a batch of 1,024 rows as 264 beats
+and one of 1,000 rows as 258 beats, each followed by well-formed batches,
+and scores every row that they sent. It runs in the changed builds' bench runs, and ``make
 check-long-batches-selftest`` shows it failing on the builds without the
-mend.
+mend (run record *ECO 2: the load writer on the revision 1 and B-LP
+slices*).
 

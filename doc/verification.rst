@@ -1461,6 +1461,40 @@ breaks the interface's rule that a word counts up to its first empty slot
 but never stops a pass, and the short-batch check does not judge which rows
 a short batch's beats name. It rests on the proof alone.
 
+ECO 2
+-----
+
+ECO 2's bench patch (``eco/eco2-bench.patch``, after ECO 1's) adds the case
+``long_batches`` to ``+load_errors``, and the bench runs of every ECO 2
+build name it after ``row_counts``. Under predicates 0 and 3, each passing
+values from 0 to 0x7FFFFFFF, slice 0 takes 1,024 rows as 264 beats and then
+1,000 rows as 258 beats, in as many cycles, with ``res_ready`` held at 1.
+The beats past the row count are all ones, and each long batch is followed
+by a well-formed batch on each of the other slices and one more on slice 0.
+The long batches are counted in ``LOAD_ERRORS`` and scored exactly from the
+rows that they sent (128 and 125 result beats), where ECO 1's cases leave
+every malformed batch unscored. The case fails on the bench itself if a long
+batch goes to another slice or takes another number of cycles.
+
+``make check-long-batches`` runs that bench run from random start contents
+(seeds 1 to 3) on the ECO 2 sources of A, B and B-LP, and every run passes.
+``make check-long-batches-selftest`` runs it on the same builds without the
+mend, with the same bench, and passes only when every seed of each fails on
+the first long batch's rows. Both are in CI. The case does not score ECO 1's
+other batches of more than 256 beats (``lengths``, ``overruns``).
+
+The changed builds' own checks are ``make own-checks-eco2-a``, ``-b`` and
+``-lp``: the scan shift at both levels, the four-state reset run, flat
+timing with the sign-off runs' parasitics, the size check with utilization
+from the placement that ECO 2 starts from, and B-LP's memory clocks.
+
+A four-state run of the bench (the simulator's four-state mode from an
+unknown start) was tried once outside the project's checks, and its
+``row_counts`` case failed on ECO 1's A build, with or without ECO 2:
+malformed batch 580 (17 rows as one beat, slice 4) sent no result beat
+within its bound of 117 cycles. This was not followed up, and no check of
+the project runs the bench in four-state mode.
+
 Project checks
 --------------
 
@@ -1583,6 +1617,9 @@ CI runs ``make ci`` through ``.ci/run``. It runs:
   its self-test
 - ``signoff run --only lock,design,bench`` on both levels of B-LP, and the
   revision 1 proofs on B-LP's sources with their self-test
+- ``signoff run --only lock,design,bench`` on both levels of A, B and B-LP
+  with ECO 2, and the long-batch case from random contents with its
+  self-test
 - the coverage check on both levels, and the mutant check on both levels
   of A
 - the slice through global placement and scan stitching, with that netlist
@@ -1591,8 +1628,10 @@ CI runs ``make ci`` through ``.ci/run``. It runs:
 
 The last line reads ``ci: N passed, N failed``. The bench runs every case
 of the plan reviews (*Fluting-SVR design review*, ER-1 to ER-24). On a
-clean clone with an empty HOME, commit a2f6769 gave ``ci: 35 passed, 0
-failed`` in 11 min 11 s, and commit 8a690ee the same in 9 min 11 s.
+clean clone with an empty HOME, commit 4b30862, the first with ECO 2's
+steps, gave ``ci: 43 passed, 0 failed`` in 21 min 20 s, on a machine that
+ran two sign-off runs of tops beside it (9 min 11 s for the 35 steps of
+commit 8a690ee on an idle machine).
 
 Of ECO 1, CI thus runs the lock, design and bench checks at RTL, the
 short-batch check, the bench's runs from random contents and the proofs.
@@ -1602,15 +1641,17 @@ own checks of the ECO levels run only in ``make signoff``.
 
 ``make signoff`` rebuilds both levels of both steppings from the RTL to GDS
 (A into ``build/slice`` and ``build/top``, B into ``build/b``), makes
-ECO 1 on both slices and both tops (``build/eco1``) and lays out B-LP whole
-(``build/lp``). It runs the sign-off command on all ten configurations, with ``SIGNOFF_FLAGS=--release`` for a
+ECO 1 on both slices and both tops (``build/eco1``), lays out B-LP whole
+(``build/lp``) and makes ECO 2 on the revision 1 and B-LP slices
+(``build/eco2``). It runs the sign-off command on all 16 configurations, with ``SIGNOFF_FLAGS=--release`` for a
 release or ``--record`` to renew ``runs/signoff.csv``. The two flags do not
 combine. The slices run two at a time, because four side by side next to a
 hand-off build lost three runs to the kernel's out-of-memory killer, and
 the tops run one after the other. Then come the project's own checks of
-each stepping, of each ECO 1 stepping and of B-LP (``make own-checks``,
-``make own-checks-b``, ``make own-checks-eco1-a``, ``make
-own-checks-eco1-b``, ``make own-checks-lp``).
+each stepping, of each ECO 1 stepping, of B-LP and of the three ECO 2
+builds (``make own-checks``, ``make own-checks-b``, ``make
+own-checks-eco1-a``, ``make own-checks-eco1-b``, ``make own-checks-lp``,
+``make own-checks-eco2-a``, ``-eco2-b`` and ``-eco2-lp``).
 They shift through every chain, look for unknown control outputs after
 reset and time the cluster flat in both modes at SS and FF, and for the
 released steppings they run the size check as well (Project checks,

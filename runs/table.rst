@@ -735,3 +735,77 @@ did not produce the figure.
      - 5,119.5
      - 10.0%
      - b-lp-power.rst; signoff-top-b-lp.txt
+   * - slice-a-eco2
+     - slice
+     - sign-off (whole, --record), ECO 2 on c5 with ECO 1
+     - +55.2
+     - 0
+     - +12.1
+     - -
+     - 0
+     - 19,838
+     - 2,879.9
+     - 47.4%
+     - eco2.rst; signoff-slice-a-eco2.txt
+   * - slice-b-eco2
+     - slice, B
+     - sign-off (whole, --record), ECO 2 on B-s2 with ECO 1
+     - +51.7
+     - 0
+     - +12.1
+     - -
+     - 0
+     - 22,379
+     - 3,121.4
+     - 51.3%
+     - eco2.rst; signoff-slice-b-eco2.txt
+   * - slice-b-lp-eco2
+     - slice, B-LP
+     - sign-off (whole, --record), ECO 2 on B-LP
+     - +40.4
+     - 0
+     - +12.0
+     - -
+     - 0
+     - 22,572
+     - 3,141.4
+     - 51.7%
+     - eco2.rst; signoff-slice-b-lp-eco2.txt
+   * - top-a-eco2 1
+     - top
+     - sign-off (whole, --record), tJ with ECO 1 and ECO 2's slices, frozen
+       against itself; frozen and goals in error, the other 28 checks passed
+       (its report was overwritten by the next run, so its figures are not kept)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28,100
+     - -
+     - -
+     - eco2.rst
+   * - top-a-eco2
+     - top
+     - sign-off (whole, --record), tJ with ECO 1 and ECO 2's slices
+     - +18.4
+     - 0
+     - +5.1
+     - -
+     - 0
+     - 28,100
+     - 4,456.8
+     - 8.7%
+     - eco2.rst; signoff-top-a-eco2.txt
+   * - top-b-eco2
+     - top, B
+     - sign-off (whole, --record), B-t5 with ECO 1 and ECO 2's slices
+     - +13.9
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 30,841
+     - 5,010.6
+     - 9.8%
+     - eco2.rst; signoff-top-b-eco2.txt

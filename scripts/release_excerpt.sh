@@ -8,6 +8,7 @@
 #   runs/own-checks-eco1-a.txt  where the parasitics of the flat timing check
 #   runs/own-checks-eco1-b.txt  came from
 #   runs/own-checks-lp.txt
+#   runs/own-checks-eco2-a.txt, -eco2-b.txt, -eco2-lp.txt (after release 1.4)
 # Usage: scripts/release_excerpt.sh LOGS COMMIT RELEASE [NOTE]
 #   LOGS    the run's build/signoff folder
 #   COMMIT  the commit that the run's clone held
@@ -25,6 +26,14 @@ run="make signoff SIGNOFF_FLAGS=--release in a clean clone of commit $commit wit
 
 designs="slice-a slice-b slice-a-eco1 slice-b-eco1 slice-b-lp top-a top-b top-a-eco1 top-b-eco1 top-b-lp"
 checks="a b eco1-a eco1-b lp"
+# Runs after release 1.4 sign off ECO 2's six builds as well.
+case $release in
+1.[0-4]) ;;
+*)
+	designs="$designs slice-a-eco2 slice-b-eco2 slice-b-lp-eco2 top-a-eco2 top-b-eco2 top-b-lp-eco2"
+	checks="$checks eco2-a eco2-b eco2-lp"
+	;;
+esac
 for name in $designs; do
 	grep -q "^SIGNOFF " "$logs/$name.log" || { echo "$0: $logs/$name.log has no SIGNOFF line" >&2; exit 1; }
 done
@@ -72,6 +81,8 @@ for stepping in $checks; do
 	a) target=own-checks what="stepping A" ;;
 	b) target=own-checks-b what="stepping B" ;;
 	lp) target=own-checks-lp what="B's low-power build" ;;
+	eco2-lp) target=own-checks-eco2-lp what="B's low-power build with ECO 2" ;;
+	eco2-*) target=own-checks-$stepping what="the ECO 2 slice and top of stepping $(echo ${stepping#eco2-} | tr ab AB)" ;;
 	*) target=own-checks-$stepping what="the ECO 1 slice and top of stepping $(echo ${stepping#eco1-} | tr ab AB)" ;;
 	esac
 	{
