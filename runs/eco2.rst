@@ -128,3 +128,68 @@ which grows by one flop (A 510 to 511, B 537 to 538, B-LP 537 to 538) and
 changes polarity; the top's chains 5 and 13 pass chain 5 of four slices
 each and grow by four flops (A 2,040 to 2,044, B and B-LP 2,148 to 2,152)
 with their polarity kept.
+
+Tops
+----
+
+Each top keeps its final layout (ECO 1's on runs tJ and B-t5, and B-LP's
+top) and takes the changed slice's abstract, timing views and GDS, merged
+again into the top's GDS. The first sign-off of top-a-eco2 froze the top
+against its own final layout, which sign-off refuses ("frozen.start is the
+final layout itself"), so the frozen check and the cell goals were in error
+while the other 28 checks passed. The configurations now keep the frozen
+check and goals of the layout that they take (ECO 1's against the released
+top, B-LP's against A's top). Record runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - setup at SS
+     - hold at FF
+     - power (estimate)
+     - checks
+   * - A with ECO 1
+     - +18.4 ps
+     - +5.1 ps
+     - 462.85 mW
+     - SIGNOFF PASS (its record run)
+   * - A with ECO 1 and ECO 2's slices
+     - +18.4 ps
+     - +5.1 ps
+     - 462.86 mW
+     - SIGNOFF PASS, 30 checks
+   * - B with ECO 1
+     - +13.9 ps
+     - +4.8 ps
+     - 465.35 mW
+     - SIGNOFF PASS (its record run)
+   * - B with ECO 1 and ECO 2's slices
+     - +13.9 ps
+     - +4.8 ps
+     - 465.36 mW
+     - SIGNOFF PASS, 30 checks
+   * - B-LP
+     - +20.9 ps
+     - +4.5 ps
+     - 275.82 mW
+     - SIGNOFF PASS (record run)
+   * - B-LP with ECO 2's slice
+     - +20.9 ps
+     - +4.5 ps
+     - 275.83 mW
+     - SIGNOFF PASS, 30 checks
+
+Every top run simulated the gate netlist in 24 of 24 runs, and the tops'
+drops stayed at 1.55% (A and B) and 0.90% (B-LP) at their worst rail. The
+changed slices leave each top's timing as it was to 0.1 ps. ``make
+own-checks-eco2-a``, ``-b`` and ``-lp`` pass with these runs
+(``runs/own-checks-eco2-*.txt``).
+
+``make pictures-eco2`` draws each changed slice with the 15 cells in red
+(``doc/images/slice-eco2-a.png``, ``-b.png``, ``-lp.png``): the write gates
+beside the banks' pins in the middle column, and the flag with its logic
+near the load writer by the spine edge.
+
+.. image:: ../doc/images/slice-eco2-b.png
+   :width: 300

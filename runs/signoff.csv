@@ -264,3 +264,23 @@ top-b-lp,setup_slack_ns,0.02086
 top-b-lp,synth_cells,20313
 top-b-lp,timed_endpoints,39300
 top-b-lp,wire_length_um,637994
+top-b-lp-eco2,bench_inlist_pass_cycles,128
+top-b-lp-eco2,bench_lanes,8
+top-b-lp-eco2,bench_load_cycles,256
+top-b-lp-eco2,bench_pass_cycles,128
+top-b-lp-eco2,bench_turnaround_cycles,10
+top-b-lp-eco2,cell_area_um2,5119.55
+top-b-lp-eco2,core_area_um2,171755
+top-b-lp-eco2,die_area_um2,172656
+top-b-lp-eco2,excepted_endpoints,4
+top-b-lp-eco2,exceptions,6
+top-b-lp-eco2,hold_slack_ns,0.004471
+top-b-lp-eco2,inlist_pass_throughput,1024
+top-b-lp-eco2,max_delays_ns,2.667
+top-b-lp-eco2,pass_throughput,1024
+top-b-lp-eco2,period_ns,0.889
+top-b-lp-eco2,power_mw,275.827
+top-b-lp-eco2,setup_slack_ns,0.02086
+top-b-lp-eco2,synth_cells,20313
+top-b-lp-eco2,timed_endpoints,39300
+top-b-lp-eco2,wire_length_um,637994

@@ -809,3 +809,15 @@ did not produce the figure.
      - 5,010.6
      - 9.8%
      - eco2.rst; signoff-top-b-eco2.txt
+   * - top-b-lp-eco2
+     - top, B-LP
+     - sign-off (whole, --record), B-LP's top with ECO 2's slice
+     - +20.9
+     - 0
+     - +4.5
+     - -
+     - 0
+     - 32,639
+     - 5,119.5
+     - 10.0%
+     - eco2.rst; signoff-top-b-lp-eco2.txt

@@ -13,7 +13,9 @@ IN-list predicates, each matching one column against four 32-bit dictionary
 codes, built as patches in `eco/` on a copy of A's sources. ECO 1 (revision
 1) adds a load error count to both and removes a short-batch stall in the
 slice. B-LP is B at revision 1 built again for power, with clock gates in
-front of the slices' memories.
+front of the slices' memories. ECO 2 mends the slice's load writer in the
+revision 1 and B-LP builds, so that a batch of more than 256 beats keeps
+the rows that it sent.
 
 ![top level of stepping A](doc/images/top.png)
 
@@ -61,9 +63,10 @@ in release 1.3.
 B-LP, record runs of commit a2f6769 (`runs/signoff-slice-b-lp.txt`,
 `runs/signoff-top-b-lp.txt`, `make own-checks-lp`; run record
 *B-LP: power of stepping B at revision 1*). Release 1.4, which is to ship
-it, has not been made yet: its first release run, on commit a2f6769, passed
-nine of the ten sign-offs and then lost top-b-lp and every later check to a
-full disk (*Fluting-SVR changes*, Low-power build of B).
+it, has not been made yet: its first release run, on commit a2f6769, lost
+top-b-lp and every later check to a full disk, and its second, on commit
+878059c, lost top-b to the kernel's out-of-memory killer (*Fluting-SVR
+changes*, Low-power build of B).
 
 | target (the specification's) | slice B-LP | top B-LP | cluster B-LP |
 |---|---|---|---|
@@ -75,6 +78,17 @@ full disk (*Fluting-SVR changes*, Low-power build of B).
 | placed cells (plan 26,000 / 30,000 / 222,000) | 22,557 | 32,639 | 213,095 |
 | outline, pins and pin order equal to A's | frozen check PASS | frozen check PASS | |
 | sign-off (`--record`) | SIGNOFF PASS | SIGNOFF PASS | |
+
+ECO 2, record runs of the layouts that commit 1481026 builds
+(`runs/signoff-*-eco2.txt`, configurations of commit 939bcca; run record
+*ECO 2: the load writer on the revision 1 and B-LP slices*). Each slice
+gained 15 cells, and each top keeps its layout with the changed slice.
+
+| build with ECO 2 | slice: setup / hold | top: setup / hold | power, estimate: slice / top | sign-off (`--record`) |
+|---|---|---|---|---|
+| A at revision 1 | +55.2 / +12.1 ps | +18.4 / +5.1 ps | 55.83 mW / 462.9 mW | SIGNOFF PASS, both levels |
+| B at revision 1 | +51.7 / +12.1 ps | +13.9 / +4.8 ps | 55.95 mW / 465.4 mW | SIGNOFF PASS, both levels |
+| B-LP | +40.4 / +12.0 ps | +20.9 / +4.5 ps | 32.33 mW / 275.8 mW | SIGNOFF PASS, both levels |
 
 ## Closed and open
 
@@ -92,7 +106,9 @@ release 1.3):
 Closed since, on the record runs above: B-LP's power, 42% below B at
 revision 1 in the slice and 41% at the top, with every limit of both levels
 met, its own checks, its hand-off (`make handoff-lp`), and the trace of the
-2.3 ps of setup that ECO 1 cost B's slice.
+2.3 ps of setup that ECO 1 cost B's slice. ECO 2 on A and B at revision 1
+and on B-LP, signed off at both levels with its own checks, and a bench
+case that fails without it (*Fluting-SVR changes*, ECO 2).
 
 Open, each given in full in the same section:
 
@@ -112,7 +128,17 @@ Open, each given in full in the same section:
   hold buffers at the top, whose 32,639 cells exceed the plan's 30,000 for
   a top while the cluster meets its target), flat hold at FF +0.7 ps, slice
   0.1 um2 under its size bound (*Fluting-SVR changes*, Low-power build of B)
-- release 1.4 with B-LP: its release run must be made again
+- release 1.4 with B-LP: a second release run lost top-b's sign-off to the
+  kernel's out-of-memory killer while ECO 2's runs and CI ran beside it
+  (`runs/release-1.4-attempt-2.txt`), and the release run is being made again
+- known issue of every build without ECO 2 (revision 0, and revision 1 and
+  B-LP as released in 1.3 and 1.4): a load batch of more than 256 beats loses
+  its first rows; no register tells a build with ECO 2 from one without
+- ECO 2 is in no release yet, and its tops were signed off on the
+  `--record` runs above
+- a four-state run of the bench's `row_counts` case, tried once outside the
+  project's checks, missed a malformed batch's pass bound by one cycle on
+  ECO 1's A build; not followed up
 
 ## Building and testing
 
@@ -129,19 +155,20 @@ It runs the model's unit tests, sign-off's RTL checks, the short-batch check,
 the proofs and the coverage and mutant checks, and takes the slice through
 placement and an early sign-off (*Fluting-SVR verification*, CI and
 sign-off). The last line reads `ci: N passed, N failed`. On a clean clone
-with an empty HOME it read `ci: 35 passed, 0 failed` after 9 min 11 s on
-commit 8a690ee (11 min 11 s on a2f6769, the commit of the release run).
+with an empty HOME it read `ci: 43 passed, 0 failed` after 21 min 20 s on
+commit 4b30862, with two sign-off runs beside it (9 min 11 s for the 35
+steps of commit 8a690ee on an idle machine).
 
 `make signoff` rebuilds every level from the RTL, makes ECO 1, lays out
-B-LP, signs off all ten configurations (`SIGNOFF_FLAGS=--release` for a
-release, `--record` to renew `runs/signoff.csv`) and runs the project's own
-checks. `make handoff-a`, `-b`, `-eco1-a`, `-eco1-b` and `-lp` write the
-hand-off views.
+B-LP, makes ECO 2, signs off all 16 configurations (`SIGNOFF_FLAGS=--release`
+for a release, `--record` to renew `runs/signoff.csv`) and runs the
+project's own checks. `make handoff-a`, `-b`, `-eco1-a`, `-eco1-b`, `-lp`,
+`-eco2-a`, `-eco2-b` and `-eco2-lp` write the hand-off views.
 
 ## Documents
 
 - *Fluting-SVR specification* (`doc/specification.rst`): the design, its
-  floorplan and sizes, stepping B and ECO 1
+  floorplan and sizes, stepping B, ECO 1, B-LP and ECO 2
 - *Fluting-SVR interface* (`doc/interface.rst`): ports, registers and
   protocols
 - *Fluting-SVR integration* (`doc/integration.rst`): what the chip needs,
@@ -149,7 +176,7 @@ hand-off views.
 - *Fluting-SVR verification* (`doc/verification.rst`): bench, model, proofs,
   mutants, own checks, CI and sign-off
 - *Fluting-SVR design review* (`doc/design_review.rst`): review findings
-- *Fluting-SVR changes* (`doc/changes.rst`): releases, ECO 1, closed and
-  open, known issue
+- *Fluting-SVR changes* (`doc/changes.rst`): releases, ECO 1, B-LP, ECO 2,
+  closed and open, known issues
 - *Runs* (`runs/table.rst`): every flow run that decided something
 - *Tools* (`tools/README.rst`): tools, versions and which runs each step
