@@ -593,7 +593,8 @@ kept, and each top keeps its layout and takes the changed slice. Nothing
 changes at the ports, in the registers or in the timing of a well-formed
 stream, and ``CONFIG`` reads as before, so software cannot tell a build with
 ECO 2 from one without. The hand-offs come from ``make handoff-eco2-a``,
-``-b`` and ``-lp``, with the same 26 files.
+``-b`` and ``-lp``, with the same 26 files. At commit c38aed6 each built its
+26 views, and each of their 12 SDC files passed its check.
 
 .. list-table::
    :header-rows: 1

@@ -1630,8 +1630,9 @@ The last line reads ``ci: N passed, N failed``. The bench runs every case
 of the plan reviews (*Fluting-SVR design review*, ER-1 to ER-24). On a
 clean clone with an empty HOME, commit 4b30862, the first with ECO 2's
 steps, gave ``ci: 43 passed, 0 failed`` in 21 min 20 s, on a machine that
-ran two sign-off runs of tops beside it (9 min 11 s for the 35 steps of
-commit 8a690ee on an idle machine).
+ran two sign-off runs of tops beside it, and commit c38aed6 the same in
+16 min 22 s beside one (9 min 11 s for the 35 steps of commit 8a690ee on an
+idle machine).
 
 Of ECO 1, CI thus runs the lock, design and bench checks at RTL, the
 short-batch check, the bench's runs from random contents and the proofs.

@@ -155,9 +155,10 @@ It runs the model's unit tests, sign-off's RTL checks, the short-batch check,
 the proofs and the coverage and mutant checks, and takes the slice through
 placement and an early sign-off (*Fluting-SVR verification*, CI and
 sign-off). The last line reads `ci: N passed, N failed`. On a clean clone
-with an empty HOME it read `ci: 43 passed, 0 failed` after 21 min 20 s on
-commit 4b30862, with two sign-off runs beside it (9 min 11 s for the 35
-steps of commit 8a690ee on an idle machine).
+with an empty HOME it read `ci: 43 passed, 0 failed` after 16 min 22 s on
+commit c38aed6, with a sign-off run of a top beside it (9 min 11 s for the
+35 steps of commit 8a690ee on an idle machine). Later commits change
+documents only.
 
 `make signoff` rebuilds every level from the RTL, makes ECO 1, lays out
 B-LP, makes ECO 2, signs off all 16 configurations (`SIGNOFF_FLAGS=--release`
