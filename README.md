@@ -28,11 +28,13 @@ Wires, fill and the supply grid are not drawn.
 
 ## Targets and results
 
-Release 1.3 (commit aa1e5dd) is the current release of both steppings, at
-revision 0 and with ECO 1. The table gives revision 0 from the release run
-(`runs/release-1.3.txt`), whose sign-off of slice-a, top-a, slice-b and top-b
-with `--release` rebuilt the layouts of runs c5 and tJ (A, as in release
-1.0) and B-s2 and B-t5 (B) byte for byte. Rows in `runs/signoff.csv` and
+Release 1.4 (commit 878059c) is the current release: both steppings at
+revision 0 and with ECO 1, and B-LP. Its release run signed off all ten
+configurations with `--release` (`runs/release-1.4.txt`). The table gives
+revision 0, whose layouts (runs c5 and tJ for A, as in release 1.0, and
+B-s2 and B-t5 for B) releases 1.3 and 1.4 rebuilt byte for byte, with the
+same sign-off figures in both release runs (`runs/release-1.3.txt`,
+`runs/release-1.4.txt`). Rows in `runs/signoff.csv` and
 excerpts in `runs/signoff-*.txt` come from record runs of the same layouts,
 whose figures the release run's record checks found within 2%. Cells,
 utilization and flat figures come from the project's own checks with the
@@ -62,11 +64,9 @@ in release 1.3.
 
 B-LP, record runs of commit a2f6769 (`runs/signoff-slice-b-lp.txt`,
 `runs/signoff-top-b-lp.txt`, `make own-checks-lp`; run record
-*B-LP: power of stepping B at revision 1*). Release 1.4, which is to ship
-it, has not been made yet: its first release run, on commit a2f6769, lost
-top-b-lp and every later check to a full disk, and its second, on commit
-878059c, lost top-b to the kernel's out-of-memory killer (*Fluting-SVR
-changes*, Low-power build of B).
+*B-LP: power of stepping B at revision 1*). Release 1.4 ships it, and its
+release run gave the same sign-off figures (*Fluting-SVR changes*, Release
+run of 1.4).
 
 | target (the specification's) | slice B-LP | top B-LP | cluster B-LP |
 |---|---|---|---|
@@ -103,9 +103,9 @@ release 1.3):
   warm-up (*Fluting-SVR changes*, Known issues)
 - hand-off views, every design review finding, and CI on a clean clone
 
-Closed since, on the record runs above: B-LP's power, 42% below B at
-revision 1 in the slice and 41% at the top, with every limit of both levels
-met, its own checks, its hand-off (`make handoff-lp`), and the trace of the
+Closed since: release 1.4 with B-LP, signed off by its release run. On the
+record runs above: B-LP's power, 42% below B at revision 1 in the slice and
+41% at the top, with every limit of both levels met, its own checks, its hand-off (`make handoff-lp`), and the trace of the
 2.3 ps of setup that ECO 1 cost B's slice. ECO 2 on A and B at revision 1
 and on B-LP, signed off at both levels with its own checks, and a bench
 case that fails without it (*Fluting-SVR changes*, ECO 2).
@@ -121,16 +121,13 @@ Open, each given in full in the same section:
 - the bench's 4-cycle hold of a batch behind the one before is measured, not
   proved
 - B's slice is 7.2 um2 under its size bound, and the own size check was not
-  run on the changed slices
+  run on ECO 1's changed slices (it runs on ECO 2's)
 - the pass bound at revision 1 is proved on the issue window and checked at
   RTL, not at gate level
 - B-LP: reg_clk balanced to 20 ps late at SS and 22 ps early at FF (4,175
   hold buffers at the top, whose 32,639 cells exceed the plan's 30,000 for
   a top while the cluster meets its target), flat hold at FF +0.7 ps, slice
   0.1 um2 under its size bound (*Fluting-SVR changes*, Low-power build of B)
-- release 1.4 with B-LP: a second release run lost top-b's sign-off to the
-  kernel's out-of-memory killer while ECO 2's runs and CI ran beside it
-  (`runs/release-1.4-attempt-2.txt`), and the release run is being made again
 - known issue of every build without ECO 2 (revision 0, and revision 1 and
   B-LP as released in 1.3 and 1.4): a load batch of more than 256 beats loses
   its first rows; no register tells a build with ECO 2 from one without
