@@ -602,8 +602,9 @@ accepted. After it ends, the core takes the committed program as if it had
 been committed, copies it into all eight slices, and only then raises
 ``ld_ready``. The core takes the committed program as it stands at the sixth
 ``clk`` edge counted from the first that samples ``rst_n`` high, and a first
-beat can be taken from the 33rd such edge (the 41st in stepping B). ``res_valid`` is 0 from the core reset's assertion at the top
-level until a new batch gives results.
+beat can be taken from the 34th such edge (the 42nd in stepping B).
+``res_valid`` is 0 from the core reset's assertion at the top level until a
+new batch gives results.
 
 A register reset alone leaves the core running its active program. A commit
 that is pending when it starts is either taken by the core at the same edge
